@@ -89,6 +89,7 @@
   "flow": {
     "config": "flow/flow.mk",
     "sdc": [
+      "constraints/func.sdc",
       "constraints/easterly_pme.sdc"
     ]
   },

@@ -5,18 +5,33 @@ patience = 4
 
 [files]
 synth = "build/flow/synth.v"
-odb = "build/flow/final.odb"
-gds = "build/flow/final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/easterly_pme.sdc"]
-vars = { MODE = "func" }
+sdc = ["constraints/func.sdc", "constraints/easterly_pme.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/easterly_pme.sdc"]
-vars = { MODE = "shift" }
+sdc = ["constraints/shift.sdc", "constraints/easterly_pme.sdc"]
+
+# port budgets in shift, where the locked limits give none
+[[timing.port]]
+name = ["host_*", "pm_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+
+[[timing.port]]
+name = "tun_*"
+modes = ["shift"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = "apb_p*"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
 
 # scan chains are stitched after placement
 [[inserted]]

@@ -1,0 +1,26 @@
+# Easterly-PME build
+
+SIGNOFF_CONFIG := signoff/easterly_pme.toml
+SIGNOFF_CORES ?= 8
+
+include flow/flow.mk
+
+.PHONY: test function early model clean
+
+# Continuous-integration test: function checks, the flow through placement and its checks
+test: function place early check_floorplan
+
+# Run the bench and its mutants on the RTL
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/function
+
+# Judge the placed database's constraints and taps
+early: $(FLOW_BUILD)/place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/place.odb -j $(SIGNOFF_CORES) --out build/signoff/early
+
+# Model-check the PM messages and the store pipeline, outside CI
+model:
+	$(MAKE) -C model model
+
+clean:
+	rm -rf build/flow build/signoff build/model

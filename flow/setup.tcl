@@ -1,0 +1,163 @@
+# Flow setup
+
+set design easterly_pme
+set build_dir build/flow
+set report_dir $build_dir/reports
+
+# Platform
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set site asap7sc7p5t
+
+# Threshold flavours, first one for flops, clock buffers, ties and taps
+set vt_flavours {L R SL}
+set first_vt [lindex $vt_flavours 0]
+
+# Corners by Liberty suffix
+set corners {slow SS fast FF typical TT}
+
+proc corner_libraries {corner} {
+  global lib_dir vt_flavours corners
+  set suffix [dict get $corners $corner]
+  set files {}
+  foreach vt $vt_flavours {
+    lappend files $lib_dir/asap7sc7p5t_AO_${vt}VT_${suffix}_nldm_211120.lib.gz
+    lappend files $lib_dir/asap7sc7p5t_INVBUF_${vt}VT_${suffix}_nldm_220122.lib.gz
+    lappend files $lib_dir/asap7sc7p5t_OA_${vt}VT_${suffix}_nldm_211120.lib.gz
+    lappend files $lib_dir/asap7sc7p5t_SIMPLE_${vt}VT_${suffix}_nldm_211120.lib.gz
+    lappend files $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${suffix}_nldm_220123.lib
+  }
+  return $files
+}
+
+# Macros, typical view only
+set macro_masters {fakeram7_256x256 fakeram7_256x32}
+set macro_libs {}
+set macro_lefs {}
+foreach master $macro_masters {
+  lappend macro_libs $lib_dir/$master.lib
+  lappend macro_lefs $platform_dir/lef/$master.lef
+}
+
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs {}
+foreach vt $vt_flavours {
+  lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+
+# Cells kept out of mapping and repair
+# DFFHQx4 has no scan twin, and the xp and x1p cells crowd the pins.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL*}
+
+# Scan flop for each plain flop
+set scan_flops {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+
+set tap_cell TAPCELL_ASAP7_75t_$first_vt
+set tie_high [list TIEHIx1_ASAP7_75t_$first_vt H]
+set tie_low [list TIELOx1_ASAP7_75t_$first_vt L]
+set buffer_cell [list BUFx2_ASAP7_75t_$first_vt A Y]
+
+# Constraints by mode
+set constraints {
+  func  {constraints/func.sdc constraints/easterly_pme.sdc}
+  shift {constraints/shift.sdc constraints/easterly_pme.sdc}
+}
+
+# Floorplan targets
+set target_utilization 0.50
+set target_aspect 1.4
+
+# Routing layers
+set signal_layers {M2 M7}
+set clock_layers {M4 M7}
+set supply_pin_layers {M8 M9}
+set reserved_layer M7
+set reserved_fraction [expr {1.0 / 3.0}]
+
+set thread_count 8
+
+# Read the physical views and the Liberty of each corner given
+proc read_libraries {corner_list} {
+  global tech_lef cell_lefs macro_lefs macro_libs
+  # Silence the kit's timing groups on output pins, which are read and ignored
+  suppress_message STA 1212
+  read_lef $tech_lef
+  foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+  }
+  if {[llength $corner_list] > 1} {
+    define_corners {*}$corner_list
+    foreach corner $corner_list {
+      foreach lib [concat [corner_libraries $corner] $macro_libs] {
+        read_liberty -corner $corner $lib
+      }
+    }
+  } else {
+    foreach lib [concat [corner_libraries [lindex $corner_list 0]] $macro_libs] {
+      read_liberty $lib
+    }
+  }
+}
+
+# Read a mode's constraints and stop on any name that matches nothing
+proc read_constraints {mode} {
+  global constraints report_dir
+  set log $report_dir/constraints_$mode.log
+  file mkdir $report_dir
+  close [open $log w]
+  foreach file [dict get $constraints $mode] {
+    tee -file $log -append [list read_sdc $file]
+  }
+  set unmatched [matching_lines {STA-0\d+.*(not found|no matches|matches nothing|No objects)} $log]
+  if {$unmatched ne ""} {
+    puts $unmatched
+    error "constraints of $mode name objects that do not exist"
+  }
+}
+
+# Lines of a file that match a pattern
+proc matching_lines {pattern file} {
+  set found {}
+  set stream [open $file]
+  foreach line [split [read $stream] "\n"] {
+    if {[regexp -- $pattern $line]} {
+      lappend found $line
+    }
+  }
+  close $stream
+  return [join $found "\n"]
+}
+
+# Stop on an unconstrained endpoint, an unclocked register or a loop
+proc check_constraints {mode} {
+  global report_dir
+  set log $report_dir/check_setup_$mode.log
+  check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks > $log
+  set stream [open $log]
+  set text [string trim [read $stream]]
+  close $stream
+  if {$text ne ""} {
+    puts $text
+    error "check_setup of $mode is not clean"
+  }
+  puts "check_setup of $mode is clean"
+}
+
+# Parasitic estimates of the platform, with the clock on M5
+proc set_wire_parasitics {} {
+  global platform_dir
+  source $platform_dir/setRC.tcl
+  set_wire_rc -clock -layer M5
+}
+
+# Timing and design figures of a stage
+proc report_stage {stage} {
+  global report_dir
+  set file $report_dir/$stage.rpt
+  report_tns -digits 1 > $file
+  report_wns -digits 1 >> $file
+  report_worst_slack -max -digits 1 >> $file
+  tee -file $file -append -quiet report_design_area
+  report_check_types -max_slew -max_capacitance -max_fanout >> $file
+  report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {fanout cap slew} -digits 1 >> $file
+}
