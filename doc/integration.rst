@@ -1,0 +1,171 @@
+Easterly-PME integration notes
+==============================
+
+Easterly-PME is a hard block with one flat level, ``easterly_pme``, placed once per host port between the port's
+link controller on its west edge and the tunnel engine on its east edge. These notes give what you need to place
+it in the chip, connect it and time it. The ports and registers are defined in the interface document and the
+function in the specification.
+
+Outline and placement
+---------------------
+
+The block is a rectangle 220.32 um wide and 308.88 um tall, with the west and east edges as the long ones (the
+specification, section Outline, derives it). The outline is recorded at RTL freeze and carried in the LEF view. The block is timed and checked in
+R0, with its host ports facing the link controller.
+
+The link controller should abut the west edge, because the host and PM ports have 380 ps of the 941 ps cycle
+outside the block. The tunnel engine may sit across a channel on the east edge, where 470 ps is outside the block.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 20 35
+
+   * - Ports
+     - Edge
+     - Outside delay, driver and load
+   * - ``host_in_*``, ``host_out_*``, ``host_fc_*``, ``pm_*``
+     - west
+     - 380 ps, BUFx2, 4 fF
+   * - ``core_clk``, ``core_rst_n``, ``ref_clk``, ``ref_rst_n``
+     - west, middle
+     - BUFx2, 4 fF
+   * - ``tun_in_*``, ``tun_out_*``, ``tun_fc_*``
+     - east
+     - 470 ps, BUFx4, 10 fF
+   * - ``apb_p*``, ``apb_clk``, ``apb_rst_n``
+     - north, between the low and high macro pairs
+     - 5 ns, BUFx2, 4 fF
+   * - ``scan_*``
+     - south
+     - BUFx2, 4 fF
+
+West and east pins lie in the middle band between the macro rows, from 86.16 um to 222.72 um above the south
+edge, alternately on M4 and M6. The clocks and resets sit within 2 um of the centre of the west edge on M4, with
+``host_in_*`` and ``host_fc_*`` to their north and ``pm_*`` and ``host_out_*`` to their south. North and south pins
+are on M5 in the 20 um gap between the low and high macro pairs. The pin order is the block's own, and its only
+source is the pin placement script of the flow (``flow/pins.tcl``), which lists the ports of each edge in order.
+Along the west and east edges pins run from north to south, along the north and south edges from west to east,
+and bus bits run from the most significant down. The LEF view carries the result.
+
+Every input is captured by a flop at the pin and every output driven by a flop, except ``host_out_ready`` and
+``tun_out_ready``. These two reach the output register's clock-gate enables and the egress FIFO pop through logic
+inside the block, and the chip must deliver them within the 380 ps and 470 ps budgets like every other input.
+
+Routing layers
+--------------
+
+The block routes its signals on M2 to M7 and uses M8 and M9 for power only. A third of the M7 tracks are kept free
+for the chip in six vertical routing blockage bands of about 12.2 um, one centred in each sixth of the block's
+width. You may route chip signals across the block on M7 in those bands. No via stack of the block's grid lands in
+a band.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Clock
+     - Period
+     - Notes
+   * - ``core_clk``
+     - 0.941 ns
+     - From the chip PLL, enters at the middle of the west edge. Insertion delay at most 350 ps inside the block.
+   * - ``apb_clk``
+     - 10 ns
+     - Asynchronous to the others.
+   * - ``ref_clk``
+     - 10 ns
+     - The 100 MHz PCIe reference, asynchronous to the others. The PM timers count it.
+
+The three clocks are asynchronous to each other, and every crossing inside the block is synchronized and bounded
+by a maximum delay. The block needs no clock groups from the chip. Port budgets count from the mean clock arrival
+at the block's port registers, so you balance the chip's clock to the block's clock pin using the insertion delay
+of the timing abstract. In shift mode all three clocks run at 5 ns.
+
+Resets
+------
+
+``core_rst_n``, ``apb_rst_n`` and ``ref_rst_n`` are active low. You may assert each one asynchronously, in any
+order and at any time, alone or together. The block synchronizes the release inside. Each assertion must last at
+least 100 ns with all three clocks running, which covers the block's own reset pipelines and each peer domain's
+synchronizer and crossing (specification, section Minimum reset length). In shift mode (``scan_mode`` 1) the
+synchronizers are bypassed and the pins drive the resets directly.
+
+A reset of one domain alone is allowed. Its effects at the ports are given in the specification, section Reset of
+one domain alone. A core reset loses every TLP stored in the block, so the chip's recovery must treat it like a
+link reset of the tunnelled device.
+
+Credits after a reset
+---------------------
+
+The link controller and the tunnel engine are the senders of the two stores. Each must follow one rule: restart
+your cumulative counts (headers and data credits consumed, per class) at 0 whenever ``fc_valid`` rises, and take
+the limits shown then as the new starting limits. While ``fc_valid`` is low the limits mean nothing, and a sender
+should send nothing that it counts against them. ``fc_valid`` drops with a core reset and when software clears
+``CONTROL.credit_enable``, and it rises again only after the store is empty and the configuration has arrived.
+
+If the link controller advertises these credits on the PCIe link, it must hold its own advertisement through the
+gap rather than pass the restart to the link partner.
+
+Far-end messages
+----------------
+
+The tunnel engine's far end exchanges PM control messages with the block (specification, section Messages). The
+block sends nothing until its core has received the configuration, and it recognises far-end PM messages by the
+vendor ID in ``MSG_CONFIG``. After a reset of both the core and the register file that vendor ID is 0, so the far
+end must send and accept PM messages with vendor ID 0 until software has written ``MSG_CONFIG``. The far end must
+answer each enter request and each wake request, because the block waits for the answer and repeats its wake
+request on every response time-out.
+
+Scan
+----
+
+The block has 18 scan chains, 16 on core_clk and one each on apb_clk and ref_clk, on ``scan_in[17:0]`` and
+``scan_out[17:0]``. In shift mode ``scan_en`` and ``scan_mode`` are 1. The chain order is in the scan-inserted
+netlist.
+
+Power
+-----
+
+The supply pins, VDD and VSS, are the M8 and M9 straps of the block's grid, 1.6 um wide at a pitch of 21.6 um.
+The chip's grid connects to these straps. The block's static IR-drop limit of 3%
+per rail is measured from those pins, with 5 mW for each of the eight ``fakeram7_256x256`` macros and 1 mW for each
+of the four ``fakeram7_256x32`` macros (44 mW of macro power) plus the cell power from the bench's workload run.
+The drops of the chip grid and of the block add, so the chip's grid must keep its own drop to the block's pins
+within the chip's share of the supply budget. The cell power and the achieved drop are to be measured on the
+routed design.
+
+Hand-off views
+--------------
+
+The Makefile builds every view from the repository's own checkout and the installed tools.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - View
+     - Contents
+   * - GDS
+     - Routed layout of the block, macros included by reference.
+   * - LEF
+     - Outline, pins with their layers and the team's pin order, routing blockages including the M7 bands, and
+       the supply straps.
+   * - Liberty
+     - Timing abstract of the block in both modes at SS and FF, with the clock insertion delay and the port
+       timing relative to the clock pins.
+   * - Netlist
+     - Scan-inserted, routed Verilog netlist.
+   * - SPEF
+     - Parasitics of the routed block, at each corner.
+   * - SDC
+     - Constraints by mode (``func`` and ``shift``), arranged by clock and interface, with a written reason for
+       every exception.
+
+The SRAM macros have one typical timing model only, at 0.7 V and 25 C. Every figure that depends on macro timing
+at SS or FF, in the abstract or in a report, is therefore an estimate.

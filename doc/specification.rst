@@ -1,0 +1,1113 @@
+Easterly-PME specification
+==========================
+
+Easterly-PME is the link power-management emulator and wake buffer for one x16 host port of the PCIe tunnelling
+chip. It sits between the port's link controller on the west edge and the tunnel engine on the east edge. It
+carries TLPs both ways at one 512-bit beat per core_clk cycle, holds them while the emulated link is in a low-power
+state, replays them in arrival order on wake, and answers the link controller's power-management handshakes on
+behalf of the remote device. It negotiates each transition with the far end by control messages in the tunnel
+stream, sends LTR messages from a cached value and absorbs OBFF messages.
+
+The block is one flat level, ``easterly_pme``, built for ASAP7 at 1.0625 GHz with about 48,000 placed cells and
+12 SRAM macros. Its ports and registers are listed in the interface document, which is the reference that you
+verify against. This document gives the function, the derivation of every size and margin, the floorplan and the
+clocking.
+
+Directions and stores
+---------------------
+
+H2T traffic runs from ``host_in`` to ``tun_out`` and T2H traffic from ``tun_in`` to ``host_out``. Each direction
+has one store, ``pme_store``, instantiated twice. The H2T store absorbs OBFF messages and the T2H store absorbs LTR
+messages and the far end's PM control messages (parameter ``TUNNEL_SIDE_INGRESS``). A store contains the units
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Unit
+     - Contents
+   * - Ingress
+     - Port register, a 2-entry skid buffer so that ready comes from a flop, the TLP classifier, length
+       enforcement and the credit check.
+   * - Write staging
+     - A FIFO of ``STAGE_DEPTH`` beats (2 planned, 2 or 3 accepted), split into a low and a high half placed
+       beside their macros.
+   * - Wake buffer
+     - Four ``fakeram7_256x256`` macros behind the ``pme_wake_buffer`` wrapper, 512 beats (32 KB).
+   * - Descriptor queue
+     - Two ``fakeram7_256x32`` macros behind ``pme_descriptor_queue`` for even and odd descriptor index (512
+       descriptors), a 2-entry descriptor staging FIFO, a tail register for the TLP being written and four
+       prefetch registers for the head descriptors.
+   * - Read engine
+     - The next-beat address loop and descriptor select, in three copies: one in each half's channel and one
+       beside the descriptor queue.
+   * - Egress
+     - Bank mux, read data register, message insertion, an egress FIFO of 5 entries and the output port
+       register.
+   * - Credit tracker
+     - Advertised limits per ordering class, consumption at ingress and return when a TLP leaves.
+
+Wake buffer
+~~~~~~~~~~~
+
+Beats are written in arrival order into a circular buffer of 512 beats. Bit 0 of the beat index selects the even
+or odd bank and bits 8:1 give the macro address. A bank is a low macro, which holds ``data[255:0]``, and a high
+macro, which holds ``data[511:256]``. Consecutive beats therefore alternate between banks.
+
+The macros are single-port, so a bank can never read and write in the same cycle. A read has priority over a write
+to the same bank. The staging FIFO writes its head in every cycle in which the head's bank is not being read, and
+also its second entry, which is on the other bank, when no bank is being read. Consecutive reads alternate banks,
+and a full staging FIFO whose head bank is read can only follow the same state, which the empty start excludes. A
+full staging FIFO therefore writes at least one beat in every cycle, and with ``STAGE_DEPTH`` = 2 the staging never
+refuses a beat. The macro output is unknown in a cycle after its chip enable was low, so the bank mux selects only a
+bank that was read.
+
+Descriptors
+~~~~~~~~~~~
+
+Each stored TLP has one descriptor in the low 26 bits of a 32-bit macro word. Beats of a TLP are contiguous in the
+wake buffer, so the read engine needs only the index of the last beat, not the start and the length. The credit
+tracker returns exactly the charge that the descriptor holds, so a read and a configuration write with one data
+DW, whose beat counts are equal, return different credits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 8:0
+     - Last beat
+     - Beat index of the TLP's last beat in the wake buffer.
+   * - 14:9
+     - Last-beat bytes
+     - Byte count of the last beat, 0 meaning 64.
+   * - 16:15
+     - Class
+     - 0 posted, 1 non-posted, 2 completion.
+   * - 25:17
+     - Data credits
+     - Data credits charged at ingress, 0 to 256. Nine bits keep the full charge of a TLP of 256 credits that an
+       early eop cut to one beat.
+   * - 31:26
+     - Spare
+     - Written as 0.
+
+The close event of a TLP goes straight into a prefetch register when no older descriptor is waiting in the staging
+or the macros, and otherwise through the descriptor staging into the macro of its index parity, with read priority
+as for beats. Macro reads refill the prefetch registers in order. A read decided in one cycle lands two edges
+later, so four prefetch registers keep two valid through a run of single-beat TLPs with one read always in flight,
+and a descriptor is consumed in every cycle.
+
+Hold and replay
+~~~~~~~~~~~~~~~
+
+The PM engine holds a store by stopping its read engine from issuing TLP beats. Ingress keeps taking TLPs and
+absorbing messages while the store is held, within its credits and space. H2T is held while the far end may be in
+a low-power state, and T2H while a granted L0s or L1 of the host link is in force. When the hold drops, the store
+replays from its head in arrival order, and TLPs that arrive during the drain join the tail.
+
+Without a hold a TLP still passes through the store. The read engine may follow the write pointer beat by beat
+(cut-through), and it takes the length and last-beat bytes of a TLP that is still arriving from the tail register.
+
+Streams
+-------
+
+A stream port carries ``_valid``, ``_ready``, ``_data[511:0]``, ``_sop``, ``_eop`` and ``_byte_valid[63:0]``.
+Data byte i is ``data[8i+7:8i]``, and TLP byte 0, the first byte on the wire, is ``data[7:0]``. Inside each DW the
+bytes follow PCIe order. A transfer happens on a rising core_clk edge at which valid and ready are both 1. Valid
+must not depend on ready, and a sender keeps its beat until it is taken.
+
+Every beat of a TLP except the last is full, and the last beat's valid bytes are contiguous from byte 0 and not
+empty. A TLP that breaks this rule is still stored and forwarded. On output every beat but the last has all
+byte-valid bits set, and the last beat gets the byte count of the input's last beat, taken as the index of its
+highest valid byte plus one (all zeros counts as 64). The byte-rule counter of the direction increments once per
+stored TLP, at its first offending beat. A beat without eop is checked as a middle beat and the eop or forced-eop
+beat as a last beat. Dropped and absorbed TLPs are not checked. Data bytes outside byte_valid pass unchanged,
+except in the block's own messages, whose bytes 16 to 63 are zero.
+
+Header decode
+~~~~~~~~~~~~~
+
+The classifier reads the header from the first beat only, which always holds it because the largest header with
+its prefixes is 36 bytes.
+
+* Leading DWs whose byte 0 has Fmt 3'b100 are prefixes, at most 4 counted.
+* Header DW0 follows with byte 0 = {Fmt, Type}, TD in byte 2 bit 7 and Length = {byte 2 bits 1:0, byte 3} in DWs
+  (0 means 1024).
+* The header is 12 bytes when Fmt[0] is 0 and 16 bytes otherwise. Data is 4 x Length bytes when Fmt[1] is 1 and
+  absent otherwise. A digest of 4 bytes follows when TD is set.
+* The implied beat count is ceil((4 x prefixes + header + data + digest) / 64), at most 65.
+* The charge is one header credit and, when Fmt[1] is 1, ceil(Length / 4) data credits (1 to 256).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Type (with Fmt)
+     - Class
+     - TLPs
+   * - 0b0000x with Fmt[1] = 1
+     - posted
+     - Memory write
+   * - 0b0000x with Fmt[1] = 0
+     - non-posted
+     - Memory read, locked read
+   * - 0b00010, 0b0010x, 0b01100, 0b01101, 0b01110
+     - non-posted
+     - I/O, configuration, atomics
+   * - 0b01010, 0b01011
+     - completion
+     - Completion, locked completion
+   * - 0b10xxx and every other type
+     - posted
+     - Messages and the rest
+
+Length enforcement
+~~~~~~~~~~~~~~~~~~
+
+No TLP may write more beats than it was charged. Ingress counts beats from sop and applies these rules.
+
+* The beat whose index is the implied count minus one is the last. When the sender's eop comes later, that beat
+  gets a forced eop, the beats up to the next sop are dropped, and the overrun counter increments once.
+* A sop before eop ends the TLP in progress at the last beat received. Its descriptor is closed with the beats
+  received, the last stored beat counts 64 bytes, and the overrun counter increments, also when the TLP in
+  progress was being dropped. The new sop starts a TLP after one cycle in which the input ready is low.
+* A beat without sop while no TLP is in progress is dropped and counted as an overrun, once per beat.
+* An eop earlier than implied simply ends the TLP, which is then shorter than its charge.
+
+A beat that is not the last of its TLP is issued only once its successor has been classified, because only then
+is it known not to be the last (an early sop may still end the TLP). In a continuous stream the successor is
+classified one cycle after the beat, so this costs nothing. A gap of one cycle inside a TLP delays the beat before
+it by one cycle, to a latency of 8, and a longer gap by its length. The last beat of a TLP never waits.
+
+Store pipeline
+--------------
+
+Edges are counted in core_clk from the edge that accepts a beat on the input port, edge 0. A read is issued when
+its address is loaded into the read engine's loop registers, one edge before the macro reads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Edge
+     - Stage
+   * - 0
+     - Port register captures the beat
+   * - 1
+     - Classifier, beat index and credit update
+   * - 2
+     - Staging register beside the macros
+   * - 3
+     - Macro write, and read issue of the same beat in pass-through
+   * - 4
+     - Macro read
+   * - 5
+     - Bank mux and read data register beside the macros
+   * - 6
+     - Egress FIFO and output port register
+   * - 7
+     - Beat sent, when the receiver is ready
+
+The block has one read-to-send count of 4 edges, from the edge that issues a read to the edge that sends the beat.
+Every latency figure follows from it.
+
+* Pass-through with empty stores in L0 issues the read at edge 3, so the beat is sent at 3 + 4 = 7. The limit of
+  ``pass_latency_cycles`` is 8, a margin of one cycle.
+* For a drain, the tunnel's wake acknowledge is accepted on ``tun_in`` at edge 0, decoded at edge 1, and the hold
+  drops at edge 2. The first read issues at edge 3 and its beat is sent at edge 7. Reads issue in every cycle of
+  the drain, so the 512th beat of a full store is sent at 7 + 511 = 518. The limit of ``h2t_drain_cycles`` is 520,
+  a margin of two cycles.
+
+Both figures hold for TLPs sent without gaps inside them (section Length enforcement). The workload run of the
+testbench measures them.
+
+A read must issue in every cycle of a drain, across TLP boundaries and through runs of single-beat TLPs, or the
+margin is lost. That is why the next-beat address (read pointer, bank conflict and stall) and the descriptor select
+are one-cycle paths. Both fan out to every bank, so the loop is built three times, one copy in each half's channel
+driving only its own macro pair and staging entries, and one beside the descriptor queue driving the descriptor
+pop, the sideband and the credit return. Each copy closes its loop on its own registers, so synthesis keeps them
+apart.
+
+A read issues when the hold is low, the beat is written or is the staging head being written in that cycle, the
+beat is known to be last or not last, its TLP's descriptor is in the first prefetch register (or no closed
+descriptor is waiting and the beat belongs to the open TLP), and the egress has a free place.
+
+Egress FIFO depth
+~~~~~~~~~~~~~~~~~
+
+The read engine issues only against a registered count of free places in the egress, the FIFO entries and the
+output port register, so a beat always has a place when it arrives. A place is reserved at issue. The beat is sent
+at the earliest 4 edges later. The send is registered once, because the output ready pin is raw and must reach
+nothing but the clock-gate enables and the pop, and the free count takes it at the next edge. A read can issue
+against the freed place one edge after that. Each beat therefore holds its place for 4 + 2 = 6 cycles, and 6
+places, the output port register and 5 FIFO entries, sustain one beat per cycle with the output always ready. With
+P places the rate is at most P/6 beats per cycle, so fewer places miss the 1000 beats per 1,000 cycles, and more
+buy nothing.
+
+Output ready
+~~~~~~~~~~~~
+
+``host_out_ready`` and ``tun_out_ready`` are the only ports that are not registered. Each goes straight to the
+clock-gate enables of its output register and to the egress FIFO pop, because a registered ready would either
+repeat a beat or send one only every other cycle (design review, R2). The path has 941 - 470 - 30 = 441 ps on the
+east edge and 941 - 380 - 30 = 531 ps on the west edge, after the input delay and the setup uncertainty.
+
+Messages inserted by the block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block inserts its own single-beat messages between TLPs, never inside one. A pending message is handed to the
+read engine, which issues it instead of a beat at the next TLP boundary (or at once when no TLP is partly sent) and
+counts it as a beat in flight. A message therefore costs one cycle of the stream and takes its egress place like a
+beat, so it can never overflow the FIFO. The header is captured at the issue edge, travels through the read
+pipeline as a slot and replaces the bank data in the read data register. At most one message is issued every two
+cycles. Messages are inserted whether or not the store is held. The PM engine raises a hold only when the path is
+empty, so a hold never stops a TLP part way.
+
+Credits
+-------
+
+Each store advertises cumulative header and data limits for each ordering class in the PCIe manner, H2T on
+``host_fc_*`` and T2H on ``tun_fc_*``. Header limits count modulo 256 and data limits modulo 4096, and a data
+credit is 16 bytes. A sender may send a TLP when its own cumulative consumption plus the TLP's charge does not pass
+the limit, computed modulo the field width.
+
+Credit bound
+~~~~~~~~~~~~
+
+The largest overhead admitted on a TLP is 36 bytes, a 4-DW header (16 bytes), four prefix DWs (16 bytes) and a
+digest (4 bytes). A TLP with d data credits carries at most 16d bytes of data, so it occupies
+
+    ceil((36 + 16d) / 64) <= 1.5 + d/4 beats.
+
+The bound is exact when d = 4k + 2 and the data fills its credits, for example 32 bytes of data in 2 beats. Summed
+over every outstanding TLP, with H outstanding header credits and D outstanding data credits, the store needs at
+most 1.5 H + D/4 beats. The store therefore keeps
+
+    1.5 H + D/4 <= 512, that is 6 H + D <= 2048,
+
+over the advertised limits of all three classes. The descriptor bound H <= 512 follows, because the rule already
+gives H <= 341. The earlier rule of 1 + floor(d/4) beats per TLP let 292 writes with a prefix and 48 bytes of data
+need 584 beats (design review, R3).
+
+Split check
+~~~~~~~~~~~
+
+The split between classes is set in the credit registers of the register file. Each header field is clipped to
+127 and each data field to 2047, the largest counts that a modulo-256 and modulo-4096 limit can carry. If the
+clipped split then has 6 x (sum of headers) + (sum of data) greater than 2048, the register file uses the reset
+values instead and sets the direction's flag in ``CREDIT_STATUS``. The reset values give 6 x 160 + 1056 = 2016,
+that is 504 beats, 8 beats inside the buffer.
+
+Worked example of a full store
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+You fill a held store to exactly 512 beats with 256 TLPs of 68 bytes, each with four prefix DWs, a 4-DW header,
+32 bytes of data and a digest. Each is 2 beats and charges 1 header and 2 data credits. A split that admits them is
+posted 127 headers and 254 data, non-posted 127 and 254, completion 2 and 4. It sums to 6 x 256 + 512 = 2048, so it
+is accepted unclipped. After the 256 TLPs every class has consumed its limit, the wake buffer holds 512 beats, and
+the next TLP finds no credit. Note that a legal completion has a 3-DW header and reaches at most 32 bytes of
+overhead. The two completion-class TLPs of the example use a 4-DW header, which the classifier accepts because it
+takes the header size from Fmt and the class from Type.
+
+Consumption, check and return
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The store checks each TLP's charge against the credits it has advertised and that are not yet consumed, per class,
+counting a return that arrives in the same cycle. Consumption happens at the edge that classifies the sop, so the
+next sop is checked against the updated count. A TLP without enough credit is dropped whole and counted in
+``CREDIT_ERRORS``, which keeps the store safe from a sender that ignores credits. A message that the store would
+absorb is checked too, for one posted header credit, and is dropped and counted when it has none.
+
+Credits return when a TLP's last beat is issued from the wake buffer, exactly the charge stored in its descriptor,
+and the limit on the port rises one cycle after that issue. An absorbed message returns its header credit at once,
+and the posted header limit rises two edges after the message was accepted.
+
+Initialisation and fc_valid
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cumulative counts are valid only from one initialisation of the tracker to the next, so the sender must restart
+its own counts from the limits shown whenever ``fc_valid`` rises.
+
+* ``fc_valid`` is 1 only when core_clk logic is out of reset, the core has received its configuration since reset,
+  ``CONTROL.credit_enable`` is 1 and the tracker has initialised.
+* After a core reset the tracker initialises, with each limit equal to the split in force, once the configuration
+  has arrived. ``fc_valid`` stays low until then (second review, C6).
+* When ``credit_enable`` goes to 0, ``fc_valid`` drops. When it returns to 1, the tracker initialises only once the
+  path is empty and every credit has returned, and ``fc_valid`` rises then. While ``fc_valid`` is low the limits
+  and free counts hold the split.
+* The split in force is taken only at an initialisation. A write to a credit register in between shows in the
+  register at once and takes effect at the next initialisation.
+
+While ``fc_valid`` is low the store does not check credits. It still stores and forwards, and it drops its input
+ready while 512 beats are held, until a beat is issued. With checking on, the credit bound keeps the held beats at
+or below 512, so the input ready never drops for space.
+
+Messages
+--------
+
+A single-beat TLP (sop and eop on one beat) with Fmt 3'b001 and Type[4:3] = 2'b10 is a message whose code is in
+byte 7. Every other TLP passes through. An absorbed message is not written to the wake buffer, consumes no beat and
+returns its header credit at once.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Store
+     - Code
+     - Action
+   * - H2T
+     - 0x12, OBFF
+     - Byte 15 bits 3:0 go to ``PM_STATUS`` as the last OBFF code.
+   * - T2H
+     - 0x10, LTR
+     - {byte 12, byte 13, byte 14, byte 15} is the new LTR cache, byte 12 being bits 31:24.
+   * - T2H
+     - 0x7F, vendor ID {byte 10, byte 11} equal to ``MSG_CONFIG`` vendor ID
+     - PM control message, to the PM engine. An unknown kind is absorbed and ignored.
+
+PM control message
+~~~~~~~~~~~~~~~~~~
+
+A PM control message is one beat with sop and eop set and byte_valid 64'h0000_0000_0000_FFFF. Bytes 16 to 63 are
+zero on output. On input the requester ID is ignored.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Byte
+     - Value
+   * - 0
+     - 0x34 (Fmt 3'b001, Type 5'b10100)
+   * - 1 to 3
+     - 0
+   * - 4, 5
+     - Requester ID, ``MSG_CONFIG[31:24]`` and ``MSG_CONFIG[23:16]``
+   * - 6
+     - 0
+   * - 7
+     - 0x7F
+   * - 8, 9
+     - 0
+   * - 10, 11
+     - Vendor ID, ``MSG_CONFIG[15:8]`` and ``MSG_CONFIG[7:0]``
+   * - 12, 13
+     - 0
+   * - 14
+     - Kind: 1 enter request, 2 enter accept, 3 enter reject, 4 wake request, 5 wake acknowledge
+   * - 15
+     - State: 0 L0, 1 L0s, 2 ASPM L1, 3 PCI-PM L1
+
+LTR message
+~~~~~~~~~~~
+
+The block's LTR message on ``host_out`` is one beat with 16 valid bytes: byte 0 is 0x34, bytes 4 and 5 the
+requester ID, byte 7 is 0x10, and bytes 12 to 15 the LTR cache with byte 12 holding bits 31:24. Every other byte is
+zero.
+
+PM engine
+---------
+
+The PM engine runs on core_clk and holds the emulated link state, L0, L0s, ASPM L1 or PCI-PM L1, with the
+transitions between them. The link controller raises ``pm_req`` with ``pm_req_kind`` and holds both until
+``pm_ack`` or ``pm_nak``, each a one-cycle pulse. Every request is answered, at the earliest on the second edge
+after ``pm_req`` rises, because the pin is registered and the engine decides from its registered inputs. A request
+is taken when ``pm_req`` is high, has been seen low since the last request, and no request is outstanding. A
+request held across a core reset counts as new and is answered after the reset. Every request gets ``pm_nak``
+until the core has received its configuration.
+
+A path is empty when nothing is between its ingress port register and its output port register, no TLP is partly
+received, and no message is pending for its egress. The engine registers every store signal once before it
+decides, and it treats a path as quiet when the store reports it empty and no beat was accepted in the two cycles
+before, so a beat taken around a decision is never missed. A beat that arrives after the decision is handled by the
+state it leads to. Absorbed messages count as beats here.
+
+Request rules
+~~~~~~~~~~~~~
+
+* An L0s request is acknowledged when ``CONTROL.l0s_enable`` is set, the link reports L0, the engine is in L0, the
+  T2H path is quiet and the L0s idle timer has expired. Otherwise it gets ``pm_nak``.
+* An L1 request (ASPM or PCI-PM) gets ``pm_nak`` when its enable is clear, the engine is not in L0, the link does
+  not report L0, either path is not quiet, or, for ASPM only, the L1 idle timer has not expired. Otherwise the
+  engine sends an enter request with the state, holds H2T, starts the response time-out and goes to ENTRY. Because
+  both paths are empty, the enter request never overtakes a held TLP (design review, R6).
+* Kind 3 is reserved and always gets ``pm_nak``.
+* Link states 4 to 7 count as not L0 and never as a granted state.
+
+Grant rules
+~~~~~~~~~~~
+
+* L1 and L0s are granted only with the T2H path quiet, so that no tunnel TLP is still on its way to the host when
+  the host link leaves L0 (second review, C1). After the far end accepts an L1 entry, the engine waits in grant
+  wait until the T2H path is quiet and then sends ``pm_ack``.
+* After ``pm_ack`` the engine ignores a link report of L0 until the controller has reported the granted state, so
+  that a stale L0 report cannot end the state that was just granted (second review, C2).
+* H2T is held from the enter request until the far end rejects it or acknowledges a wake, so that no TLP reaches a
+  far end that may be in L1. The engine sends a wake request and waits in WAKING after a response time-out, after
+  an entry cancelled by H2T traffic and after a core reset, and it sends the request again on every time-out
+  (second review, C3).
+* After a far-end wake in L1, H2T stays held until the controller reports L0, because the host link is in L1 until
+  then.
+
+States
+~~~~~~
+
+The state number is the one read in ``PM_STATUS``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 50 20 20
+
+   * - Code
+     - State
+     - H2T held
+     - T2H held
+   * - 0
+     - L0
+     - no
+     - no
+   * - 1
+     - L0s
+     - no
+     - yes
+   * - 2
+     - ASPM L1
+     - yes
+     - yes
+   * - 3
+     - PCI-PM L1
+     - yes
+     - yes
+   * - 4
+     - ENTRY, enter request sent
+     - yes
+     - no
+   * - 5
+     - Grant wait, accepted and waiting for the T2H path
+     - yes
+     - no
+   * - 6
+     - WAKING, wake request sent
+     - yes
+     - no
+
+Transitions
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 34 16
+
+   * - State
+     - Event
+     - Action
+     - Next
+   * - any
+     - Core reset
+     - Queue wake request, hold H2T, start response time-out
+     - WAKING
+   * - L0
+     - L0s request, every condition met
+     - ``pm_ack``, hold T2H
+     - L0s
+   * - L0
+     - L1 request, every condition met
+     - Queue enter request (state 2 or 3), hold H2T, restart response time-out
+     - ENTRY
+   * - L0
+     - Any other request
+     - ``pm_nak``
+     - L0
+   * - L0s
+     - Link reports L0s
+     - Note that the granted state was reported
+     - L0s
+   * - L0s
+     - Beat accepted on ``tun_in``
+     - Assert ``pm_exit_req``
+     - L0s
+   * - L0s
+     - Link reports L0 after L0s
+     - Drop ``pm_exit_req``, release T2H
+     - L0
+   * - L1
+     - Link reports the granted state
+     - Note that the granted state was reported
+     - L1
+   * - L1
+     - Far-end wake request
+     - Answer wake acknowledge, assert ``pm_exit_req``
+     - L1
+   * - L1
+     - Link reports L0 after the granted state, with ``pm_exit_req`` set or a far-end wake in the same cycle
+     - Drop ``pm_exit_req``, release T2H and H2T
+     - L0
+   * - L1
+     - Link reports L0 after the granted state, no far-end wake (host-side wake)
+     - Queue wake request, release T2H, restart response time-out
+     - WAKING
+   * - ENTRY
+     - Beat accepted on ``host_in``, or response time-out
+     - ``pm_nak``, queue wake request, restart response time-out
+     - WAKING
+   * - ENTRY
+     - Enter reject
+     - ``pm_nak``, release H2T, stop response time-out
+     - L0
+   * - ENTRY
+     - Enter accept
+     - Stop response time-out
+     - Grant wait
+   * - ENTRY
+     - Far-end wake request
+     - Answer wake acknowledge
+     - ENTRY
+   * - Grant wait
+     - Beat accepted on ``host_in``
+     - ``pm_nak``, queue wake request, restart response time-out
+     - WAKING
+   * - Grant wait
+     - Far-end wake request
+     - ``pm_nak``, answer wake acknowledge, release H2T
+     - L0
+   * - Grant wait
+     - T2H path quiet
+     - ``pm_ack``, hold T2H
+     - ASPM L1 or PCI-PM L1
+   * - WAKING
+     - Wake acknowledge
+     - Release H2T, stop response time-out
+     - L0
+   * - WAKING
+     - Response time-out
+     - Queue wake request, restart response time-out
+     - WAKING
+   * - WAKING
+     - Enter accept or enter reject
+     - None, the answer is stale
+     - WAKING
+   * - L0s, L1, ENTRY, grant wait, WAKING
+     - Any request
+     - ``pm_nak``
+     - same
+   * - any
+     - Far-end enter request
+     - Answer enter reject with the requested state
+     - same
+
+A far-end wake request is answered with a wake acknowledge in every state. In ENTRY, a cancel by an H2T beat or a
+time-out wins over an accept or a reject in the same cycle. A link report of L0 before the granted state is ignored
+in L0s and L1 (second review, C2).
+
+Messages to the far end
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The engine's own messages (enter request, wake request) and its answers (wake acknowledge, enter reject) go
+through a queue of four entries in order, and are inserted in ``tun_out`` at a TLP boundary whether or not H2T is
+held. An own message has the queue's port first, and answers of one kind that are pending together are merged, so
+several far-end wake requests get one acknowledge. A message equal to the last one still queued is merged into it,
+and a message that finds the queue full is dropped. Neither happens with a far end that waits for each answer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Message
+     - Kind (byte 14)
+     - State (byte 15)
+   * - Enter request
+     - 1
+     - 2 ASPM L1 or 3 PCI-PM L1
+   * - Enter reject
+     - 3
+     - The state of the far end's request
+   * - Wake request
+     - 4
+     - 0
+   * - Wake acknowledge
+     - 5
+     - 0
+
+The engine never sends an enter accept. No message is sent before the core has its configuration, because the
+header carries the vendor and requester IDs. After a reset of both the core and the register file the first wake
+request carries the reset ``MSG_CONFIG``, with both IDs 0, so the far end must take PM messages with vendor ID 0
+until software writes ``MSG_CONFIG``. An absorbed PM message with an unknown kind, and an accept or reject that no
+state waits for, are ignored.
+
+LTR and OBFF
+~~~~~~~~~~~~
+
+An absorbed LTR whose value differs from the cache updates the cache and makes one LTR message pending for
+``host_out``. An expiry of the LTR interval also makes one pending, when ``CONTROL.ltr_enable`` is set and
+``LTR_INTERVAL`` is not zero, and the interval is measured from the last LTR made pending. The pending message is
+built from the cache when it is loaded, which happens once the configuration has arrived, the link reports L0, T2H
+is not held and no LTR message is being presented. At most one is pending, so it always carries the latest value.
+An absorbed OBFF message writes byte 15 bits 3:0 into ``PM_STATUS[11:8]``.
+
+Timers and crossings
+--------------------
+
+Four timers run on ref_clk so that they keep real time at any core_clk setting. Each counts ref_clk cycles up to
+its 20-bit register, about 10.5 ms at most.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 28 30
+
+   * - Timer
+     - Limit register
+     - Runs
+     - Restarts
+   * - L0s idle
+     - ``L0S_IDLE``
+     - Always
+     - Every beat accepted on ``tun_in``
+   * - L1 idle
+     - ``L1_IDLE``
+     - Always
+     - Every beat accepted on ``host_in`` or ``tun_in``
+   * - LTR resend interval
+     - ``LTR_INTERVAL``
+     - With ``CONTROL.ltr_enable`` and the configuration received
+     - Each time an LTR message becomes pending
+   * - Far-end response
+     - ``RESPONSE_TIMEOUT``
+     - In ENTRY and WAKING
+     - On entering ENTRY or WAKING and on each wake request sent again
+
+Events on core_clk arrive about ten times faster than ref_clk can sample them, so they never cross as toggles. The
+engine keeps each timer's wanted state as a run bit, a 2-bit generation and a pending flag. A restart or a change of
+the run bit sets the pending flag. When the crossing is idle the engine sends the run bit with the next generation,
+and the generation advances by one however many restarts that send merges (second review, C5). A received state
+clears the timer's count and expiry flag and copies the generation on the same edge. The timer then counts while
+its run bit is set and expires max(limit, 1) ref_clk cycles after the state arrived. A zero ``LTR_INTERVAL`` never
+expires. The four expiry flags return to core_clk with their generations as one continuous status bus.
+
+The engine takes an expiry only when its generation is the current one, the run bit is set, and no restart is
+pending or waiting for its acknowledge (second review, C5). An idle timer is therefore never seen to expire earlier
+than its limit after the last beat. With the two crossings at any phase, the expiry is seen between limit x 10 ns +
+25 ns and limit x 10 ns + 140 ns after the last restart, and the LTR resend period is ``LTR_INTERVAL`` x 10 ns plus
+60 to 120 ns.
+
+Crossings
+~~~~~~~~~
+
+Every crossing is a held bus with a two-phase request and acknowledge, ``pme_handshake``. The source loads the held
+register and toggles its request on the same edge, only when the last toggle has been acknowledged and neither
+side is in reset. The destination captures the held register when the synchronized request differs from its
+acknowledge, and copies the request into the acknowledge on the same edge. The held register has then been still
+for at least the destination's synchronizer depth, and no logic lies between the domains. Synchronizers are
+``pme_sync`` with two flops, or three into core_clk.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 15 20 25
+
+   * - Crossing
+     - Width
+     - Sent
+     - Data at destination
+     - Round trip
+   * - Configuration, apb to core
+     - 157
+     - continuously
+     - 4 to 5 core edges
+     - about 35 to 45 ns
+   * - Timer limits, apb to ref
+     - 80
+     - continuously
+     - 3 to 4 ref edges
+     - about 60 to 80 ns
+   * - Status, core to apb
+     - 140
+     - continuously
+     - 3 to 4 apb edges
+     - about 35 to 45 ns
+   * - Timer state, core to ref (four)
+     - 3
+     - on a new state
+     - 3 to 4 ref edges
+     - about 35 to 45 ns
+   * - Timer status, ref to core
+     - 12
+     - continuously
+     - 4 to 5 core edges
+     - about 35 to 45 ns
+
+A crossing that sends continuously shows a change at the far side within two round trips.
+
+Both ends of every crossing return to idle while either domain is in reset. Each end learns of the other domain's
+reset through a synchronizer of that domain's reset pipeline output. The source drops its request and marks a
+resend, and the destination drops its acknowledge and ignores the request. When both domains are out of reset,
+each source sends its current value first, even if it has not changed, so that a domain that was reset alone
+receives its configuration and timer states again (second review, C6). The timer status copy in core_clk is
+cleared while ref_clk is in reset, and messages and credits wait for the configuration.
+
+The constraints bound each path between clocks to the capturing clock's period with
+``set_max_delay -ignore_clock_latency`` and remove its hold check with ``set_false_path -hold``, with no clock
+groups. A false path is an unbounded cycle constraint (Timing Analysis and Behavioral Synthesis with Process
+Variation, section 2.2), which would let the bus and its request arrive in any order, while a maximum delay keeps
+the held bus settled before the request is seen.
+
+Resets
+------
+
+Each domain has its own active-low reset, ``core_rst_n``, ``apb_rst_n`` and ``ref_rst_n``. It is asserted
+asynchronously into the domain's reset synchronizer, ``pme_reset_sync``, and released through its two flops. Its
+output then passes two further plain flops, the domain's reset pipeline, which drive every synchronous reset of the
+domain. The pipeline output rises on the second edge after the pin falls, and every synchronous-reset flop takes
+its reset value on the third, so no such flop samples an asynchronous edge and all come out of reset together
+(second review, C4). When the pin rises, the synchronizer releases after two edges (three when its first capture is
+metastable), the pipeline adds two, and the domain runs from the fifth edge. The six flops of the three reset
+synchronizers are the only flops with an asynchronous reset. Datapath registers have no reset. In shift mode
+(``scan_mode`` 1) the synchronizer output is replaced by the inverted pin, so the tester drives the domain reset
+through the two pipeline flops.
+
+The ports of a domain drop ready and valid by the third edge after its reset asserts and stay low until the reset
+pipeline releases. No port accepts a transfer while the logic behind it is in reset.
+
+Reset of one domain alone
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Reset
+     - Effect
+   * - ``core_rst_n``
+     - Both stores are emptied and every TLP in them is lost. ``host_in_ready``, ``tun_in_ready``, the output
+       valids, ``pm_ack``, ``pm_nak``, ``pm_exit_req`` and both ``fc_valid`` drop. The LTR cache, the OBFF code and
+       the error counters clear, and the core loses its configuration. The timers stop and clear while ref_clk sees
+       the core in reset. The register file keeps every register and refuses the core registers. After release the
+       register file sends the configuration again, the trackers initialise and raise ``fc_valid``, and the engine,
+       which starts in WAKING with H2T held, sends a wake request. Core status registers are refused until their
+       first snapshot has arrived.
+   * - ``apb_rst_n``
+     - Every register returns to its reset value and ``apb_pready`` is low. The core keeps its last configuration
+       and the timers their limits. After release the register file sends the reset values to both domains, so
+       ``CONTROL``, ``MSG_CONFIG`` and the timer limits take them at once and a new split takes effect at the next
+       initialisation of a tracker. Core status registers are refused until their first snapshot has arrived.
+   * - ``ref_rst_n``
+     - The timers stop, their expiries read as 0 on core_clk, and an expiry in flight is lost, so no timer can
+       expire spuriously (design review, R5). The ref registers are refused. After release the register file sends
+       the limits again and the core sends every timer state again, so every timer restarts from zero and a
+       pending response time-out is never early.
+
+Minimum reset length
+~~~~~~~~~~~~~~~~~~~~
+
+A reset of domain A must last until every crossing that A shares with a peer domain B is idle at both ends, or A
+may come out of reset and send before B has dropped its end. Let T be a clock period and S the synchronizer depth
+into a domain (3 into core_clk, 2 into apb_clk and ref_clk), and allow every synchronizer one extra edge for a
+metastable first capture.
+
+#. A's reset pipeline output rises within 2 T_A of the pin falling.
+#. B sees it within (S_B + 1) T_B and returns its end to idle on the next B edge, (S_B + 2) T_B in all.
+#. B's idle request or acknowledge reaches A within (S_A + 1) T_A. A's own idle end reaches B earlier, and B
+   ignores it until it sees A out of reset.
+
+Every crossing is idle 2 T_A + (S_B + 2) T_B + (S_A + 1) T_A after the pin falls. A's logic runs again 4 T_A after
+the pin rises, that is at L + 4 T_A for a reset of length L, so the crossing is safe when
+
+    L >= (S_A - 1) T_A + (S_B + 2) T_B.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Reset
+     - Peer
+     - Bound
+   * - ``apb_rst_n`` or ``ref_rst_n``
+     - core_clk
+     - 10 + 5 x 0.941 = 14.7 ns
+   * - ``core_rst_n``
+     - apb_clk or ref_clk
+     - 2 x 0.941 + 4 x 10 = 41.9 ns
+   * - ``apb_rst_n`` or ``ref_rst_n``
+     - the other 10 ns clock
+     - 10 + 4 x 10 = 50 ns
+
+The minimum length of each reset is 100 ns with all three clocks running, twice the worst bound, which is the
+crossing between apb_clk and ref_clk. The same length holds when the resets are asserted together, since a
+domain's own pipeline needs only 3 of its edges. A shorter pulse may be seen by one domain and missed by another.
+
+Protocol models
+---------------
+
+The message protocol between the PM engine and the far end, and the store's pipeline, are model-checked in Murphi
+at the smallest sizes at which requests collide. ``make model`` runs both models outside continuous integration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 42
+
+   * - Model
+     - Size
+     - What it checks
+   * - PM messages
+     - Two messages in flight each way in the tunnel, one TLP per store, the controller, the far end and core
+       reset
+     - A message that a state does not expect is an error. No H2T TLP reaches a far end in L1, no T2H TLP reaches
+       a host link that is not in L0, L1 is never granted with a T2H TLP on its way (C1), no T2H TLP waits without
+       an exit request (C2), one answer per request, and both sides agree on the state when quiet.
+   * - Store pipeline
+     - 8 beats, 4 descriptors, staging of 2, egress of 6, TLPs of 1 to 3 beats, cycle by cycle with hold, output
+       ready and message insertion
+     - Beats leave in order and unchanged, no beat or descriptor is overwritten before it is read, no FIFO
+       overflows, no message goes inside a TLP, and a drain issues in every cycle.
+
+The models leave out the data values, the credit tracker, the timers' counts (a time-out is a free event) and the
+register file. Their state counts and run times are to be measured with ``make model``.
+
+Each rule that a model showed to be needed is in this specification. Its counterexample is replayed by switching
+the rule off in the model, and it is covered by a testbench run named in the design review.
+
+* A path counts as empty only when no beat was accepted just before (the quiet path of section PM engine).
+  Without it an L1 enter request can overtake a beat taken in the same cycle.
+* An H2T beat in grant wait cancels the entry as in ENTRY, and a far-end wake request in grant wait ends it with
+  ``pm_nak``. Without them L1 is granted on an acceptance that traffic or a wake has already cancelled.
+* A beat counts as in flight until the registered free count of the egress includes it (section Egress FIFO
+  depth). Without it the egress FIFO overflows when output ready falls.
+
+Register file
+-------------
+
+The register file is an APB3 slave on apb_clk with a 12-bit byte address, 32-bit data and registered ``pready`` and
+``pslverr``. It serves an access from its registered setup phase and answers on the next edge, so every access has
+exactly one wait state. An access that starts while the APB domain is still leaving reset is served from its
+registered access phase once the domain is out, after up to four wait states. Each register belongs to a domain,
+apb, core or ref, and an access to a register whose domain is in reset, as seen through a synchronizer, ends with
+``pslverr`` set. The registers are listed with their fields and reset values in the interface document, section
+Registers.
+
+The register values live on apb_clk and reach core_clk and ref_clk through the configuration crossings, so a reset
+of the core or the timers loses none of them. The split check of section Credits runs on every apb_clk edge over
+the six credit registers, and the split in force is registered and sent with the rest of the configuration, so
+the core receives only checked values.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Clock
+     - Period
+     - Logic
+   * - core_clk
+     - 0.941 ns
+     - Stores, credit trackers, PM engine
+   * - apb_clk
+     - 10 ns
+     - Register file
+   * - ref_clk
+     - 10 ns
+     - PM timers
+
+The three clocks are asynchronous to each other. The modes are ``func``, with ``scan_en`` and ``scan_mode`` at 0,
+and ``shift``, with both at 1 and all three clocks at 5 ns. The scan ports are declared in the RTL with outputs
+tied low until insertion. Chains are stitched by placement within one clock domain, 16 on core_clk and one each on
+apb_clk and ref_clk, on ``scan_in[17:0]`` and ``scan_out[17:0]``, and none ends on the first stage of a
+synchronizer. Clock gates are ICG cells behind ``pme_clock_gate``, whose test enable is ``scan_en``. They gate the
+staging, skid and egress FIFO entries.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The macros take 23,748 um2: eight ``fakeram7_256x256`` of 33.25 x 84 um (2,793 um2 each) and four
+``fakeram7_256x32`` of 8.36 x 42 um (351 um2 each). The plan estimated the cells at 8,400 um2 from some 16,000 scan
+flops with their muxes, repeaters and hold buffers, which gave a core of about 214 x 300 um at 50% utilization. The
+outline is fixed instead from the cell area of the first synthesis, 8,090 um2, plus 1,160 um2 for the scan flops
+that replace the plain ones and 10% for repair, taps and the clock tree. With the macros that is about 33,900 um2,
+half of 68,000 um2.
+
+At 1.4:1 with the west and east edges as the long ones, the core is 220.32 um wide and 308.88 um tall. The height
+is a multiple of 2.16 um, which is eight cell rows of 0.27 um and 45 M4 tracks of 48 nm, so a macro flush with the
+north edge sits on both the rows and the M4 tracks of its pins. The utilization is measured on the placed design.
+
+Macro rows
+~~~~~~~~~~
+
+The H2T store lies along the north edge and the T2H store along the south edge, each row flush with its edge, so
+the middle band between the rows is 308.88 - 2 x 84 = 140.88 um tall. The macro pins are on M4 along one vertical
+edge, on the west side in the library orientation, so a macro is placed R0 (pins west) or MY (pins east) and never
+rotated. Every macro has a halo of 2.16 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Element, west to east
+     - Width (um)
+     - Contents
+   * - Margin
+     - 13.66
+     - Cells
+   * - Even low macro, MY
+     - 33.25
+     - ``data[255:0]`` of even beats, pins east
+   * - Low channel
+     - 20
+     - Low half's staging entries, bank mux, read data register and loop copy
+   * - Odd low macro, R0
+     - 33.25
+     - ``data[255:0]`` of odd beats, pins west
+   * - Gap
+     - 20
+     - APB pins on the north edge, scan pins on the south edge
+   * - Even high macro, MY
+     - 33.25
+     - ``data[511:256]`` of even beats, pins east
+   * - High channel
+     - 20
+     - High half's staging entries, bank mux, read data register and loop copy
+   * - Odd high macro, R0
+     - 33.25
+     - ``data[511:256]`` of odd beats, pins west
+   * - Margin
+     - 13.66
+     - Cells
+
+The two descriptor macros of a store sit under their row, two halos away from it, centred on the gap. The even one
+is placed MY and the odd one R0, so they face each other across a channel of 10 um of their own.
+
+Channels
+~~~~~~~~
+
+Each channel holds its half's staging entries, bank mux, read data register and a copy of the read engine's loop
+registers, so that the write data, the read data and the one-cycle address loop stay short. A channel carries
+about 800 flops (2 x 256 staging bits, 256 read data bits and the loop copy), some 290 um2 of scan flops, which
+fill about a sixth of its 20 x 84 um. The rest of the width is for the 2 x 525 macro pins that face the channel on
+M4 and for the vertical routes that carry 256 bits of write data in and 256 bits of read data out to the middle
+band on M3, M5 and the free part of M7.
+
+Middle band
+~~~~~~~~~~~
+
+The middle band holds each direction's ingress at its input edge and its egress at its output edge, with the PM
+engine, the timers, the credit trackers and the register file between them. H2T ingress is therefore at the west
+end of the band and its egress at the east end, and T2H the other way round.
+
+Pins
+~~~~
+
+West and east pins lie in the middle band, between the halos of the two rows (86.16 um to 222.72 um). North and
+south pins come through the gap between the low and high pairs. Each pin needs two free tracks, clear of the
+supply straps. Along the west and east edges the pins run from north to south, and along the north and south edges
+from west to east, with bus bits from the most significant down. The pin placement script of the flow is the only
+source of the order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 30 12 20
+
+   * - Ports, in order
+     - Stretch
+     - Pins
+     - Layers
+   * - ``host_in_*``, ``host_fc_*``
+     - west, centre + 2 um to band top
+     - 641
+     - M4, M6 alternately
+   * - ``core_clk``, ``core_rst_n``, ``ref_clk``, ``ref_rst_n``
+     - west, centre +/- 2 um
+     - 4
+     - M4
+   * - ``pm_*``, ``host_out_*``
+     - west, band bottom to centre - 2 um
+     - 589
+     - M4, M6 alternately
+   * - ``tun_out_*``, ``tun_fc_*``, ``tun_in_*``
+     - east, whole band
+     - 1,221
+     - M4, M6 alternately
+   * - ``apb_p*`` inputs, ``apb_clk``, ``apb_rst_n``, ``apb_p*`` outputs
+     - north, gap
+     - 83
+     - M5
+   * - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
+     - south, gap
+     - 38
+     - M5
+
+A stream port has 580 pins (512 data, 64 byte valid, valid, sop, eop and ready) and a credit port 61. The densest
+stretch is the north half of the west edge, 641 pins in 66.28 um. Its 321 pins on M4 need 642 of about 1,380 M4
+tracks, and its 320 pins on M6 need 640 of about 1,035 M6 tracks, of which the M6 straps take about one in seven.
+
+Routing layers and M7 bands
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Signals route on M2 to M7, and the clock on M4 to M7. The chip reserves a third of the M7 tracks for its own
+routes across the block. M7 is vertical with a 64 nm pitch, so the core has about 3,440 M7 tracks, and a third of
+them, about 1,147, is blocked in six vertical bands of about 191 tracks (12.2 um), one centred in each sixth of
+the core width.
+
+Power grid
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 30 55
+
+   * - Layer
+     - Straps
+     - Purpose
+   * - M1, M2
+     - 18 nm rails on the cell rows
+     - Cell supply
+   * - M5
+     - 0.12 um, pitch 5.4 um
+     - Reaches the macros' M4 supply pins from above
+   * - M6
+     - 0.288 um, pitch 5.4 um
+     - Horizontal distribution
+   * - M7
+     - One pair of 0.544 um between each two bands
+     - Carries M6 to M8 outside the reserved bands
+   * - M8, M9
+     - 1.6 um, pitch 21.6 um
+     - The block's supply pins
+
+Every M7 via stack lies in a stretch between the bands, so none enters a reserved band. The static IR drop is at
+most 3% per rail with 5 mW per ``fakeram7_256x256`` and 1 mW per ``fakeram7_256x32``, 44 mW of macro power in all,
+measured from the block's supply pins. The achieved drop is to be measured on the routed design.
+
+Clocking and skew schedule
+--------------------------
+
+core_clk enters at the middle of the west edge. The insertion delay is at most 350 ps at every sink, offset ones
+included, and the skew is at most 80 ps outside the scheduled offsets.
+
+The skew schedule lists the sink groups of core_clk with their reason and their planned and achieved arrival at SS
+and at FF. The first schedule has no offset. The 12 macro clock pins are a group of their own, planned level with
+the flops, because the stock tree builder puts macros on a separate tree and would otherwise leave them at an
+arrival of its own choosing.
+
+An offset is added to a group only where placed timing shows a path that needs it. Each offset is at most 150 ps,
+keeps its group inside the 350 ps insertion limit, has its own planned value at SS and at FF, and must land within
+20 ps of each. A group that takes the full 150 ps therefore needs a base insertion of 200 ps or less. An offset
+buys nothing on the read engine's loops, because each loop closes through its own copy on one clock and the offset
+cancels around it. Its cost is hold on the short staging-to-macro and pointer paths, worst at FF. A late macro
+offset of 150 ps on a 280 ps tree reaches about 430 ps and breaks the insertion limit (design review, R7).
+
+Port budgets count from the mean clock arrival at the port registers, so the insertion delay does not enter them
+(design review, R12). The port registers of each interface are kept within 30 ps of their mean arrival, which is
+inside both forms of the limit (5% of the period is 47 ps at core_clk). Spatially correlated variation makes
+nearby cells more alike than distant ones (Timing Analysis and Behavioral Synthesis with Process Variation,
+section 1.1.1.2), so the port registers of an interface are placed together near their edge and share the last
+levels of the tree.
+
+Hold buffers are kept under 10% of the standard-cell area, about 925 um2 on the cell area that sets the outline,
+and SLVT cells under 35% of cells. The achieved arrivals, the hold-buffer share and the SLVT share are to be measured on the
+routed design.
