@@ -76,7 +76,14 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=random_ready",
+      "+test=credits",
+      "+test=malformed",
+      "+test=messages",
+      "+test=pm",
+      "+test=timers",
+      "+test=resets"
     ]
   },
   "spec": "doc/specification.rst",
