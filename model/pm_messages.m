@@ -1,0 +1,756 @@
+-- PM control messages
+
+const
+  TUNNEL_DEPTH : 2;
+  STORE_DEPTH : 1;
+  TAG_COUNT : 5;
+
+  -- Rules added by this model, set one false to replay its counterexample
+  FIX_PULSE_NOT_EMPTY : true;
+  FIX_GRANT_CANCEL : true;
+  FIX_GRANT_WAKE : true;
+  FIX_ANSWER_TAG : true;
+  FIX_RESET_LINK : true;
+  FIX_RESET_FLUSH : true;
+
+type
+  Level : enum { L0, L0S, ASPM_L1, PCIPM_L1 };
+  Kind : enum { ENTER_REQUEST, ENTER_ACCEPT, ENTER_REJECT, WAKE_REQUEST, WAKE_ACK, TLP };
+  Tag : 0..TAG_COUNT - 1;
+  Item : record
+    kind : Kind;
+    state : Level;
+    tag : Tag;
+    -- taken by the far end before a core reset of the block
+    before_reset : boolean;
+  end;
+  Channel : record
+    count : 0..TUNNEL_DEPTH;
+    entry : array [0..TUNNEL_DEPTH - 1] of Item;
+  end;
+
+  EngineState : enum { E_L0, E_L0S, E_L1, E_ENTRY, E_GRANT_WAIT, E_WAKING };
+  FarState : enum { F_L0, F_ENTRY, F_L1, F_WAKING };
+  LinkState : enum { LINK_L0, LINK_L0S, LINK_ASPM_L1, LINK_PCIPM_L1, LINK_TRANSITION };
+  ControllerState : enum { C_L0, C_ENTERING, C_LOW_POWER, C_EXITING };
+
+var
+  -- tunnel stream, down is tun_out, up is tun_in
+  down : Channel;
+  up : Channel;
+
+  -- PM engine
+  engine : EngineState;
+  target : Level;
+  granted_reported : boolean;
+  exit_request : boolean;
+  h2t_hold : boolean;
+  request_seen_low : boolean;
+  request_tag : Tag;
+  -- after a core reset, until a grant in flight would have been reported
+  settling : boolean;
+  ack_out : boolean;
+  nak_out : boolean;
+  pending_request : Item;
+  pending_answer : Item;
+
+  -- engine input registers
+  request_q : boolean;
+  request_kind_q : Level;
+  link_q : LinkState;
+  h2t_accepted_q : boolean;
+  t2h_accepted_q : boolean;
+  h2t_empty_q : boolean;
+  t2h_empty_q : boolean;
+
+  -- stores, TLPs between the port registers
+  h2t_count : 0..STORE_DEPTH;
+  t2h_count : 0..STORE_DEPTH;
+
+  -- far end
+  far : FarState;
+  far_level : Level;
+  far_awaiting_answer : boolean;
+
+  -- link controller
+  controller : ControllerState;
+  link : LinkState;
+  link_sampled : boolean;
+  request : boolean;
+  request_kind : Level;
+  controller_level : Level;
+
+  -- a grant the engine lost in a core reset
+  grant_lost : boolean;
+
+-- Channel access
+
+procedure push(var c : Channel; item : Item);
+begin
+  assert c.count < TUNNEL_DEPTH "tunnel channel overflow";
+  c.entry[c.count] := item;
+  c.count := c.count + 1;
+end;
+
+-- Build an item with its idle fields undefined
+
+function make_item(kind : Kind; state : Level; tag : Tag; has_tag : boolean) : Item;
+var item : Item;
+begin
+  undefine item;
+  item.kind := kind;
+  if kind = ENTER_REQUEST | kind = ENTER_ACCEPT | kind = ENTER_REJECT then
+    item.state := state;
+  endif;
+  if has_tag & FIX_ANSWER_TAG then
+    item.tag := tag;
+  endif;
+  if FIX_RESET_FLUSH & kind != TLP then
+    item.before_reset := false;
+  endif;
+  return item;
+end;
+
+procedure pop(var c : Channel);
+begin
+  for i := 0 to TUNNEL_DEPTH - 2 do
+    c.entry[i] := c.entry[i + 1];
+  endfor;
+  undefine c.entry[TUNNEL_DEPTH - 1];
+  c.count := c.count - 1;
+end;
+
+procedure queue_answer(item : Item);
+begin
+  assert isundefined(pending_answer.kind) "second answer owed to the far end";
+  pending_answer := item;
+end;
+
+-- Number each enter and wake request
+
+procedure queue_request(kind : Kind; state : Level);
+begin
+  if FIX_ANSWER_TAG then
+    request_tag := (request_tag + 1) % TAG_COUNT;
+  endif;
+  pending_request := make_item(kind, state, request_tag, true);
+end;
+
+function wake_request_pending() : boolean;
+begin
+  if isundefined(pending_request.kind) then
+    return false;
+  endif;
+  return pending_request.kind = WAKE_REQUEST;
+end;
+
+function slot_empty() : boolean;
+begin
+  return isundefined(pending_request.kind) & isundefined(pending_answer.kind);
+end;
+
+function up_has_tlp() : boolean;
+begin
+  for i := 0 to TUNNEL_DEPTH - 1 do
+    if i < up.count then
+      if up.entry[i].kind = TLP then
+        return true;
+      endif;
+    endif;
+  endfor;
+  return false;
+end;
+
+function link_of(level : Level) : LinkState;
+begin
+  switch level
+  case L0S: return LINK_L0S;
+  case ASPM_L1: return LINK_ASPM_L1;
+  case PCIPM_L1: return LINK_PCIPM_L1;
+  else return LINK_L0;
+  endswitch;
+end;
+
+-- Engine view of the paths
+
+function h2t_path_empty() : boolean;
+begin
+  if FIX_PULSE_NOT_EMPTY then
+    return h2t_empty_q & !h2t_accepted_q;
+  endif;
+  return h2t_empty_q;
+end;
+
+function t2h_path_empty() : boolean;
+begin
+  if FIX_PULSE_NOT_EMPTY then
+    return t2h_empty_q & !t2h_accepted_q;
+  endif;
+  return t2h_empty_q;
+end;
+
+function t2h_hold() : boolean;
+begin
+  if engine = E_L0S | engine = E_L1 then
+    return true;
+  endif;
+  return FIX_RESET_LINK & (settling | link_q != LINK_L0);
+end;
+
+-- Leave a granted state
+
+procedure release_to_l0();
+begin
+  engine := E_L0;
+  undefine target;
+  granted_reported := false;
+  exit_request := false;
+  h2t_hold := false;
+end;
+
+procedure start_waking();
+begin
+  if !wake_request_pending() then
+    queue_request(WAKE_REQUEST, L0);
+  endif;
+  engine := E_WAKING;
+  undefine target;
+  granted_reported := false;
+  exit_request := false;
+  h2t_hold := true;
+end;
+
+-- Engine next state from its input registers and one absorbed message
+
+procedure engine_cycle(message : Item; has_message : boolean; timeout : boolean; idle_expired : boolean);
+var answer : boolean;
+begin
+  ack_out := false;
+  nak_out := false;
+  answer := false;
+
+  -- Answer far-end requests in every state
+  if has_message then
+    switch message.kind
+    case WAKE_REQUEST:
+      queue_answer(make_item(WAKE_ACK, L0, 0, false));
+      if engine = E_L1 then
+        exit_request := true;
+      endif;
+    case ENTER_REQUEST:
+      queue_answer(make_item(ENTER_REJECT, message.state, 0, false));
+    case TLP:
+      error "TLP delivered as a message";
+    else
+      -- Drop an answer to an earlier request
+      if FIX_ANSWER_TAG then
+        answer := message.tag = request_tag;
+      else
+        answer := true;
+      endif;
+    endswitch;
+  endif;
+
+  -- Drop a matching answer that the state does not wait for
+  if answer & !(engine = E_ENTRY & (message.kind = ENTER_ACCEPT | message.kind = ENTER_REJECT)) &
+     !(engine = E_WAKING & message.kind = WAKE_ACK) then
+    if !(engine = E_WAKING & !FIX_ANSWER_TAG) then
+      error "unexpected answer";
+    endif;
+    answer := false;
+  endif;
+
+  switch engine
+  case E_L0:
+    if request_q & request_seen_low then
+      request_seen_low := false;
+      if request_kind_q = L0S then
+        if link_q = LINK_L0 & t2h_path_empty() & idle_expired & !t2h_hold() then
+          ack_out := true;
+          engine := E_L0S;
+          target := L0S;
+          granted_reported := false;
+        else
+          nak_out := true;
+        endif;
+      else
+        if link_q = LINK_L0 & h2t_path_empty() & t2h_path_empty() & idle_expired & !exit_request then
+          queue_request(ENTER_REQUEST, request_kind_q);
+          h2t_hold := true;
+          engine := E_ENTRY;
+          target := request_kind_q;
+        else
+          nak_out := true;
+        endif;
+      endif;
+    endif;
+
+  case E_ENTRY:
+    if h2t_accepted_q then
+      nak_out := true;
+      start_waking();
+    elsif answer & message.kind = ENTER_ACCEPT then
+      assert message.state = target "accept for another state";
+      engine := E_GRANT_WAIT;
+    elsif answer & message.kind = ENTER_REJECT then
+      nak_out := true;
+      release_to_l0();
+    elsif timeout then
+      nak_out := true;
+      start_waking();
+    endif;
+
+  case E_GRANT_WAIT:
+    if FIX_GRANT_CANCEL & h2t_accepted_q then
+      nak_out := true;
+      start_waking();
+    elsif FIX_GRANT_WAKE & has_message & message.kind = WAKE_REQUEST then
+      nak_out := true;
+      release_to_l0();
+    elsif t2h_path_empty() then
+      assert t2h_count = 0 & !up_has_tlp() "C1: L1 granted with a T2H TLP on its way";
+      assert h2t_count = 0 "L1 granted with an H2T TLP held";
+      ack_out := true;
+      engine := E_L1;
+      granted_reported := false;
+    endif;
+
+  case E_L1:
+    if link_q = link_of(target) then
+      granted_reported := true;
+    elsif link_q = LINK_L0 & granted_reported then
+      if exit_request then
+        release_to_l0();
+      else
+        start_waking();
+      endif;
+    endif;
+
+  case E_L0S:
+    if t2h_accepted_q then
+      exit_request := true;
+    endif;
+    if link_q = LINK_L0S then
+      granted_reported := true;
+    elsif link_q = LINK_L0 & granted_reported then
+      release_to_l0();
+    endif;
+
+  case E_WAKING:
+    if answer & message.kind = WAKE_ACK then
+      release_to_l0();
+    elsif timeout then
+      start_waking();
+    endif;
+  endswitch;
+
+  -- Answer every request that the engine did not take in L0
+  if request_q & request_seen_low then
+    request_seen_low := false;
+    nak_out := true;
+  endif;
+  if !request_q then
+    request_seen_low := true;
+  endif;
+
+  -- Raise the exit request for T2H held outside a granted state
+  if FIX_RESET_LINK & engine != E_L0S & engine != E_L1 then
+    exit_request := link_q != LINK_L0 & (t2h_count > 0 | t2h_accepted_q);
+  endif;
+end;
+
+-- Far end answers
+
+procedure far_send(kind : Kind; state : Level);
+begin
+  push(up, make_item(kind, state, 0, false));
+end;
+
+-- Answer with the tag of the request
+
+procedure far_answer(kind : Kind; request : Item);
+begin
+  if FIX_RESET_FLUSH & request.before_reset then
+    return;
+  endif;
+  if FIX_ANSWER_TAG then
+    push(up, make_item(kind, request.state, request.tag, true));
+  else
+    push(up, make_item(kind, request.state, 0, false));
+  endif;
+end;
+
+startstate "reset"
+begin
+  undefine down;
+  undefine up;
+  down.count := 0;
+  up.count := 0;
+
+  engine := E_L0;
+  undefine target;
+  granted_reported := false;
+  exit_request := false;
+  h2t_hold := false;
+  request_seen_low := true;
+  request_tag := 0;
+  settling := false;
+  ack_out := false;
+  nak_out := false;
+  undefine pending_request;
+  undefine pending_answer;
+
+  request_q := false;
+  undefine request_kind_q;
+  link_q := LINK_L0;
+  h2t_accepted_q := false;
+  t2h_accepted_q := false;
+  h2t_empty_q := true;
+  t2h_empty_q := true;
+  h2t_count := 0;
+  t2h_count := 0;
+
+  far := F_L0;
+  undefine far_level;
+  far_awaiting_answer := false;
+
+  controller := C_L0;
+  link := LINK_L0;
+  link_sampled := true;
+  request := false;
+  undefine request_kind;
+  undefine controller_level;
+  grant_lost := false;
+end;
+
+-- One core_clk cycle of the block
+
+ruleset h2t_arrival : boolean; t2h_take : boolean; host_ready : boolean; tunnel_ready : boolean;
+        timeout : boolean; idle_expired : boolean; settled : boolean do
+rule "core cycle"
+  (h2t_arrival -> (controller = C_L0 & link = LINK_L0 & h2t_count < STORE_DEPTH)) &
+  (t2h_take -> up.count > 0) &
+  (timeout -> (engine = E_ENTRY | engine = E_WAKING)) &
+  (idle_expired -> request_q) &
+  (settled -> (settling & controller != C_ENTERING & link_sampled & link_q = link))
+==>
+var message : Item;
+    has_message : boolean;
+    t2h_arrived : boolean;
+    old_h2t_count : 0..STORE_DEPTH;
+    old_t2h_count : 0..STORE_DEPTH;
+begin
+  old_h2t_count := h2t_count;
+  old_t2h_count := t2h_count;
+  message := make_item(TLP, L0, 0, false);
+  has_message := false;
+  t2h_arrived := false;
+
+  -- Controller takes the answer of the previous cycle
+  if ack_out then
+    assert request "pm_ack without a request";
+    request := false;
+    controller := C_ENTERING;
+    controller_level := request_kind;
+    undefine request_kind;
+  elsif nak_out then
+    assert request "pm_nak without a request";
+    request := false;
+    undefine request_kind;
+  endif;
+
+  -- Take one beat from tun_in
+  if t2h_take then
+    if up.entry[0].kind = TLP then
+      if t2h_count < STORE_DEPTH then
+        t2h_count := t2h_count + 1;
+        t2h_arrived := true;
+        pop(up);
+      endif;
+    else
+      message := up.entry[0];
+      has_message := true;
+      pop(up);
+    endif;
+  endif;
+
+  -- Send on host_out
+  if host_ready & !t2h_hold() & old_t2h_count > 0 then
+    assert controller = C_L0 & link = LINK_L0 "T2H TLP sent to a host link not in L0";
+    t2h_count := t2h_count - 1;
+  endif;
+
+  -- Send on tun_out, a message first
+  if tunnel_ready & down.count < TUNNEL_DEPTH then
+    if !isundefined(pending_answer.kind) then
+      push(down, pending_answer);
+      undefine pending_answer;
+    elsif !isundefined(pending_request.kind) then
+      push(down, pending_request);
+      undefine pending_request;
+    elsif !h2t_hold & old_h2t_count > 0 then
+      push(down, make_item(TLP, L0, 0, false));
+      h2t_count := h2t_count - 1;
+    endif;
+  endif;
+
+  -- Advance the PM engine
+  engine_cycle(message, has_message, timeout, idle_expired);
+
+  -- End the wait for a grant lost in the reset
+  if settled then
+    settling := false;
+  endif;
+
+  -- Take one beat from host_in
+  if h2t_arrival then
+    h2t_count := h2t_count + 1;
+  endif;
+
+  -- Capture the input registers
+  request_q := request;
+  if request then
+    request_kind_q := request_kind;
+  else
+    undefine request_kind_q;
+  endif;
+  link_q := link;
+  link_sampled := true;
+  h2t_accepted_q := h2t_arrival;
+  t2h_accepted_q := t2h_arrived;
+  h2t_empty_q := old_h2t_count = 0;
+  t2h_empty_q := old_t2h_count = 0;
+end;
+endruleset;
+
+-- Far end drops the answers to requests taken before a core reset and withdraws its own request
+
+procedure flush_answers();
+var kept : Channel;
+begin
+  undefine kept;
+  kept.count := 0;
+  for i := 0 to TUNNEL_DEPTH - 1 do
+    if i < up.count then
+      if up.entry[i].kind = TLP then
+        push(kept, up.entry[i]);
+      endif;
+    endif;
+    if i < down.count then
+      if down.entry[i].kind != TLP then
+        down.entry[i].before_reset := true;
+      endif;
+    endif;
+  endfor;
+  up := kept;
+  far_awaiting_answer := false;
+  if far = F_ENTRY then
+    far := F_L0;
+  endif;
+end;
+
+-- Core reset alone, the stores and the message slots are lost
+
+rule "core reset"
+  true
+==>
+begin
+  engine := E_WAKING;
+  undefine target;
+  granted_reported := false;
+  exit_request := false;
+  h2t_hold := true;
+  request_seen_low := true;
+  settling := FIX_RESET_LINK;
+  grant_lost := controller != C_L0;
+  ack_out := false;
+  nak_out := false;
+  undefine pending_request;
+  undefine pending_answer;
+  request_tag := 0;
+  queue_request(WAKE_REQUEST, L0);
+  if FIX_RESET_FLUSH then
+    flush_answers();
+  endif;
+  request_q := false;
+  undefine request_kind_q;
+  link_q := LINK_L0;
+  h2t_accepted_q := false;
+  t2h_accepted_q := false;
+  h2t_empty_q := true;
+  t2h_empty_q := true;
+  h2t_count := 0;
+  t2h_count := 0;
+end;
+
+-- Far end takes one item from tun_out
+
+rule "far end receives"
+  down.count > 0 & up.count < TUNNEL_DEPTH
+==>
+var item : Item;
+begin
+  item := down.entry[0];
+  pop(down);
+  -- Apply an answer taken before a core reset for its state alone
+  if FIX_RESET_FLUSH & item.kind != TLP then
+    if item.before_reset & (item.kind = WAKE_ACK | item.kind = ENTER_REJECT) then
+      if item.kind = WAKE_ACK & far = F_WAKING then
+        far := F_L0;
+        undefine far_level;
+      endif;
+      return;
+    endif;
+  endif;
+  switch item.kind
+  case TLP:
+    assert far = F_L0 | far = F_ENTRY "C3: H2T TLP sent to a far end in L1";
+  case ENTER_REQUEST:
+    if far = F_L0 then
+      far_answer(ENTER_ACCEPT, item);
+      far := F_L1;
+      far_level := item.state;
+    elsif far = F_ENTRY then
+      far_answer(ENTER_REJECT, item);
+    else
+      error "enter request at a far end in L1";
+    endif;
+  case WAKE_REQUEST:
+    far_answer(WAKE_ACK, item);
+    if far != F_ENTRY then
+      far := F_L0;
+      undefine far_level;
+    endif;
+  case WAKE_ACK:
+    if !far_awaiting_answer then
+      error "unexpected wake acknowledge at the far end";
+    endif;
+    far_awaiting_answer := false;
+    if far = F_WAKING then
+      far := F_L0;
+      undefine far_level;
+    endif;
+  case ENTER_REJECT:
+    if far = F_ENTRY then
+      far := F_L0;
+      far_awaiting_answer := false;
+    else
+      error "unexpected enter reject at the far end";
+    endif;
+  case ENTER_ACCEPT:
+    error "enter accept sent to the far end";
+  endswitch;
+end;
+
+-- Nondeterministic choice of the far end's enter response
+
+rule "far end rejects an enter request"
+  down.count > 0 & up.count < TUNNEL_DEPTH & far = F_L0
+==>
+begin
+  if down.entry[0].kind = ENTER_REQUEST then
+    far_answer(ENTER_REJECT, down.entry[0]);
+    pop(down);
+  endif;
+end;
+
+rule "far end sends a T2H TLP"
+  far = F_L0 & up.count < TUNNEL_DEPTH
+==>
+begin
+  far_send(TLP, L0);
+end;
+
+rule "far end requests L1"
+  far = F_L0 & !far_awaiting_answer & up.count < TUNNEL_DEPTH
+==>
+begin
+  far_awaiting_answer := true;
+  far_send(ENTER_REQUEST, ASPM_L1);
+  far := F_ENTRY;
+end;
+
+rule "far end wakes"
+  far = F_L1 & !far_awaiting_answer & up.count < TUNNEL_DEPTH
+==>
+begin
+  far_awaiting_answer := true;
+  far_send(WAKE_REQUEST, L0);
+  far := F_WAKING;
+end;
+
+-- Link controller
+
+ruleset kind : Level do
+rule "controller requests"
+  controller = C_L0 & link = LINK_L0 & !request & !ack_out & !nak_out & kind != L0
+==>
+begin
+  request := true;
+  request_kind := kind;
+end;
+endruleset;
+
+rule "controller starts the transition"
+  controller = C_ENTERING & link = LINK_L0 & link_sampled & controller_level != L0S
+==>
+begin
+  link := LINK_TRANSITION;
+  link_sampled := false;
+end;
+
+rule "controller reports the granted state"
+  controller = C_ENTERING & link_sampled
+==>
+begin
+  link := link_of(controller_level);
+  link_sampled := false;
+  controller := C_LOW_POWER;
+end;
+
+rule "controller exits"
+  controller = C_LOW_POWER & link_sampled
+==>
+begin
+  if controller_level = L0S then
+    link := LINK_L0;
+    controller := C_L0;
+    undefine controller_level;
+    grant_lost := false;
+  else
+    link := LINK_TRANSITION;
+    controller := C_EXITING;
+  endif;
+  link_sampled := false;
+end;
+
+rule "controller reaches L0"
+  controller = C_EXITING & link_sampled
+==>
+begin
+  link := LINK_L0;
+  link_sampled := false;
+  controller := C_L0;
+  undefine controller_level;
+  grant_lost := false;
+end;
+
+-- Properties
+
+invariant "C2: no T2H TLP waits without an exit request"
+  (t2h_count > 0 & t2h_hold()) -> (exit_request | t2h_accepted_q | settling);
+
+invariant "both sides agree when quiet"
+  (down.count = 0 & up.count = 0 & slot_empty() & !request & !ack_out & !nak_out &
+   link_sampled & link_q = link & !request_q & !exit_request & h2t_count = 0 & t2h_count = 0 &
+   (far = F_L0 | far = F_L1) & (controller = C_L0 | controller = C_LOW_POWER) &
+   (engine = E_L0 | engine = E_L0S | engine = E_L1) & (engine = E_L0S -> granted_reported) &
+   (engine = E_L1 -> link_q = link_of(target)) & (engine = E_L0S -> link_q = LINK_L0S))
+  ->
+  ((engine = E_L1) = (far = F_L1) &
+   (engine = E_L1 -> far_level = target) &
+   (engine = E_L0 -> (link = LINK_L0 | grant_lost)));
+
+liveness "every request is answered and all paths return to L0"
+  engine = E_L0 & far = F_L0 & controller = C_L0 & !request & down.count = 0 & up.count = 0 &
+  slot_empty() & h2t_count = 0 & t2h_count = 0;
