@@ -154,6 +154,10 @@ module easterly_pme #(
   // Scan chains are stitched after synthesis
   assign scan_out = 18'd0;
 
+  // Collect the pins that no logic reads before scan insertion
+  logic unused_pins;
+  assign unused_pins = ^{scan_in, apb_paddr[1:0]};
+
   // Synchronize each domain's reset
   pme_reset_pipeline u_core_reset (
     .clk       (core_clk),

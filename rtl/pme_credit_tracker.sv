@@ -12,16 +12,17 @@ module pme_credit_tracker (
   input  logic [11:0]      split_np_data,
   input  logic [11:0]      split_cpl_data,
   input  logic             store_empty,
+  input  logic [8:0]       request_data,
   input  logic             consume_valid,
   input  logic [1:0]       consume_class,
-  input  logic [8:0]       consume_data,
   input  logic             return_valid,
   input  logic [1:0]       return_class,
   input  logic [8:0]       return_data,
   input  logic             message_return,
   output logic             active,
-  output logic [2:0][7:0]  header_available,
+  output logic [2:0]       header_ready,
   output logic [2:0][11:0] data_available,
+  output logic             fc_valid,
   output logic [7:0]       fc_p_hdr,
   output logic [7:0]       fc_np_hdr,
   output logic [7:0]       fc_cpl_hdr,
@@ -41,16 +42,22 @@ module pme_credit_tracker (
   assign data_split = {split_cpl_data, split_np_data, split_p_data};
 
   // Add the credits of the TLP leaving this cycle
+  // The classifier checks the charge against these sums itself. The request is
+  // the charge of the beat at the classifier, subtracted before the check is known.
   for (genvar c = 0; c < 3; c++) begin : class_credit
-    logic returning;
-    logic consuming;
-    logic message;
+    logic        returning;
+    logic        consuming;
+    logic        message;
+    logic [7:0]  header_available;
+    logic [11:0] data_left;
 
     assign returning = return_valid && return_class == 2'(c);
     assign consuming = consume_valid && consume_class == 2'(c);
     assign message = (c == 0) && message_return;
-    assign header_available[c] = header_free[c] + 8'(returning);
+    assign header_available = header_free[c] + 8'(returning);
     assign data_available[c] = data_free[c] + (returning ? 12'(return_data) : 12'd0);
+    assign data_left = data_available[c] - 12'(request_data);
+    assign header_ready[c] = header_available != 8'd0;
 
     always_ff @(posedge clk) begin
       if (reset) begin
@@ -66,24 +73,47 @@ module pme_credit_tracker (
       end else begin
         header_limit[c] <= header_limit[c] + 8'(returning) + 8'(message);
         data_limit[c] <= data_limit[c] + (returning ? 12'(return_data) : 12'd0);
-        header_free[c] <= header_available[c] - 8'(consuming);
-        data_free[c] <= data_available[c] - (consuming ? 12'(consume_data) : 12'd0);
+        header_free[c] <= consuming ? header_available - 8'd1 : header_available;
+        data_free[c] <= consuming ? data_left : data_available[c];
       end
     end
   end
 
   // Start afresh only with every credit home
+  // The port keeps its own copy of the flag, which drives nothing else.
   always_ff @(posedge clk) begin
     if (reset) active <= 1'b0;
     else if (!config_valid || !credit_enable) active <= 1'b0;
     else if (store_empty) active <= 1'b1;
   end
 
+  (* keep *) logic port_active;
+
+  always_ff @(posedge clk) begin
+    if (reset) port_active <= 1'b0;
+    else if (!config_valid || !credit_enable) port_active <= 1'b0;
+    else if (store_empty) port_active <= 1'b1;
+  end
+
+  assign fc_valid = port_active;
   assign fc_p_hdr = header_limit[0];
   assign fc_np_hdr = header_limit[1];
   assign fc_cpl_hdr = header_limit[2];
   assign fc_p_data = data_limit[0];
   assign fc_np_data = data_limit[1];
   assign fc_cpl_data = data_limit[2];
+
+  // Arm the checks once a reset has been seen, since state is unknown before it
+  logic checks_armed;
+  always_ff @(posedge clk) begin
+    if (reset)
+      checks_armed <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset && checks_armed) begin
+      assert (port_active == active) else $error("credit flag copies disagree");
+    end
+  end
 
 endmodule

@@ -117,13 +117,11 @@ module pme_descriptor_queue (
   /* verilator lint_on UNUSEDSIGNAL */
   logic [WIDTH-1:0] arriving;
   logic             append;
-  logic [2:0]       append_slot;
   logic [WIDTH-1:0] shifted [PREFETCH];
 
   assign landing = in_flight_ram ? ram_read_data[1] : ram_read_data[0];
   assign arriving = in_flight ? landing[WIDTH-1:0] : closing;
   assign append = in_flight || bypass;
-  assign append_slot = prefetch_count - 3'(pop);
 
   for (genvar i = 0; i < PREFETCH; i++) begin : head
     if (i == PREFETCH - 1) begin : last
@@ -132,16 +130,36 @@ module pme_descriptor_queue (
       assign shifted[i] = pop ? prefetch[i + 1] : prefetch[i];
     end
 
+    // Compare the count before the pop is known
+    logic append_here;
+
+    assign append_here = append && (pop ? prefetch_count == 3'(i + 1) : prefetch_count == 3'(i));
+
     always_ff @(posedge clk) begin
-      if (append && append_slot == 3'(i)) prefetch[i] <= arriving;
+      if (append_here) prefetch[i] <= arriving;
       else prefetch[i] <= shifted[i];
     end
   end
 
-  assign head_valid = prefetch_count != 3'd0;
   assign head_end = prefetch[0][8:0];
   assign head_bytes = prefetch[0][14:9];
-  assign empty = prefetch_count == 3'd0 && allocate_pointer == read_pointer && !in_flight;
+
+  // Register the flags the read engines decide on
+  logic [2:0] filled;
+  logic       none_left;
+
+  assign filled = prefetch_count + 3'(append);
+  assign none_left = pop ? filled == 3'd1 : filled == 3'd0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      head_valid <= 1'b0;
+      empty <= 1'b1;
+    end else begin
+      head_valid <= !none_left;
+      empty <= none_left && !read_now && allocate_pointer + 10'(stage_push) == read_pointer;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -178,14 +196,22 @@ module pme_descriptor_queue (
     return_data <= prefetch[0][25:17];
   end
 
-`ifndef SYNTHESIS
+  // Arm the checks once a reset has been seen, since state is unknown before it
+  logic checks_armed;
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset)
+      checks_armed <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset && checks_armed) begin
       assert (!(pop && !head_valid)) else $error("descriptor pop without head");
+      assert (head_valid == (prefetch_count != 3'd0)) else $error("descriptor head flag wrong");
+      assert (empty == (prefetch_count == 3'd0 && allocate_pointer == read_pointer && !in_flight))
+        else $error("descriptor empty flag wrong");
       assert (int'(stage_count) + int'(stage_push) - int'(writes) <= 2) else $error("descriptor staging overflow");
       assert (int'(prefetch_count) + int'(append) - int'(pop) <= PREFETCH) else $error("prefetch overflow");
     end
   end
-`endif
 
 endmodule

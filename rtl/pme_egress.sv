@@ -119,12 +119,17 @@ module pme_egress #(
 
   assign empty = !fifo_ready && !out_valid;
 
-`ifndef SYNTHESIS
+  // Arm the checks once a reset has been seen, since state is unknown before it
+  logic checks_armed;
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset)
+      checks_armed <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset && checks_armed) begin
       assert (int'(count) + int'(push) - int'(pop) <= FIFO_DEPTH) else $error("egress FIFO overflow");
     end
   end
-`endif
 
 endmodule

@@ -15,7 +15,7 @@ module pme_ingress #(
   output logic             beat_accepted,
   input  logic [15:0]      vendor_id,
   input  logic             credit_active,
-  input  logic [2:0][7:0]  header_available,
+  input  logic [2:0]       header_ready,
   input  logic [2:0][11:0] data_available,
   output logic             consume_valid,
   output logic [1:0]       consume_class,
@@ -64,17 +64,60 @@ module pme_ingress #(
 
   assign beat_accepted = port_valid;
 
+  // Decode the beat in the port register
+  logic [1:0] port_class;
+  logic [8:0] port_credits;
+  logic [6:0] port_beats;
+  logic       port_one_beat;
+  logic       port_fits;
+  logic       port_absorbable;
+  logic       port_full;
+  logic       port_contiguous;
+  logic [5:0] port_bytes;
+
+  pme_header_decode #(
+    .TUNNEL_SIDE_INGRESS(TUNNEL_SIDE_INGRESS)
+  ) decode (
+    .header        (port_data[159:0]),
+    .vendor_id     (vendor_id),
+    .header_ready  (header_ready),
+    .data_available(data_available),
+    .ordering_class(port_class),
+    .data_credits  (port_credits),
+    .implied_beats (port_beats),
+    .one_beat      (port_one_beat),
+    .credit_fits   (port_fits),
+    .absorbable    (port_absorbable)
+  );
+
+  // Summarise the byte enables for the byte rule
+  assign port_full = &port_byte_valid;
+  assign port_contiguous = port_byte_valid[0] && &(port_byte_valid[62:0] | ~port_byte_valid[63:1]);
+
+  always_comb begin
+    port_bytes = 6'd0;
+    for (int i = 0; i < 64; i++) begin
+      if (port_byte_valid[i]) port_bytes = 6'(i + 1);
+    end
+  end
+
+  // The decoded fields travel with the beat through the skid buffer
+  localparam int SIDE_WIDTH = 30;
+
+  logic [SIDE_WIDTH-1:0] port_side;
+
+  assign port_side = {port_sop, port_eop, port_class, port_credits, port_beats, port_one_beat, port_absorbable,
+                      port_full, port_contiguous, port_bytes};
+
   // Skid buffer
-  logic [1:0]   skid_count;
-  logic         skid_head;
-  logic         skid_tail;
-  logic         skid_push;
-  logic         skid_pop;
-  logic [1:0]   skid_count_next;
-  logic [511:0] skid_data [2];
-  logic [63:0]  skid_byte_valid [2];
-  logic [1:0]   skid_sop;
-  logic [1:0]   skid_eop;
+  logic [1:0]            skid_count;
+  logic                  skid_head;
+  logic                  skid_tail;
+  logic                  skid_push;
+  logic                  skid_pop;
+  logic [1:0]            skid_count_next;
+  logic [511:0]          skid_data [2];
+  logic [SIDE_WIDTH-1:0] skid_side [2];
 
   assign skid_tail = skid_head ^ skid_count[0];
 
@@ -88,76 +131,73 @@ module pme_ingress #(
       .gated_clk(entry_clk)
     );
 
-    logic [511:0] data;
-    logic [63:0]  byte_valid;
-    logic         sop;
-    logic         eop;
+    logic [511:0]          data;
+    logic [SIDE_WIDTH-1:0] side;
 
     always_ff @(posedge entry_clk) begin
       data <= port_data;
-      byte_valid <= port_byte_valid;
-      sop <= port_sop;
-      eop <= port_eop;
+      side <= port_side;
     end
 
     assign skid_data[i] = data;
-    assign skid_byte_valid[i] = byte_valid;
-    assign skid_sop[i] = sop;
-    assign skid_eop[i] = eop;
+    assign skid_side[i] = side;
   end
 
   // Pick the oldest beat
-  logic         candidate_valid;
-  logic         from_skid;
-  logic [511:0] candidate_data;
-  logic [63:0]  candidate_byte_valid;
-  logic         candidate_sop;
-  logic         candidate_eop;
+  logic                  candidate_valid;
+  logic                  from_skid;
+  logic [511:0]          candidate_data;
+  logic [SIDE_WIDTH-1:0] candidate_side;
+  logic                  candidate_sop;
+  logic                  candidate_eop;
+  logic [1:0]            decoded_class;
+  logic [8:0]            decoded_credits;
+  logic [6:0]            decoded_beats;
+  logic                  one_beat;
+  logic                  absorbable;
+  logic                  full_beat;
+  logic                  contiguous;
+  logic [5:0]            beat_bytes;
 
   assign from_skid = skid_count != 2'd0;
   assign candidate_valid = from_skid || port_valid;
-  assign candidate_data = from_skid ? skid_data[skid_head] : port_data;
-  assign candidate_byte_valid = from_skid ? skid_byte_valid[skid_head] : port_byte_valid;
-  assign candidate_sop = from_skid ? skid_sop[skid_head] : port_sop;
-  assign candidate_eop = from_skid ? skid_eop[skid_head] : port_eop;
+  assign candidate_side = from_skid ? skid_side[skid_head] : port_side;
+  assign {candidate_sop, candidate_eop, decoded_class, decoded_credits, decoded_beats, one_beat, absorbable,
+          full_beat, contiguous, beat_bytes} = candidate_side;
 
-  // Decode the header
-  logic [1:0] decoded_class;
-  logic [8:0] decoded_credits;
-  logic [6:0] decoded_beats;
-  logic       absorbable;
+  // Check the charge of a skid beat from its stored fields
+  logic [1:0] skid_class;
+  logic [8:0] skid_credits;
+  logic       skid_fits;
 
-  pme_header_decode #(
-    .TUNNEL_SIDE_INGRESS(TUNNEL_SIDE_INGRESS)
-  ) decode (
-    .header        (candidate_data[159:0]),
-    .vendor_id     (vendor_id),
-    .ordering_class(decoded_class),
-    .data_credits  (decoded_credits),
-    .implied_beats (decoded_beats),
-    .absorbable    (absorbable)
-  );
+  assign skid_class = skid_side[skid_head][27:26];
+  assign skid_credits = skid_side[skid_head][25:17];
+  assign skid_fits = header_ready[skid_class] && data_available[skid_class] >= 12'(skid_credits);
 
-  // Check the byte rule
-  logic       full_beat;
-  logic       contiguous;
-  logic [5:0] beat_bytes;
+  // Select the data by slices, each with its own copy of the skid pointers,
+  // so that no single flop drives the select of every data bit
+  localparam int SLICES = 16;
+  localparam int SLICE_WIDTH = 512 / SLICES;
 
-  assign full_beat = &candidate_byte_valid;
-  assign contiguous = candidate_byte_valid[0] && &(candidate_byte_valid[62:0] | ~candidate_byte_valid[63:1]);
+  logic [SLICES-1:0] slice_agrees;
 
-  always_comb begin
-    beat_bytes = 6'd0;
-    for (int i = 0; i < 64; i++) begin
-      if (candidate_byte_valid[i]) beat_bytes = 6'(i + 1);
+  for (genvar s = 0; s < SLICES; s++) begin : data_slice
+    (* keep *) logic [1:0] count;
+    (* keep *) logic       head;
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        count <= 2'd0;
+        head <= 1'b0;
+      end else begin
+        count <= count + 2'(skid_push) - 2'(skid_pop);
+        head <= head ^ skid_pop;
+      end
     end
-  end
 
-  // Check credits for every class
-  logic [2:0] class_has_credit;
-
-  for (genvar c = 0; c < 3; c++) begin : credit_check
-    assign class_has_credit[c] = header_available[c] != 8'd0 && data_available[c] >= 12'(decoded_credits);
+    assign candidate_data[SLICE_WIDTH*s +: SLICE_WIDTH] = (count != 2'd0) ? skid_data[head][SLICE_WIDTH*s +: SLICE_WIDTH]
+                                                                           : port_data[SLICE_WIDTH*s +: SLICE_WIDTH];
+    assign slice_agrees[s] = count == skid_count && head == skid_head;
   end
 
   // Classifier state
@@ -192,7 +232,11 @@ module pme_ingress #(
   logic       credit_error;
   logic [1:0] state_next;
   logic       storing_next;
-  logic [9:0] allocate_next;
+  logic       unresolved;
+  logic [9:0] allocate_after;
+  logic [9:0] allocate_before;
+  logic [9:0] buffer_with_store;
+  logic [9:0] buffer_without_store;
 
   assign early_sop = candidate_valid && state == ACTIVE && candidate_sop;
   assign would_store = (state == ACTIVE && storing) || (candidate_sop && !(candidate_eop && absorbable));
@@ -203,11 +247,11 @@ module pme_ingress #(
   assign continuation = take && !candidate_sop && state == ACTIVE;
   assign stray = take && !candidate_sop && state != ACTIVE;
 
-  assign credit_ok = !credit_active || class_has_credit[decoded_class];
+  assign credit_ok = !credit_active || (from_skid ? skid_fits : port_fits);
   assign absorb = candidate_eop && absorbable && credit_ok;
   assign start_store = credit_ok && !absorb;
-  assign start_single = candidate_eop || decoded_beats == 7'd1;
-  assign start_forced = !candidate_eop && decoded_beats == 7'd1;
+  assign start_single = candidate_eop || one_beat;
+  assign start_forced = !candidate_eop && one_beat;
 
   assign last_allowed = tlp_beats + 7'd1 == tlp_implied;
   assign continue_ends = candidate_eop || last_allowed;
@@ -241,7 +285,14 @@ module pme_ingress #(
     end
   end
 
-  assign allocate_next = allocate_pointer + 10'(store_beat);
+  // Prepare the pointer and count updates, so that only the late decision selects
+  assign allocate_after = allocate_pointer + 10'd1;
+  assign allocate_before = allocate_pointer - 10'd1;
+  assign buffer_with_store = beat_issued ? buffer_count : buffer_count + 10'd1;
+  assign buffer_without_store = beat_issued ? buffer_count - 10'd1 : buffer_count;
+
+  // Leave the newest beat unresolved while its TLP is open or its descriptor is on its way
+  assign unresolved = (state_next == ACTIVE && storing_next) || store_close || early_close;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -264,11 +315,10 @@ module pme_ingress #(
         tlp_beats <= tlp_beats + 7'd1;
         byte_error_seen <= byte_error_seen || byte_error;
       end
-      allocate_pointer <= allocate_next;
-      buffer_count <= buffer_count + 10'(store_beat) - 10'(beat_issued);
-      // Leave the newest beat unresolved while its TLP is open or its descriptor is on its way
-      if ((state_next == ACTIVE && storing_next) || store_close || early_close) resolved_end <= allocate_next - 10'd1;
-      else resolved_end <= allocate_next;
+      allocate_pointer <= store_beat ? allocate_after : allocate_pointer;
+      buffer_count <= store_beat ? buffer_with_store : buffer_without_store;
+      if (store_beat) resolved_end <= unresolved ? allocate_pointer : allocate_after;
+      else resolved_end <= unresolved ? allocate_before : allocate_pointer;
     end
   end
 
@@ -312,35 +362,51 @@ module pme_ingress #(
     open_credits <= decoded_credits;
     close_end <= early_close ? allocate_pointer[8:0] - 9'd1 : allocate_pointer[8:0];
     close_bytes <= early_close ? 6'd0 : beat_bytes;
-    absorbed_header <= candidate_data[127:0];
   end
+
+  // The classified beat register holds the absorbed header too
+  assign absorbed_header = beat_data[127:0];
 
   assign consume_valid = start && start_store;
   assign consume_class = decoded_class;
   assign consume_data = decoded_credits;
 
-  // Count errors
+  // Count errors, with each saturating step prepared before the event is known
+  logic [15:0] byte_rule_step;
+  logic [15:0] overrun_step;
+  logic [15:0] credit_error_step;
+
+  assign byte_rule_step = byte_rule_count + 16'(byte_rule_count != 16'hFFFF);
+  assign overrun_step = overrun_count + 16'(overrun_count != 16'hFFFF);
+  assign credit_error_step = credit_error_count + 16'(credit_error_count != 16'hFFFF);
+
   always_ff @(posedge clk) begin
     if (reset) begin
       byte_rule_count <= 16'd0;
       overrun_count <= 16'd0;
       credit_error_count <= 16'd0;
     end else begin
-      if (byte_error && byte_rule_count != 16'hFFFF) byte_rule_count <= byte_rule_count + 16'd1;
-      if (overrun && overrun_count != 16'hFFFF) overrun_count <= overrun_count + 16'd1;
-      if (credit_error && credit_error_count != 16'hFFFF) credit_error_count <= credit_error_count + 16'd1;
+      if (byte_error) byte_rule_count <= byte_rule_step;
+      if (overrun) overrun_count <= overrun_step;
+      if (credit_error) credit_error_count <= credit_error_step;
     end
   end
 
   assign empty = !port_valid && skid_count == 2'd0 && buffer_count == 10'd0 && !(state == ACTIVE && storing);
 
-`ifndef SYNTHESIS
+  // Arm the checks once a reset has been seen, since state is unknown before it
+  logic checks_armed;
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset)
+      checks_armed <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset && checks_armed) begin
       assert (skid_count_next <= 2'd2) else $error("ingress skid overflow");
+      assert (&slice_agrees) else $error("skid pointer copies disagree");
       assert (!(store_beat && buffer_count[9] && !beat_issued)) else $error("wake buffer overflow");
     end
   end
-`endif
 
 endmodule

@@ -86,6 +86,9 @@ module pme_pm_engine (
   logic        t2h_beat;
   logic        h2t_quiet;
   logic        t2h_quiet;
+  logic        h2t_clear;
+  logic        t2h_clear;
+  logic        h2t_arrival;
   logic        far_enter_request;
   logic        far_enter_accept;
   logic        far_enter_reject;
@@ -227,9 +230,16 @@ module pme_pm_engine (
   assign response_running = timer_run[TIMER_RESPONSE];
   assign granted_link     = (mode == MODE_PCIPM_L1) ? 2'd3 : 2'd2;
 
-  assign l0s_ready = config_valid && l0s_enable && (link_state == LINK_L0) && t2h_quiet && expired[TIMER_L0S_IDLE];
+  // Combine the quiet flags with the port registers of this cycle
+  // The quiet flags describe the cycle before, so beat_accepted (the store's port
+  // register valid) is read directly. Only a beat taken on the decision edge is missed.
+  assign h2t_clear   = h2t_quiet && !h2t_beat_accepted;
+  assign t2h_clear   = t2h_quiet && !t2h_beat_accepted;
+  assign h2t_arrival = h2t_beat_accepted || h2t_beat;
 
-  assign l1_ready = config_valid && (link_state == LINK_L0) && h2t_quiet && t2h_quiet
+  assign l0s_ready = config_valid && l0s_enable && (link_state == LINK_L0) && t2h_clear && expired[TIMER_L0S_IDLE];
+
+  assign l1_ready = config_valid && (link_state == LINK_L0) && h2t_clear && t2h_clear
                     && ((request_kind == KIND_ASPM_L1) ? (aspm_l1_enable && expired[TIMER_L1_IDLE]) : pcipm_l1_enable);
 
   assign take = request && seen_low && !active;
@@ -328,7 +338,7 @@ module pme_pm_engine (
       end
 
       MODE_ENTRY: begin
-        if (h2t_beat || timeout) begin
+        if (h2t_arrival || timeout) begin
           nak_next          = 1'b1;
           active_next       = 1'b0;
           own_push          = 1'b1;
@@ -349,7 +359,7 @@ module pme_pm_engine (
       end
 
       MODE_GRANT_WAIT: begin
-        if (h2t_beat) begin
+        if (h2t_arrival) begin
           nak_next          = 1'b1;
           active_next       = 1'b0;
           own_push          = 1'b1;
@@ -363,7 +373,7 @@ module pme_pm_engine (
           h2t_hold_next = 1'b0;
           mode_next     = MODE_L0;
         end
-        else if (t2h_quiet) begin
+        else if (t2h_clear) begin
           ack_next      = 1'b1;
           active_next   = 1'b0;
           reported_next = 1'b0;
@@ -645,5 +655,10 @@ module pme_pm_engine (
   end
 
   assign pm_status = {obff_code, 2'b00, pm_exit_req, t2h_hold, h2t_hold, mode};
+
+  // Collect the header bytes that no decode reads
+  logic unused_header_bits;
+  assign unused_header_bits = ^{h2t_absorbed_header[127:124], h2t_absorbed_header[119:64], h2t_absorbed_header[55:0],
+                                t2h_absorbed_header[95:64], t2h_absorbed_header[55:0]};
 
 endmodule

@@ -46,6 +46,7 @@ module pme_read_engine #(
   (* keep *) logic [SLOT_BITS-1:0]   stage_head;
   (* keep *) logic [SLOT_BITS:0]     stage_count;
   (* keep *) logic [9:0]             stage_index [STAGE_DEPTH];
+  (* keep *) logic                   head_bank;
 
   function automatic logic [SLOT_BITS-1:0] slot_after(input logic [SLOT_BITS-1:0] slot, input int step);
     int sum;
@@ -58,7 +59,7 @@ module pme_read_engine #(
   logic                 read_bank;
   logic [SLOT_BITS-1:0] second_slot;
   logic [SLOT_BITS-1:0] tail_slot;
-  logic                 head_bank;
+  logic [SLOT_BITS-1:0] next_head;
   logic                 head_write;
   logic                 second_write;
   logic [1:0]           writes;
@@ -66,7 +67,6 @@ module pme_read_engine #(
   assign read_bank = read_index[0];
   assign second_slot = slot_after(stage_head, 1);
   assign tail_slot = slot_after(stage_head, int'(stage_count));
-  assign head_bank = stage_index[stage_head][0];
   assign head_write = stage_count != '0 && !(read_valid && read_bank == head_bank);
   assign second_write = head_write && stage_count >= (SLOT_BITS + 1)'(2) && !read_valid;
   assign writes = 2'(head_write) + 2'(second_write);
@@ -100,6 +100,24 @@ module pme_read_engine #(
   assign issue_last = head_valid && read_pointer[8:0] == head_end;
   assign issue_first = first;
 
+  // Prepare the pointer and count updates, so that only the issue selects
+  logic [9:0] read_pointer_step;
+  logic [9:0] written_less;
+  logic [9:0] written_more;
+  logic [9:0] written_most;
+  logic [9:0] written_next;
+
+  assign read_pointer_step = read_pointer + 10'd1;
+  assign written_less = written - 10'd1;
+  assign written_more = written + 10'd1;
+  assign written_most = written + 10'd2;
+
+  always_comb begin
+    if (second_write) written_next = issue ? written_more : written_most;
+    else if (head_write) written_next = issue ? written : written_more;
+    else written_next = issue ? written_less : written;
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       read_pointer <= 10'd0;
@@ -114,14 +132,14 @@ module pme_read_engine #(
       macro_valid <= 1'b0;
       macro_message <= 1'b0;
     end else begin
-      read_pointer <= read_pointer + 10'(issue);
+      read_pointer <= issue ? read_pointer_step : read_pointer;
       read_valid <= issue;
       read_message <= message_issue;
-      written <= written + 10'(writes) - 10'(issue);
+      written <= written_next;
       credit <= credit + CREDIT_BITS'(release_slot) - CREDIT_BITS'(issue || message_issue);
       if (issue) first <= issue_last;
       message_block <= message_issue;
-      stage_head <= slot_after(stage_head, int'(writes));
+      stage_head <= next_head;
       stage_count <= stage_count + (SLOT_BITS + 1)'(push_valid) - (SLOT_BITS + 1)'(writes);
       macro_valid <= read_valid;
       macro_message <= read_message;
@@ -133,20 +151,34 @@ module pme_read_engine #(
     macro_bank <= read_index[0];
   end
 
+  // Keep the bank of the staging head in a flop, loaded with the bank of the next head
+  assign next_head = slot_after(stage_head, int'(writes));
+
+  always_ff @(posedge clk) begin
+    if (reset) head_bank <= 1'b0;
+    else head_bank <= slot_load[next_head] ? push_index[0] : stage_index[next_head][0];
+  end
+
   for (genvar i = 0; i < STAGE_DEPTH; i++) begin : slot_index
     always_ff @(posedge clk) begin
       if (slot_load[i]) stage_index[i] <= push_index;
     end
   end
 
-`ifndef SYNTHESIS
+  // Arm the checks once a reset has been seen, since state is unknown before it
+  logic checks_armed;
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset)
+      checks_armed <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset && checks_armed) begin
       assert (int'(stage_count) + int'(push_valid) - int'(writes) <= STAGE_DEPTH) else $error("write staging overflow");
       assert (!(issue && !written_ready)) else $error("read before write");
+      assert (stage_count == '0 || head_bank == stage_index[stage_head][0]) else $error("staging head bank wrong");
       assert (!(release_slot && int'(credit) == EGRESS_SLOTS)) else $error("egress credit overflow");
     end
   end
-`endif
 
 endmodule

@@ -56,7 +56,7 @@ module pme_store #(
 
   // Ingress and classifier
   logic             credit_active;
-  logic [2:0][7:0]  header_available;
+  logic [2:0]       header_ready;
   logic [2:0][11:0] data_available;
   logic             consume_valid;
   logic [1:0]       consume_class;
@@ -89,7 +89,7 @@ module pme_store #(
     .beat_accepted     (beat_accepted),
     .vendor_id         (vendor_id),
     .credit_active     (credit_active),
-    .header_available  (header_available),
+    .header_ready      (header_ready),
     .data_available    (data_available),
     .consume_valid     (consume_valid),
     .consume_class     (consume_class),
@@ -130,16 +130,17 @@ module pme_store #(
     .split_np_data   (split_np_data),
     .split_cpl_data  (split_cpl_data),
     .store_empty     (path_empty),
+    .request_data    (consume_data),
     .consume_valid   (consume_valid),
     .consume_class   (consume_class),
-    .consume_data    (consume_data),
     .return_valid    (return_valid),
     .return_class    (return_class),
     .return_data     (return_data),
     .message_return  (absorbed_valid),
     .active          (credit_active),
-    .header_available(header_available),
+    .header_ready    (header_ready),
     .data_available  (data_available),
+    .fc_valid        (fc_valid),
     .fc_p_hdr        (fc_p_hdr),
     .fc_np_hdr       (fc_np_hdr),
     .fc_cpl_hdr      (fc_cpl_hdr),
@@ -147,8 +148,6 @@ module pme_store #(
     .fc_np_data      (fc_np_data),
     .fc_cpl_data     (fc_cpl_data)
   );
-
-  assign fc_valid = credit_active;
 
   // Descriptor queue
   logic       pop;
@@ -327,10 +326,16 @@ module pme_store #(
   // A message still offered by the PM engine counts as pending
   assign path_empty = ingress_empty && !read_busy && egress_empty && !message_valid;
 
-`ifndef SYNTHESIS
   for (genvar copy = 0; copy < 2; copy++) begin : copy_check
+    // Arm the checks once a reset has been seen, since state is unknown before it
+    logic checks_armed;
     always_ff @(posedge clk) begin
-      if (!reset) begin
+      if (reset)
+        checks_armed <= 1'b1;
+    end
+
+    always_ff @(posedge clk) begin
+      if (!reset && checks_armed) begin
         assert (issue[copy] == issue[2]
                 && issue_last[copy] == issue_last[2]
                 && issue_first[copy] == issue_first[2]
@@ -352,6 +357,5 @@ module pme_store #(
       end
     end
   end
-`endif
 
 endmodule
