@@ -8,15 +8,15 @@ include flow/flow.mk
 .PHONY: test function early model clean
 
 # Continuous-integration test: function checks, the flow through placement and its checks
-test: function place early check_floorplan
+test: function repair early check_floorplan
 
 # Run the bench and its mutants on the RTL
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/function
 
 # Judge the placed database's constraints and taps
-early: $(FLOW_BUILD)/place.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/place.odb -j $(SIGNOFF_CORES) --out build/signoff/early
+early: $(FLOW_BUILD)/repair.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/repair.odb -j $(SIGNOFF_CORES) --out build/signoff/early
 
 # Model-check the PM messages and the store pipeline, outside CI
 model:

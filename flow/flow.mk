@@ -18,11 +18,16 @@ define run_stage
 	@cat $(FLOW_LOGS)/$(1).time
 endef
 
-.PHONY: synth floorplan place check_floorplan
+.PHONY: synth floorplan place repair clock global_route route gds images check_floorplan
 
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/floorplan.odb
 place: $(FLOW_BUILD)/place.odb
+repair: $(FLOW_BUILD)/repair.odb
+clock: $(FLOW_BUILD)/clock.odb
+global_route: $(FLOW_BUILD)/global_route.odb
+route: $(FLOW_BUILD)/final.odb
+gds: $(FLOW_BUILD)/final.gds
 
 $(FLOW_BUILD)/synth.v: $(RTL_FILES) flow/synth.tcl $(FLOW_SETUP)
 	$(call run_stage,synth,env RTL_FILES="$(RTL_FILES)" $(YOSYS) -c flow/synth.tcl)
@@ -32,6 +37,41 @@ $(FLOW_BUILD)/floorplan.odb: $(FLOW_BUILD)/synth.v flow/floorplan.tcl flow/scan.
 
 $(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/floorplan.odb flow/place.tcl $(FLOW_SETUP) $(FLOW_CONSTRAINTS)
 	$(call run_stage,place,$(OPENROAD) $(OPENROAD_ARGS) flow/place.tcl)
+
+$(FLOW_BUILD)/repair.odb: $(FLOW_BUILD)/place.odb flow/repair.tcl $(FLOW_SETUP) $(FLOW_CONSTRAINTS)
+	$(call run_stage,repair,$(OPENROAD) $(OPENROAD_ARGS) flow/repair.tcl)
+
+$(FLOW_BUILD)/clock.odb: $(FLOW_BUILD)/repair.odb flow/clock.tcl $(FLOW_SETUP) $(FLOW_CONSTRAINTS)
+	$(call run_stage,clock,$(OPENROAD) $(OPENROAD_ARGS) flow/clock.tcl)
+
+$(FLOW_BUILD)/global_route.odb: $(FLOW_BUILD)/clock.odb flow/global_route.tcl $(FLOW_SETUP) $(FLOW_CONSTRAINTS)
+	$(call run_stage,global_route,$(OPENROAD) $(OPENROAD_ARGS) flow/global_route.tcl)
+
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/global_route.odb flow/route.tcl $(FLOW_SETUP) $(FLOW_CONSTRAINTS)
+	$(call run_stage,route,$(OPENROAD) $(OPENROAD_ARGS) flow/route.tcl)
+
+# Stream the routed DEF with the kit's cells as instances
+# The layer map is the platform's. LEF paths in the technology file count from the DEF's folder.
+# The fakeram macros have no layout in the kit and stay empty cells.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+KLAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb
+	@echo "Running gds"
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(FLOW_BUILD)/klayout.lyt --lef-files $(KLAYOUT_LEFS) --reference-dir $(FLOW_BUILD)
+	GDS_ALLOW_EMPTY='fakeram7_.*' klayout -zz -rd design_name=easterly_pme -rd in_def=$(FLOW_BUILD)/final.def \
+	  -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(FLOW_BUILD)/klayout.lyt \
+	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_LOGS)/gds.log 2>&1 || \
+	  { tail -n 20 $(FLOW_LOGS)/gds.log; echo "gds failed, see $(FLOW_LOGS)/gds.log"; exit 1; }
+
+# Layout pictures of the placed and the routed block
+images: $(FLOW_BUILD)/place.odb $(FLOW_BUILD)/final.gds flow/images.tcl flow/images.py
+	$(call run_stage,images,$(OPENROAD) $(OPENROAD_ARGS) flow/images.tcl)
+	klayout -zz -rd stages="place final" -r flow/images.py
 
 check_floorplan: $(FLOW_BUILD)/place.odb scripts/check_floorplan.tcl
 	$(OPENROAD) $(OPENROAD_ARGS) scripts/check_floorplan.tcl

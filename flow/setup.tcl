@@ -150,6 +150,37 @@ proc set_wire_parasitics {} {
   set_wire_rc -clock -layer M5
 }
 
+# Share of standard cells in each threshold flavour
+proc report_flavour_share {} {
+  global vt_flavours
+  set counts {}
+  set total 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} {
+      continue
+    }
+    if {[regexp {_ASAP7_75t_(\w+)$} [$master getName] -> vt]} {
+      dict incr counts $vt
+      incr total
+    }
+  }
+  foreach vt $vt_flavours {
+    set count [expr {[dict exists $counts $vt] ? [dict get $counts $vt] : 0}]
+    puts [format "flavour %-2s %6d cells %5.1f%%" $vt $count [expr {100.0 * $count / $total}]]
+  }
+}
+
+# Worst slack of each clock at each corner
+proc report_corner_slack {} {
+  foreach scene [sta::scenes] {
+    puts "Corner $scene, setup"
+    report_checks -scenes $scene -path_delay max -format slack_only
+    puts "Corner $scene, hold"
+    report_checks -scenes $scene -path_delay min -format slack_only
+  }
+}
+
 # Timing and design figures of a stage
 proc report_stage {stage} {
   global report_dir
@@ -157,6 +188,9 @@ proc report_stage {stage} {
   report_tns -digits 1 > $file
   report_wns -digits 1 >> $file
   report_worst_slack -max -digits 1 >> $file
+  report_worst_slack -min -digits 1 >> $file
+  tee -file $file -append -quiet report_corner_slack
+  tee -file $file -append -quiet report_flavour_share
   tee -file $file -append -quiet report_design_area
   report_check_types -max_slew -max_capacitance -max_fanout >> $file
   report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {fanout cap slew} -digits 1 >> $file

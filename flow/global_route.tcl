@@ -1,0 +1,33 @@
+# Global routing
+
+source flow/setup.tcl
+set_thread_count $thread_count
+read_libraries {slow fast}
+read_db $build_dir/clock.odb
+
+set ::clock_tree_built 1
+read_constraints func
+set_wire_parasitics
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_dont_use $dont_use_cells
+
+# Route globally
+# The router stops with GRT-0116 on overflow, and the congestion report then shows where.
+set_global_routing_layer_adjustment [join $signal_layers -] 0.25
+global_route -congestion_report_file $report_dir/congestion.rpt -congestion_iterations 50 -verbose
+
+# Time on the global routes
+estimate_parasitics -global_routing
+report_stage global_route
+
+# Stop short of detailed routing unless timing is nearly met
+# Detailed routing takes most of an hour at this size, and setup usually comes out 20 to 45 ps
+# better afterwards, so up to 50 ps of setup and 5 ps of hold are let through.
+# The timer returns seconds.
+set setup_slack [expr {[sta::worst_slack_cmd max] * 1e12}]
+set hold_slack [expr {[sta::worst_slack_cmd min] * 1e12}]
+puts [format "Global route: worst setup slack %.1f ps, worst hold slack %.1f ps" $setup_slack $hold_slack]
+write_db $build_dir/global_route.odb
+if {$setup_slack < -50 || $hold_slack < -5} {
+  error "timing is too far from met for detailed routing"
+}
