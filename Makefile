@@ -5,7 +5,7 @@ SIGNOFF_CORES ?= 8
 
 include flow/flow.mk
 
-.PHONY: test function early model clean
+.PHONY: test function early model picture clean
 
 # Continuous-integration test: function checks, the flow through placement and its checks
 test: function repair early check_floorplan
@@ -24,3 +24,8 @@ model:
 
 clean:
 	rm -rf build/flow build/signoff build/model
+
+# Draw the small layout picture of the repaired placement for the README
+picture: $(FLOW_BUILD)/repair.odb
+	PICTURE_DATABASE=$(FLOW_BUILD)/repair.odb PICTURE_BOXES=$(FLOW_BUILD)/reports/boxes.txt $(OPENROAD) $(OPENROAD_ARGS) scripts/layout_boxes.tcl
+	python3 scripts/layout_picture.py $(FLOW_BUILD)/reports/boxes.txt runs/images/place.png

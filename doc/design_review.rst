@@ -1,15 +1,17 @@
 Easterly-PME design review
 ==========================
 
-The specification was reviewed before any design work by reviewers who had no part in writing it and who had only
-the requirements and the specification. They worked concrete cases through it, recomputed its budgets and reported
-only faults that they could show with a failing case. A second review of the PM engine, the crossings and the
-resets followed, with the same rules. Every accepted finding was fixed in the specification before the RTL was
-written. The tables keep each finding with its severity, its fix or the reason for none, and the test or run that
-covers it.
+The specification was reviewed before any design work, from the requirements and the specification alone. Each
+finding is a concrete case worked through the specification or a budget recomputed, and only faults shown by a
+failing case were kept. A second review covered the PM engine, the crossings and the resets with the same rules.
+Every accepted finding was fixed in the specification before the RTL was written. The two protocol models then
+found seven more counterexamples, listed in the third table with their state in the RTL as built. The tables keep
+each finding with its severity, its fix or the reason for none, and the run that covers it.
 
-A bench run is named as the testbench prints it, a flow run by its stage and report, and a model by its Murphi
-file.
+A bench run is named by its ``+test`` argument, for example ``+test=pm``. A flow run is named by its number in
+the runs record, the floorplan check by ``make check_floorplan`` and the early sign-off by ``signoff run --early``.
+A model is named by its title in the specification, section Protocol models. A row that no run covers yet says
+so.
 
 First review
 ------------
@@ -29,51 +31,57 @@ First review
        returning 0 leaks non-posted credits until traffic stops.
      - high
      - The descriptor carries the data credits charged at ingress, and exactly that is returned.
-     - Bench run (run name to follow): reads, configuration writes and messages with and without data in every
-       class for longer than one credit wrap, limits checked against a buffer model in every cycle.
+     - ``+test=credits`` sends 1,600 TLPs each way of 14 kinds, with and without data, in every class, until every
+       class has wrapped (at least 256 headers and 4,096 data credits returned). The reference model checks each
+       credit return against its charge and the buffer bound in every cycle.
    * - R2
      - A registered output ready cannot pop the beat sent at the next edge, so a beat is repeated or the port
        sends only every other cycle (500 beats per 1,000 cycles, a drain of about 1,030 cycles).
      - high
      - ``host_out_ready`` and ``tun_out_ready`` go straight to the output clock-gate enables and the FIFO pop,
        the only unregistered ports (441 ps on the east edge).
-     - Workload figures ``h2t_beats_per_kcycle`` and ``t2h_beats_per_kcycle`` of 1000. Bench run (run name to
-       follow) with random output ready, no beat lost or repeated. Placed timing of both ready paths (run name to
-       follow).
+     - ``+test=workload`` prints ``h2t_beats_per_kcycle`` and ``t2h_beats_per_kcycle`` and fails below 1000.
+       ``+test=random_ready`` runs random, bursty and held-low output ready, with no beat lost or repeated. The
+       ready paths had 5 ps of slack in run 1 (first placement, ideal clocks, no repair). Their timing with a
+       clock tree is open and not yet run.
    * - R3
      - With a PASID prefix and 48 bytes of data, 292 posted writes need 584 beats, while the old rule of
        1 + floor(d/4) beats per TLP admitted them in 511. Held TLPs are overwritten.
      - high
      - The largest admitted overhead is 36 bytes, so the store keeps 1.5 H + D/4 <= 512 beats over the
        advertised credits. Length enforcement (R9) stops a TLP at its charged length.
-     - Bench run (run name to follow): a held store filled with 2-beat TLPs of four prefix DWs, a digest and
-       32 bytes of data to exactly 512 beats, then one more TLP that must find no credit.
+     - In ``+test=credits`` with the full-store split, each store is filled with worst-overhead TLPs to 512 beats
+       behind a grant (PCI-PM L1 for H2T, L0s for T2H). All classes then advertise 0, and one worst TLP per class
+       sent without credit is dropped and counted. ``+test=workload`` fills both stores to 512 beats the same
+       way.
    * - R4
      - With a read issued in every cycle there is no slot for an LTR message between TLPs, or its FIFO entry
        overflows the egress when ready falls in that cycle.
      - medium
      - A pending message makes the read engine skip one issue at the next TLP boundary and counts as a beat in
        flight.
-     - Bench run (run name to follow): LTR updates and PM messages during back-to-back 5-beat and 1-beat TLPs
-       with random output ready. Each message appears between TLPs within a bounded time, and no beat is lost.
+     - ``+test=messages`` runs 24 rounds of 12 back-to-back 5-beat and 1-beat TLPs each way at 70% ready, with LTR,
+       OBFF and far-end PM messages in every round. Messages appear only between TLPs, and every LTR change is
+       delivered within 400 cycles. The store pipeline model covers message insertion cycle by cycle.
    * - R5
      - Timer start and stop sent as toggles from core_clk to ref_clk merge within one ref_clk period, so a timer
        misses a stop and expires early. A ``ref_rst_n`` alone turns the expiry toggle back and fakes an expiry.
      - high
      - Each timer's wanted state (run bit, 2-bit generation) crosses as a held bus with request and acknowledge.
        Expiries carry their generation, and both ends of a crossing go idle while either domain is in reset.
-     - Bench run (run name to follow): idle and busy toggled in every pattern within one ref_clk period.
-       Bench run (run name to follow): ``ref_rst_n`` alone during a negotiation, no spurious ``pm_nak``. The PM
-       message model includes the time-out.
+     - ``+test=timers`` sends 40 patterns of single-beat T2H TLPs within 11 core cycles, each probed by L0s requests
+       that must be refused before the limit and granted after it, and ``ref_rst_n`` alone for 100 ns at 5
+       points of a pending PCI-PM L1 negotiation, which must end in ``pm_ack``. The PM message model treats the
+       time-out as free to fire at any time.
    * - R6
      - An L1 enter request sent during an H2T drain overtakes held TLPs. The far end accepts, the store can never
        empty and the controller is never answered, or L1 is granted on an acceptance that a wake cancelled.
      - high
      - Enter requests go out only when both paths are empty. An H2T beat before the grant cancels the entry with
        ``pm_nak`` and a wake request.
-     - PM message model with a request colliding with traffic and with a far-end wake, and each counterexample
-       as a bench run (run names to follow). Bench run (run name to follow): ``pm_req`` during a back-pressured
-       drain.
+     - PM message model, with requests colliding with traffic and with far-end wakes. ``+test=pm`` places requests
+       during a back-pressured H2T drain and during T2H traffic, an H2T beat 0 to 23 cycles after ``pm_req``, and
+       a far-end wake 0 to 15 cycles after ``pm_req``.
    * - R7
      - A late macro offset of 150 ps puts the macros at about 430 ps of insertion, above 350 ps, buys no setup on
        loops that close through their own copies, and costs about 440 um2 of hold buffers, most of the
@@ -81,45 +89,49 @@ First review
      - high
      - No offset in the first schedule. The macros are a group planned level with the flops. An offset is added
        only where placed timing needs it, within 350 ps of insertion, with its own plan at SS and FF.
-     - Skew-schedule report at SS and FF after clock tree synthesis and after routing (run name to follow), and
-       the hold-buffer share report (run name to follow).
+     - Open and not yet run. The skew schedule at SS and FF and the hold-buffer share need a clock tree that
+       meets the plan. Run 3 (first clock tree) missed it, with 579 ps of core_clk insertion and 349 ps of skew,
+       and was stopped.
    * - R8
      - About 16,000 scan flops with muxes, repeaters and hold buffers give about 8,400 um2 of cells, so the
        earlier core of 210 x 294 um is 52% utilized, not 50%.
      - medium
      - The core is planned at about 214 x 300 um, and the first synthesis fixes the outline.
-     - Utilization of the placed design from the floorplan-target check (run name to follow). The outline
-       recorded at RTL freeze.
+     - ``make check_floorplan`` on run 1 (first placement, 66,675 placed cells) reads 51.5% utilization and
+       meets every floorplan target. The outline of 220.32 x 308.88 um was fixed from the first synthesis.
    * - R9
      - A tunnel TLP loses its eop and the next sop comes at beat 130. The 7-bit length wraps to 2 and 65
        uncharged beats overwrite held TLPs.
      - medium
      - Ingress ends a TLP at the beat count its header implies, or at an early sop, with a forced eop, drops the
        beats up to the next sop and counts the event.
-     - Bench run (run name to follow): a missing eop, an early sop and an eop beyond the header's length on both
-       ingress ports. The store's content and the limits stay correct.
+     - ``+test=malformed`` sends a missing eop, an eop beyond the header's length, an early sop and the 2-beat TLP
+       with the next sop at beat 130, on both ingress ports. Output content, error counters and credits agree
+       with the reference model.
    * - R10
      - After the host has consumed 200 posted headers, a ``core_rst_n`` alone restarts the tracker at 64, and
        the host computes 119 free credits or waits forever.
      - medium
      - ``host_fc_valid`` and ``tun_fc_valid`` are low while core_clk logic is in reset and until the tracker
        initialises. The sender restarts its counts when valid rises.
-     - Bench run (run name to follow): ``core_rst_n`` alone in mid-traffic. No port accepts a transfer in reset,
-       valid drops, and traffic resumes with fresh counts after valid rises.
+     - ``+test=resets`` runs three rounds of ``core_rst_n`` alone in traffic after more than 200 posted headers. No
+       input is taken in reset, ``fc_valid`` stays low until the configuration has arrived, and traffic resumes
+       with fresh counts.
    * - R11
      - The pass-through table read at edge 4 while the drain text read at edge 3, which gave two different
        read-to-send counts.
      - low
      - Issue is the loading of the loop registers, one edge before the macro read. One read-to-send count of 4
        gives both figures and the egress FIFO depth.
-     - Workload figures ``pass_latency_cycles`` and ``h2t_drain_cycles``.
+     - ``+test=workload`` prints ``pass_latency_cycles`` and ``h2t_drain_cycles`` and fails above 8 and 520.
    * - R12
      - With a 350 ps tree rooted on the west edge, an east output register appeared to miss the 470 ps budget by
        50 ps.
      - none
      - Not a fault. Port budgets count from the mean clock arrival at the port registers, so insertion delay does
        not enter them. The spread of the port registers is limited instead.
-     - Sign-off clocks and port-budget items in both modes.
+     - ``signoff run --early`` checks the clocks and port budgets. Its constraint checks pass in both modes only
+       once the project's sign-off configuration carries port budgets for shift mode, which is open.
 
 Second review
 -------------
@@ -138,30 +150,30 @@ Second review
        grant lets the host link leave L0 with the TLP in flight, which is then stuck behind the hold.
      - high
      - L1 and L0s are granted only once the T2H path is empty. After an accept the engine waits in grant wait.
-     - Bench run (run name to follow): L1 and L0s requests with T2H TLPs arriving in each cycle around the far
-       end's accept.
+     - PM message model. In ``+test=pm`` an accept arrives after a 65-beat completion with ``host_out_ready``
+       low for 300 cycles, so ``pm_ack`` must follow the last completion beat.
    * - C2
      - Right after ``pm_ack`` the controller still reports L0 for a few cycles. The engine takes it as an exit,
        releases T2H into a link that is entering L1, or sends a needless wake.
      - high
      - After a grant, an L0 report is ignored until the controller has reported the granted state.
-     - Bench run (run name to follow): the controller reports L0 for several cycles after ``pm_ack`` before the
-       granted state.
+     - In ``+test=pm`` the controller reports L0 for 40 cycles after the L1 and the L0s grants.
    * - C3
      - After a response time-out, a cancelled entry or a core reset, H2T traffic is released to a far end that may
        have entered L1, and the TLPs are lost.
      - high
      - H2T is held from the enter request until an enter reject or a wake acknowledge. A wake request is sent
        after a time-out, a cancel and a core reset.
-     - PM message model, and bench run (run name to follow): far end slower than the response time-out,
-       ``core_rst_n`` during ENTRY and in L1.
+     - PM message model. ``+test=pm`` runs an accept 700 cycles late with a 300 ns time-out, a silent far end, a
+       wake acknowledge held for 1.5 us and a core reset while the far end is in L1.
    * - C4
      - The asynchronous assertion of a reset reached synchronous-reset flops directly, so flops sampled an edge
        that is asynchronous to their clock and came out of the same reset on different edges.
      - high
      - Two plain flops after each reset synchronizer drive every synchronous reset of the domain.
-     - Clock-domain crossing check of sign-off. Bench run (run name to follow): each reset at its minimum length,
-       alone and together, from a random state.
+     - ``+test=resets`` (each reset alone in traffic) and ``+test=timers`` (``ref_rst_n`` alone for 100 ns).
+       Every run starts with the three resets together. Resets of exactly 100 ns for every domain and the
+       clock-domain crossing check of sign-off are open and not yet run.
    * - C5
      - The 2-bit generation advanced on every restart, so four restarts inside one handshake wrapped it and a
        stale expiry matched the current generation, which granted L0s or L1 early or timed out a good
@@ -169,8 +181,8 @@ Second review
      - medium
      - The generation advances once per handshake that carries a new state. An expiry is dropped while a restart
        waits to be sent or acknowledged.
-     - Bench run (run name to follow): bursts of restarts within one ref_clk period, with expiries arriving
-       in each cycle of a handshake.
+     - ``+test=timers`` sends four single-beat TLPs in a row at 64 offsets around the expiry of a 50 ns timer, each
+       probed by an L0s request that must be refused.
    * - C6
      - After a reset of one domain alone, the configuration and timer states were not sent again because they
        had not changed, so the core ran on reset values and the timers never started. The trackers advertised
@@ -178,5 +190,79 @@ Second review
      - high
      - Each crossing sends its current state when both domains are out of reset. ``fc_valid`` stays low until
        the configuration has arrived.
-     - Bench run (run name to follow): each reset alone in mid-traffic with a non-default configuration, and an
-       access in the first cycle after each reset ends.
+     - ``+test=resets`` asserts each reset alone in traffic with a non-default split, and an APB access in the first
+       cycle after each reset. ``fc_valid`` stays low until the configuration arrives and then shows the
+       programmed split, and ``MSG_CONFIG`` is sent again.
+
+Model counterexamples
+---------------------
+
+The PM message model and the store pipeline model were written from the specification before the RTL, and each
+counterexample below was then checked again on the RTL as built. Counterexamples 1 and 2 were present in a narrow
+form and are fixed in the PM engine. Counterexamples 3 and 7 are not present in the RTL. Counterexamples 4, 5 and
+6 are open and are stated as known limitations in the specification, section Known limitations of the PM engine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 27 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - M1
+     - A T2H or H2T beat is accepted in the cycle before a PM decision, while the registered empty flag still
+       reads empty. L0s is granted with a T2H TLP in the store, or an L1 entry overtakes an H2T beat.
+     - high
+     - Fixed in the PM engine. A beat accepted in the cycle before a decision counts as not empty. Only a beat
+       accepted on the decision edge itself escapes, as the specification, section PM engine, states.
+     - PM message model. ``+test=pm`` sends an H2T beat 0 to 23 cycles after ``pm_req``. No bench run yet
+       places a T2H beat exactly one cycle before an L0s decision.
+   * - M2
+     - An H2T beat is accepted one cycle before the L1 grant in grant wait. L1 is granted with an H2T TLP held,
+       which waits until the host wakes.
+     - high
+     - Fixed in the PM engine. The grant-wait cancel also looks at the beat accepted in the cycle before.
+     - PM message model. ``+test=pm`` sends an H2T beat 0 to 23 cycles after ``pm_req``. No bench run yet places a
+       beat in the cycle before a grant that T2H traffic delays.
+   * - M3
+     - A far-end wake request arrives in grant wait. The engine acknowledges it and then grants L1, so the engine
+       is in L1 and the far end in L0, and far-end TLPs wait with no exit request.
+     - high
+     - Not present in the RTL. A far-end wake request in grant wait gets the acknowledge, ``pm_nak``, releases
+       H2T and returns to L0.
+     - PM message model. ``+test=pm`` sends far-end wakes 0 to 15 cycles after ``pm_req``.
+   * - M4
+     - PM answers carry no request identity. After a response time-out the engine repeats its wake request, and
+       an answer to an earlier request can end a later WAKING or ENTRY early. H2T may then be released to a far
+       end still in L1, or L1 taken on an accept meant for an earlier enter request.
+     - high
+     - Open. The model's fix is a request number in byte 13 that the far end copies into its answer. Until it
+       is adopted, the response time-out must be longer than the far end's worst answer time.
+     - ``+test=pm`` runs a far end slower than the time-out, but no run yet lets a stale answer meet a later
+       wait. Open and not yet run.
+   * - M5
+     - A core reset falls between a grant and the controller's report of the granted state. After the reset the
+       engine no longer knows of the grant and forwards T2H TLPs to a host link in L0s or L1, with no exit
+       request.
+     - high
+     - Open. The model's fix holds T2H for a bounded time after a core reset and afterwards whenever the link
+       does not report L0. Until then a core reset alone must not be asserted while a grant may be in force.
+     - Open and not yet run (``core_rst_n`` alone 1 to 4 cycles after ``pm_ack`` of L0s and L1, then T2H
+       traffic).
+   * - M6
+     - Two core resets in quick succession during an L1 entry. Answers from before a reset are taken as answers
+       to the requests sent after it, with the same effects as M4.
+     - medium
+     - Open. The model's fix is a set of duties of the tunnel engine when ``tun_fc_valid`` falls, listed in the
+       specification, section Known limitations of the PM engine.
+     - Open and not yet run (two core resets 2 to 10 cycles apart during an L1 entry).
+   * - M7
+     - The egress free count shows an item leaving the read data register one cycle late, so the read engine
+       issues one item too many and the egress FIFO overflows when output ready stays low.
+     - high
+     - Not present in the RTL. The read engine holds an egress place from the issue until the item has left the
+       output port register.
+     - Store pipeline model. ``+test=random_ready`` (ready held low for 1,500 cycles while 200 TLPs queue) and
+       ``+test=messages``.

@@ -98,7 +98,9 @@ synchronizers are bypassed and the pins drive the resets directly.
 
 A reset of one domain alone is allowed. Its effects at the ports are given in the specification, section Reset of
 one domain alone. A core reset loses every TLP stored in the block, so the chip's recovery must treat it like a
-link reset of the tunnelled device.
+link reset of the tunnelled device. Do not assert ``core_rst_n`` alone while a PM grant may be in force, because
+the block then loses the grant and forwards tunnel traffic to a host link in L0s or L1 (specification, section
+Known limitations of the PM engine).
 
 Credits after a reset
 ---------------------
@@ -120,7 +122,13 @@ block sends nothing until its core has received the configuration, and it recogn
 vendor ID in ``MSG_CONFIG``. After a reset of both the core and the register file that vendor ID is 0, so the far
 end must send and accept PM messages with vendor ID 0 until software has written ``MSG_CONFIG``. The far end must
 answer each enter request and each wake request, because the block waits for the answer and repeats its wake
-request on every response time-out.
+request on every response time-out. PM answers carry no request identity, so program ``RESPONSE_TIMEOUT`` longer
+than the far end's worst answer time.
+
+When the block's ``tun_fc_valid`` falls, the tunnel engine must apply but not answer the PM requests it took
+before, drop the answers it has not yet acted on (a wake acknowledge still ends its own wake), and withdraw its
+own unanswered request, counting an enter request as rejected. It keeps at most one request of its own
+outstanding at any time. The interface document, section PM protocol, lists the same duties.
 
 Scan
 ----

@@ -378,6 +378,17 @@ carries nothing, not even an LTR message. ``PM_STATUS`` shows both holds.
 * A request for L1 sends an enter request on ``tun_out``, and the answer on ``pm_ack`` or ``pm_nak`` depends on the
   far end's reply on ``tun_in``. The conditions of each answer are in the specification, section PM engine.
 
+The PM engine has three known limitations, given with their conditions in the specification, section Known
+limitations of the PM engine. You keep the system out of them as follows.
+
+* Do not assert ``core_rst_n`` alone while a PM grant may be in force. A core reset between ``pm_ack`` and the
+  report of the granted state lets T2H TLPs reach a host link in L0s or L1.
+* Program ``RESPONSE_TIMEOUT`` longer than the far end's worst answer time. PM answers carry no request identity,
+  so an answer to a request that the time-out has already repeated can end a later wait early.
+* When ``tun_fc_valid`` falls, the tunnel engine applies but does not answer the PM requests it took before, drops
+  the answers it has not yet acted on (a wake acknowledge still ends its own wake), withdraws its own unanswered
+  request (an enter request counts as rejected), and keeps at most one request of its own outstanding.
+
 APB protocol
 ------------
 

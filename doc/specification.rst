@@ -8,10 +8,16 @@ state, replays them in arrival order on wake, and answers the link controller's 
 behalf of the remote device. It negotiates each transition with the far end by control messages in the tunnel
 stream, sends LTR messages from a cached value and absorbs OBFF messages.
 
-The block is one flat level, ``easterly_pme``, built for ASAP7 at 1.0625 GHz with about 48,000 placed cells and
+The block is one flat level, ``easterly_pme``, built for ASAP7 at 1.0625 GHz with about 67,000 placed cells and
 12 SRAM macros. Its ports and registers are listed in the interface document, which is the reference that you
 verify against. This document gives the function, the derivation of every size and margin, the floorplan and the
 clocking.
+
+The planned size was about 48,000 cells before the first synthesis. Run 1 of the runs record gave 59,446 cells
+after synthesis (59,434 standard cells and 12 macros) with ``STAGE_DEPTH`` 2, and 66,675 placed cells once
+placement had added its port and repair buffers. A ``STAGE_DEPTH`` of 3 adds a 512-bit staging entry in each half of
+each store and moves the size further from the plan, so ``STAGE_DEPTH`` stays 2 and the planned size is about
+67,000 placed cells.
 
 Directions and stores
 ---------------------
@@ -31,7 +37,7 @@ below.
      - Port register, a 2-entry skid buffer so that ready comes from a flop, the TLP classifier, length
        enforcement and the credit check.
    * - Write staging
-     - A FIFO of ``STAGE_DEPTH`` beats (2 planned, 2 or 3 accepted), split into a low and a high half placed
+     - A FIFO of ``STAGE_DEPTH`` beats (2, see the size above), split into a low and a high half placed
        beside their macros.
    * - Wake buffer
      - Four ``fakeram7_256x256`` macros behind the ``pme_wake_buffer`` wrapper, 512 beats (32 KB).
@@ -222,8 +228,8 @@ Every latency figure follows from it.
   the drain, so the 512th beat of a full store is sent at 7 + 511 = 518. The limit of ``h2t_drain_cycles`` is 520,
   a margin of two cycles.
 
-Both figures hold for TLPs sent without gaps inside them (section Length enforcement). The workload run of the
-testbench measures them.
+Both figures hold for TLPs sent without gaps inside them (section Length enforcement). The bench's run
+``+test=workload`` measures both and fails above the limits.
 
 A read must issue in every cycle of a drain, across TLP boundaries and through runs of single-beat TLPs, or the
 margin is lost. That is why the next-beat address (read pointer, bank conflict and stall) and the descriptor select
@@ -423,9 +429,16 @@ until the core has received its configuration.
 
 A path is empty when nothing is between its ingress port register and its output port register, no TLP is partly
 received, and no message is pending for its egress. The engine registers every store signal once before it
-decides, and it treats a path as quiet when the store reports it empty and no beat was accepted in the two cycles
-before, so a beat taken around a decision is never missed. A beat that arrives after the decision is handled by the
-state it leads to. Absorbed messages count as beats here.
+decides, so the registered empty flag describes the cycle before the decision cycle. A beat accepted in that
+cycle sits in the port register during the decision cycle, which the flag does not yet show. A path is therefore
+quiet for a decision on edge D when the store reported it empty in the cycle before the decision cycle and no beat
+was accepted on edges D-3 to D-1. A beat accepted in the cycle before a decision counts as not empty. Absorbed
+messages count as beats here.
+
+Only a beat accepted on the decision edge D itself escapes the decision, and the state the decision leads to
+handles it. In L0s a T2H beat raises ``pm_exit_req`` two edges later. In L1 an H2T beat is held in the H2T store
+until the host side wakes, and no H2T TLP reaches the far end in L1. A T2H beat on edge D of an L1 grant can only
+come from a far end that sends after its own enter accept.
 
 Request rules
 ~~~~~~~~~~~~~
@@ -639,6 +652,45 @@ request carries the reset ``MSG_CONFIG``, with both IDs 0, so the far end must t
 until software writes ``MSG_CONFIG``. An absorbed PM message with an unknown kind, and an accept or reject that no
 state waits for, are ignored.
 
+Known limitations of the PM engine
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The PM message model found three weaknesses that the RTL as built still has (design review, M4 to M6). Each
+arises only under the condition stated, and you must keep the system out of it until the protocol changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Limitation
+     - Condition and effect
+     - What you must ensure
+   * - Stale far-end answers after a time-out resend (M4)
+     - PM messages carry no request identity, and the engine takes any answer of the kind it waits for. When
+       the response time-out fires before the far end answers, the engine sends its wake request again, and the
+       answer to the earlier request can end a later WAKING or ENTRY early. H2T may then be released to a far
+       end still in L1, or L1 taken on an accept meant for an earlier enter request.
+     - ``RESPONSE_TIMEOUT`` longer than the far end's worst answer time. A time-out is a recovery path and may
+       misbehave.
+   * - Core reset between a grant and the controller's report (M5)
+     - A core reset after ``pm_ack`` and before the controller reports the granted state loses the engine's
+       record of the grant. The engine restarts in WAKING and then L0, and it forwards T2H TLPs to a host link
+       in L0s or L1 without raising ``pm_exit_req``, until the controller reports L0 again.
+     - No ``core_rst_n`` alone while a PM grant may be in force.
+   * - Stale answers across two core resets (M6)
+     - After each core reset the engine starts with the same wake request. An answer from before a reset that is
+       still in the far end or the tunnel is taken by the new WAKING or ENTRY, and a far-end request taken before
+       the reset is answered after it or not at all.
+     - When ``tun_fc_valid`` falls, the tunnel engine applies but never answers the requests it took before,
+       drops the answers it has not yet acted on (a wake acknowledge still ends its own wake), withdraws its own
+       unanswered request (an enter request counts as rejected), and keeps at most one request of its own
+       outstanding.
+
+The model's fixes are a request number in byte 13 of every enter and wake request, copied by the far end into
+its answer, for M4 and M6, and a T2H hold after a core reset for a bounded report delay, then whenever the link
+does not report L0 outside a granted state, for M5. Both change the message format or the controller's duties
+and are not built.
+
 LTR and OBFF
 ~~~~~~~~~~~~
 
@@ -834,9 +886,10 @@ the pin rises, that is at L + 4 T_A for a reset of length L, so the crossing is 
      - the other 10 ns clock
      - 10 + 4 x 10 = 50 ns
 
-The minimum length of each reset is 100 ns with all three clocks running, twice the worst bound, which is the
-crossing between apb_clk and ref_clk. The same length holds when the resets are asserted together, since a
-domain's own pipeline needs only 3 of its edges. A shorter pulse may be seen by one domain and missed by another.
+The minimum length of each reset is 100 ns with all three clocks running. The worst bound is 50 ns, for the
+crossing between apb_clk and ref_clk, so the margin is two. The same length holds when the resets are asserted
+together, since a domain's own pipeline needs only 3 of its edges. A shorter pulse may be seen by one domain
+and missed by another.
 
 Protocol models
 ---------------
@@ -863,18 +916,65 @@ at the smallest sizes at which requests collide. ``make model`` runs both models
      - Beats leave in order and unchanged, no beat or descriptor is overwritten before it is read, no FIFO
        overflows, no message goes inside a TLP, and a drain issues in every cycle.
 
-The models leave out the data values, the credit tracker, the timers' counts (a time-out is a free event) and the
-register file. Their state counts and run times are to be measured with ``make model``.
+``make model`` runs rumur 2025.02.02 with 4 verifier threads and a limit of 300 s per verifier, and it fails on
+any error, time-out or missing "No error found" line. Both models pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 48
+
+   * - Model
+     - States
+     - Rules fired
+     - Time
+   * - PM messages
+     - 1,277,028
+     - 47,331,704
+     - 115 s, about 30 s of safety checks and the rest the liveness proof, which rumur runs on one thread
+   * - Store pipeline
+     - 3,949,900
+     - 31,210,824
+     - 65 s
+
+The whole ``make model`` takes 3 min 7 s, which leaves margins of 2.6 and 4.6 to the limit. The liveness check of
+the PM model asks that a quiet state with every request answered is reachable from every state. It shows that
+no deadlock exists, not that the quiet state is always reached under fairness.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Model
+     - What it leaves out
+   * - PM messages
+     - LTR messages and the LTR slot, OBFF, the byte-level format, credits, the ref_clk timers and their
+       crossing (the time-out and the idle expiry are free inputs, so R5 and C5 are covered only as events that
+       may fire at any time), the reserved request kind, the enables (folded into the idle expiry), TLP lengths
+       (a TLP is one item), far-end reset and the register file.
+   * - Store pipeline
+     - Byte enables, classification, credit classes and the split, absorbed messages, length enforcement and
+       early sop (every beat has a correct eop), the byte rule, ``credit_enable``, reset, the unknown macro
+       output after a low chip enable, and the copies of the loop registers. Hold rises only on an empty path,
+       as the PM engine guarantees. A stall check of 8 cycles replaces a liveness proof, which would not finish
+       in time.
+
+The PM model carries the two fixes that are not built, the request number in byte 13 and the tunnel engine's
+duties at a core reset, so it passes while the RTL keeps the limitations of section Known limitations of the PM
+engine. Changing one constant shows each model's margin. With four request numbers instead of five the PM model
+finds an aliased answer, because up to five requests can be in flight. With an egress of 3 places the store model finds a drain that skips an issue, and 4 and 5 pass.
+The model's egress bypasses the output port register, so these depths do not replace the 6 places derived in
+section Egress FIFO depth, whose rate ``+test=workload`` checks.
 
 Each rule that a model showed to be needed is in this specification. Its counterexample is replayed by switching
-the rule off in the model, and it is covered by a testbench run named in the design review.
+the rule off in the model. The design review, section Model counterexamples, lists all seven with their state in
+the RTL and the run that covers each.
 
-* A path counts as empty only when no beat was accepted just before (the quiet path of section PM engine).
-  Without it an L1 enter request can overtake a beat taken in the same cycle.
+* A path counts as empty only when no beat was accepted in the cycle before the decision (section PM engine).
+  Without it L0s is granted with a T2H TLP in the store, or an L1 enter request overtakes an H2T beat.
 * An H2T beat in grant wait cancels the entry as in ENTRY, and a far-end wake request in grant wait ends it with
   ``pm_nak``. Without them L1 is granted on an acceptance that traffic or a wake has already cancelled.
-* A beat counts as in flight until the registered free count of the egress includes it (section Egress FIFO
-  depth). Without it the egress FIFO overflows when output ready falls.
+* A beat or message keeps its egress place from its issue until the read engine has seen it leave the output
+  port register (section Egress FIFO depth). Without it the egress FIFO overflows when output ready falls.
 
 Register file
 -------------
@@ -928,13 +1028,14 @@ Outline
 The macros take 23,748 um2: eight ``fakeram7_256x256`` of 33.25 x 84 um (2,793 um2 each) and four
 ``fakeram7_256x32`` of 8.36 x 42 um (351 um2 each). The plan estimated the cells at 8,400 um2 from some 16,000 scan
 flops with their muxes, repeaters and hold buffers, which gave a core of about 214 x 300 um at 50% utilization. The
-outline is fixed instead from the cell area of the first synthesis, 8,090 um2, plus 1,160 um2 for the scan flops
-that replace the plain ones and 10% for repair, taps and the clock tree. With the macros that is about 33,900 um2,
-half of 68,000 um2.
+outline is fixed instead from the cell area of the first synthesis (run 1), 8,090 um2, plus 1,160 um2 for the
+scan flops that replace the plain ones and 10% for repair, taps and the clock tree. With the macros that is
+about 33,900 um2, half of 68,000 um2.
 
 At 1.4:1 with the west and east edges as the long ones, the core is 220.32 um wide and 308.88 um tall. The height
 is a multiple of 2.16 um, which is eight cell rows of 0.27 um and 45 M4 tracks of 48 nm, so a macro flush with the
-north edge sits on both the rows and the M4 tracks of its pins. The utilization is measured on the placed design.
+north edge sits on both the rows and the M4 tracks of its pins. On run 1 (first placement) ``make
+check_floorplan`` reads 51.5% utilization, counting cells, taps and macros over the core.
 
 Macro rows
 ~~~~~~~~~~
@@ -1109,5 +1210,6 @@ section 1.1.1.2), so the port registers of an interface are placed together near
 levels of the tree.
 
 Hold buffers are kept under 10% of the standard-cell area, about 925 um2 on the cell area that sets the outline,
-and SLVT cells under 35% of cells. The achieved arrivals, the hold-buffer share and the SLVT share are to be measured on the
-routed design.
+and SLVT cells under 35% of cells. Run 3 (first clock tree) missed the plan, with 579 ps of core_clk insertion
+and 349 ps of skew, and was stopped, so the skew schedule, the achieved arrivals and the hold-buffer share are
+open and not yet run. The SLVT share is to be measured on the routed design.

@@ -14,10 +14,17 @@ for stage in stages.split():
     view.load_layout(os.path.join(build_dir, stage + ".def"), technology.load_layout_options, "", True)
     view.load_layer_props(os.path.join(platform_dir, "KLayout", "asap7.lyp"))
     view.max_hier()
-    view.zoom_fit()
-    box = view.box()
+
+    # Hide the power straps from M5 up, which would cover the cells
+    layer = view.begin_layers()
+    while not layer.at_end():
+        if layer.current().source_layer >= 45:
+            layer.current().visible = False
+        layer.next()
+    box = view.active_cellview().cell.dbbox()
     width = 800
     height = int(width * box.height() / box.width())
     path = os.path.join(build_dir, "reports", stage + ".png")
+    view.zoom_box(box)
     view.save_image(path, width, height)
     print("Image: " + path + " " + str(width) + " x " + str(height))

@@ -1,0 +1,55 @@
+Runs
+====
+
+Each row is one run of the flow or of the sign-off command that decided something. The record named in the last
+column has the tool's lines, the diagnosis and the fix that followed. Slack is at the SS corner in func, with
+scan flops, clock gates, 5% OCV, the 10% SRAM derate and 30 ps of uncertainty, on placement parasitics with
+ideal clocks. Figures that rest on the typical-only fakeram view are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Utilization
+     - Record
+   * - 1
+     - first RTL, before commit d678e03
+     - placement, no repair
+     - -365.5
+     - -90,823
+     - not run
+     - not run
+     - not run
+     - 66,675 placed
+     - 51.5%
+     - :doc:`01_first_placement`
+   * - 2
+     - commit 7c644dc
+     - placement with repair
+     - +0.3
+     - 0
+     - not judged (ideal clocks)
+     - not run
+     - not run
+     - 67,037 placed
+     - 51.7%
+     - :doc:`02_store_paths`
+   * - 3
+     - run 2 without the assertion edits
+     - global route, stopped before detailed routing
+     - -59.4
+     - -1,466.9
+     - -54.4 (FF)
+     - 0
+     - not run
+     - 18,677 hold buffers added
+     - not recorded
+     - :doc:`03_first_clock_tree`
