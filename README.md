@@ -76,8 +76,10 @@ CI runs `.ci/run`, which installs its packages and calls `make test`.
 - Three cases found by the PM message model remain open in the RTL: stale far-end answers after a time-out resend,
   a core reset between a grant and the controller's report, and stale answers across two close core resets. The
   design review table states each.
-- The bench has no run yet of the resets at their minimum length from a random start state, nor a separate
-  register run; resets and registers are covered inside the `resets` and other runs only.
+- The bench's run `+test=reset_lengths` (each reset at its minimum length, alone and together, from a random
+  start state) fails at 2.221 us, after a ref_rst_n that followed core and APB resets, with a tun_out beat mismatch. It is not yet decided
+  whether the bench or the design is wrong, so the run is not yet in the list that sign-off runs. It stands in
+  `signoff/pending`.
 - Four mutants survive the bench, in a reset synchronizer's scan bypass, a timer synchronizer stage and the reset
   value of one read-engine loop copy; the bars pass, and they need better tests.
 - Scan flops are in the placed netlist, but the chains are not stitched yet.
