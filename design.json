@@ -83,7 +83,9 @@
       "+test=messages",
       "+test=pm",
       "+test=timers",
-      "+test=resets"
+      "+test=resets",
+      "+test=reset_lengths",
+      "+test=apb"
     ]
   },
   "spec": "doc/specification.rst",
