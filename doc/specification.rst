@@ -262,6 +262,11 @@ clock-gate enables of its output register and to the egress FIFO pop, because a 
 repeat a beat or send one only every other cycle (design review, R2). The path has 941 - 470 - 30 = 441 ps on the
 east edge and 941 - 380 - 30 = 531 ps on the west edge, after the input delay and the setup uncertainty.
 
+The FIFO entries' own clock gates do not see the ready. Every valid beat loads the entry at the write slot, and
+only the slot pointer advances on a push. A bypassed beat therefore lands in a free entry that nothing reads. With
+the ready on those enables as well, the first clock tree showed a 240 ps setup miss from ``host_out_ready`` to the
+entry gates.
+
 Messages inserted by the block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

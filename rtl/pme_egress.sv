@@ -43,12 +43,15 @@ module pme_egress #(
   assign push = data_valid && !bypass;
   assign from_fifo = fifo_ready;
 
+  // Load the entry at the write slot on every valid beat
+  // A bypassed beat also lands in that free entry, so the output ready pin stays off these
+  // enables and the slot pointer alone decides what the FIFO holds.
   for (genvar i = 0; i < FIFO_DEPTH; i++) begin : entry
     logic entry_clk;
 
     pme_clock_gate gate (
       .clk      (clk),
-      .enable   (push && write_slot == POINTER_BITS'(i)),
+      .enable   (data_valid && write_slot == POINTER_BITS'(i)),
       .scan_en  (scan_en),
       .gated_clk(entry_clk)
     );
