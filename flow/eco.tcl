@@ -1,8 +1,86 @@
-# Engineering change
+# Timing ECO on the routed database
 
 source flow/setup.tcl
-set_thread_count $thread_count
+set_thread_count $route_thread_count
 read_libraries {slow fast}
 read_db $build_dir/route.odb
 
-error "ECO stage is not written yet"
+set ::clock_tree_built 1
+read_constraints func
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+
+# Extract and time both corners
+proc extract_and_time {name} {
+  global build_dir platform_dir
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build_dir/$name.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/$name.spef
+  }
+}
+define_process_corner -ext_model_index 0 X
+extract_and_time route
+report_stage route
+set setup_slack [expr {[sta::worst_slack_cmd max] * 1e12}]
+set hold_slack [expr {[sta::worst_slack_cmd min] * 1e12}]
+puts [format "ECO: routed setup slack %.1f ps, hold slack %.1f ps" $setup_slack $hold_slack]
+
+# Repair the last misses on the extracted parasitics
+# Only new and resized cells may move. The nets whose pins changed or moved lose their wires and
+# are routed again on incremental guides.
+if {$setup_slack < 0 || $hold_slack < 0} {
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+  remove_fillers
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 5 -max_utilization 75
+  repair_timing -hold -hold_margin 5 -max_utilization 75 -max_buffer_percent 5
+  detailed_placement
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  puts "ECO: [dict size $touched] nets to route again"
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+
+  # Fill the rows again ahead of routing
+  set fill_cells {}
+  foreach vt $vt_flavours {
+    foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+      lappend fill_cells ${size}_ASAP7_75t_$vt
+    }
+  }
+  filler_placement $fill_cells
+  global_connect
+  check_placement -verbose
+
+  global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
+  detailed_route   -output_drc $report_dir/eco_drc.rpt -verbose 1
+}
+
+# Write the final database before extraction, which drops the router's patches
+write_db $build_dir/final.odb
+write_def $build_dir/final.def
+extract_and_time final
+report_stage final
+set setup_slack [expr {[sta::worst_slack_cmd max] * 1e12}]
+set hold_slack [expr {[sta::worst_slack_cmd min] * 1e12}]
+puts [format "ECO: final setup slack %.1f ps, hold slack %.1f ps" $setup_slack $hold_slack]

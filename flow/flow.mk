@@ -1,6 +1,7 @@
 # Physical flow stages
 
 FLOW_BUILD ?= build/flow
+export FLOW_BUILD
 FLOW_LOGS := $(FLOW_BUILD)/logs
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 FLOW_SETUP := flow/setup.tcl
@@ -18,15 +19,18 @@ define run_stage
 	@cat $(FLOW_LOGS)/$(1).time
 endef
 
-.PHONY: synth floorplan place repair clock global_route route gds images check_floorplan
+.PHONY: synth floorplan place repair clock post_clock scan_hold global_route route eco gds images check_floorplan
 
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/floorplan.odb
 place: $(FLOW_BUILD)/place.odb
 repair: $(FLOW_BUILD)/repair.odb
 clock: $(FLOW_BUILD)/clock.odb
+post_clock: $(FLOW_BUILD)/post_clock.odb
+scan_hold: $(FLOW_BUILD)/scan_hold.odb
 global_route: $(FLOW_BUILD)/global_route.odb
-route: $(FLOW_BUILD)/final.odb
+route: $(FLOW_BUILD)/route.odb
+eco: $(FLOW_BUILD)/final.odb
 gds: $(FLOW_BUILD)/final.gds
 
 $(FLOW_BUILD)/synth.v: $(RTL_FILES) flow/synth.tcl $(FLOW_SETUP)
@@ -44,11 +48,20 @@ $(FLOW_BUILD)/repair.odb: $(FLOW_BUILD)/place.odb flow/repair.tcl $(FLOW_SETUP) 
 $(FLOW_BUILD)/clock.odb: $(FLOW_BUILD)/repair.odb flow/clock.tcl $(FLOW_SETUP) $(FLOW_CONSTRAINTS)
 	$(call run_stage,clock,$(OPENROAD) $(OPENROAD_ARGS) flow/clock.tcl)
 
-$(FLOW_BUILD)/global_route.odb: $(FLOW_BUILD)/clock.odb flow/global_route.tcl $(FLOW_SETUP) $(FLOW_CONSTRAINTS)
+$(FLOW_BUILD)/post_clock.odb: $(FLOW_BUILD)/clock.odb flow/post_clock.tcl $(FLOW_SETUP) $(FLOW_CONSTRAINTS)
+	$(call run_stage,post_clock,$(OPENROAD) $(OPENROAD_ARGS) flow/post_clock.tcl)
+
+$(FLOW_BUILD)/scan_hold.odb: $(FLOW_BUILD)/post_clock.odb flow/scan_hold.tcl $(FLOW_SETUP) $(FLOW_CONSTRAINTS)
+	$(call run_stage,scan_hold,$(OPENROAD) $(OPENROAD_ARGS) flow/scan_hold.tcl)
+
+$(FLOW_BUILD)/global_route.odb: $(FLOW_BUILD)/scan_hold.odb flow/global_route.tcl $(FLOW_SETUP) $(FLOW_CONSTRAINTS)
 	$(call run_stage,global_route,$(OPENROAD) $(OPENROAD_ARGS) flow/global_route.tcl)
 
-$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/global_route.odb flow/route.tcl $(FLOW_SETUP) $(FLOW_CONSTRAINTS)
+$(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/global_route.odb flow/route.tcl $(FLOW_SETUP) $(FLOW_CONSTRAINTS)
 	$(call run_stage,route,$(OPENROAD) $(OPENROAD_ARGS) flow/route.tcl)
+
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/route.odb flow/eco.tcl $(FLOW_SETUP) $(FLOW_CONSTRAINTS)
+	$(call run_stage,eco,$(OPENROAD) $(OPENROAD_ARGS) flow/eco.tcl)
 
 # Stream the routed DEF with the kit's cells as instances
 # The layer map is the platform's. LEF paths in the technology file count from the DEF's folder.

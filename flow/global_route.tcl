@@ -3,7 +3,7 @@
 source flow/setup.tcl
 set_thread_count $thread_count
 read_libraries {slow fast}
-read_db $build_dir/clock.odb
+read_db $build_dir/scan_hold.odb
 
 set ::clock_tree_built 1
 read_constraints func
@@ -18,7 +18,30 @@ global_route -congestion_report_file $report_dir/congestion.rpt -congestion_iter
 
 # Time on the global routes
 estimate_parasitics -global_routing
+report_stage global_route_before_repair
+
+# Repair setup and hold on the global routes
+# Hold read 40 ps worse at FF on global routes than on placement estimates, so it is repaired
+# again here, with the routes updated incrementally.
+global_route -start_incremental
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 70
+repair_timing -hold -hold_margin 5 -max_utilization 70 -max_buffer_percent 10
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
+
+# Repair hold again where legalisation and the new routes moved it
+# Legalising the repair buffers and routing them cost up to 30 ps of hold at FF in the first
+# round, so a second round runs on the updated routes.
+estimate_parasitics -global_routing
+if {[sta::worst_slack_cmd min] < 0} {
+  global_route -start_incremental
+  repair_timing -hold -hold_margin 8 -max_utilization 70 -max_buffer_percent 5
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
+  estimate_parasitics -global_routing
+}
 report_stage global_route
+write_db $build_dir/global_route.odb
 
 # Stop short of detailed routing unless timing is nearly met
 # Detailed routing takes most of an hour at this size, and setup usually comes out 20 to 45 ps
@@ -27,7 +50,6 @@ report_stage global_route
 set setup_slack [expr {[sta::worst_slack_cmd max] * 1e12}]
 set hold_slack [expr {[sta::worst_slack_cmd min] * 1e12}]
 puts [format "Global route: worst setup slack %.1f ps, worst hold slack %.1f ps" $setup_slack $hold_slack]
-write_db $build_dir/global_route.odb
 if {$setup_slack < -50 || $hold_slack < -5} {
   error "timing is too far from met for detailed routing"
 }

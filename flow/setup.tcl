@@ -2,6 +2,9 @@
 
 set design easterly_pme
 set build_dir build/flow
+if {[info exists ::env(FLOW_BUILD)]} {
+  set build_dir $::env(FLOW_BUILD)
+}
 set report_dir $build_dir/reports
 
 # Platform
@@ -75,6 +78,7 @@ set reserved_layer M7
 set reserved_fraction [expr {1.0 / 3.0}]
 
 set thread_count 8
+set route_thread_count 12
 
 # Read the physical views and the Liberty of each corner given
 proc read_libraries {corner_list} {

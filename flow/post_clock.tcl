@@ -1,0 +1,28 @@
+# Timing repair on the clock tree
+
+source flow/setup.tcl
+set_thread_count $thread_count
+read_libraries {slow fast}
+read_db $build_dir/clock.odb
+
+set ::clock_tree_built 1
+read_constraints func
+set_wire_parasitics
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_dont_use $dont_use_cells
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Repair setup, then hold at both corners
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 70
+repair_timing -hold -hold_margin 10 -max_utilization 70 -max_buffer_percent 40
+
+# Legalise
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage post_clock
+write_db $build_dir/post_clock.odb
