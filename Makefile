@@ -4,6 +4,7 @@ SIGNOFF_CONFIG := signoff/easterly_pme.toml
 SIGNOFF_CORES ?= 8
 
 include flow/flow.mk
+include flow/reports.mk
 
 .PHONY: test function early model picture clean
 
@@ -12,7 +13,7 @@ test: function repair early check_floorplan
 
 # Run the bench and its mutants on the RTL
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/function
 
 # Judge the placed database's constraints and taps
 early: $(FLOW_BUILD)/repair.odb

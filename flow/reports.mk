@@ -1,0 +1,66 @@
+# Skew-schedule and cell-share reports
+
+FLOW_BUILD ?= build/flow
+OPENROAD ?= openroad
+PYTHON ?= python3
+
+# Choose the database and parasitics
+# The SPEF is the final stage's. For a database from before routing, give REPORT_SPEF= so that
+# placement estimates are used, and REPORT_AFTER_HOLD_REPAIR=0 before post_clock.
+REPORT_DATABASE ?= $(FLOW_BUILD)/final.odb
+REPORT_SPEF ?= $(FLOW_BUILD)/final.spef
+REPORT_DIR ?= $(FLOW_BUILD)/reports
+REPORT_AFTER_HOLD_REPAIR ?= 1
+REPORT_THREADS ?= 4
+
+# Choose a tree database for bad inputs
+REPORT_CASE_DATABASE ?= $(FLOW_BUILD)/clock.odb
+REPORT_CASE_DIR ?= $(REPORT_DIR)/bad_inputs
+
+.PHONY: skew_schedule cell_shares report_bad_inputs
+
+# Report the skew schedule at SS and FF
+# The targets judge the database as it stands and never rebuild it.
+skew_schedule:
+	$(PYTHON) scripts/skew_schedule.py --database $(REPORT_DATABASE) --spef "$(REPORT_SPEF)" \
+	  --report $(REPORT_DIR)/skew_schedule.rpt --openroad $(OPENROAD) --threads $(REPORT_THREADS)
+
+# Report the hold-buffer and SLVT shares
+cell_shares:
+	@mkdir -p $(REPORT_DIR)
+	@echo "Running cell_shares on $(REPORT_DATABASE)"
+	@SHARES_DATABASE=$(REPORT_DATABASE) SHARES_AFTER_HOLD_REPAIR=$(REPORT_AFTER_HOLD_REPAIR) \
+	  $(OPENROAD) -no_init -no_splash -exit -threads 1 scripts/cell_shares.tcl > $(REPORT_DIR)/cell_shares.log 2>&1; \
+	  status=$$?; \
+	  grep -E '^(Cell shares|PASS|FAIL|Error|\[ERROR)' $(REPORT_DIR)/cell_shares.log | tee $(REPORT_DIR)/cell_shares.rpt; \
+	  exit $$status
+
+# Show each report failing on a bad input
+# Each run must fail with the line named after it, and the target fails if one passes.
+report_bad_inputs:
+	@mkdir -p $(REPORT_CASE_DIR)
+	@echo "Bad input: skew schedule with a macro offset 60 ps off the plan"
+	@! $(PYTHON) scripts/skew_schedule.py --database $(REPORT_CASE_DATABASE) --spef "" \
+	  --plan tests/cases/skew_wrong_offset.tcl --report $(REPORT_CASE_DIR)/wrong_offset.rpt \
+	  --openroad $(OPENROAD) --threads $(REPORT_THREADS) > $(REPORT_CASE_DIR)/wrong_offset.out 2>&1
+	@grep '^FAIL core_macros offset from its plan' $(REPORT_CASE_DIR)/wrong_offset.out
+	@echo "Bad input: skew schedule with no group for the SRAM clock pins"
+	@! $(PYTHON) scripts/skew_schedule.py --database $(REPORT_CASE_DATABASE) --spef "" \
+	  --plan tests/cases/skew_missing_group.tcl --report $(REPORT_CASE_DIR)/missing_group.rpt \
+	  --openroad $(OPENROAD) --threads $(REPORT_THREADS) > $(REPORT_CASE_DIR)/missing_group.out 2>&1
+	@grep 'is in no group' $(REPORT_CASE_DIR)/missing_group.out
+	@echo "Bad input: spoilt skew-schedule figures"
+	@$(PYTHON) tests/cases/skew_figures.py
+	@echo "Bad input: cell shares on a database from before hold repair, judged as one after it"
+	@! SHARES_DATABASE=$(REPORT_CASE_DATABASE) SHARES_AFTER_HOLD_REPAIR=1 \
+	  $(OPENROAD) -no_init -no_splash -exit -threads 1 scripts/cell_shares.tcl > $(REPORT_CASE_DIR)/no_hold.out 2>&1
+	@grep '^FAIL hold buffers present after hold repair' $(REPORT_CASE_DIR)/no_hold.out
+	@echo "Bad input: cell shares with the SLVT limit tightened to 5%"
+	@! SHARES_DATABASE=$(REPORT_CASE_DATABASE) SHARES_AFTER_HOLD_REPAIR=0 SHARES_SLVT_LIMIT=5 \
+	  $(OPENROAD) -no_init -no_splash -exit -threads 1 scripts/cell_shares.tcl > $(REPORT_CASE_DIR)/slvt_limit.out 2>&1
+	@grep '^FAIL SLVT' $(REPORT_CASE_DIR)/slvt_limit.out
+	@echo "Bad input: cell shares with the SLVT limit loosened to 50%"
+	@! SHARES_DATABASE=$(REPORT_CASE_DATABASE) SHARES_AFTER_HOLD_REPAIR=0 SHARES_SLVT_LIMIT=50 \
+	  $(OPENROAD) -no_init -no_splash -exit -threads 1 scripts/cell_shares.tcl > $(REPORT_CASE_DIR)/slvt_loose.out 2>&1
+	@grep 'SHARES_SLVT_LIMIT is 50' $(REPORT_CASE_DIR)/slvt_loose.out
+	@echo "Every bad input failed as it should"
