@@ -85,7 +85,8 @@
       "+test=timers",
       "+test=resets",
       "+test=reset_lengths",
-      "+test=apb"
+      "+test=apb",
+      "+test=reset_release"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,5 +1,5 @@
 # Easterly-PME sign-off configuration
-include = "signoff/easterly_pme.limits.toml"
+include = ["signoff/easterly_pme.limits.toml", "signoff/coverage.toml"]
 design = "design.json"
 patience = 4
 
@@ -46,3 +46,29 @@ name = "fakeram7_256x256"
 
 [[macro]]
 name = "fakeram7_256x32"
+
+# clock-domain crossings, all through the synchronizer wrapper
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_file.u_core_config.request", "u_register_file.u_core_config.acknowledge", "u_register_file.u_ref_config.request", "u_register_file.u_ref_config.acknowledge", "u_register_file.u_status.request", "u_register_file.u_status.acknowledge", "u_timers.g_timer[*].u_state.request", "u_timers.g_timer[*].u_state.acknowledge", "u_timers.u_status.request", "u_timers.u_status.acknowledge"]
+reason = "toggle request and acknowledge of each four-phase handshake, each through a two- or three-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_file.u_core_config.hold", "u_register_file.u_ref_config.hold", "u_register_file.u_status.hold", "u_timers.g_timer[*].u_state.hold", "u_timers.u_status.hold"]
+to = ["u_register_file.u_core_config.destination_data", "u_register_file.u_ref_config.destination_data", "u_register_file.u_status.destination_data", "u_timers.g_timer[*].u_state.destination_data", "u_timers.u_status.destination_data"]
+reason = "handshake data, held at the source from request to acknowledge and loaded at the destination only on the synchronized request"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n", "apb_rst_n", "ref_rst_n"]
+to = ["u_core_reset.u_reset_sync.stage", "u_apb_reset.u_reset_sync.stage", "u_ref_reset.u_reset_sync.stage"]
+reason = "each domain's reset pin, asserted asynchronously and released through its reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["u_core_reset.stage[1]", "u_apb_reset.stage[1]", "u_ref_reset.stage[1]"]
+reason = "a domain's reset, released into the far side of each handshake through that side's own reset synchronizer"
