@@ -19,7 +19,7 @@ define run_stage
 	@cat $(FLOW_LOGS)/$(1).time
 endef
 
-.PHONY: synth floorplan place repair clock post_clock scan_hold global_route route eco gds images check_floorplan
+.PHONY: synth floorplan place repair clock post_clock scan_hold global_route route eco gds images check_floorplan scan_shift
 
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/floorplan.odb
@@ -39,7 +39,7 @@ $(FLOW_BUILD)/synth.v: $(RTL_FILES) flow/synth.tcl $(FLOW_SETUP)
 $(FLOW_BUILD)/floorplan.odb: $(FLOW_BUILD)/synth.v flow/floorplan.tcl flow/scan.tcl flow/power.tcl flow/pins.tcl $(FLOW_SETUP) $(FLOW_CONSTRAINTS)
 	$(call run_stage,floorplan,$(OPENROAD) $(OPENROAD_ARGS) flow/floorplan.tcl)
 
-$(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/floorplan.odb flow/place.tcl $(FLOW_SETUP) $(FLOW_CONSTRAINTS)
+$(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/floorplan.odb flow/place.tcl flow/scan_chains.tcl $(FLOW_SETUP) $(FLOW_CONSTRAINTS)
 	$(call run_stage,place,$(OPENROAD) $(OPENROAD_ARGS) flow/place.tcl)
 
 $(FLOW_BUILD)/repair.odb: $(FLOW_BUILD)/place.odb flow/repair.tcl $(FLOW_SETUP) $(FLOW_CONSTRAINTS)
@@ -88,3 +88,13 @@ images: $(FLOW_BUILD)/place.odb $(FLOW_BUILD)/final.gds flow/images.tcl flow/ima
 
 check_floorplan: $(FLOW_BUILD)/place.odb scripts/check_floorplan.tcl
 	$(OPENROAD) $(OPENROAD_ARGS) scripts/check_floorplan.tcl
+
+# Gate netlist of the final database, for the scan shift simulation
+$(FLOW_BUILD)/final.v: $(FLOW_BUILD)/final.odb scripts/scan_shift_netlist.tcl
+	$(call run_stage,final_netlist,env SCAN_DATABASE=$< SCAN_NETLIST=$@ $(OPENROAD) $(OPENROAD_ARGS) scripts/scan_shift_netlist.tcl)
+
+# Shift a pattern through every scan chain of a gate netlist
+SCAN_NETLIST ?= $(FLOW_BUILD)/final.v
+SCAN_CHAINS ?= $(FLOW_BUILD)/reports/scan_chains.txt
+scan_shift: $(SCAN_NETLIST) scripts/scan_shift.py tests/scan_shift_bench.sv tests/scan_shift_clock_gate.sv
+	python3 scripts/scan_shift.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --work $(FLOW_BUILD)/scan_shift

@@ -15,6 +15,9 @@ set_dont_use $dont_use_cells
 # The macros take a third of the core, so the cells have room at a modest density.
 global_placement -timing_driven -routability_driven -density 0.55 -pad_left 1 -pad_right 1 -skip_io
 
+# Stitch the scan chains by placement
+source flow/scan_chains.tcl
+
 # Buffer the ports and repair slew, capacitance and fanout
 # The functional case analysis makes scan_en and scan_mode constants, which neither buffer_ports
 # nor repair_design touches. Lift it for the repair, so that shift mode gets a real enable tree.
