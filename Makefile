@@ -6,7 +6,7 @@ SIGNOFF_CORES ?= 8
 include flow/flow.mk
 include flow/reports.mk
 
-.PHONY: test function early model picture clean
+.PHONY: test function early model picture clean signoff signoff_run xcheck check_final
 
 # Continuous-integration test: function checks, the flow through placement and its checks
 test: function repair early check_floorplan
@@ -30,3 +30,19 @@ clean:
 picture: $(FLOW_BUILD)/repair.odb
 	PICTURE_DATABASE=$(FLOW_BUILD)/repair.odb PICTURE_BOXES=$(FLOW_BUILD)/reports/boxes.txt $(OPENROAD) $(OPENROAD_ARGS) scripts/layout_boxes.tcl
 	python3 scripts/layout_picture.py $(FLOW_BUILD)/reports/boxes.txt runs/images/place.png
+
+# Rebuild to GDS, then run the sign-off command and the project's own checks
+# Every check runs even when an earlier one fails, and the target fails if any did.
+signoff: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.v
+	$(MAKE) -k signoff_run scan_shift xcheck check_final skew_schedule cell_shares
+
+signoff_run:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/full
+
+# Four-state check of the control outputs on the final netlist
+xcheck: $(FLOW_BUILD)/final.v
+	NETLIST=$(FLOW_BUILD)/final.v XCHECK_OUT=$(FLOW_BUILD)/xcheck scripts/xcheck.sh
+
+# Floorplan and scan targets, utilization and aspect ratio on the final database
+check_final: $(FLOW_BUILD)/final.odb
+	CHECK_DATABASE=$(FLOW_BUILD)/final.odb $(OPENROAD) $(OPENROAD_ARGS) scripts/check_floorplan.tcl

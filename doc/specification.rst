@@ -1215,6 +1215,19 @@ section 1.1.1.2), so the port registers of an interface are placed together near
 levels of the tree.
 
 Hold buffers are kept under 10% of the standard-cell area, about 925 um2 on the cell area that sets the outline,
-and SLVT cells under 35% of cells. Run 3 (first clock tree) missed the plan, with 579 ps of core_clk insertion
-and 349 ps of skew, and was stopped, so the skew schedule, the achieved arrivals and the hold-buffer share are
-open and not yet run. The SLVT share is to be measured on the routed design.
+and SLVT cells under 35% of cells.
+
+Tree as built
+~~~~~~~~~~~~~
+
+Each clock gate is cloned by location into one ICGx8DC for each group of up to 12 nearby registers, so that every
+gate drives its registers directly at the tree's leaf level. A BUFx12 at each clock pin is held there, and the tree is
+built from the nets behind those buffers with SLVT BUFx12 cells. Each SRAM clock pin, 25 fF, has its own buffer beside
+the macro, fed from the net two levels above the nearest register leaf. That is the one scheduled offset: the SRAM
+group is planned 50 ps ahead of the flops at SS and 35 ps at FF, because with the SRAMs level hold repair put about
+2,000 buffers on the write data pins alone, whose 50 ps hold requirement the staging registers one or two cells away
+cannot meet. The read paths gain the offset and the write paths have several hundred ps of setup to spare.
+
+The gate tree that the tool builds is not balanced against the register tree, so gated registers arrive 30 to 70 ps
+after free ones. The insertion delay, the skew and the port-register spread miss their limits for that reason. Run 4
+records the settings tried and the figures reached, and ``make skew_schedule`` reports them on any database.

@@ -7,6 +7,7 @@ read_db $build_dir/route.odb
 
 set ::clock_tree_built 1
 read_constraints func
+set_wire_parasitics
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
@@ -28,38 +29,43 @@ set hold_slack [expr {[sta::worst_slack_cmd min] * 1e12}]
 puts [format "ECO: routed setup slack %.1f ps, hold slack %.1f ps" $setup_slack $hold_slack]
 
 # Repair the last misses on the extracted parasitics
-# Only new and resized cells may move. The nets whose pins changed or moved lose their wires and
-# are routed again on incremental guides.
+# Only new and resized cells may move. Incremental routing in a new session broke thousands of
+# nets that were never touched (the router's guides no longer matched their wires), so every
+# signal wire is removed and the block is routed again from fresh global routes.
 if {$setup_slack < 0 || $hold_slack < 0} {
   set before {}
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
   }
   remove_fillers
-  global_route -start_incremental
   repair_timing -setup -setup_margin 5 -max_utilization 75
-  repair_timing -hold -hold_margin 5 -max_utilization 75 -max_buffer_percent 5
-  detailed_placement
-  set touched {}
+  repair_timing -hold -hold_margin 8 -max_utilization 75 -max_buffer_percent 5
+
+  # Legalise only the new and resized cells
+  set held {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] $net
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
       }
     }
   }
-  puts "ECO: [dict size $touched] nets to route again"
-  dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+
+  # Remove every signal wire
+  set removed 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr removed
     }
   }
+  puts "ECO: wires of $removed nets removed"
 
   # Fill the rows again ahead of routing
   set fill_cells {}
@@ -72,8 +78,10 @@ if {$setup_slack < 0 || $hold_slack < 0} {
   global_connect
   check_placement -verbose
 
-  global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
-  detailed_route   -output_drc $report_dir/eco_drc.rpt -verbose 1
+  # Route again
+  set_global_routing_layer_adjustment [join $signal_layers -] 0.25
+  global_route -congestion_report_file $report_dir/congestion_eco.rpt -congestion_iterations 50
+  detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
 }
 
 # Write the final database before extraction, which drops the router's patches

@@ -20,26 +20,21 @@ global_route -congestion_report_file $report_dir/congestion.rpt -congestion_iter
 estimate_parasitics -global_routing
 report_stage global_route_before_repair
 
-# Repair setup and hold on the global routes
-# Hold read 40 ps worse at FF on global routes than on placement estimates, so it is repaired
-# again here, with the routes updated incrementally.
-global_route -start_incremental
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 70
-repair_timing -hold -hold_margin 5 -max_utilization 70 -max_buffer_percent 10
-detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
-
-# Repair hold again where legalisation and the new routes moved it
-# Legalising the repair buffers and routing them cost up to 30 ps of hold at FF in the first
-# round, so a second round runs on the updated routes.
-estimate_parasitics -global_routing
-if {[sta::worst_slack_cmd min] < 0} {
-  global_route -start_incremental
-  repair_timing -hold -hold_margin 8 -max_utilization 70 -max_buffer_percent 5
+# Repair setup and hold, then route the block again
+# Hold read 40 to 70 ps worse at FF on global routes than on placement estimates. Hold repair on
+# the global-route parasitics made no progress in 15 minutes on 3,000 endpoints, with or without
+# incremental routing, so setup is repaired on the routes and hold on placement estimates with a
+# larger margin, and the block is then routed afresh.
+proc repair_round {round} {
+  global report_dir
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 70
+  estimate_parasitics -placement
+  repair_timing -hold -hold_margin 40 -max_utilization 70 -max_buffer_percent 10
   detailed_placement
-  global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
+  global_route -congestion_report_file $report_dir/congestion_repair$round.rpt -congestion_iterations 50
   estimate_parasitics -global_routing
 }
+repair_round 1
 report_stage global_route
 write_db $build_dir/global_route.odb
 

@@ -14,6 +14,15 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# Repair the test-enable slews of the clock-gate clones
+# The functional case analysis makes scan_en a constant, which repair_design skips. Run 5 showed
+# 510 ps slews on clone SE pins, against the 320 ps limit, so it is lifted here for the repair.
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports scan_mode]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_mode]
+
 # Repair setup, then hold at both corners
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 70
 repair_timing -hold -hold_margin 10 -max_utilization 70 -max_buffer_percent 40

@@ -4,7 +4,7 @@ Runs
 Each row is one run of the flow or of the sign-off command that decided something. The record named in the last
 column has the tool's lines, the diagnosis and the fix that followed. Slack is at the SS corner in func, with
 scan flops, clock gates, 5% OCV, the 10% SRAM derate and 30 ps of uncertainty, on placement parasitics with
-ideal clocks. Figures that rest on the typical-only fakeram view are estimates.
+ideal clocks, unless the row names other parasitics. Figures that rest on the typical-only fakeram view are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -53,3 +53,37 @@ ideal clocks. Figures that rest on the typical-only fakeram view are estimates.
      - 18,677 hold buffers added
      - not recorded
      - :doc:`03_first_clock_tree`
+   * - 4
+     - commit e32ff91
+     - clock tree and timing repair, twelve tree experiments
+     - -0.2
+     - -0.1
+     - +7.5 (FF, placement parasitics)
+     - not run
+     - not run
+     - 10,318 hold buffers added
+     - 55%
+     - :doc:`04_clock_tree_rework`
+   * - 5
+     - commit e32ff91, flow of commit bd7e646, chains not stitched
+     - GDS and full sign-off, SIGNOFF OPEN
+     - +0.9 (extracted)
+     - 0
+     - -8.6 (FF, extracted)
+     - 0
+     - 1 marker
+     - 80,586 placed
+     - 54.5%
+     - :doc:`05_first_full_signoff`
+   * - 6
+     - commit e32ff91, flow of commit 5133afc with stitched chains
+     - detailed route, not signed off
+     - -86.8 (global route)
+     - -6,201.0
+     - -48.4 (FF, global route)
+     - 0
+     - see record
+     - see record
+     - see record
+     - :doc:`06_stitched_route`
+

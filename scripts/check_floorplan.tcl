@@ -37,11 +37,14 @@ set aspect [expr {$core_height / $core_width}]
 result [expr {abs($aspect - $target_aspect) <= 0.02}] \
   "core is [format %.2f $core_width] by [format %.2f $core_height] um, height to width [format %.3f $aspect] (target $target_aspect, west and east long)"
 
-# Utilization with macros, taps and every placed cell
+# Utilization with macros, taps and every placed cell but fill and decap
 set cell_area 0.0
 set macros {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[string match {FILLER*} [$master getName]] || [string match {DECAP*} [$master getName]]} {
+    continue
+  }
   set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / $dbu / $dbu}]
   if {[$master isBlock]} {
     lappend macros $inst

@@ -5,6 +5,8 @@ patience = 4
 
 [files]
 synth = "build/flow/synth.v"
+odb = "build/flow/final.odb"
+gds = "build/flow/final.gds"
 
 [[mode]]
 name = "func"
@@ -72,3 +74,9 @@ scheme = "reset"
 modes = ["func"]
 from = ["u_core_reset.stage[1]", "u_apb_reset.stage[1]", "u_ref_reset.stage[1]"]
 reason = "a domain's reset, released into the far side of each handshake through that side's own reset synchronizer"
+
+# APB addresses are word addresses; the two byte-offset bits reach no register
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32-bit words on word addresses, so the byte-offset bits of apb_paddr select nothing (interface, APB register file)"
