@@ -35,6 +35,19 @@ modes = ["shift"]
 input_ns = [0.0, 2.5]
 output_ns = [0.0, 2.5]
 
+# scan ports, whose budget the SDC sets at 40% of the chain's clock period in each mode
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.3764]
+output_ns = [0.0, 0.3764]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
 # scan chains are stitched after placement
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
