@@ -8,7 +8,7 @@ read_db $build_dir/repair.odb
 read_constraints func
 set_wire_parasitics
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-set_dont_use $dont_use_cells
+set_dont_use $repair_dont_use_cells
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 

@@ -9,7 +9,7 @@ set ::clock_tree_built 1
 read_constraints func
 set_wire_parasitics
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-set_dont_use $dont_use_cells
+set_dont_use $repair_dont_use_cells
 set block [ord::get_db_block]
 
 # Extract and time both corners
@@ -39,6 +39,11 @@ if {$setup_slack < 0 || $hold_slack < 0} {
   }
   remove_fillers
   repair_timing -setup -setup_margin 5 -max_utilization 75
+
+  # Pad the pins with setup to spare first, then repair the rest
+  unset_dont_use $hold_cells
+  pad_hold_pins 8 35 130
+  set_dont_use $hold_cells
   repair_timing -hold -hold_margin 8 -max_utilization 75 -max_buffer_percent 5
 
   # Legalise only the new and resized cells

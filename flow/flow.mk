@@ -19,6 +19,9 @@ define run_stage
 	@cat $(FLOW_LOGS)/$(1).time
 endef
 
+# Remove a stage's output when the stage fails, so that a stage stopped by a timing gate runs again
+.DELETE_ON_ERROR:
+
 .PHONY: synth floorplan place repair clock post_clock scan_hold global_route route eco gds images check_floorplan scan_shift
 
 synth: $(FLOW_BUILD)/synth.v

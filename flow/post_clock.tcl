@@ -9,7 +9,7 @@ set ::clock_tree_built 1
 read_constraints func
 set_wire_parasitics
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-set_dont_use $dont_use_cells
+set_dont_use $repair_dont_use_cells
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -26,6 +26,8 @@ set_case_analysis 0 [get_ports scan_mode]
 # Repair setup, then hold at both corners
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 70
 repair_timing -hold -hold_margin 10 -max_utilization 70 -max_buffer_percent 40
+unset_dont_use $hold_cells
+pad_hold_pins 10 35 130
 
 # Legalise
 detailed_placement

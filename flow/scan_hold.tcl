@@ -12,12 +12,14 @@ set ::clock_tree_built 1
 read_constraints shift
 set_wire_parasitics
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-set_dont_use $dont_use_cells
+set_dont_use $repair_dont_use_cells
 estimate_parasitics -placement
 report_worst_slack -min -digits 1
 
 # Repair hold at both corners
 repair_timing -hold -hold_margin 10 -max_utilization 70 -max_buffer_percent 10
+unset_dont_use $hold_cells
+pad_hold_pins 10 35 130
 
 # Legalise
 detailed_placement

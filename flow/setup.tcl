@@ -52,6 +52,47 @@ foreach vt $vt_flavours {
 # DFFHQx4 has no scan twin, and the xp and x1p cells crowd the pins.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL*}
 
+# Cells kept out of repair after the scan swap
+# Repair may size the scan flops, since an SDFHx1 drove the egress read select's 19 fF at a
+# 250 ps slew on global routes (run 7). The falling-edge scan flops stay out.
+set repair_dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFL* DHL* DLL*}
+
+# Delay cells for hold padding
+# The xp bar above also holds back the HB delay cells. They are freed only for the padding after
+# each hold repair. Given them, repair_timing put HB4xp67 cells of 113 ps on paths whose setup
+# slack at placement was modest, and those paths then missed setup by 128 ps on global routes.
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
+# Pad the register inputs that still miss hold after repair
+# Hold repair leaves pins short of its margin (RSZ-0064) even where the path has most of a period
+# of setup slack, such as scan hops between registers on leaves up to 100 ps apart at FF (run 6).
+# A chain of HB4xp67 delay cells goes in front of each such pin whose setup slack covers the
+# chain at SS. A cell counts as step ps at FF and cost ps at SS, about 38 and 113 ps with the
+# slews of these pins.
+proc pad_hold_pins {margin step cost} {
+  set count 0
+  set pins 0
+  set skipped 0
+  foreach pin [all_registers -data_pins] {
+    set hold_slack [get_property $pin slack_min]
+    if {![string is double -strict $hold_slack] || $hold_slack >= $margin} {
+      continue
+    }
+    set setup_slack [get_property $pin slack_max]
+    set cells [expr {int(ceil(($margin - $hold_slack) / $step))}]
+    if {![string is double -strict $setup_slack] || $setup_slack < $cells * $cost + 50} {
+      incr skipped
+      continue
+    }
+    incr pins
+    for {set index 0} {$index < $cells} {incr index} {
+      insert_buffer -buffer_cell HB4xp67_ASAP7_75t_R -load_pins [list $pin] -buffer_name hold_pad -net_name hold_pad
+      incr count
+    }
+  }
+  puts "Hold padding: $count delay cells on $pins pins below [format %.1f $margin] ps of hold slack, $skipped pins left for want of setup slack"
+}
+
 # Scan flop for each plain flop
 set scan_flops {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 
@@ -147,11 +188,15 @@ proc check_constraints {mode} {
   puts "check_setup of $mode is clean"
 }
 
-# Parasitic estimates of the platform, with the clock on M5
+# Parasitic estimates, with every wire at M3's resistance
+# On global routes the signal nets and the clock leaves run mostly on M2 and M3, and the
+# platform's average wire and M5 for the clock read 80 to 120 ps optimistic on the egress read
+# select and hid the leaves' spread from hold repair (run 7).
 proc set_wire_parasitics {} {
   global platform_dir
   source $platform_dir/setRC.tcl
-  set_wire_rc -clock -layer M5
+  set_wire_rc -signal -layer M3
+  set_wire_rc -clock -layer M3
 }
 
 # Share of standard cells in each threshold flavour

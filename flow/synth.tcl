@@ -18,6 +18,14 @@ read_slang --top $design -D SYNTHESIS {*}$rtl_files
 hierarchy -check -top $design
 setattr -unset init
 
+# Map register arrays to one flop per word
+# Left to synth, opt_mem_widen joined pairs of words of the prefetch and credit arrays into rows
+# named after the row, so a flop named for one word held another, and the rtl check of sign-off,
+# which pairs flops by name, compared 4,456 registers against the wrong ones (run 5).
+yosys proc
+memory_collect
+memory_map
+
 # Map to generic logic
 # Carry chains take the Kogge-Stone map, since the stock adder cells are slow at SS.
 synth -top $design -flatten -run :fine

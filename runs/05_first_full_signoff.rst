@@ -8,8 +8,9 @@ version routed the changed nets incrementally in a new session, and the router t
 nets as broken ("pin not visited"). So the routed database was written as the final one unchanged, and the ECO stage
 was rewritten to route the whole block again after a repair.
 
-The command was ``signoff run signoff/easterly_pme.toml -j 6``, and the recorded run that wrote ``runs/signoff.csv``
-repeated it with ``--record``. The pending list then named every open item, so the verdict was SIGNOFF OPEN.
+The command was ``signoff run signoff/easterly_pme.toml -j 6``. The pending list then named every open item, so the
+verdict was SIGNOFF OPEN. A second run with ``--record`` was stopped before it ended, so this run wrote no
+``runs/signoff.csv``.
 
 Flow figures
 ------------

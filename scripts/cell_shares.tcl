@@ -41,8 +41,9 @@ set dbu [expr {double([$block getDbUnitsPerMicron])}]
 
 # Match hold buffers by name
 # repair_timing names the buffers that it adds for hold hold1, hold2 and so on, in post_clock,
-# scan_hold, global_route and the ECO stage alike. No flow script adds a hold buffer of its own.
-set hold_names {^hold[0-9]+$}
+# scan_hold, global_route and the ECO stage alike. The delay cells that pad register inputs after
+# it are hold_pad1, hold_pad2 and so on.
+set hold_names {^hold(_pad)?[0-9]+$}
 
 # Sum standard cells by kind
 # Fill, decap and tap cells are left out of every total. So is any macro.
