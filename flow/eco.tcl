@@ -8,9 +8,21 @@ read_db $build_dir/route.odb
 set ::clock_tree_built 1
 read_constraints func
 set_wire_parasitics
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use $repair_dont_use_cells
 set block [ord::get_db_block]
+
+# Rename the nets that share an instance's name
+# insert_buffer gives the padding cell and its net one name, and a SPEF node such as
+# hold_pad28890:12 then reads as a pin of that instance, so the reader drops it.
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    $net rename ${name}_net
+    incr renamed
+  }
+}
+puts "ECO: $renamed nets renamed apart from instances"
 
 # Extract and time both corners
 proc extract_and_time {name} {
@@ -38,6 +50,24 @@ if {$setup_slack < 0 || $hold_slack < 0} {
     dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
   }
   remove_fillers
+
+  # Remove every signal wire and guide
+  # The extracted parasitics stay loaded for the nets that repair leaves alone. With the routes
+  # in place, the first resize in repair_timing crashed in the router's database callback
+  # (signal 11 in GRouteDbCbk::instItermsDirty).
+  set removed 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr removed
+      }
+      $net clearGuides
+    }
+  }
+  puts "ECO: wires of $removed nets removed"
+
+  # Repair setup on the extracted parasitics
   repair_timing -setup -setup_margin 5 -max_utilization 75
 
   # Pad the pins with setup to spare first, then repair the rest
@@ -62,16 +92,6 @@ if {$setup_slack < 0 || $hold_slack < 0} {
     $inst setPlacementStatus PLACED
   }
 
-  # Remove every signal wire
-  set removed 0
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr removed
-    }
-  }
-  puts "ECO: wires of $removed nets removed"
-
   # Fill the rows again ahead of routing
   set fill_cells {}
   foreach vt $vt_flavours {
@@ -84,6 +104,7 @@ if {$setup_slack < 0 || $hold_slack < 0} {
   check_placement -verbose
 
   # Route again
+  set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
   set_global_routing_layer_adjustment [join $signal_layers -] 0.25
   global_route -congestion_report_file $report_dir/congestion_eco.rpt -congestion_iterations 50
   detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
