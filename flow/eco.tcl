@@ -12,17 +12,22 @@ set_dont_use $repair_dont_use_cells
 set block [ord::get_db_block]
 
 # Rename the nets that share an instance's name
-# insert_buffer gives the padding cell and its net one name, and a SPEF node such as
-# hold_pad28890:12 then reads as a pin of that instance, so the reader drops it.
-set renamed 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$block findInst $name] ne "NULL"} {
-    $net rename ${name}_net
-    incr renamed
+# insert_buffer gives the padding cell and its net one name. A SPEF node such as hold_pad28890:12
+# then reads as a pin of that instance, so the reader drops it, and the Verilog netlist declares
+# a wire and an instance of one name, which Yosys and Verilator refuse.
+proc rename_shared_nets {} {
+  set block [ord::get_db_block]
+  set renamed 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] ne "NULL"} {
+      $net rename ${name}_net
+      incr renamed
+    }
   }
+  puts "ECO: $renamed nets renamed apart from instances"
 }
-puts "ECO: $renamed nets renamed apart from instances"
+rename_shared_nets
 
 # Extract and time both corners
 proc extract_and_time {name} {
@@ -111,6 +116,7 @@ if {$setup_slack < 0 || $hold_slack < 0} {
 }
 
 # Write the final database before extraction, which drops the router's patches
+rename_shared_nets
 write_db $build_dir/final.odb
 write_def $build_dir/final.def
 extract_and_time final
