@@ -128,7 +128,12 @@ module xcheck_tb;
   always @(negedge core_clk) begin
     if (core_edges > SETTLE_EDGES) begin
       core_checks++;
-      check(0, "scan_out", 64'(scan_out), 18);
+      // Check scan_out only while shifting
+      // Each scan_out follows the last flop of its chain, a data register without reset, so it
+      // is unknown in functional mode until the first capture, as the stitched netlist showed.
+      if (scan_en === 1'b1) begin
+        check(0, "scan_out", 64'(scan_out), 18);
+      end
       check(1, "host_in_ready", 64'(host_in_ready), 1);
       check(2, "tun_in_ready", 64'(tun_in_ready), 1);
       check(3, "host_out_valid", 64'(host_out_valid), 1);
