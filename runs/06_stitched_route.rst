@@ -20,6 +20,16 @@ ref_clk chain of 228. It reused run 5's synthesis and floorplan, whose inputs ha
    * - Global route, after repair
      - setup -86.8 ps (TNS -6,201 ps), hold -48.4 ps, 1,101 more hold buffers
 
+Sign-off checks on the routed block
+-----------------------------------
+
+The routed database was written as the final one without the ECO stage, and ``signoff run --only`` judged it for
+timing, structure and routing. Setup in func at SS read -65.2 ps on 162 endpoints, on the egress count to
+``out_data`` select fan-out. Hold read -43.7 ps at FF on 325 endpoints and -23.9 ps at TT, on the SI pins of gated
+egress registers. The structure and routing checks passed, with the 18 scan outputs now driven and the 18 scan
+inputs read, and the electrical check failed. The scan shift simulation passed on this netlist, 18 of 18 chains
+in 102 s.
+
 Diagnosis
 ---------
 

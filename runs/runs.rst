@@ -86,4 +86,14 @@ ideal clocks, unless the row names other parasitics. Figures that rest on the ty
      - see record
      - see record
      - :doc:`06_stitched_route`
-
+   * - 7
+     - commit e32ff91, flow of commit e6765c5, chains stitched
+     - GDS and full sign-off, SIGNOFF FAIL (a stale pending row) with rtl, drc, slack, clocks and electrical open
+     - -5.8 (extracted)
+     - -7.2
+     - -36.9 (FF, extracted)
+     - 0
+     - 1 marker
+     - 96,100 placed
+     - 56.5%
+     - :doc:`07_leaf_wires_and_hold`

@@ -8,39 +8,39 @@ device. It is built for ASAP7 at 1.0625 GHz as one flat level, `easterly_pme`, w
 
 ![Routed layout](runs/images/final.png)
 
-The picture shows the routed block of run 5: the H2T store's macros along the north edge, the T2H store's along
+The picture shows the routed block of run 7: the H2T store's macros along the north edge, the T2H store's along
 the south edge, the logic between them, and the M7 bands kept free for the chip's routes. The placement of run 2 is
 in `runs/images/place.png`.
 
 ## Status
 
-The design is **not signed off**. It has been taken through every stage to GDS, and a full sign-off run in func
-and shift at SS, TT and FF (run 5) ends SIGNOFF OPEN: every failing item stands in `signoff/pending` with its
-figure. Run 5's database was routed from the RTL of commit e32ff91 with the flow of commit bd7e646, before the scan
-chains were stitched and without the ECO stage. The flow now stitches the chains after global placement, and the
-stitched design has been routed (run 6) but not yet signed off.
+The design is **not signed off**. Run 7 took the RTL of commit e32ff91 with the scan chains stitched through every
+stage to GDS with the flow of commit 745099b, and ran the full sign-off command in func and shift at SS, TT and
+FF. Its verdict and every failing item are in `runs/07_leaf_wires_and_hold.rst`, and each miss stands in
+`signoff/pending` with its figure. The largest open items are hold at FF, the clock tree's skew and insertion,
+the scan-enable slews and the hold-buffer share.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup slack at SS / TT / FF, func | 0 | +0.9 / +70.1 / +99.2 ps | 5 |
-| Hold slack at SS / TT / FF, func and shift | 0 | +14.8 / +3.0 / -8.6 ps (171 endpoints at FF) | 5, open |
+| Setup slack at SS, func | 0 | -5.8 ps on 3 endpoints | 7, open |
+| Hold slack at SS / TT / FF, func and shift | 0 | -17.9 / -27.2 / -36.9 ps (105 endpoints at FF) | 7, open |
 | H2T and T2H throughput while draining | 1000 beats per 1000 cycles | 1000 and 1000 | bench `+test=workload` |
 | Last beat of a full store after the wake acknowledge | at most 520 cycles | 519 | bench `+test=workload` |
 | Pass-through latency | at most 8 cycles | 7 | bench `+test=workload` |
-| Static IR drop | at most 3% | 2.72% (19.1 mV) | 5 |
-| Power in the workload | | 120.5 mW, 80.2 mW of it in the SRAMs (typical-only SRAM view, an estimate) | 5 |
-| core_clk insertion delay | at most 350 ps | 369.4 ps at SS, 275.3 ps at FF | 4, open |
-| Skew outside scheduled offsets | at most 80 ps | 148.5 ps at SS, 126.7 ps at FF | 4, open |
-| Port registers from their mean | 47 ps (5% of the period) | 56.8 ps at SS | 5, open |
-| Clock-pin slew at TT | at most 60 ps | 71.7 ps on 8 pins | 5, open |
-| Hold-buffer share | at most 10% of cell area | 6.34% (11,361 buffers) | 5 |
-| SLVT share | at most 35% of cells | 9.05% | 5 |
-| Utilization with macros | 50% | 54.5% | 5 |
-| Core, west and east long | 1.4 | 220.32 x 308.88 um (1.402), die 224.64 x 313.2 um | 5 |
-| Placed cells | about 67,000 in the corrected specification | 80,586 with the tree and hold buffers (first synthesis 59,446) | 1, 5 |
-| Coverage, lines and branches | 90% | 100% and 100% | CI, `make function` |
+| core_clk insertion delay | at most 350 ps | 427.3 ps at SS, 332.6 ps at FF | 7, open |
+| Skew outside scheduled offsets | at most 80 ps | 194.2 ps at SS, 168.2 ps at FF | 7, open |
+| Hold-buffer share | at most 10% of cell area | 15.21% (padding cells included) | 7, open |
+| SLVT share | at most 35% of cells | 8.39% | 7 |
+| Utilization with macros | 50% within 5 points | 56.5% | 7, open |
+| Core, west and east long | 1.4 | 220.32 x 308.88 um (1.402), die 224.64 x 313.2 um | 7 |
+| Standard cells | about 67,000 in the corrected specification | 96,100 after the tree, hold repair and padding (first synthesis 59,446) | 1, 7 |
+| Scan chains | 16 on core_clk, one each on apb_clk and ref_clk | 18 chains shift cleanly on the final netlist | 7 |
+| Coverage, lines and branches | 90% | 100% and 100% | 7 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | CI, `make function` |
-| DRC markers | 0 | 1 (V1.S.2) | 5, open |
+| DRC markers | 0 | 1 (V1.S.2) | 7, open |
+
+Power and static IR drop passed in run 7. Their figures rest on the typical-only fakeram views, so they are
+estimates, and the run record gives them.
 
 `STAGE_DEPTH` is 2. The first synthesis already lay above the planned 48,000 cells, and a depth of 3 would move
 further from it, so the specification's planned size was corrected instead (run 1).
@@ -93,16 +93,17 @@ CI runs `.ci/run`, which installs its packages and calls `make test`.
 - Three cases found by the PM message model remain open in the RTL: stale far-end answers after a time-out resend,
   a core reset between a grant and the controller's report, and stale answers across two close core resets. The
   design review table states each.
-- The clock tree misses its insertion, skew and port-register limits. The tool builds the cloned clock gates a tree
-  of their own and does not balance it against the registers' tree, so gated registers arrive 30 to 70 ps late.
-- With the scan chains stitched, hold on the SI pins of gated registers reads up to -73 ps at FF on global routes, and
-  hold repair left -48 ps (run 6). Hold repair on global-route parasitics did not finish in 15 minutes, so it runs on
-  placement estimates.
-- The ECO stage now routes the whole block again after a repair, since incremental routing in a new session broke
-  untouched nets. It has not yet run to completion.
+- The clock tree misses its insertion, skew and port-register limits. The tool gives the clock gates a tree of
+  their own whose leaf buffers each drive eight ICGx8DC pins and take 84 to 113 ps at SS, against 40 to 50 ps for
+  a register leaf, and the leaf nets route on M2 and M3 where the tool plans M5.
+- That spread makes many paths both hold and setup critical. Hold repair leaves pins short (RSZ-0064), and the
+  padding that follows it puts HB4xp67 chains in front of them, which is why the hold-buffer share and the
+  utilization are over their targets.
+- The ECO stage repairs on extracted parasitics and then routes the whole block again, and that reroute moved
+  hold by up to 35 ps after the repair (run 7). A second round has not yet been tried.
+- The rtl check cannot pair flops without reset that synthesis merged, and fails on the registers downstream of
+  them. It proves every output equal, and the pending list carries it as a limit of the check (`tool:`).
 - Two mutants survive, both in the read engine's loop counter `written`, which the bench author argues is redundant;
   no formal proof was reached.
-- The rtl check reports 4,456 registers whose next state differs from the RTL, with gatesim and equiv passing; the
-  cause is not yet found.
 - signoff's crossing check does not see a chain that runs from a synchronizer's first stage into another flop's SI.
   The stitcher's order check and the trace in the scan shift simulation are the only guards.
