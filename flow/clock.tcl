@@ -29,10 +29,8 @@ foreach inst [$block getInsts] {
 puts "Clock: [llength $macro_clock_pins] macro clock pins taken off core_clk"
 
 # Split a list of {x y item} triples by location into groups of at most limit items
-proc split_by_location {points limit} {
-  if {[llength $points] <= $limit} {
-    return [list $points]
-  }
+# A group is split further while its width and height add up to more than span.
+proc split_by_location {points limit span} {
   set xs {}
   set ys {}
   foreach point $points {
@@ -41,11 +39,19 @@ proc split_by_location {points limit} {
   }
   set xs [lsort -integer $xs]
   set ys [lsort -integer $ys]
-  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+  set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+  set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+  if {[llength $points] <= $limit && $width + $height <= $span} {
+    return [list $points]
+  }
+  if {[llength $points] == 1} {
+    return [list $points]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
   set sorted [lsort -integer -index $axis $points]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-    [split_by_location [lrange $sorted $half end] $limit]]
+  return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+    [split_by_location [lrange $sorted $half end] $limit $span]]
 }
 
 # Centre of a group of {x y item} triples
@@ -67,6 +73,11 @@ proc group_centre {group} {
 # A clone shares the enable and test enable nets.
 set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
 set group_limit 12
+
+# Keep each group within 20 um of width and height together
+# Groups of 12 without this bound reached 44 x 32 um among the sparse egress registers, and their
+# last nets added up to 23 ps at SS behind the leaf cell (run 10's clock stage).
+set group_span [expr {20 * $dbu}]
 set gates {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -86,7 +97,7 @@ foreach gate $gates {
       }
     }
   }
-  set groups [split_by_location $points $group_limit]
+  set groups [split_by_location $points $group_limit $group_span]
   set index 0
   foreach group $groups {
     lassign [group_centre $group] x y
@@ -128,7 +139,7 @@ foreach sink [$core_net getITerms] {
   }
 }
 set index 0
-foreach group [split_by_location $points $group_limit] {
+foreach group [split_by_location $points $group_limit $group_span] {
   lassign [group_centre $group] x y
   set buffer [odb::dbInst_create $block $leaf_master core_clk_leaf_buffer_$index]
   set net [odb::dbNet_create $block core_clk_leaf_$index]
@@ -220,9 +231,64 @@ set_case_analysis 0 [get_ports scan_mode]
 # by the register settings, in tens within 25 um, so that each last tree buffer drives about
 # 25 fF. Clusters of 30 within 60 um gave 67 last buffers of about 60 fF and 370 ps of insertion at
 # SS on placement estimates. SLVT buffers keep the insertion delay of the far corner under the limit.
+# The branch points are placed where the tree's geometry puts them, over macros too, and then
+# legalised. Kept off the macros, every branch point of core_clk landed in the channel at the
+# middle of the core, and the last tree buffers there drove cluster buffers up to 120 um away,
+# with up to 75 ps of wire delay at SS (run 9's clock stage).
 clock_tree_synthesis -clk_nets $root_nets -root_buf $clock_buffer \
   -buf_list [list $clock_buffer] -sink_clustering_enable -apply_ndr none -repair_clock_nets \
-  -sink_clustering_size 10 -sink_clustering_max_diameter 25 -distance_between_buffers 80
+  -sink_clustering_size 10 -sink_clustering_max_diameter 25 -distance_between_buffers 80 \
+  -no_obstruction_aware
+
+# Level the leaf cells that the builder hung one buffer higher
+# The builder leaves a cluster of one sink unbuffered, so a few leaf cells sit directly on a
+# tree tap and clock their registers one level early, 35 ps at SS (run 10's clock stage). Each
+# such leaf cell gets a tree buffer of its own in front, beside it.
+proc clock_input {inst} {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    return [$inst findITerm CLK]
+  }
+  return [$inst findITerm A]
+}
+
+proc tree_depth {inst} {
+  set depth 0
+  while {![string match *_pin_buffer* [$inst getName]]} {
+    set inst [[[[clock_input $inst] getNet] getFirstOutput] getInst]
+    incr depth
+  }
+  return $depth
+}
+set leaf_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getMaster] eq $gate_master || [string match core_clk_leaf_buffer_* $name] || $inst in $macro_buffers} {
+    lappend leaf_cells $inst
+  }
+}
+set depths {}
+foreach inst $leaf_cells {
+  dict set depths $inst [tree_depth $inst]
+}
+set deepest [tcl::mathfunc::max {*}[dict values $depths]]
+set leveled 0
+dict for {inst depth} $depths {
+  for {} {$depth < $deepest} {incr depth} {
+    set input [clock_input $inst]
+    set parent [$input getNet]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] [$inst getName]_level_buffer_$depth]
+    set net [odb::dbNet_create $block [$inst getName]_level_$depth]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    $input disconnect
+    $input connect $net
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
+    incr leveled
+  }
+}
+puts "Clock: [llength $leaf_cells] leaf cells, $deepest tree levels above them, $leveled level buffers added"
 
 # Schedule the macros one level ahead of the flops
 # The SRAM inputs need 50 ps of hold at every corner from staging registers one or two cells away,
@@ -235,6 +301,12 @@ foreach buffer $macro_buffers {
   [$buffer findITerm A] disconnect
   [$buffer findITerm A] connect $parent
   puts [format "Clock: %s from %s, one level above %s" [$buffer getName] [$parent getName] [$leaf_net getName]]
+
+  # Remove a level buffer left without load
+  if {[string match *_level_buffer_* [$driver getName]] && [llength [$leaf_net getITerms]] == 1} {
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $leaf_net
+  }
 }
 
 # Give the tree's upper nets double width and spacing

@@ -118,8 +118,16 @@ set supply_pin_layers {M8 M9}
 set reserved_layer M7
 set reserved_fraction [expr {1.0 / 3.0}]
 
+# Threads per stage
+# FLOW_THREADS and ROUTE_THREADS pin other counts, so that two runs can share the machine.
 set thread_count 8
+if {[info exists ::env(FLOW_THREADS)]} {
+  set thread_count $::env(FLOW_THREADS)
+}
 set route_thread_count 12
+if {[info exists ::env(ROUTE_THREADS)]} {
+  set route_thread_count $::env(ROUTE_THREADS)
+}
 
 # Read the physical views and the Liberty of each corner given
 proc read_libraries {corner_list} {
