@@ -11,7 +11,7 @@ include flow/handoff.mk
 .PHONY: test function early model picture clean signoff signoff_run xcheck check_final
 
 # Continuous-integration test: function checks, the flow through placement and its checks
-test: function repair early check_floorplan
+test: function eco_inputs repair early check_floorplan
 
 # Run the bench and its mutants on the RTL
 function:

@@ -1,91 +1,202 @@
-# Timing ECO on the routed database
+# Timing and DRC ECO on the routed database
 
+# The stage runs in rounds. Run plainly, this script drives them, and each step of a round runs
+# this script again in an openroad session of its own, with ECO_STEP naming the step: extract,
+# edit (time the routed block, then repair and route globally) and route (detailed routing).
+# No session then holds the timer, the global router and the detailed router at once.
 source flow/setup.tcl
-set_thread_count $route_thread_count
-read_libraries {slow fast}
-read_db $build_dir/route.odb
+source flow/eco_procs.tcl
 
-set ::clock_tree_built 1
-read_constraints func
-set_wire_parasitics
-set_dont_use $repair_dont_use_cells
-set block [ord::get_db_block]
-
-# Rename the nets that share an instance's name
-# insert_buffer gives the padding cell and its net one name. A SPEF node such as hold_pad28890:12
-# then reads as a pin of that instance, so the reader drops it, and the Verilog netlist declares
-# a wire and an instance of one name, which Yosys and Verilator refuse.
-proc rename_shared_nets {} {
-  set block [ord::get_db_block]
-  set renamed 0
-  foreach net [$block getNets] {
-    set name [$net getName]
-    if {[$block findInst $name] ne "NULL"} {
-      $net rename ${name}_net
-      incr renamed
-    }
-  }
-  puts "ECO: $renamed nets renamed apart from instances"
+# Threads, rounds and margins
+set eco_thread_count $route_thread_count
+if {[info exists ::env(ECO_THREADS)]} {
+  set eco_thread_count $::env(ECO_THREADS)
 }
-rename_shared_nets
+set round_limit 2
+if {[info exists ::env(ECO_ROUNDS)]} {
+  set round_limit $::env(ECO_ROUNDS)
+}
+set setup_margin 5
+set hold_margin 8
+set path_count 2000
+set step driver
+if {[info exists ::env(ECO_STEP)]} {
+  set step $::env(ECO_STEP)
+}
+set_thread_count $eco_thread_count
+set data_dir $build_dir/eco
+file mkdir $data_dir $report_dir $build_dir/logs
+set summary_file $report_dir/eco.rpt
 
-# Extract and time both corners
-proc extract_and_time {name} {
-  global build_dir platform_dir
+# Extract a routed database
+# The nets that share an instance's name are renamed first, here and in the edit session alike,
+# or the SPEF reader takes their nodes for pins of those instances.
+if {$step eq "extract"} {
+  read_db $::env(ECO_DB)
+  rename_shared_nets
+  define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $build_dir/$name.spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/$name.spef
-  }
+  write_spef $::env(ECO_SPEF)
+  exit
 }
-define_process_corner -ext_model_index 0 X
-extract_and_time route
-report_stage route
-set setup_slack [expr {[sta::worst_slack_cmd max] * 1e12}]
-set hold_slack [expr {[sta::worst_slack_cmd min] * 1e12}]
-puts [format "ECO: routed setup slack %.1f ps, hold slack %.1f ps" $setup_slack $hold_slack]
 
-# Repair the last misses on the extracted parasitics
-# Only new and resized cells may move. Incremental routing in a new session broke thousands of
-# nets that were never touched (the router's guides no longer matched their wires), so every
-# signal wire is removed and the block is routed again from fresh global routes.
-if {$setup_slack < 0 || $hold_slack < 0} {
-  set before {}
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+# Route the open nets of an edited database
+# After DRT-1231 the router holds the memory of its workers, so the step writes the edited
+# database back without the wires of the nets that stopped it, and the next attempt runs in a
+# session of its own.
+if {$step eq "route"} {
+  set round $::env(ECO_ROUND)
+  read_db $::env(ECO_DB)
+  set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+  set drc_file $report_dir/eco_drc_$round.rpt
+  set stopped_file $data_dir/stopped_$round.txt
+  set stopped {}
+  if {[file exists $stopped_file]} {
+    set stopped [read_values $stopped_file]
   }
-  remove_fillers
+  set removed [route_open_nets $drc_file]
+  if {$removed ne ""} {
+    write_values $stopped_file [concat $stopped $removed]
+    write_db $::env(ECO_DB)
+    write_values $data_dir/route_$round.txt retry
+    exit
+  }
+  set violations [router_violations $drc_file]
+  puts "ECO: router reports $violations DRC violations after round $round"
+  write_values $data_dir/route_$round.txt [list stopped $stopped violations $violations]
+  rename_shared_nets
+  write_db $::env(ECO_ROUTED_DB)
+  exit
+}
 
-  # Remove every signal wire and guide
-  # The extracted parasitics stay loaded for the nets that repair leaves alone. With the routes
-  # in place, the first resize in repair_timing crashed in the router's database callback
-  # (signal 11 in GRouteDbCbk::instItermsDirty).
-  set removed 0
-  foreach net [$block getNets] {
-    if {![$net isSpecial]} {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr removed
+# Time a routed database, then edit it for the next round
+if {$step eq "edit"} {
+  set round $::env(ECO_ROUND)
+  read_libraries {slow fast}
+  read_db $::env(ECO_DB)
+  rename_shared_nets
+  set ::clock_tree_built 1
+  read_constraints func
+  set_wire_parasitics
+  set_dont_use $repair_dont_use_cells
+  set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+  set_global_routing_layer_adjustment [join $signal_layers -] 0.25
+  set block [ord::get_db_block]
+  read_parasitics $::env(ECO_SPEF)
+  set figures [timing_figures]
+  set summary {}
+
+  # Report the routed block, or the round before
+  if {$round == 0} {
+    report_stage route
+    lappend summary "ECO stage on $::env(ECO_DB), $eco_thread_count threads, at most $round_limit rounds" ""
+    lappend summary {*}[figure_lines route $figures]
+  } else {
+    set previous [read_values $data_dir/round_[expr {$round - 1}].txt]
+    set routed [read_values $data_dir/route_[expr {$round - 1}].txt]
+    set changed_pins [dict get $previous changed_pins]
+    foreach name [dict get $routed stopped] {
+      foreach iterm [[$block findNet $name] getITerms] {
+        dict set changed_pins [string map {\\ ""} [$iterm getName]] 1
       }
-      $net clearGuides
+    }
+    set changed_cells [dict get $previous changed_cells]
+    set setup_compare [compare_untouched [dict get $previous setup_paths] max $changed_cells $changed_pins]
+    set hold_compare [compare_untouched [dict get $previous hold_paths] min $changed_cells $changed_pins]
+    set peak [format %.1f [expr {$::env(ECO_ROUND_PEAK) / 1048576.0}]]
+    lappend summary "" "Round $round: $::env(ECO_ROUND_SECONDS) s in its edit, route and extraction sessions, peak memory $peak GB"
+    lappend summary {*}[figure_lines before [dict get $previous figures]]
+    lappend summary {*}[figure_lines after $figures]
+    lappend summary {*}[dict get $previous lines]
+    lappend summary "nets routed again after DRT-1231 [llength [dict get $routed stopped]], router DRC violations [dict get $routed violations]"
+    foreach {label result} [list setup $setup_compare hold $hold_compare] {
+      lassign $result count touched loss gain worst
+      lappend summary [format "untouched %-5s endpoints %5d of %5d recorded, worst loss %6.1f ps, worst gain %6.1f ps%s" \
+                         $label $count [expr {$count + $touched}] $loss $gain [expr {$worst eq "" ? "" : ", at $worst"}]]
     }
   }
-  puts "ECO: wires of $removed nets removed"
+  foreach line $summary {
+    puts "ECO: $line"
+  }
 
-  # Repair setup on the extracted parasitics
-  repair_timing -setup -setup_margin 5 -max_utilization 75
+  # Decide whether another round runs
+  set markers {}
+  if {$round == 0} {
+    set markers [read_drc_markers]
+  }
+  set stop ""
+  if {[timing_met $figures] && $markers eq ""} {
+    set stop "timing met at both corners and no DRC marker left, after $round rounds"
+  } elseif {$round >= $round_limit} {
+    set stop "the limit of $round_limit rounds is reached with timing not met"
+  } elseif {$round > 0} {
+    set before [dict get $previous figures]
+    set failing_before 0
+    set failing_after 0
+    foreach corner {slow fast} {
+      foreach check {max min} {
+        incr failing_before [lindex [dict get $before $corner $check] 2]
+        incr failing_after [lindex [dict get $figures $corner $check] 2]
+      }
+    }
+    if {$failing_after >= $failing_before && [total_negative_slack $figures] <= [total_negative_slack $before] + 1.0} {
+      set stop "round [expr {$round - 1}] gained nothing, so the stage stops"
+    }
+  }
 
-  # Pad the pins with setup to spare first, then repair the rest
+  # Write the final database and its parasitics
+  if {$stop ne ""} {
+    puts "ECO: $stop"
+    lappend summary "" $stop
+    rename_shared_nets
+    write_db $build_dir/final.odb
+    write_def $build_dir/final.def
+    file copy -force $::env(ECO_SPEF) $build_dir/final.spef
+    report_stage final
+    set stream [open $summary_file [expr {$round == 0 ? "w" : "a"}]]
+    puts $stream [join $summary "\n"]
+    close $stream
+    write_values $data_dir/decision_$round.txt stop
+    exit
+  }
+  set stream [open $summary_file [expr {$round == 0 ? "w" : "a"}]]
+  puts $stream [join $summary "\n"]
+  close $stream
+  puts "ECO: round [expr {$round + 1}] starts"
+
+  # Record the state ahead of the edits
+  remove_fillers
+  set cells_before [cell_states]
+  set terminals_before [net_terminals]
+  set setup_paths [record_paths max $path_count]
+  set hold_paths [record_paths min $path_count]
+  set guides_before [guide_records]
+  $block writeGuides $data_dir/guides_before.txt
+  puts "ECO: [llength $setup_paths] setup and [llength $hold_paths] hold endpoints recorded"
+
+  # Hold the wires off every signal net during the repair
+  # On a routed block, repair_timing takes its parasitics for changed nets from an incremental
+  # global route of its own. That route crashed on a router that was not set up (signal 11 in
+  # GRouteDbCbk::instItermsDirty), and once set up it removed the wires of every net that repair
+  # touched, moves tried and undone too: 6,646 more nets than were changed on run 7's database.
+  # With the wires held aside, the block reads as placed, repair estimates the nets that it
+  # changes from placement, and the other nets keep their extracted parasitics.
+  set unwired_before [unwired_nets]
+  set wires [detach_wires]
+  est::set_parasitics_src placement
+
+  # Repair setup and then hold on the extracted parasitics
+  repair_timing -setup -setup_margin $setup_margin -max_utilization 75
   unset_dont_use $hold_cells
-  pad_hold_pins 8 35 130
+  pad_hold_pins $hold_margin 35 130
   set_dont_use $hold_cells
-  repair_timing -hold -hold_margin 8 -max_utilization 75 -max_buffer_percent 5
+  repair_timing -hold -hold_margin $hold_margin -max_utilization 75 -max_buffer_percent 5
 
   # Legalise only the new and resized cells
   set held {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {
       if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend held $inst
@@ -96,8 +207,170 @@ if {$setup_slack < 0 || $hold_slack < 0} {
   foreach inst $held {
     $inst setPlacementStatus PLACED
   }
+  check_placement -verbose
 
-  # Fill the rows again ahead of routing
+  # Sort the changed cells
+  set cells_after [cell_states]
+  set changed_cells {}
+  set reroute_cells {}
+  set added 0
+  set resized 0
+  set swapped 0
+  set moved 0
+  dict for {name state} $cells_after {
+    if {![dict exists $cells_before $name]} {
+      incr added
+      dict set changed_cells [string map {\\ ""} $name] 1
+      dict set reroute_cells $name 1
+      continue
+    }
+    set old [dict get $cells_before $name]
+    if {$old eq $state} {
+      continue
+    }
+    dict set changed_cells [string map {\\ ""} $name] 1
+    if {[lrange $old 0 1] ne [lrange $state 0 1]} {
+      incr moved
+      dict set reroute_cells $name 1
+    } elseif {[same_footprint [lindex $old 2] [lindex $state 2]]} {
+      incr swapped
+    } else {
+      incr resized
+      dict set reroute_cells $name 1
+    }
+  }
+  set removed 0
+  dict for {name state} $cells_before {
+    if {![dict exists $cells_after $name]} {
+      incr removed
+      dict set changed_cells [string map {\\ ""} $name] 1
+    }
+  }
+  puts "ECO: $added cells added, $removed removed, $moved moved, $resized resized, $swapped swapped in their footprint"
+
+  # Find the nets to route again
+  # A net is routed again when its terminals changed or a cell on it moved or changed its pins.
+  set terminals_after [net_terminals]
+  set reroute_nets {}
+  set changed_pins {}
+  dict for {name terms} $terminals_after {
+    set changed [expr {![dict exists $terminals_before $name] || [dict get $terminals_before $name] ne $terms}]
+    if {!$changed} {
+      foreach term $terms {
+        set slash [string last / $term]
+        if {$slash > 0 && [dict exists $reroute_cells [string range $term 0 [expr {$slash - 1}]]]} {
+          set changed 1
+          break
+        }
+      }
+    }
+    if {$changed} {
+      dict set reroute_nets $name 1
+      foreach term $terms {
+        dict set changed_pins [string map {\\ ""} $term] 1
+      }
+      if {[dict exists $terminals_before $name]} {
+        foreach term [dict get $terminals_before $name] {
+          dict set changed_pins [string map {\\ ""} $term] 1
+        }
+      }
+    }
+  }
+  dict for {name terms} $terminals_before {
+    if {![dict exists $terminals_after $name]} {
+      foreach term $terms {
+        dict set changed_pins [string map {\\ ""} $term] 1
+      }
+    }
+  }
+
+  # Put the wires back on the nets left alone
+  lassign [attach_wires $wires $reroute_nets] attached dropped
+  unset wires
+  puts "ECO: wires put back on $attached nets, $dropped wires of changed or removed nets dropped"
+
+  # Mark the changed nets for an incremental global route
+  # The router's callback marks a net when one of its terminals is disconnected or connected, so
+  # each net to route again gets a route from its final pins, and no other net is marked.
+  global_route -start_incremental
+  dict for {name flag} $reroute_nets {
+    set net [$block findNet $name]
+    set iterms [$net getITerms]
+    if {$iterms ne ""} {
+      set iterm [lindex $iterms 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  global_route -end_incremental -congestion_report_file $report_dir/congestion_eco_$round.rpt
+
+  # Route again any other net that lost its wires
+  set lost 0
+  foreach name [dict keys [unwired_nets]] {
+    if {![dict exists $reroute_nets $name] && ![dict exists $unwired_before $name]} {
+      dict set reroute_nets $name 1
+      foreach term [dict get $terminals_after $name] {
+        dict set changed_pins [string map {\\ ""} $term] 1
+      }
+      incr lost
+    }
+  }
+  puts "ECO: $lost nets left alone lost their wires and are routed again"
+
+  # Put back the guides of the nets left alone
+  # Incremental routing in a new session once left thousands of untouched nets with guides that
+  # no longer matched their wires. Any net left alone whose guides changed gets its recorded
+  # guides back, and a second comparison must then find none changed.
+  $block writeGuides $data_dir/guides_after.txt
+  set restored 0
+  foreach name [changed_guides $data_dir/guides_before.txt $data_dir/guides_after.txt $reroute_nets] {
+    if {![dict exists $guides_before $name]} {
+      error "net $name is new but was not marked for routing"
+    }
+    restore_guides [$block findNet $name] [dict get $guides_before $name]
+    incr restored
+  }
+  $block writeGuides $data_dir/guides_after.txt
+  set still [changed_guides $data_dir/guides_before.txt $data_dir/guides_after.txt $reroute_nets]
+  if {$still ne ""} {
+    error "[llength $still] nets left alone still have new guides after they were put back, such as [lindex $still 0]"
+  }
+  unset guides_before
+  file delete $data_dir/guides_before.txt $data_dir/guides_after.txt
+  puts "ECO: guides of $restored nets left alone put back"
+
+  # Count the nets to route again
+  set new_nets 0
+  dict for {name flag} $reroute_nets {
+    if {[[$block findNet $name] getWire] ne "NULL"} {
+      error "net $name is to be routed again but still has wires"
+    }
+    if {[dict exists $unwired_before $name] || ![dict exists $terminals_before $name]} {
+      incr new_nets
+    }
+  }
+  set rerouted [expr {[dict size $reroute_nets] - $new_nets}]
+
+  # Remove the wires of the nets at the DRC markers
+  set marker_nets 0
+  if {$markers ne ""} {
+    foreach net [nets_at_markers $markers 0.05] {
+      if {[$net getWire] ne "NULL"} {
+        puts "ECO: wires of [$net getName] removed at a DRC marker"
+        odb::dbWire_destroy [$net getWire]
+        incr marker_nets
+      }
+      foreach term [dict get $terminals_after [$net getName]] {
+        dict set changed_pins [string map {\\ ""} $term] 1
+      }
+    }
+    if {$marker_nets == 0} {
+      puts "ECO: no signal wire lies at the [llength $markers] DRC markers"
+    }
+  }
+  puts "ECO: [expr {$rerouted + $marker_nets}] nets to route again, $marker_nets of them at DRC markers, and $new_nets new nets"
+
+  # Fill the rows ahead of routing
   set fill_cells {}
   foreach vt $vt_flavours {
     foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
@@ -108,19 +381,54 @@ if {$setup_slack < 0 || $hold_slack < 0} {
   global_connect
   check_placement -verbose
 
-  # Route again
-  set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-  set_global_routing_layer_adjustment [join $signal_layers -] 0.25
-  global_route -congestion_report_file $report_dir/congestion_eco.rpt -congestion_iterations 50
-  detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
+  # Hand the round to the router
+  set lines [list "cells added $added, removed $removed, resized $resized, moved $moved, swapped in footprint $swapped"]
+  lappend lines "nets routed again [expr {$rerouted + $marker_nets}] and new $new_nets, of which $lost for lost wires and $marker_nets at DRC markers, guides put back on $restored nets left alone"
+  write_values $data_dir/round_$round.txt [dict create figures $figures setup_paths $setup_paths hold_paths $hold_paths \
+                                            changed_cells $changed_cells changed_pins $changed_pins lines $lines]
+  rename_shared_nets
+  write_db $::env(ECO_EDIT_DB)
+  write_values $data_dir/decision_$round.txt continue
+  exit
 }
 
-# Write the final database before extraction, which drops the router's patches
-rename_shared_nets
-write_db $build_dir/final.odb
-write_def $build_dir/final.def
-extract_and_time final
-report_stage final
-set setup_slack [expr {[sta::worst_slack_cmd max] * 1e12}]
-set hold_slack [expr {[sta::worst_slack_cmd min] * 1e12}]
-puts [format "ECO: final setup slack %.1f ps, hold slack %.1f ps" $setup_slack $hold_slack]
+# Run the rounds
+set round 0
+set database $build_dir/route.odb
+set spef $build_dir/route.spef
+set round_seconds 0
+set round_peak 0
+while {1} {
+  lassign [run_session extract_$round extract [list ECO_DB $database ECO_SPEF $spef]] seconds peak
+  incr round_seconds $seconds
+  set round_peak [expr {max($round_peak, $peak)}]
+  set edited $build_dir/eco_edit_$round.odb
+  lassign [run_session edit_$round edit [list ECO_DB $database ECO_SPEF $spef ECO_ROUND $round ECO_EDIT_DB $edited \
+                                          ECO_ROUND_SECONDS $round_seconds ECO_ROUND_PEAK $round_peak]] seconds peak
+  if {$database ne "$build_dir/route.odb"} {
+    file delete $database
+  }
+  if {[read_values $data_dir/decision_$round.txt] eq "stop"} {
+    break
+  }
+  set round_seconds $seconds
+  set round_peak $peak
+  set routed $build_dir/eco_routed_$round.odb
+  file delete $data_dir/stopped_$round.txt
+  for {set attempt 1} {1} {incr attempt} {
+    if {$attempt > 4} {
+      error "detailed routing of round $round still stops on pins without access after 4 attempts"
+    }
+    lassign [run_session route_${round}_$attempt route [list ECO_DB $edited ECO_ROUTED_DB $routed ECO_ROUND $round]] seconds peak
+    incr round_seconds $seconds
+    set round_peak [expr {max($round_peak, $peak)}]
+    if {[read_values $data_dir/route_$round.txt] ne "retry"} {
+      break
+    }
+  }
+  file delete $edited
+  incr round
+  set database $routed
+  set spef $build_dir/round$round.spef
+}
+puts "ECO: final database written after $round rounds, summary in $summary_file"

@@ -22,7 +22,7 @@ endef
 # Remove a stage's output when the stage fails, so that a stage stopped by a timing gate runs again
 .DELETE_ON_ERROR:
 
-.PHONY: synth floorplan place repair clock post_clock scan_hold global_route route eco gds images check_floorplan scan_shift
+.PHONY: synth floorplan place repair clock post_clock scan_hold global_route route eco eco_inputs gds images check_floorplan scan_shift
 
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/floorplan.odb
@@ -63,8 +63,12 @@ $(FLOW_BUILD)/global_route.odb: $(FLOW_BUILD)/scan_hold.odb flow/global_route.tc
 $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/global_route.odb flow/route.tcl $(FLOW_SETUP) $(FLOW_CONSTRAINTS)
 	$(call run_stage,route,$(OPENROAD) $(OPENROAD_ARGS) flow/route.tcl)
 
-$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/route.odb flow/eco.tcl $(FLOW_SETUP) $(FLOW_CONSTRAINTS)
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/route.odb flow/eco.tcl flow/eco_procs.tcl $(FLOW_SETUP) $(FLOW_CONSTRAINTS)
 	$(call run_stage,eco,$(OPENROAD) $(OPENROAD_ARGS) flow/eco.tcl)
+
+# Show the ECO stage's marker and guide readers failing on bad inputs
+eco_inputs: flow/eco_procs.tcl tests/eco_inputs.tcl
+	ECO_INPUTS_WORK=$(FLOW_BUILD)/eco_inputs tclsh tests/eco_inputs.tcl
 
 # Stream the routed DEF with the kit's cells as instances
 # The layer map is the platform's. LEF paths in the technology file count from the DEF's folder.
