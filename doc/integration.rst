@@ -131,6 +131,65 @@ before, drop the answers it has not yet acted on (a wake acknowledge still ends 
 own unanswered request, counting an enter request as rejected. It keeps at most one request of its own
 outstanding at any time. The interface document, section PM protocol, lists the same duties.
 
+Registers
+---------
+
+Software reaches the block over APB3 on ``apb_clk``, 32 bits wide, with up to four wait states. The table is a
+summary. The fields, reset values and access rules are in the interface document, section Registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 25 12 51
+
+   * - Offset
+     - Register
+     - Access
+     - Purpose
+   * - 0x000
+     - ``ID``
+     - RO
+     - Block identity, 0x504D0001.
+   * - 0x004
+     - ``CONTROL``
+     - RW
+     - Enables for L0s, ASPM L1, PCI-PM L1, LTR and the credits.
+   * - 0x008
+     - ``MSG_CONFIG``
+     - RW
+     - Vendor ID and requester ID of the block's messages.
+   * - 0x010 to 0x018
+     - ``H2T_CREDIT_P``, ``_NP``, ``_CPL``
+     - RW
+     - H2T credit split per class, taken when the tracker initialises.
+   * - 0x020 to 0x028
+     - ``T2H_CREDIT_P``, ``_NP``, ``_CPL``
+     - RW
+     - T2H credit split per class.
+   * - 0x030
+     - ``CREDIT_STATUS``
+     - RO
+     - Set when a direction's split exceeds the store and its reset split is used.
+   * - 0x040 to 0x04C
+     - ``L0S_IDLE``, ``L1_IDLE``, ``LTR_INTERVAL``, ``RESPONSE_TIMEOUT``
+     - RW
+     - PM timer settings in ref_clk cycles.
+   * - 0x050
+     - ``LTR_CACHE``
+     - RO
+     - Last LTR value from the far end.
+   * - 0x054
+     - ``PM_STATUS``
+     - RO
+     - PM engine state, stream holds, exit request and last OBFF code.
+   * - 0x060 to 0x068
+     - ``H2T_ERRORS``, ``T2H_ERRORS``, ``CREDIT_ERRORS``
+     - RO
+     - Saturating error counts.
+
+An access to a register whose clock domain is in reset ends with ``apb_pslverr``. ``CONTROL.credit_enable`` resets
+to 1, so the reset split is in force after power-on. To change the split, clear ``credit_enable``, write the credit
+registers and set it again, because the tracker takes the split only when it initialises.
+
 Scan
 ----
 

@@ -1355,14 +1355,13 @@ Tree as built
 
 ``flow/clock.tcl`` builds the plan by script. It finds the sinks by query, clones each clock gate into one ICGx4
 for each group of up to 12 nearby registers, groups the free core_clk registers the same way behind BUFx5 leaf
-buffers, and gives each SRAM clock pin its BUFx16f. The builder then makes one tree over the inputs of these 1,804
-leaf cells, clustered in tens within 25 um. The macro buffers are moved to the net above their last tree net, and
-the nets between tree buffers get a rule of double width and spacing.
+buffers, and gives each SRAM clock pin its BUFx16f. A group is split further until its width and height add up to
+at most 20 um, which gives 2,341 leaf cells. The builder then makes one tree over their inputs, clustered in tens
+within 25 um, with its branch points placed by the tree's geometry over the macros too and then legalised. A leaf
+cell that the builder leaves directly on a tap gets a tree buffer in front of it. The macro buffers are moved to
+the net above their last tree net, and the nets between tree buffers get a rule of double width and spacing.
 
-On placement estimates of run 8 the tree reaches core_clk registers between 286.8 and 384.4 ps at SS (skew 97.9
-ps) and between 195.4 and 280.8 ps at FF (85.5 ps), with the macro group 32.1 ps and 15.1 ps ahead. Run 7's tree,
-with its separate gate tree, read 230 to 403 ps at SS on global routes and 427.3 ps of insertion and 194.2 ps of skew
-at sign-off. The builder's report gives 4 to 5 buffers from the root on core_clk, one more than planned on some branches.
-The delays per level were not yet read one by one, and the insertion limit at SS and the skew limit are still
-missed. ``make skew_schedule`` reports
-these figures on any database.
+Kept off the macros, the builder put every branch point in the channel in the middle of the core, and the last
+taps drove cluster buffers up to 120 um away (run 9, 128.1 ps of skew at SS on placement estimates). The release
+run's figures are in the record of run 11 and in the README's table of results. ``make skew_schedule``
+reports them on any database.

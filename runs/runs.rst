@@ -108,3 +108,25 @@ ideal clocks, unless the row names other parasitics. Figures that rest on the ty
      - 82,469 placed
      - 49.8%
      - :doc:`08_planned_tree`
+   * - 9
+     - commit c309aba (the freeze), flow of run 8
+     - global route; detailed route stopped
+     - -26.5 (global routes)
+     - -90.9
+     - -6.1 (global routes)
+     - 0
+     - not run
+     - 79,519 placed
+     - 50%
+     - :doc:`09_tree_branch_points`
+   * - 10
+     - commit c309aba, branch points by geometry
+     - global route
+     - -4.0 (global routes)
+     - -23.8
+     - -3.5 (global routes)
+     - 0
+     - not run
+     - 77,178 placed
+     - 49%
+     - :doc:`09_tree_branch_points`
