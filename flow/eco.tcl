@@ -61,6 +61,10 @@ if {$step eq "route"} {
     write_values $data_dir/route_$round.txt retry
     exit
   }
+  set unrouted [open_nets wires]
+  if {$unrouted ne ""} {
+    error "[llength $unrouted] nets have no wires after detailed routing, such as [lindex $unrouted 0]"
+  }
   set violations [router_violations $drc_file]
   puts "ECO: router reports $violations DRC violations after round $round"
   write_values $data_dir/route_$round.txt [list stopped $stopped violations $violations]
@@ -304,6 +308,21 @@ if {$step eq "edit"} {
   }
   global_route -end_incremental -congestion_report_file $report_dir/congestion_eco_$round.rpt
 
+  # Route globally again when a net to route has no guides
+  # The incremental route gave no guides to the 507 nets that repair had created, and the
+  # detailed router then left them open without a violation (run 11's first ECO). A full global
+  # route gives every net guides, and the nets left alone get their recorded guides back below.
+  set unguided {}
+  foreach name [open_nets guides] {
+    if {[dict exists $reroute_nets $name]} {
+      lappend unguided $name
+    }
+  }
+  if {$unguided ne ""} {
+    puts "ECO: [llength $unguided] nets to route have no guides after the incremental route, such as [lindex $unguided 0], so the block is routed globally again"
+    global_route -congestion_report_file $report_dir/congestion_eco_$round.rpt -congestion_iterations 50
+  }
+
   # Route again any other net that lost its wires
   set lost 0
   foreach name [dict keys [unwired_nets]] {
@@ -338,6 +357,10 @@ if {$step eq "edit"} {
   unset guides_before
   file delete $data_dir/guides_before.txt $data_dir/guides_after.txt
   puts "ECO: guides of $restored nets left alone put back"
+  set unguided [open_nets guides]
+  if {$unguided ne ""} {
+    error "[llength $unguided] nets have no guides ahead of detailed routing, such as [lindex $unguided 0]"
+  }
 
   # Count the nets to route again
   set new_nets 0

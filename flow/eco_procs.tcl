@@ -329,6 +329,25 @@ proc unwired_nets {} {
   return $names
 }
 
+# Signal nets of two or more terminals without wires, or without guides
+proc open_nets {kind} {
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    if {$kind eq "wires" && [$net getWire] eq "NULL"} {
+      lappend names [$net getName]
+    } elseif {$kind eq "guides" && [llength [$net getGuides]] == 0} {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
+
 # Take the wires off every signal net and keep them by net name
 proc detach_wires {} {
   set wires {}
