@@ -39,7 +39,7 @@ picture: $(FLOW_BUILD)/repair.odb scripts/layout_boxes.tcl scripts/layout_pictur
 # Rebuild to GDS, then run the sign-off command and the project's own checks
 # Every check runs even when an earlier one fails, and the target fails if any did.
 signoff: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.v
-	$(MAKE) -k signoff_run scan_shift xcheck check_final skew_schedule cell_shares handoff
+	$(MAKE) -k signoff_run scan_shift xcheck check_final skew_schedule cell_shares eco_untouched handoff
 
 signoff_run:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/full

@@ -17,7 +17,7 @@ REPORT_THREADS ?= 4
 REPORT_CASE_DATABASE ?= $(FLOW_BUILD)/clock.odb
 REPORT_CASE_DIR ?= $(REPORT_DIR)/bad_inputs
 
-.PHONY: skew_schedule cell_shares report_bad_inputs
+.PHONY: skew_schedule cell_shares eco_untouched report_bad_inputs
 
 # Report the skew schedule at SS and FF
 # The targets judge the database as it stands and never rebuild it.
@@ -33,6 +33,17 @@ cell_shares:
 	  $(OPENROAD) -no_init -no_splash -exit -threads 1 scripts/cell_shares.tcl > $(REPORT_DIR)/cell_shares.log 2>&1; \
 	  status=$$?; \
 	  grep -E '^(Cell shares|PASS|FAIL|Error|\[ERROR)' $(REPORT_DIR)/cell_shares.log | tee $(REPORT_DIR)/cell_shares.rpt; \
+	  exit $$status
+
+# Compare the paths that the ECO left alone with their recorded slack
+eco_untouched:
+	@mkdir -p $(REPORT_DIR)
+	@echo "Running eco_untouched on $(REPORT_DATABASE)"
+	@UNTOUCHED_ROUND=$(FLOW_BUILD)/eco/round_0.txt UNTOUCHED_DATABASE=$(REPORT_DATABASE) UNTOUCHED_SPEF=$(REPORT_SPEF) \
+	  UNTOUCHED_REPORT=$(REPORT_DIR)/eco_untouched.rpt FLOW_THREADS=$(REPORT_THREADS) \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(REPORT_THREADS) scripts/eco_untouched.tcl > $(REPORT_DIR)/eco_untouched.log 2>&1; \
+	  status=$$?; \
+	  grep -E '^(Untouched paths|PASS|FAIL|Error|\[ERROR)' $(REPORT_DIR)/eco_untouched.log; \
 	  exit $$status
 
 # Show each report failing on a bad input

@@ -1,0 +1,154 @@
+# Slack of the paths that the ECO left alone
+
+# The ECO stage records the worst path of each endpoint near failing before its first round. A
+# path is left alone when none of its pins is on a cell or a net that the round changed. For each
+# such path this script times the worst path between the same startpoint and endpoint on the
+# final database and compares it with the recorded slack. The endpoint's own worst slack would
+# not serve, since another path to it may run through a changed cell. Paths from or to a port
+# are reported apart and not judged: the SDC ties their budgets to the register nearest the
+# mean clock arrival, which is chosen again in each session.
+source flow/setup.tcl
+
+# Read the settings
+set round_file $::env(UNTOUCHED_ROUND)
+set database $::env(UNTOUCHED_DATABASE)
+set spef $::env(UNTOUCHED_SPEF)
+set report $::env(UNTOUCHED_REPORT)
+set tolerance 10.0
+if {[info exists ::env(UNTOUCHED_TOLERANCE)]} {
+  set tolerance $::env(UNTOUCHED_TOLERANCE)
+}
+foreach file [list $round_file $database $spef] {
+  if {![file readable $file]} {
+    error "cannot read $file"
+  }
+}
+set stream [open $round_file]
+set round [string trim [read $stream]]
+close $stream
+foreach key {setup_paths hold_paths changed_cells changed_pins} {
+  if {![dict exists $round $key]} {
+    error "$round_file has no $key"
+  }
+}
+set changed_cells [dict get $round changed_cells]
+set changed_pins [dict get $round changed_pins]
+puts "Untouched paths: [dict size $changed_cells] changed cells and [dict size $changed_pins] changed net terminals in $round_file"
+
+# Time the final database as the ECO stage does
+set_thread_count $thread_count
+read_libraries {slow fast}
+read_db $database
+set ::clock_tree_built 1
+read_constraints func
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+
+# Find a path's startpoint among its pins
+# The pins run from the endpoint back to the launch clock. The startpoint is the first register
+# clock pin or port after the endpoint.
+proc path_startpoint {pins} {
+  foreach pin [lrange $pins 1 end] {
+    if {[string first / $pin] < 0} {
+      return [get_ports -quiet $pin]
+    }
+    if {[regexp {/(CLK|clk)$} $pin]} {
+      return [get_pins -quiet $pin]
+    }
+  }
+  return ""
+}
+
+# Compare each path left alone
+set lines {}
+set failed 0
+foreach {label check} {setup max hold min} {
+  set changes {}
+  set port_changes {}
+  set touched 0
+  set worst ""
+  set done 0
+  foreach entry [dict get $round ${label}_paths] {
+    lassign $entry endpoint slack pins
+    incr done
+    if {$done % 500 == 0} {
+      puts "Untouched paths: $done $label paths read"
+    }
+    set hit 0
+    foreach pin $pins {
+      set slash [string last / $pin]
+      if {($slash > 0 && [dict exists $changed_cells [string range $pin 0 [expr {$slash - 1}]]]) || [dict exists $changed_pins $pin]} {
+        set hit 1
+        break
+      }
+    }
+    if {$hit} {
+      incr touched
+      continue
+    }
+    set start [path_startpoint $pins]
+    set end [get_pins -quiet $endpoint]
+    if {$end eq ""} {
+      set end [get_ports -quiet $endpoint]
+    }
+    if {$start eq "" || $end eq ""} {
+      error "the path to $endpoint has no startpoint or endpoint on the final database"
+    }
+    set path_ends [find_timing_paths -from $start -to $end -path_delay $check -group_path_count 1]
+    if {$path_ends eq ""} {
+      error "no $label path from [get_full_name $start] to $endpoint on the final database"
+    }
+    set change [expr {[[lindex $path_ends 0] slack] * 1e12 - $slack}]
+    if {[string first / [get_full_name $start]] < 0 || [string first / $endpoint] < 0} {
+      lappend port_changes $change
+      continue
+    }
+    lappend changes $change
+    if {$worst eq "" || $change < [lindex $worst 0]} {
+      set worst [list $change [get_full_name $start] $endpoint]
+    }
+  }
+  set changes [lsort -real $changes]
+  set count [llength $changes]
+  if {$count == 0} {
+    error "no $label path was left alone"
+  }
+  set beyond 0
+  foreach change $changes {
+    if {$change < -$tolerance} {
+      incr beyond
+    }
+  }
+  set median [lindex $changes [expr {$count / 2}]]
+  lappend lines [format "%-5s register paths left alone %5d of %5d, change %.1f to %+.1f ps, median %+.1f ps, %d lost more than %.1f ps" \
+                   $label $count [expr {$count + $touched + [llength $port_changes]}] [lindex $changes 0] [lindex $changes end] $median $beyond $tolerance]
+  lappend lines [format "%-5s worst loss %.1f ps, from %s to %s" $label {*}$worst]
+  set port_changes [lsort -real $port_changes]
+  if {$port_changes ne ""} {
+    lappend lines [format "%-5s port paths left alone %d, change %.1f to %+.1f ps, not judged" \
+                     $label [llength $port_changes] [lindex $port_changes 0] [lindex $port_changes end]]
+  }
+  if {$beyond > 0} {
+    incr failed
+  }
+}
+
+# Write the report
+set stream [open $report w]
+puts $stream "Slack of the paths that the ECO left alone"
+puts $stream ""
+puts $stream "Generated by scripts/eco_untouched.tcl from $round_file, $database and $spef."
+puts $stream "Each path is the recorded worst path of an endpoint before the first ECO round, timed again between"
+puts $stream "the same startpoint and endpoint with both corners loaded. Changes are in ps, negative for a loss."
+puts $stream ""
+foreach line $lines {
+  puts $stream $line
+  puts "Untouched paths: $line"
+}
+close $stream
+if {$failed > 0} {
+  puts "FAIL untouched paths lost more than $tolerance ps"
+  exit 1
+}
+puts "PASS every untouched path within $tolerance ps of its recorded slack"
