@@ -42,8 +42,8 @@ First review
        the only unregistered ports (441 ps on the east edge).
      - ``+test=workload`` prints ``h2t_beats_per_kcycle`` and ``t2h_beats_per_kcycle`` and fails below 1000.
        ``+test=random_ready`` runs random, bursty and held-low output ready, with no beat lost or repeated. The
-       ready paths had 5 ps of slack in run 1 (first placement, ideal clocks, no repair). Their timing with a
-       clock tree is open and not yet run.
+       ready paths had 5 ps of slack in run 1 (first placement, ideal clocks, no repair). In run 11, with the
+       routed tree and extracted parasitics, setup is met in func at SS by 2.3 ps over every path.
    * - R3
      - With a PASID prefix and 48 bytes of data, 292 posted writes need 584 beats, while the old rule of
        1 + floor(d/4) beats per TLP admitted them in 511. Held TLPs are overwritten.
@@ -89,9 +89,9 @@ First review
      - high
      - No offset in the first schedule. The macros are a group planned level with the flops. An offset is added
        only where placed timing needs it, within 350 ps of insertion, with its own plan at SS and FF.
-     - Open and not yet run. The skew schedule at SS and FF and the hold-buffer share need a clock tree that
-       meets the plan. Run 3 (first clock tree) missed it, with 579 ps of core_clk insertion and 349 ps of skew,
-       and was stopped.
+     - Run 11 (``runs/release/skew_schedule.rpt``): the macros are one tree level ahead, -33.6 ps at SS and
+       -19.9 ps at FF against a plan of -35 and -20 ps, with 329.4 ps of insertion at SS. The hold-buffer share
+       is 4.12%.
    * - R8
      - About 16,000 scan flops with muxes, repeaters and hold buffers give about 8,400 um2 of cells, so the
        earlier core of 210 x 294 um is 52% utilized, not 50%.
@@ -172,8 +172,9 @@ Second review
      - high
      - Two plain flops after each reset synchronizer drive every synchronous reset of the domain.
      - ``+test=resets`` (each reset alone in traffic) and ``+test=timers`` (``ref_rst_n`` alone for 100 ns).
-       Every run starts with the three resets together. Resets of exactly 100 ns for every domain and the
-       clock-domain crossing check of sign-off are open and not yet run.
+       Every run starts with the three resets together. ``+test=reset_lengths`` asserts each reset alone and all
+       together for exactly 100 ns from a random state and across transfers between clocks. Sign-off's crossing
+       check passes 6 of 6 items on run 11.
    * - C5
      - The 2-bit generation advanced on every restart, so four restarts inside one handshake wrapped it and a
        stale expiry matched the current generation, which granted L0s or L1 early or timed out a good
@@ -311,44 +312,49 @@ flow. Each row names the run or test that shows its state.
      - medium
      - One synchronizer per pair of domains at the top, passed to the handshakes. The PM engine keeps the
        header bytes in one register and resets its message header registers.
-     - ``signoff run --only rtl`` passes 6 of 6 items on a trial synthesis of the new RTL (63,097 cells). A routed
-       database of it is not yet built.
+     - ``signoff run --only rtl`` passed 6 of 6 items on a trial synthesis of the new RTL (63,097 cells). On run 11's
+       final database the check fails again, with 2,746 of 18,207 registers in the fan-out of ``credit_active``,
+       which synthesis or a later stage merged into ``ingress.state``. Open.
    * - K2
      - The outline was fitted to the placed netlist, and 7,339 padding cells and 3,513 hold buffers took the final
        design of run 7 to 56.5% utilization.
      - medium
      - The core is sized from the expected final cell area, with hold buffers at 8% (the specification, section
        Outline). The final design must lie in 48 to 52%.
-     - Run 8: 47.6% at placement and 49.8% at global route, on a core of 228.96 x 321.84 um.
+     - Run 11: 49.7% on the final database, ``make check_final`` met.
    * - K3
      - 1,280 clock-gate clones formed a tree of their own, one level deeper than the free registers' tree and
        balanced against it only coarsely. Run 7 read 427.3 ps of insertion and 194.2 ps of skew at SS.
      - high
      - The tree plan of the specification, section Tree plan. Every register sits behind one leaf cell of like
        delay, a clock gate or a leaf buffer, and the builder makes one tree over the leaf cells.
-     - Run 8: skew 97.9 ps at SS and 85.5 ps at FF on placement estimates, insertion 384.4 ps at SS. Still open.
+     - Run 8 read 97.9 ps of skew at SS on estimates. With branch points placed by geometry and leaf groups
+       bounded to 20 um (runs 9 and 10), run 11 reads 329.4 ps of insertion at SS, 42.5 ps and 30.7 ps of skew at
+       SS and FF, and port registers within 24.3 ps of their mean, on extracted parasitics.
    * - K4
      - Hold buffers and padding took 15.21% of the cell area in run 7, mostly padding chains on paths between
        leaves far apart in arrival.
      - high
      - The balanced tree of K3 removes most of the spread that hold repair had to pad.
-     - Run 8: 7.52% at global route, before the ECO. The final share is not yet measured.
+     - Run 11: 4.12% of the standard-cell area on the final database, with hold met at every corner.
    * - K5
      - The ECO stage removed every signal wire and routed the block again, and the reroute moved hold by up to
        35 ps after the repair.
      - medium
-     - An incremental ECO that routes only the changed nets is being written. The stage of run 7 stands.
-     - Open and not yet run.
+     - The ECO repairs on extracted parasitics with the wires held aside, keeps the wires and guides of the nets
+       it leaves alone, and routes only the changed nets.
+     - Run 11: register paths left alone moved by -4.3 to +8.3 ps (setup) and -0.9 to +49.1 ps (hold).
+       ``make eco_untouched`` reports them.
    * - K6
      - The scan-enable net reached about 19,500 SE pins through buffers placed before the clock-gate clones
        moved, and sign-off read slews up to 445 ps at SS on 267 pins.
      - medium
      - The scan-enable and scan-mode nets are built as buffered trees by location after the clock stage's
        repairs, with a self-check of every sink's slew.
-     - On run 7's post-clock database the worst SE slew fell from 390 to 89 ps on global routes (BUFx12f leaves,
-       785 buffers). A routed run with the tree is not yet signed off.
+     - Run 11's sign-off finds no scan-enable pin over the slew limit. The electrical check is still open on long
+       port nets (552 ps at SS), a different cause, listed in the pending list.
    * - K7
      - The picture of the routed block was washed out and unreadable at README size.
      - low
      - The picture colours cells by unit and shows the macros, the clock tree and the M7 bands.
-     - ``make images`` on run 7's final database.
+     - ``make images`` on run 11's final database.

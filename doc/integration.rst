@@ -10,8 +10,8 @@ Outline and placement
 ---------------------
 
 The block is a rectangle 233.28 um wide and 326.16 um tall, with the west and east edges as the long ones (the
-specification, section Outline, derives it). The last routed database, of run 7, is still on the earlier outline of
-224.64 x 313.2 um. The outline is recorded at RTL freeze and carried in the LEF view. The block is timed and checked in
+specification, section Outline, derives it). Release 1.0 (run 11) is built on it. The outline is carried in the
+LEF view. The block is timed and checked in
 R0, with its host ports facing the link controller.
 
 The link controller should abut the west edge, because the host and PM ports have 380 ps of the 941 ps cycle
@@ -76,12 +76,15 @@ Clocks
    * - ``core_clk``
      - 0.941 ns
      - From the chip PLL, enters at the middle of the west edge. Insertion delay at most 350 ps inside the block.
+       Run 11: registers from 286.8 to 329.4 ps at SS (mean 310.7) and 197.0 to 227.7 ps at FF (mean 212.6), the
+       SRAM clock pins 33.6 ps and 19.9 ps ahead of that mean.
    * - ``apb_clk``
      - 10 ns
-     - Asynchronous to the others.
+     - Asynchronous to the others. Run 11: 187.8 to 195.6 ps at SS and 128.0 to 135.6 ps at FF.
    * - ``ref_clk``
      - 10 ns
-     - The 100 MHz PCIe reference, asynchronous to the others. The PM timers count it.
+     - The 100 MHz PCIe reference, asynchronous to the others. The PM timers count it. Run 11: 117.4 to 122.7 ps
+       at SS and 75.0 to 79.8 ps at FF.
 
 The three clocks are asynchronous to each other, and every crossing inside the block is synchronized and bounded
 by a maximum delay. The block needs no clock groups from the chip. Port budgets count from the mean clock arrival
@@ -205,8 +208,10 @@ The chip's grid connects to these straps. The block's static IR-drop limit of 3%
 per rail is measured from those pins, with 5 mW for each of the eight ``fakeram7_256x256`` macros and 1 mW for each
 of the four ``fakeram7_256x32`` macros (44 mW of macro power) plus the cell power from the bench's workload run.
 The drops of the chip grid and of the block add, so the chip's grid must keep its own drop to the block's pins
-within the chip's share of the supply budget. The cell power and the achieved drop are to be measured on the
-routed design.
+within the chip's share of the supply budget. In run 11 the block drew 117.2 mW in the bench's workload, 80.2 mW of
+it the macros' stated figures, and its worst static drop from those pins was 15.0 mV (2.14%). Both are estimates,
+since the SRAM views are typical only. Leave the chip's grid at most 0.86% of the supply, or budget less for the
+block.
 
 Hand-off views
 --------------
@@ -237,3 +242,16 @@ The Makefile builds every view from the repository's own checkout and the instal
 
 The SRAM macros have one typical timing model only, at 0.7 V and 25 C. Every figure that depends on macro timing
 at SS or FF, in the abstract or in a report, is therefore an estimate.
+
+Known limitations
+-----------------
+
+Release 1.0 is not signed off. Two sign-off items are open, and the pending list gives their figures.
+
+* Slew reaches 552 ps at SS on 168 pins against 320 ps, on long port nets driven by one BUFx2. The timing of those
+  ports is met, including the port budgets, but the slews are outside the library's characterised range.
+* The rtl check cannot pair 2,746 of 18,207 registers with the RTL. The gate-level bench, the equivalence check
+  and the scan shift pass on the same netlist.
+* The PM engine's limits are in the specification, section Known limitations of the PM engine. Do not assert
+  ``core_rst_n`` alone while a PM grant may be in force.
+* Every timing figure that involves the SRAMs rests on their typical-only views and is an estimate.

@@ -74,4 +74,14 @@ report_bad_inputs:
 	@! SHARES_DATABASE=$(REPORT_CASE_DATABASE) SHARES_AFTER_HOLD_REPAIR=0 SHARES_SLVT_LIMIT=50 \
 	  $(OPENROAD) -no_init -no_splash -exit -threads 1 scripts/cell_shares.tcl > $(REPORT_CASE_DIR)/slvt_loose.out 2>&1
 	@grep 'SHARES_SLVT_LIMIT is 50' $(REPORT_CASE_DIR)/slvt_loose.out
+	@echo "Bad input: untouched ECO paths from a record that names a missing endpoint"
+	@! UNTOUCHED_ROUND=tests/cases/eco_round_missing_endpoint.txt UNTOUCHED_DATABASE=$(REPORT_DATABASE) \
+	  UNTOUCHED_SPEF=$(REPORT_SPEF) UNTOUCHED_REPORT=$(REPORT_CASE_DIR)/untouched_missing.rpt \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(REPORT_THREADS) scripts/eco_untouched.tcl > $(REPORT_CASE_DIR)/untouched_missing.out 2>&1
+	@grep 'has no startpoint or endpoint' $(REPORT_CASE_DIR)/untouched_missing.out
+	@echo "Bad input: untouched ECO paths judged with no change allowed"
+	@! UNTOUCHED_ROUND=$(FLOW_BUILD)/eco/round_0.txt UNTOUCHED_DATABASE=$(REPORT_DATABASE) UNTOUCHED_SPEF=$(REPORT_SPEF) \
+	  UNTOUCHED_REPORT=$(REPORT_CASE_DIR)/untouched_strict.rpt UNTOUCHED_TOLERANCE=0 \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(REPORT_THREADS) scripts/eco_untouched.tcl > $(REPORT_CASE_DIR)/untouched_strict.out 2>&1
+	@grep '^FAIL untouched paths lost more than 0' $(REPORT_CASE_DIR)/untouched_strict.out
 	@echo "Every bad input failed as it should"

@@ -1,7 +1,7 @@
 Runs
 ====
 
-The RTL is frozen at commit c309aba, after the PM request numbers and the rtl-check fixes. Each row is one run of the flow or of the sign-off command that decided something. The record named in the last
+The RTL is frozen at commit c309aba, after the PM request numbers and the rtl-check fixes. Release 1.0 is run 11. Each row is one run of the flow or of the sign-off command that decided something. The record named in the last
 column has the tool's lines, the diagnosis and the fix that followed. Slack is at the SS corner in func, with
 scan flops, clock gates, 5% OCV, the 10% SRAM derate and 30 ps of uncertainty, on placement parasitics with
 ideal clocks, unless the row names other parasitics. Figures that rest on the typical-only fakeram view are estimates.
@@ -130,3 +130,14 @@ ideal clocks, unless the row names other parasitics. Figures that rest on the ty
      - 77,178 placed
      - 49%
      - :doc:`09_tree_branch_points`
+   * - 11
+     - commit c309aba, flow of commit 4f04a4d (release 1.0)
+     - GDS and full sign-off, SIGNOFF FAIL (stale pending rows) with rtl and electrical open
+     - +2.3 (extracted)
+     - 0
+     - +7.3 (FF, extracted)
+     - 0
+     - 0
+     - 78,190 placed
+     - 49.7%
+     - :doc:`11_release`
