@@ -240,6 +240,14 @@ The Makefile builds every view from the repository's own checkout and the instal
      - Constraints by mode (``func`` and ``shift``), arranged by clock and interface, with a written reason for
        every exception.
 
+``make handoff`` writes every view from the final database and checks each one. The LEF and the GDS are read back
+and their pins and outline compared with the database, and the GDS is checked to leave the M7 bands empty. The pin
+order is compared with the LEF and with the pin placement script. Each Liberty abstract is read by OpenSTA in a
+small wrapper, and the worst port of each interface is compared with flat timing of the routed block. In run 11
+the abstracts were within -2.1 to +6.4 ps of flat timing at SS and -0.8 to +3.1 ps at FF, against a tolerance of
+10 ps. Each Liberty view is written in a session that loads its own corner only. The summary of the checks is in
+``handoff/summary.rpt``.
+
 The SRAM macros have one typical timing model only, at 0.7 V and 25 C. Every figure that depends on macro timing
 at SS or FF, in the abstract or in a report, is therefore an estimate.
 
