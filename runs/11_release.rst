@@ -195,7 +195,12 @@ Project checks
    * - Paths the ECO left alone
      - none lost more than 10 ps
    * - Hand-off views
-     - see the summary in ``handoff/summary.rpt``
+     - every view checked (``handoff/summary.rpt``): LEF and GDS match the database's 2,578 pins and outline,
+       the pin order matches the LEF and the pin script, and the Liberty abstracts lie within -2.1 to +6.4 ps
+       (SS) and -0.8 to +3.1 ps (FF) of flat timing. The five bad inputs were patches against run 7's views
+       and no longer applied, and the slowed arc of ``host_out_data[448]`` stayed inside its group's worst
+       slack. They were written again from run 11's views, the slowed arc moved to ``host_out_valid``, and
+       all five then failed as they should.
 
 Before and after
 ----------------

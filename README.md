@@ -16,7 +16,7 @@ chip's routes.
 
 Release 1.0 is the RTL of commit c309aba (the freeze) built by the flow of commit 4f04a4d in run 11, which
 `make signoff` took from an empty build folder to GDS and through the sign-off command and every project check.
-The release notes are in `doc/release_notes.rst` and the run record in `runs/11_release.rst`.
+The release notes are in `doc/release_notes.rst`, the run record in `runs/11_release.rst`, and the skew schedule, cell-share, ECO and untouched-path reports of the release database in `runs/release/`.
 
 The design is **not signed off**. Run 11's verdict is SIGNOFF FAIL. Setup, hold, clocks, DRC, LVS, IR drop,
 crossings, equivalence and the gate-level bench all pass. Two items are open. The electrical check finds slews
@@ -125,5 +125,8 @@ CI runs `.ci/run`, which installs its packages and calls `make test`.
   and exit latencies (4 and 8 edges) are its own choice where the specification gives none.
 - The two read-engine mutants are proved equivalent under assumptions on the store's inputs that are read from the
   ingress and egress RTL and not proved there.
+- The hand-off checks' bad inputs are patches against the views of one database. `tests/cases/handoff_bad_patches.py`
+  writes them again, and it must be run whenever the views change, or `make handoff` fails on a patch that no
+  longer applies.
 - signoff's crossing check does not see a chain that runs from a synchronizer's first stage into another flop's SI.
   The stitcher's order check and the trace in the scan shift simulation are the only guards.
