@@ -156,8 +156,10 @@ the ECO stage repairs timing on the extracted parasitics but not slew.
 
 A trial ECO stage that runs ``repair_design`` ahead of timing repair took run 11's routed database in a separate
 work tree. Its first edit found 162 slew violations at SS and FF, repair_design put 145 buffers on 128 nets, and
-after its first round 11 slew violations were left and hold at FF read -2.9 ps on one endpoint. It is not part of
-the release.
+after its first round 11 slew violations were left and hold at FF read -2.9 ps on one endpoint. After its second
+round, the stage's limit, 3 slew violations were left and hold at FF read -5.1 ps on 3 endpoints, on the stage's
+own timing. The trial was not signed off, its flow change is not in the repository, and it is not part of the
+release.
 
 Open: rtl
 ~~~~~~~~~
