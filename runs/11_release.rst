@@ -81,7 +81,10 @@ changed cell or net, between its own startpoint and endpoint, on the final datab
     setup port paths left alone 683, change -53.6 to +32.3 ps, not judged
     hold  port paths left alone 205, change -2.4 to +99.6 ps, not judged
 
-Run on the routed database against its own record, the script reads a change of 0.0 ps on every path. Port paths
+Run on the routed database against its own record, the script reads a change of 0.0 ps on every path. Its two
+bad inputs of ``make report_bad_inputs`` were run on the release database by hand and failed as they should: a
+record that names a missing endpoint stops the script, and with no change allowed it fails on 2,242 setup and
+1,565 hold paths. Port paths
 move because the SDC ties their budgets to the register nearest the mean clock arrival, and each session picks
 that register again from the timing it has when the SDC is read.
 
