@@ -26,9 +26,17 @@ yosys proc
 memory_collect
 memory_map
 
+# Keep the two credit flag copies apart
+# read_slang drops the keep attribute that the RTL gives both copies, so opt_merge joined the two
+# equal flops, and the rtl check of sign-off found no partner for one of them (run 11).
+setattr -set keep 1 w:*.credit_tracker.active_flag w:*.credit_tracker.port_active %u %ci1 t:\$dff %i
+select -assert-count 4 a:keep t:\$dff %i
+
 # Map to generic logic
-# Carry chains take the Kogge-Stone map, since the stock adder cells are slow at SS.
-synth -top $design -flatten -run :fine
+# Carry chains take the Kogge-Stone map, since the stock adder cells are slow at SS. State
+# machines keep the RTL's encoding, since a one-hot recoding gave the ingress classifier a third
+# state flop that the rtl check of sign-off could not pair with the RTL (run 11).
+synth -top $design -flatten -nofsm -run :fine
 synth -top $design -run fine: -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 chformal -remove
 delete t:\$print
