@@ -79,6 +79,12 @@ if {$step eq "edit"} {
   read_libraries {slow fast}
   read_db $::env(ECO_DB)
   rename_shared_nets
+
+  # Read the parasitics ahead of the constraints
+  # The SDC takes each port's reference register from the arrivals at the time it is read. Read
+  # on estimates, it chose registers that sign-off did not, and port paths moved by up to 99.6 ps
+  # between the ECO's timing and sign-off's (run 11).
+  read_parasitics $::env(ECO_SPEF)
   set ::clock_tree_built 1
   read_constraints func
   set_wire_parasitics
@@ -86,8 +92,8 @@ if {$step eq "edit"} {
   set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
   set_global_routing_layer_adjustment [join $signal_layers -] 0.25
   set block [ord::get_db_block]
-  read_parasitics $::env(ECO_SPEF)
   set figures [timing_figures]
+  lassign [electrical_violations] slew_violations capacitance_violations
   set summary {}
 
   # Report the routed block, or the round before
@@ -119,6 +125,7 @@ if {$step eq "edit"} {
                          $label $count [expr {$count + $touched}] $loss $gain [expr {$worst eq "" ? "" : ", at $worst"}]]
     }
   }
+  lappend summary "max slew violations $slew_violations, max capacitance violations $capacitance_violations"
   foreach line $summary {
     puts "ECO: $line"
   }
@@ -129,14 +136,14 @@ if {$step eq "edit"} {
     set markers [read_drc_markers]
   }
   set stop ""
-  if {[timing_met $figures] && $markers eq ""} {
-    set stop "timing met at both corners and no DRC marker left, after $round rounds"
+  if {[timing_met $figures] && $markers eq "" && $slew_violations == 0 && $capacitance_violations == 0} {
+    set stop "timing met at both corners, no slew, capacitance or DRC marker left, after $round rounds"
   } elseif {$round >= $round_limit} {
-    set stop "the limit of $round_limit rounds is reached with timing not met"
+    set stop "the limit of $round_limit rounds is reached with timing, slew or capacitance not met"
   } elseif {$round > 0} {
     set before [dict get $previous figures]
-    set failing_before 0
-    set failing_after 0
+    set failing_before [dict get $previous electrical]
+    set failing_after [expr {$slew_violations + $capacitance_violations}]
     foreach corner {slow fast} {
       foreach check {max min} {
         incr failing_before [lindex [dict get $before $corner $check] 2]
@@ -189,7 +196,10 @@ if {$step eq "edit"} {
   set wires [detach_wires]
   est::set_parasitics_src placement
 
-  # Repair setup and then hold on the extracted parasitics
+  # Repair slew and capacitance, then setup and then hold, on the extracted parasitics
+  # Placement estimates left port nets of 110 to 160 um on a BUFx2, whose extracted slew reached
+  # 552 ps at SS against the Liberty limit of 320 ps (run 11's sign-off).
+  repair_design -max_utilization 75
   repair_timing -setup -setup_margin $setup_margin -max_utilization 75
   unset_dont_use $hold_cells
   pad_hold_pins $hold_margin 35 130
@@ -408,7 +418,8 @@ if {$step eq "edit"} {
   set lines [list "cells added $added, removed $removed, resized $resized, moved $moved, swapped in footprint $swapped"]
   lappend lines "nets routed again [expr {$rerouted + $marker_nets}] and new $new_nets, of which $lost for lost wires and $marker_nets at DRC markers, guides put back on $restored nets left alone"
   write_values $data_dir/round_$round.txt [dict create figures $figures setup_paths $setup_paths hold_paths $hold_paths \
-                                            changed_cells $changed_cells changed_pins $changed_pins lines $lines]
+                                            changed_cells $changed_cells changed_pins $changed_pins lines $lines \
+                                            electrical [expr {$slew_violations + $capacitance_violations}]]
   rename_shared_nets
   write_db $::env(ECO_EDIT_DB)
   write_values $data_dir/decision_$round.txt continue

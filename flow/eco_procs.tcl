@@ -179,6 +179,11 @@ proc timing_figures {} {
   return $figures
 }
 
+# Slew and capacitance violations against the Liberty limits
+proc electrical_violations {} {
+  return [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+
 # Whether both checks meet at both corners
 proc timing_met {figures} {
   foreach corner {slow fast} {

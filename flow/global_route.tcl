@@ -20,6 +20,12 @@ global_route -congestion_report_file $report_dir/congestion.rpt -congestion_iter
 estimate_parasitics -global_routing
 report_stage global_route_before_repair
 
+# Repair slew and capacitance on the global routes
+# Placement estimates left port nets of 110 to 160 um on one BUFx2, whose extracted slew reached
+# 552 ps at SS against the Liberty limit of 320 ps (run 11). Global routes read that pin at 438 ps,
+# so the slew margin covers the step of about a quarter from global routes to extraction.
+repair_design -slew_margin 25 -cap_margin 10 -max_utilization 70
+
 # Repair setup on the global routes, then route the block again
 # Hold is left to the ECO stage, which repairs it on extracted parasitics. Repaired here on
 # placement estimates, hold found 28,362 endpoints, took 12,953 cells (6.6% more area) and undid

@@ -21,9 +21,9 @@ lassign [dict get $checks $corner] corner_name check delay
 # Load one corner
 read_libraries [list $corner]
 read_db $database
+read_spef $spef
 set ::clock_tree_built 1
 read_constraints func
-read_spef $spef
 puts "Paths: $database with $spef at $corner_name"
 
 # Count the drivers that the parasitics leave out

@@ -39,11 +39,11 @@ puts "Untouched paths: [dict size $changed_cells] changed cells and [dict size $
 set_thread_count $thread_count
 read_libraries {slow fast}
 read_db $database
-set ::clock_tree_built 1
-read_constraints func
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
+set ::clock_tree_built 1
+read_constraints func
 
 # Find a path's startpoint among its pins
 # The pins run from the endpoint back to the launch clock. The startpoint is the first register
