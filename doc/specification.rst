@@ -430,8 +430,9 @@ PM engine
 The PM engine runs on core_clk and holds the emulated link state, L0, L0s, ASPM L1 or PCI-PM L1, with the
 transitions between them. The link controller raises ``pm_req`` with ``pm_req_kind`` and holds both until
 ``pm_ack`` or ``pm_nak``, each a one-cycle pulse. Every request is answered, at the earliest on the second edge
-after ``pm_req`` rises, because the pin is registered and the engine decides from its registered inputs. A request
-is taken when ``pm_req`` is high, has been seen low since the last request, and no request is outstanding. A
+after ``pm_req`` rises, because the pin is registered and the engine decides from its registered inputs. The
+decision on an edge therefore reads ``pm_link_state`` as registered on the edge before, the first that sees
+``pm_req`` high. A request is taken when ``pm_req`` is high, has been seen low since the last request, and no request is outstanding. A
 request held across a core reset counts as new and is answered after the reset. Every request gets ``pm_nak``
 until the core has received its configuration.
 
