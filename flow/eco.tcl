@@ -196,6 +196,18 @@ if {$step eq "edit"} {
   set wires [detach_wires]
   est::set_parasitics_src placement
 
+  # Give each constant pin a tie cell of its own in the first round
+  # Synthesis maps every constant to one tie cell of each kind. In run 12 the low tie drove 27 pins
+  # from the macros' unused data bits to the reset synchronizers' first stages, whose slew read
+  # 419 ps at SS, and repair_design leaves tie nets alone.
+  if {$round == 0} {
+    foreach tie [list $tie_low $tie_high] {
+      lassign $tie tie_cell tie_port
+      set tie_library [get_name [get_property [lindex [get_lib_cells $tie_cell] 0] library]]
+      repair_tie_fanout -separation 0 $tie_library/$tie_cell/$tie_port
+    }
+  }
+
   # Repair slew and capacitance, then setup and then hold, on the extracted parasitics
   # Placement estimates left port nets of 110 to 160 um on a BUFx2, whose extracted slew reached
   # 552 ps at SS against the Liberty limit of 320 ps (run 11's sign-off).
