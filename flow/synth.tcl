@@ -26,11 +26,12 @@ yosys proc
 memory_collect
 memory_map
 
-# Keep the two credit flag copies apart
-# read_slang drops the keep attribute that the RTL gives both copies, so opt_merge joined the two
-# equal flops, and the rtl check of sign-off found no partner for one of them (run 11).
-setattr -set keep 1 w:*.credit_tracker.active_flag w:*.credit_tracker.port_active %u %ci1 t:\$dff %i
-select -assert-count 4 a:keep t:\$dff %i
+# Keep equal flops apart
+# opt_merge joins flops of equal inputs, such as the credit tracker's two flag copies, whose keep
+# attribute read_slang drops (run 11), and the header bits that load the same constant (run 12).
+# The merged copies then keep their names only on buffers that the flow later removes, and the
+# rtl check of sign-off finds no partner for them. The attribute goes again after mapping.
+setattr -set keep 1 t:\$*ff*
 
 # Map to generic logic
 # Carry chains take the Kogge-Stone map, since the stock adder cells are slow at SS. State
@@ -68,6 +69,8 @@ close $stream
 abc -D $period_ps -script $::env(FLOW_HOME)/scripts/abc_speed.script -constr $constraint_file {*}$liberty_args {*}$dont_use_args
 
 # Clean up for the physical tools
+# Flops without loads stayed under keep until here.
+setattr -unset keep
 splitnets
 opt_clean -purge
 hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
