@@ -313,8 +313,7 @@ flow. Each row names the run or test that shows its state.
      - One synchronizer per pair of domains at the top, passed to the handshakes. The PM engine keeps the
        header bytes in one register and resets its message header registers.
      - ``signoff run --only rtl`` passed 6 of 6 items on a trial synthesis of the new RTL (63,097 cells). On run 11's
-       final database the check fails again, with 2,746 of 18,207 registers in the fan-out of ``credit_active``,
-       which synthesis or a later stage merged into ``ingress.state``. Open.
+       final database the check failed again, for the cause of K8.
    * - K2
      - The outline was fitted to the placed netlist, and 7,339 padding cells and 3,513 hold buffers took the final
        design of run 7 to 56.5% utilization.
@@ -358,3 +357,55 @@ flow. Each row names the run or test that shows its state.
      - low
      - The picture colours cells by unit and shows the macros, the clock tree and the M7 bands.
      - ``make images`` on run 11's final database.
+   * - K8
+     - The rtl check of run 11 failed 2,746 of 18,207 registers. ``read_slang`` drops the RTL's keep attribute, so
+       synthesis merged the credit tracker's two flag copies into one flop, and its FSM pass recoded the ingress
+       classifier's two state bits to three one-hot flops. Neither had a partner of the RTL's name once the flow
+       had removed the buffers that carried the merged copy's name.
+     - medium
+     - Synthesis sets keep on the two flag flops by name and runs without FSM recoding.
+     - Run 12: the rtl check fails 12 of 18,205 registers, all behind the merged header flops of K13. The credit
+       flags and the ingress state pair with the RTL.
+   * - K9
+     - Run 11 read slews up to 552 ps at SS on 168 pins, on port nets of 110 to 160 um driven by one BUFx2. The
+       flow repaired slew only on placement estimates, and the ECO stage repaired timing alone.
+     - medium
+     - The global-route stage runs ``repair_design`` with a 25% slew margin on the global routes, and the ECO stage
+       repairs slew and capacitance on extracted parasitics ahead of timing.
+     - Run 12: the global-route stage found 526 slew violations and added 996 buffers on 504 nets, routing left
+       12, and the ECO left 3, all on the tie net of K10. Sign-off read 3 pins over the limit, down from 168.
+   * - K10
+     - Synthesis maps every constant to one tie cell of each kind. The low tie of run 12 drove 27 pins from the
+       macros' unused data bits to the reset synchronizers' first stages, whose slew read 419 ps at SS, and
+       ``repair_design`` leaves tie nets alone.
+     - low
+     - The first ECO round gives each constant pin a tie cell of its own with ``repair_tie_fanout``.
+     - Run 13: the first ECO round put in 27 low and 8 high tie cells, and sign-off finds no pin over the slew
+       limit at any corner in either mode (worst 318.9 ps at SS).
+   * - K11
+     - The SDC picks each port's reference register from the arrivals at the time it is read. The ECO stage read
+       it on estimates and sign-off on extracted parasitics, so port paths moved by up to 99.6 ps between the two
+       in run 11.
+     - low
+     - The ECO stage and ``make eco_untouched`` read the parasitics before the SDC, as sign-off does.
+     - Run 13 (``make eco_untouched``): port paths left alone moved by -7.0 to +26.3 ps in setup and -6.2 to
+       +10.5 ps in hold, against up to 99.6 ps in run 11. Register paths left alone moved by -2.6 to +2.5 ps and
+       -0.6 to +0.6 ps.
+   * - K12
+     - Mutant 109 of run 11, the link-state term of the L0s grant condition held at 1, survived the bench. The
+       other terms hide it except in the cycle that the link report leaves L0.
+     - low
+     - ``+test=pm_counterexamples`` reports a transition code from one cycle before to two cycles after
+       ``pm_req`` rises and checks each answer against the link state of the edge before the decision.
+     - The sign-off mutants check of the CI test on commit 545ce82 catches mutant 109 in
+       ``+test=pm_counterexamples``.
+   * - K13
+     - The rtl check of run 12 failed 12 registers behind 24 RTL registers without a partner. ``opt_merge`` joined
+       the PM engine's message header bits that load the same constant, bits 2, 4, 5 and 56 to 61 of the H2T header
+       and 2, 4 and 5 of the T2H header, and the store's message registers behind them. As in K8, each merged copy
+       kept its name only on a buffer that the flow's repairs removed.
+     - medium
+     - Every flop carries keep from elaboration to mapping, and the attribute goes before the final clean-up
+       (commit 8612266).
+     - A trial synthesis keeps all 24 flops by name and passes the rtl check on its floorplan database. No routed
+       database of it has been signed off yet.

@@ -1120,7 +1120,7 @@ from the core by query, so they follow the outline.
 The final design must stand between 48% and 52% utilization, counting cells, taps and macros over the core, fill
 and decap excluded. ``make check_final`` judges that window on the final database, and ``make check_floorplan``
 allows 42% to 52% on the placement, which leaves room for the tree and the repairs still to come. The first
-placement on this outline reads 47.6%, and the final design of run 11 reads 49.7%.
+placement on this outline reads 47.6%, and the final design of run 13 reads 49.9%.
 
 Macro rows
 ~~~~~~~~~~
@@ -1364,7 +1364,9 @@ the net above their last tree net, and the nets between tree buffers get a rule 
 
 Kept off the macros, the builder put every branch point in the channel in the middle of the core, and the last
 taps drove cluster buffers up to 120 um away (run 9, 128.1 ps of skew at SS on placement estimates). On the
-extracted parasitics of the release run (run 11) the tree reaches core_clk registers between 286.8 and 329.4 ps at
-SS and between 197.0 and 227.7 ps at FF, a skew of 42.5 and 30.7 ps. The macros are 33.6 and 19.9 ps ahead, within
-1.4 ps of the plan, and the port registers of each interface lie within 24.3 ps of their mean at SS. ``make
+extracted parasitics of run 13 the tree reaches core_clk registers between 260.6 and 326.5 ps at SS and between
+175.7 and 226.2 ps at FF, a skew of 65.9 and 50.6 ps. The macros are 32.8 and 18.7 ps ahead, within 2.2 ps of the
+plan, and the port registers of each interface lie within 29.2 ps of their mean at SS. The release run (run 11) read
+a skew of 42.5 and 30.7 ps with the same tree script on a netlist and placement of its own. The rise has not been
+traced to its cause. ``make
 skew_schedule`` reports these figures on any database.

@@ -1,7 +1,7 @@
 Runs
 ====
 
-The RTL is frozen at commit c309aba, after the PM request numbers and the rtl-check fixes. Release 1.0 is run 11. Each row is one run of the flow or of the sign-off command that decided something. The record named in the last
+The RTL is frozen at commit c309aba, after the PM request numbers and the rtl-check fixes. Release 1.0 is run 11, and run 13 is the latest signed-off database. Each row is one run of the flow or of the sign-off command that decided something. The record named in the last
 column has the tool's lines, the diagnosis and the fix that followed. Slack is at the SS corner in func, with
 scan flops, clock gates, 5% OCV, the 10% SRAM derate and 30 ps of uncertainty, on placement parasitics with
 ideal clocks, unless the row names other parasitics. Figures that rest on the typical-only fakeram view are estimates.
@@ -141,3 +141,25 @@ ideal clocks, unless the row names other parasitics. Figures that rest on the ty
      - 78,190 placed
      - 49.7%
      - :doc:`11_release`
+   * - 12
+     - commit c309aba, flow of commit 545ce82 (names kept, slew repaired on global routes and in the ECO)
+     - GDS and full sign-off, SIGNOFF OPEN with rtl (12 registers) and electrical (3 tie pins) open
+     - +1.8 (extracted)
+     - 0
+     - +7.6 (FF, extracted)
+     - 0
+     - 0
+     - 78,271 placed
+     - 49.9%
+     - :doc:`12_register_names_and_slew`
+   * - 13
+     - commit c309aba, run 12's routed database, ECO of commit d9c4a1c (tie cells split)
+     - GDS and full sign-off, SIGNOFF FAIL with only rtl failed (12 registers)
+     - +2.8 (extracted)
+     - 0
+     - +4.5 (FF, extracted)
+     - 0
+     - 0
+     - 78,299 placed
+     - 49.9%
+     - :doc:`12_register_names_and_slew`

@@ -8,49 +8,58 @@ the remote device. It is built for ASAP7 at 1.0625 GHz as one flat level, `easte
 
 ![Routed layout](runs/images/final.png)
 
-The picture shows the routed block of run 11, drawn by `make images`: the H2T store's macros along the north edge,
+The picture shows the routed block of run 13, drawn by `make images`: the H2T store's macros along the north edge,
 the T2H store's along the south edge, the cells coloured by unit, the clock tree and the M7 bands kept free for the
-chip's routes.
+chip's routes. Its worst paths are excerpted in `runs/images/final_paths.txt`.
 
-## Release 1.0
+## State of the design
 
-Release 1.0 is the RTL of commit c309aba (the freeze) built by the flow of commit 4f04a4d in run 11, which
-`make signoff` took from an empty build folder to GDS and through the sign-off command and every project check.
-The release notes are in `doc/release_notes.rst`, the run record in `runs/11_release.rst`, and the skew schedule, cell-share, ECO and untouched-path reports of the release database in `runs/release/`.
+Run 13 is the latest signed-off database. It is the RTL of commit c309aba (the freeze), built by `make` from an
+empty folder through routing with the flow of commit 545ce82 (run 12), and taken from the routed database through
+the ECO stage, GDS and `make signoff` with the flow of commit d9c4a1c. The record is `runs/12_register_names_and_slew.rst`,
+and the skew schedule, cell-share, ECO and untouched-path reports of its final database are in `runs/13/`, copied from the run's build folder with a line that names it.
 
-The design is **not signed off**. Run 11's verdict is SIGNOFF FAIL. Setup, hold, clocks, DRC, LVS, IR drop,
-crossings, equivalence and the gate-level bench all pass. Two items are open. The electrical check finds slews
-up to 552 ps at SS (limit 320 ps) on 168 long port nets, and the rtl check cannot pair 2,746 of 18,207 registers
-with the RTL. The verdict reads FAIL rather than OPEN because the pending list of the run still held rows for
-slack, clocks and DRC, which passed, and `runs/signoff.csv` still held run 7's figures. Both are now current.
-Every open item stands in `signoff/pending` with its figure.
+The design is **not signed off**. Run 13's verdict is SIGNOFF FAIL, with the rtl check as the only failure: 12 of
+18,205 registers differ from the RTL, all behind 24 header flops that synthesis merged. Every other check passes,
+among them setup, hold, clocks, electrical, DRC, LVS, IR drop, equivalence, crossings, the gate-level bench and the
+record. The verdict reads FAIL rather than OPEN because the run's pending list no longer held the rtl row. Commit
+8612266 keeps every flop apart through synthesis, which the rtl check of a trial synthesis passes on its floorplan
+database, but no routed database of it has been signed off. Every open item stands in `signoff/pending`.
 
-| Target | Limit | Measured in run 11 |
+| Target | Limit | Measured in run 13 |
 |---|---|---|
-| Setup slack at SS, func | 0 | +2.3 ps (TT +113.8, FF +159.4); shift +2,125 ps |
-| Hold slack at SS / TT / FF, func and shift | 0 | +16.9 / +12.4 / +7.3 ps |
+| Setup slack at SS, func | 0 | +2.8 ps (TT +90.5, FF +130.3), TNS 0; shift +2,120 ps |
+| Hold slack at SS / TT / FF, func and shift | 0 | +12.4 / +9.6 / +4.5 ps, TNS 0 |
 | Uncertainty, setup and hold | 30 ps and 8 ps | applied in every mode |
 | H2T and T2H throughput while draining | 1000 beats per 1000 cycles | 1000 and 1000 |
 | Last beat of a full store after the wake acknowledge | at most 520 cycles | 519 |
 | Pass-through latency | at most 8 cycles | 7 |
-| core_clk insertion delay | at most 350 ps | 329.4 ps at SS, 227.7 ps at FF |
-| Skew outside scheduled offsets | at most 80 ps | 42.5 ps at SS, 30.7 ps at FF |
-| Macro offset against plan (-35 ps SS, -20 ps FF) | within 20 ps | -33.6 ps at SS and -19.9 ps at FF, 1.4 and 0.1 ps from plan |
-| Port registers about their mean | 30 ps | 21.4 ps host, 24.3 ps tunnel at SS; sign-off's port skew 22.1 ps |
-| Hold-buffer share | at most 10% of cell area | 4.12% (517.3 of 12,547.2 um2) |
-| SLVT share | at most 35% of cells | 11.68% (9,133 of 78,190) |
-| Utilization with macros | 48% to 52% at the end | 49.7% |
+| core_clk insertion delay | at most 350 ps | 326.5 ps at SS, 226.2 ps at FF |
+| Skew outside scheduled offsets | at most 80 ps | 65.9 ps at SS, 50.6 ps at FF; sign-off's clock skew 59.5 ps |
+| Macro offset against plan (-35 ps SS, -20 ps FF) | within 20 ps | -32.8 ps at SS and -18.7 ps at FF, 2.2 and 1.3 ps from plan |
+| Port registers about their mean | 30 ps | 29.2 ps host, 27.8 ps tunnel at SS; sign-off's port skew 28.8 ps |
+| Hold-buffer share | at most 10% of cell area | 3.40% (431.8 of 12,685.9 um2) |
+| SLVT share | at most 35% of cells | 12.20% (9,550 of 78,299) |
+| Utilization with macros | 48% to 52% at the end | 49.9% |
 | Core, west and east long | 1.4 | 228.96 x 321.84 um (1.406), die 233.28 x 326.16 um (76,087 um2, goal 77,500) |
-| Static IR drop per rail | at most 3% | 2.14% (15.0 mV), an estimate on the typical-only SRAM views |
-| Slew | 320 ps | 552 ps at SS on 168 pins, open |
+| Static IR drop per rail | at most 3% | 2.09% (14.7 mV), an estimate on the typical-only SRAM views |
+| Slew | 320 ps | 318.9 ps worst at SS, 0 pins over |
 | DRC markers | 0 | 0 |
-| Standard cells | about 67,000 in the corrected specification | 78,190 placed (63,085 after synthesis) |
-| Scan chains | 16 on core_clk, one each on apb_clk and ref_clk | 18 chains of 17,070 flops shift cleanly on the final netlist |
+| Standard cells | about 67,000 in the corrected specification | 78,299 placed (63,101 after synthesis) |
+| Scan chains | 16 on core_clk, one each on apb_clk and ref_clk | 18 chains of 17,070 flops shift and trace as listed on the final netlist |
 | Coverage, lines and branches | 90% | 99.4% and 99.8% |
-| Mutants caught | 85% of all, 70% in control | 29 of 30 and 18 of 20; survivors 23, 109 and 110 are listed in `signoff/pending` |
+| Mutants caught | 85% of all, 70% in control | 29 of 30 and 19 of 20; survivors 23 and 110 are listed in `signoff/pending` |
+| rtl check | every register equal to the RTL | 12 of 18,205 differ, open |
 
-Power in the bench's workload is 117.2 mW, of which 80.2 mW are the macros' stated figures, so power and IR drop
+Power in the bench's workload is 117.3 mW, of which 80.2 mW are the macros' stated figures, so power and IR drop
 are estimates.
+
+## Release 1.0
+
+Release 1.0 is the RTL of commit c309aba built by the flow of commit 4f04a4d in run 11, which `make signoff` took
+from an empty build folder to GDS and through every check. Its verdict was SIGNOFF FAIL, with rtl and electrical
+open and stale pending rows. The release notes are in `doc/release_notes.rst`, the record in `runs/11_release.rst`,
+and its reports in `runs/release/`. The hand-off views in `handoff/` are those of run 13.
 
 ## RTL freeze
 
@@ -58,7 +67,7 @@ The RTL was frozen at commit e32ff91 and changed once since, for reasons from fa
 PM engine numbers its requests in byte 13 and acts only on the answer to its latest request, holds T2H for 64
 cycles after a core reset and whenever the link does not report L0 outside a grant, and leaves one duty to the
 tunnel engine. The handshakes share one synchronizer per pair of domains, and the PM engine's header registers are
-kept apart and reset. The freeze stands at commit c309aba, and run 11 is built from it.
+kept apart and reset. The freeze stands at commit c309aba, and runs 11 to 13 are built from it.
 
 ## Tools
 
@@ -98,25 +107,29 @@ CI runs `.ci/run`, which installs its packages and calls `make test`.
 | `flow/` | The Tcl flow library, the skew-schedule plan and the make fragments |
 | `scripts/` | The floorplan, scan, skew-schedule, cell-share, untouched-path, hand-off and four-state checks |
 | `signoff/` | The sign-off configuration, the locked limits, the coverage exclusions and the pending list |
-| `handoff/` | The small hand-off views of the release database, with their checks' summary |
+| `handoff/` | The small hand-off views of run 13's database, with their checks' summary |
 | `doc/` | Specification, interface, design review, integration notes and release notes |
 | `runs/` | The table of runs, a record of each run that decided something, the release reports and `signoff.csv` |
 
 ## Known weaknesses
 
-- The electrical check is open. Long port nets left on one BUFx2 reach 552 ps of slew at SS. The ECO stage repairs
-  timing on the extracted parasitics but not slew. A trial ECO with `repair_design` on run 11's routed database is
-  described in the run record, and it is not part of the release.
-- The rtl check is open on run 11's database, although a trial synthesis of the same RTL passed it. Its cause is
-  not yet found.
+- The rtl check is open on run 13's database. Synthesis merged 24 header flops of equal inputs, and 12 registers
+  behind them differ from the RTL. Commit 8612266 keeps every flop apart, but no routed database of it has been
+  signed off, so `make signoff` on the current flow builds a design that differs from run 13 in synthesis.
+- Tie cells are split only in the first ECO round. Synthesis still maps every constant to one tie cell of each
+  kind, and until the ECO runs, the placed and routed stages time the long tie nets as they are.
 - Port budgets count from a reference register that the SDC picks when it is read, nearest the mean clock arrival
-  of the session. The flow and the ECO read the SDC before their parasitics, so their choice can differ from
-  sign-off's, and port paths in the ECO's comparison moved by up to 99.6 ps for that reason alone.
+  of the session. The ECO stage and the untouched-path check now read the parasitics first, as sign-off does, but
+  the stages before routing read the SDC on estimates, so their port paths can be timed against another register.
+- Run 13 restarted from run 12's routed database, and its ECO stage ran on 8 threads against the default of 12.
+  A rebuild from an empty folder at the flow of commit d9c4a1c has not been run.
 - The PM engine keeps one weakness: wake requests resent behind a stopped `tun_out` are not merged, so a full
   message queue drops the newest and the engine recovers on the next time-out (the specification, section Known
   limitations of the PM engine). Counterexample M6 rests on a duty of the tunnel engine, which the bench's
   far-end model checks.
-- Mutant 109 (the link-state term of the PM engine's L0s readiness) survives with neither a test nor a proof.
+- The bench's L0s case for a link report that leaves L0 reads the link state of the edge before the decision, as
+  the specification now says. It kills mutant 109 but has no reference model of the PM engine behind it: its
+  expectations are written in the scenario.
 - The tree's leveling step, which puts a buffer in front of a leaf cell that the builder hangs on a tap, found no
   such leaf cell in run 11 and has not run on one.
 - The bench's M5 case asserts a 45 ns core reset, shorter than the 100 ns minimum, because the controller's
