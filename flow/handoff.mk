@@ -143,7 +143,7 @@ handoff_bad_inputs:
 	  patch -s -o - -r - $(HANDOFF_PINS) tests/cases/handoff_pins_swapped.patch > $(HANDOFF_BAD)/pins_swapped.csv && \
 	  python3 scripts/check_handoff_pins.py --order $(HANDOFF_BAD)/pins_swapped.csv --lef $(HANDOFF_LEF),\
 	  ^FAIL rows in order along their edges: 1 out of order)
-	$(call handoff_bad_input,liberty_slowed,SS abstract with the clock-to-output arc of host_out_valid 100 ps slower,\
+	$(call handoff_bad_input,liberty_slowed,SS abstract with the clock-to-output arc of host_out_valid 300 ps slower,\
 	  rm -f $(HANDOFF_BAD)/liberty_slowed.lib && \
 	  patch -s -o - -r - $(HANDOFF_BUILD)/easterly_pme_SS.lib tests/cases/handoff_liberty_slowed.patch > $(HANDOFF_BAD)/liberty_slowed.lib && \
 	  python3 scripts/check_handoff_liberty.py --liberty $(HANDOFF_BAD)/liberty_slowed.lib \

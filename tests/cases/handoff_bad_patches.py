@@ -63,7 +63,9 @@ write_patch(source, source.name, text[:start] + block[:match.start()] + block[ma
             "Bad input for the Liberty check: the early SS abstract without the hold arc of tun_in_data[22].",
             "tests/cases/handoff_liberty_removed.patch")
 
-# Slow the clock-to-output arc of host_out_valid, the worst host output, by 100 ps
+# Slow the clock-to-output arc of host_out_valid by 300 ps
+# In run 14 host_out_valid had 136.5 ps more slack than the worst host output, so 100 ps slower it
+# stayed out of the group's worst and the check passed the bad input.
 source = BUILD / "easterly_pme_SS.lib"
 text = source.read_text()
 start, end = pin_block(text, "host_out_valid")
@@ -72,7 +74,7 @@ arc = block.index("timing_type : rising_edge")
 
 
 def slower(match):
-    values = ",".join("%.5f" % (float(value) + 100) for value in match.group(2).split(","))
+    values = ",".join("%.5f" % (float(value) + 300) for value in match.group(2).split(","))
     return match.group(1) + values + match.group(3)
 
 
@@ -81,6 +83,6 @@ for table in ("cell_rise", "cell_fall"):
     tail = re.sub(r'(%s\(template_\d+\) \{\n\s+index_1\("[^"]*"\);\n\s+values\(")([^"]*)("\);)' % table,
                   slower, tail, count=1)
 write_patch(source, source.name, text[:start] + block[:arc] + tail + text[end:],
-            "Bad input for the Liberty check: the late SS abstract's clock-to-output arc of host_out_valid, the worst "
-            "host output, 100 ps slower.",
+            "Bad input for the Liberty check: the late SS abstract's clock-to-output arc of host_out_valid "
+            "300 ps slower.",
             "tests/cases/handoff_liberty_slowed.patch")
