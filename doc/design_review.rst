@@ -407,5 +407,5 @@ flow. Each row names the run or test that shows its state.
      - medium
      - Every flop carries keep from elaboration to mapping, and the attribute goes before the final clean-up
        (commit 8612266).
-     - A trial synthesis keeps all 24 flops by name and passes the rtl check on its floorplan database. No routed
-       database of it has been signed off yet.
+     - Run 14, built from an empty folder with this synthesis, passes every item of the rtl check on its final
+       database.

@@ -10,7 +10,7 @@ Outline and placement
 ---------------------
 
 The block is a rectangle 233.28 um wide and 326.16 um tall, with the west and east edges as the long ones (the
-specification, section Outline, derives it). Release 1.0 (run 11) and run 13 are built on it. The outline is carried in the
+specification, section Outline, derives it). Release 1.0 (run 11) and run 14 are built on it. The outline is carried in the
 LEF view. The block is timed and checked in
 R0, with its host ports facing the link controller.
 
@@ -76,15 +76,15 @@ Clocks
    * - ``core_clk``
      - 0.941 ns
      - From the chip PLL, enters at the middle of the west edge. Insertion delay at most 350 ps inside the block.
-       Run 13: registers from 260.6 to 326.5 ps at SS (mean 292.7) and 175.7 to 226.2 ps at FF (mean 198.4), the
-       SRAM clock pins 32.8 ps and 18.7 ps ahead of that mean.
+       Run 14: registers from 281.0 to 326.9 ps at SS (mean 305.0) and 189.3 to 225.2 ps at FF (mean 207.5), the
+       SRAM clock pins 31.7 ps and 18.5 ps ahead of that mean.
    * - ``apb_clk``
      - 10 ns
-     - Asynchronous to the others. Run 13: 191.7 to 203.4 ps at SS and 130.0 to 142.2 ps at FF.
+     - Asynchronous to the others. Run 14: 192.3 to 203.8 ps at SS and 131.9 to 142.9 ps at FF.
    * - ``ref_clk``
      - 10 ns
-     - The 100 MHz PCIe reference, asynchronous to the others. The PM timers count it. Run 13: 114.9 to 123.4 ps
-       at SS and 73.3 to 81.2 ps at FF.
+     - The 100 MHz PCIe reference, asynchronous to the others. The PM timers count it. Run 14: 116.3 to 121.4 ps
+       at SS and 73.8 to 79.3 ps at FF.
 
 The three clocks are asynchronous to each other, and every crossing inside the block is synchronized and bounded
 by a maximum delay. The block needs no clock groups from the chip. Port budgets count from the mean clock arrival
@@ -208,7 +208,7 @@ The chip's grid connects to these straps. The block's static IR-drop limit of 3%
 per rail is measured from those pins, with 5 mW for each of the eight ``fakeram7_256x256`` macros and 1 mW for each
 of the four ``fakeram7_256x32`` macros (44 mW of macro power) plus the cell power from the bench's workload run.
 The drops of the chip grid and of the block add, so the chip's grid must keep its own drop to the block's pins
-within the chip's share of the supply budget. In run 13 the block drew 117.3 mW in the bench's workload, 80.2 mW of
+within the chip's share of the supply budget. In run 14 the block drew 117.5 mW in the bench's workload, 80.2 mW of
 it the macros' stated figures, and its worst static drop from those pins was 14.7 mV (2.09%). Both are estimates,
 since the SRAM views are typical only. Leave the chip's grid at most 0.91% of the supply, or budget less for the
 block.
@@ -243,8 +243,8 @@ The Makefile builds every view from the repository's own checkout and the instal
 ``make handoff`` writes every view from the final database and checks each one. The LEF and the GDS are read back
 and their pins and outline compared with the database, and the GDS is checked to leave the M7 bands empty. The pin
 order is compared with the LEF and with the pin placement script. Each Liberty abstract is read by OpenSTA in a
-small wrapper, and the worst port of each interface is compared with flat timing of the routed block. In run 13
-the abstracts were within -2.2 to +6.0 ps of flat timing at SS and -0.9 to +2.8 ps at FF, against a tolerance of
+small wrapper, and the worst port of each interface is compared with flat timing of the routed block. In run 14
+the abstracts were within -2.2 to +5.8 ps of flat timing at SS and -0.9 to +2.7 ps at FF, against a tolerance of
 10 ps. Each Liberty view is written in a session that loads its own corner only. The summary of the checks is in
 ``handoff/summary.rpt``.
 
@@ -254,12 +254,10 @@ at SS or FF, in the abstract or in a report, is therefore an estimate.
 Known limitations
 -----------------
 
-Release 1.0 is not signed off. Two sign-off items are open, and the pending list gives their figures.
+Release 1.0 (run 11) was not signed off, with slew and the rtl check open. Run 14, the database whose views
+``handoff/`` holds, signs off with SIGNOFF PASS in func and shift at SS, TT and FF. Its smallest margin is hold at
+FF, +1.0 ps, and its worst slew is 318.7 ps at SS against the limit of 320 ps.
 
-* Slew reaches 552 ps at SS on 168 pins against 320 ps, on long port nets driven by one BUFx2. The timing of those
-  ports is met, including the port budgets, but the slews are outside the library's characterised range.
-* The rtl check cannot pair 2,746 of 18,207 registers with the RTL. The gate-level bench, the equivalence check
-  and the scan shift pass on the same netlist.
 * The PM engine's limits are in the specification, section Known limitations of the PM engine. Do not assert
   ``core_rst_n`` alone while a PM grant may be in force.
 * Every timing figure that involves the SRAMs rests on their typical-only views and is an estimate.

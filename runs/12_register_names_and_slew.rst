@@ -1,10 +1,11 @@
-Runs 12 and 13: register names, long nets and tie cells
-=========================================================
+Runs 12 to 14: register names, long nets and tie cells
+========================================================
 
 Run 11 left two items open, the rtl check with 2,746 unpaired registers and the electrical check with slews up
 to 552 ps at SS on 168 pins. Run 12 took the RTL of the freeze (commit c309aba) from an empty build folder with the
 flow of commit 545ce82. Run 13 restarted from run 12's routed database with the ECO stage of commit d9c4a1c. Both
-went through the full sign-off command.
+went through the full sign-off command. Run 14 rebuilt everything from an empty folder with the last synthesis
+fix and is signed off.
 
 Causes and fixes
 ----------------
@@ -179,3 +180,114 @@ Project checks of run 13
 
 Port paths left alone moved by up to 99.6 ps in run 11. With the parasitics read before the SDC they move by at
 most 26.3 ps, so most of run 11's shift came from the choice of reference register. What remains is not traced.
+
+Run 14
+------
+
+Run 14 built the RTL of the freeze from an empty build folder with the flow of commit 8612266, in which every flop
+carries keep through synthesis. The checks below ran on its final database with ``signoff run`` and the project's
+check targets, started side by side rather than through ``make signoff``, so that they would end within the
+session.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time (s)
+     - Result
+   * - synth to scan_hold
+     - 756
+     - 63,047 cells after synthesis, with all 24 header flops of run 12 present by name
+   * - global_route
+     - 826
+     - setup -113.8 ps before repair (TNS -24,227.6), 555 slew violations, 1,034 buffers on 525 nets; after
+       repair setup -18.7 ps (TNS -411.8), hold -3.2 ps, no overflow
+   * - route
+     - 1,996
+     - 0 violations, 20.6 GB
+   * - eco
+     - 2,490
+     - two rounds. Routed: setup -12.2 ps on 16 endpoints, hold at FF -15.0 ps on 102, 2 slew violations. After
+       round 1: setup -0.0 ps on 1 endpoint, hold at FF -1.5 ps on 1, no slew violation. After round 2: timing
+       met, no slew or capacitance violation, 443 cells added in all
+
+A first sign-off of the rtl, slack, electrical and lvs checks passed every item of each. The rtl check failed only
+on its stale pending row::
+
+    FAIL  rtl          6 of 7 items passed, 80 s
+            fail pending/*: nothing fails under the pending row easterly_pme:rtl: remove the row
+    PASS  lvs          7 of 7 items passed, 137 s
+    PASS  electrical   13 of 13 items passed, 138 s
+    PASS  slack        42 of 42 items passed, 138 s
+
+Project checks of run 14
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Scan shift
+     - 18 of 18 chains of 17,070 flops shift and trace as listed
+   * - Four-state check
+     - no control output unknown in 600 core cycles after reset
+   * - Floorplan and scan targets on the final database
+     - every target met, utilization 50.0%
+   * - Skew schedule (``runs/14/skew_schedule.rpt``)
+     - 10 of 10 checks met: insertion 326.9 ps at SS and 225.2 ps at FF, skew 46.0 and 35.9 ps, macro offset
+       -31.7 and -18.5 ps against a plan of -35 and -20 ps, port registers within 18.2 ps (host) and 19.7 ps
+       (tunnel) of their mean at SS
+   * - Cell shares (``runs/14/cell_shares.rpt``)
+     - hold buffers 481.7 of 12,748.1 um2, 3.78%, and SLVT 12.74% (10,036 of 78,772 cells)
+   * - Paths the ECO left alone (``runs/14/eco_untouched.rpt``)
+     - register paths moved by -3.2 to +3.9 ps (setup) and -2.0 to +1.1 ps (hold), none lost more than 10 ps.
+       Port paths moved by -5.0 to +18.7 ps (setup) and -10.2 to +76.0 ps (hold), not judged, and the cause of
+       the hold shift is not traced
+   * - Hand-off views (``handoff/summary.rpt``)
+     - every view checked. The Liberty abstracts lie within -2.2 to +5.8 ps (SS) and -0.9 to +2.7 ps (FF) of flat
+       timing. The slowed-arc bad input, ``host_out_valid`` 100 ps slower, passed the check, since that output
+       had 136.5 ps more slack than the worst host output, and the bad input after it did not run. The
+       generator now slows the arc by 300 ps, and with the patches written again all five bad inputs failed as
+       they should
+
+Sign-off of run 14
+~~~~~~~~~~~~~~~~~~
+
+The full sign-off command then ran on the final database with the rtl row off the pending list::
+
+    SIGNOFF PASS easterly_pme: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - Setup slack, func (ps)
+     - +2.5
+     - +95.4
+     - +137.7
+   * - Setup slack, shift (ps)
+     - +2,109.1
+     - +2,191.5
+     - +2,242.8
+   * - Hold slack, func (ps)
+     - +13.4
+     - +8.9
+     - +1.0
+   * - Hold slack, shift (ps)
+     - +13.0
+     - +8.8
+     - +1.1
+   * - Mean core_clk arrival (ps)
+     - 284.7
+     - 226.1
+     - 194.3
+
+TNS is 0 in both modes at every corner. Clock skew reads 41.1 ps, port skew 19.8 ps and clock slew 23.8 ps. The
+worst slew is 318.7 ps at SS, with no pin over the limit. DRC has no marker, IR drop is 2.09% (14.7 mV), and power
+in the workload is 117.5 mW, of which 80.2 mW are the macros' stated figures, so both are estimates. The rtl check
+passes all six items. 29 of 30 mutants and 19 of 20 control mutants are caught, and survivors 23 and 110 stay
+listed. Hold at FF is +1.0 ps, the smallest margin of the run.

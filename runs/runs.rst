@@ -1,7 +1,7 @@
 Runs
 ====
 
-The RTL is frozen at commit c309aba, after the PM request numbers and the rtl-check fixes. Release 1.0 is run 11, and run 13 is the latest signed-off database. Each row is one run of the flow or of the sign-off command that decided something. The record named in the last
+The RTL is frozen at commit c309aba, after the PM request numbers and the rtl-check fixes. Release 1.0 is run 11, and run 14 is the latest signed-off database. Each row is one run of the flow or of the sign-off command that decided something. The record named in the last
 column has the tool's lines, the diagnosis and the fix that followed. Slack is at the SS corner in func, with
 scan flops, clock gates, 5% OCV, the 10% SRAM derate and 30 ps of uncertainty, on placement parasitics with
 ideal clocks, unless the row names other parasitics. Figures that rest on the typical-only fakeram view are estimates.
@@ -162,4 +162,15 @@ ideal clocks, unless the row names other parasitics. Figures that rest on the ty
      - 0
      - 78,299 placed
      - 49.9%
+     - :doc:`12_register_names_and_slew`
+   * - 14
+     - commit c309aba, flow of commit 8612266 (every flop kept apart)
+     - GDS and full sign-off, SIGNOFF PASS
+     - +2.5 (extracted)
+     - 0
+     - +1.0 (FF, extracted)
+     - 0
+     - 0
+     - 78,772 placed
+     - 50.0%
      - :doc:`12_register_names_and_slew`

@@ -3,16 +3,16 @@ easterly_pme,bench_h2t_beats_per_kcycle,1000
 easterly_pme,bench_h2t_drain_cycles,519
 easterly_pme,bench_pass_latency_cycles,7
 easterly_pme,bench_t2h_beats_per_kcycle,1000
-easterly_pme,cell_area_um2,12685.9
+easterly_pme,cell_area_um2,12748.1
 easterly_pme,core_area_um2,73688.5
 easterly_pme,die_area_um2,76086.6
 easterly_pme,excepted_endpoints,1664
 easterly_pme,exceptions,22
-easterly_pme,hold_slack_ns,0.004517
+easterly_pme,hold_slack_ns,0.001029
 easterly_pme,max_delays_ns,15.941000
 easterly_pme,period_ns,0.941000
-easterly_pme,power_mw,117.269
-easterly_pme,setup_slack_ns,0.002806
-easterly_pme,synth_cells,63101
-easterly_pme,timed_endpoints,78945
-easterly_pme,wire_length_um,919185.1
+easterly_pme,power_mw,117.466
+easterly_pme,setup_slack_ns,0.002488
+easterly_pme,synth_cells,63035
+easterly_pme,timed_endpoints,79031
+easterly_pme,wire_length_um,918000.7

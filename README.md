@@ -8,58 +8,62 @@ the remote device. It is built for ASAP7 at 1.0625 GHz as one flat level, `easte
 
 ![Routed layout](runs/images/final.png)
 
-The picture shows the routed block of run 13, drawn by `make images`: the H2T store's macros along the north edge,
+The picture shows the routed block of run 14, drawn by `make images`: the H2T store's macros along the north edge,
 the T2H store's along the south edge, the cells coloured by unit, the clock tree and the M7 bands kept free for the
 chip's routes. Its worst paths are excerpted in `runs/images/final_paths.txt`.
 
 ## State of the design
 
-Run 13 is the latest signed-off database. It is the RTL of commit c309aba (the freeze), built by `make` from an
-empty folder through routing with the flow of commit 545ce82 (run 12), and taken from the routed database through
-the ECO stage, GDS and `make signoff` with the flow of commit d9c4a1c. The record is `runs/12_register_names_and_slew.rst`,
-and the skew schedule, cell-share, ECO and untouched-path reports of its final database are in `runs/13/`, copied from the run's build folder with a line that names it.
+Run 14 is the latest signed-off database: the RTL of commit c309aba (the freeze), built by `make` from an empty
+folder with the flow of commit 8612266, and judged by the full sign-off command and every project check. The
+record is `runs/12_register_names_and_slew.rst`, and the skew schedule, cell-share, ECO and untouched-path reports of
+its final database are in `runs/14/`, copied from the run's build folder with a line that names it. The sign-off
+command and the project checks ran side by side on the final database rather than through `make signoff`, which
+runs the same steps one after another.
 
-The design is **not signed off**. Run 13's verdict is SIGNOFF FAIL, with the rtl check as the only failure: 12 of
-18,205 registers differ from the RTL, all behind 24 header flops that synthesis merged. Every other check passes,
-among them setup, hold, clocks, electrical, DRC, LVS, IR drop, equivalence, crossings, the gate-level bench and the
-record. The verdict reads FAIL rather than OPEN because the run's pending list no longer held the rtl row. Commit
-8612266 keeps every flop apart through synthesis, which the rtl check of a trial synthesis passes on its floorplan
-database, but no routed database of it has been signed off. Every open item stands in `signoff/pending`.
+Run 14's verdict is **SIGNOFF PASS** in func and shift at SS, TT and FF: 29 checks passed and 5 had nothing to
+judge (frozen, antenna, rebuilt, levels and faults). Every project check passed as well: the scan shift through all
+18 chains, the four-state check, the floorplan and scan targets, the skew schedule, the cell shares, the paths that
+the ECO left alone and the hand-off views with their bad inputs. The pending list holds only the read engine's two
+surviving mutants, which the mutants check passes with.
 
-| Target | Limit | Measured in run 13 |
+| Target | Limit | Measured in run 14 |
 |---|---|---|
-| Setup slack at SS, func | 0 | +2.8 ps (TT +90.5, FF +130.3), TNS 0; shift +2,120 ps |
-| Hold slack at SS / TT / FF, func and shift | 0 | +12.4 / +9.6 / +4.5 ps, TNS 0 |
+| Setup slack at SS, func | 0 | +2.5 ps (TT +95.4, FF +137.7), TNS 0; shift +2,109.1 ps |
+| Hold slack at SS / TT / FF, func and shift | 0 | func +13.4 / +8.9 / +1.0 ps, shift +13.0 / +8.8 / +1.1 ps, TNS 0 |
 | Uncertainty, setup and hold | 30 ps and 8 ps | applied in every mode |
 | H2T and T2H throughput while draining | 1000 beats per 1000 cycles | 1000 and 1000 |
 | Last beat of a full store after the wake acknowledge | at most 520 cycles | 519 |
 | Pass-through latency | at most 8 cycles | 7 |
-| core_clk insertion delay | at most 350 ps | 326.5 ps at SS, 226.2 ps at FF |
-| Skew outside scheduled offsets | at most 80 ps | 65.9 ps at SS, 50.6 ps at FF; sign-off's clock skew 59.5 ps |
-| Macro offset against plan (-35 ps SS, -20 ps FF) | within 20 ps | -32.8 ps at SS and -18.7 ps at FF, 2.2 and 1.3 ps from plan |
-| Port registers about their mean | 30 ps | 29.2 ps host, 27.8 ps tunnel at SS; sign-off's port skew 28.8 ps |
-| Hold-buffer share | at most 10% of cell area | 3.40% (431.8 of 12,685.9 um2) |
-| SLVT share | at most 35% of cells | 12.20% (9,550 of 78,299) |
-| Utilization with macros | 48% to 52% at the end | 49.9% |
+| core_clk insertion delay | at most 350 ps | 326.9 ps at SS, 225.2 ps at FF |
+| Skew outside scheduled offsets | at most 80 ps | 46.0 ps at SS, 35.9 ps at FF; sign-off's clock skew 41.1 ps |
+| Macro offset against plan (-35 ps SS, -20 ps FF) | within 20 ps | -31.7 ps at SS and -18.5 ps at FF, 3.3 and 1.5 ps from plan |
+| Port registers about their mean | 30 ps | 18.2 ps host, 19.7 ps tunnel at SS; sign-off's port skew 19.8 ps |
+| Hold-buffer share | at most 10% of cell area | 3.78% (481.7 of 12,748.1 um2) |
+| SLVT share | at most 35% of cells | 12.74% (10,036 of 78,772) |
+| Utilization with macros | 48% to 52% at the end | 50.0% |
 | Core, west and east long | 1.4 | 228.96 x 321.84 um (1.406), die 233.28 x 326.16 um (76,087 um2, goal 77,500) |
 | Static IR drop per rail | at most 3% | 2.09% (14.7 mV), an estimate on the typical-only SRAM views |
-| Slew | 320 ps | 318.9 ps worst at SS, 0 pins over |
+| Slew | 320 ps | 318.7 ps worst at SS, 0 pins over |
 | DRC markers | 0 | 0 |
-| Standard cells | about 67,000 in the corrected specification | 78,299 placed (63,101 after synthesis) |
+| Standard cells | about 67,000 in the corrected specification | 78,772 placed (63,035 after synthesis, as sign-off counts) |
 | Scan chains | 16 on core_clk, one each on apb_clk and ref_clk | 18 chains of 17,070 flops shift and trace as listed on the final netlist |
 | Coverage, lines and branches | 90% | 99.4% and 99.8% |
 | Mutants caught | 85% of all, 70% in control | 29 of 30 and 19 of 20; survivors 23 and 110 are listed in `signoff/pending` |
-| rtl check | every register equal to the RTL | 12 of 18,205 differ, open |
+| rtl check | every register equal to the RTL | every register equal to the RTL (6 of 6 items) |
 
-Power in the bench's workload is 117.3 mW, of which 80.2 mW are the macros' stated figures, so power and IR drop
-are estimates.
+Power in the bench's workload is 117.5 mW, of which 80.2 mW are the macros' stated figures, so power and IR drop
+are estimates. Every figure that depends on macro timing at SS or FF rests on the typical-only SRAM views. Run 13,
+the database before the last synthesis fix, passed every check but rtl, and its figures are in the same record.
+
+
 
 ## Release 1.0
 
 Release 1.0 is the RTL of commit c309aba built by the flow of commit 4f04a4d in run 11, which `make signoff` took
 from an empty build folder to GDS and through every check. Its verdict was SIGNOFF FAIL, with rtl and electrical
 open and stale pending rows. The release notes are in `doc/release_notes.rst`, the record in `runs/11_release.rst`,
-and its reports in `runs/release/`. The hand-off views in `handoff/` are those of run 13.
+and its reports in `runs/release/`. The hand-off views in `handoff/` are those of run 14.
 
 ## RTL freeze
 
@@ -67,7 +71,7 @@ The RTL was frozen at commit e32ff91 and changed once since, for reasons from fa
 PM engine numbers its requests in byte 13 and acts only on the answer to its latest request, holds T2H for 64
 cycles after a core reset and whenever the link does not report L0 outside a grant, and leaves one duty to the
 tunnel engine. The handshakes share one synchronizer per pair of domains, and the PM engine's header registers are
-kept apart and reset. The freeze stands at commit c309aba, and runs 11 to 13 are built from it.
+kept apart and reset. The freeze stands at commit c309aba, and runs 11 to 14 are built from it.
 
 ## Tools
 
@@ -107,22 +111,22 @@ CI runs `.ci/run`, which installs its packages and calls `make test`.
 | `flow/` | The Tcl flow library, the skew-schedule plan and the make fragments |
 | `scripts/` | The floorplan, scan, skew-schedule, cell-share, untouched-path, hand-off and four-state checks |
 | `signoff/` | The sign-off configuration, the locked limits, the coverage exclusions and the pending list |
-| `handoff/` | The small hand-off views of run 13's database, with their checks' summary |
+| `handoff/` | The small hand-off views of run 14's database, with their checks' summary |
 | `doc/` | Specification, interface, design review, integration notes and release notes |
 | `runs/` | The table of runs, a record of each run that decided something, the release reports and `signoff.csv` |
 
 ## Known weaknesses
 
-- The rtl check is open on run 13's database. Synthesis merged 24 header flops of equal inputs, and 12 registers
-  behind them differ from the RTL. Commit 8612266 keeps every flop apart, but no routed database of it has been
-  signed off, so `make signoff` on the current flow builds a design that differs from run 13 in synthesis.
 - Tie cells are split only in the first ECO round. Synthesis still maps every constant to one tie cell of each
   kind, and until the ECO runs, the placed and routed stages time the long tie nets as they are.
 - Port budgets count from a reference register that the SDC picks when it is read, nearest the mean clock arrival
   of the session. The ECO stage and the untouched-path check now read the parasitics first, as sign-off does, but
   the stages before routing read the SDC on estimates, so their port paths can be timed against another register.
-- Run 13 restarted from run 12's routed database, and its ECO stage ran on 8 threads against the default of 12.
-  A rebuild from an empty folder at the flow of commit d9c4a1c has not been run.
+- Port paths that the ECO left alone still move between the ECO's timing and the final timing, by -5.0 to +18.7 ps
+  in setup and -10.2 to +76.0 ps in hold in run 14. Register paths move by at most 3.9 ps. The cause of the port
+  paths' shift is not traced.
+- Skew outside the offsets was 42.5 ps at SS in run 11, 65.9 ps in run 13 and 46.0 ps in run 14, with the same
+  tree script on netlists and placements of their own. The spread between runs is not traced to its cause.
 - The PM engine keeps one weakness: wake requests resent behind a stopped `tun_out` are not merged, so a full
   message queue drops the newest and the engine recovers on the next time-out (the specification, section Known
   limitations of the PM engine). Counterexample M6 rests on a duty of the tunnel engine, which the bench's
@@ -140,6 +144,7 @@ CI runs `.ci/run`, which installs its packages and calls `make test`.
   ingress and egress RTL and not proved there.
 - The hand-off checks' bad inputs are patches against the views of one database. `tests/cases/handoff_bad_patches.py`
   writes them again, and it must be run whenever the views change, or `make handoff` fails on a patch that no
-  longer applies.
+  longer applies. The slowed arc must also become the worst of its group, which took 300 ps in run 14 where 100 ps
+  had served before.
 - signoff's crossing check does not see a chain that runs from a synchronizer's first stage into another flop's SI.
   The stitcher's order check and the trace in the scan shift simulation are the only guards.
