@@ -37,9 +37,14 @@ picture: $(FLOW_BUILD)/repair.odb scripts/layout_boxes.tcl scripts/layout_pictur
 	  $(IMAGES_DIR)/place.png --title "easterly_pme placed")
 
 # Rebuild to GDS, then run the sign-off command and the project's own checks
-# Every check runs even when an earlier one fails, and the target fails if any did.
+# Every check runs even when an earlier one fails, and the target fails if any did. The checks run
+# beside the sign-off command, and the hand-off views follow it, since they take its parasitics.
+SIGNOFF_JOBS ?= 3
 signoff: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.v
-	$(MAKE) -k signoff_run scan_shift xcheck check_final skew_schedule cell_shares eco_untouched handoff
+	@status=0; \
+	  $(MAKE) -j $(SIGNOFF_JOBS) -k signoff_run scan_shift xcheck check_final skew_schedule cell_shares eco_untouched || status=1; \
+	  $(MAKE) handoff || status=1; \
+	  exit $$status
 
 signoff_run:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/full
