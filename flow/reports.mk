@@ -13,6 +13,10 @@ REPORT_DIR ?= $(FLOW_BUILD)/reports
 REPORT_AFTER_HOLD_REPAIR ?= 1
 REPORT_THREADS ?= 4
 
+# Choose the ECO's round records and its first extraction for the untouched-path check
+UNTOUCHED_ROUNDS ?= $$(ls $(FLOW_BUILD)/eco/round_*.txt)
+UNTOUCHED_FIRST_SPEF ?= $(FLOW_BUILD)/route.spef
+
 # Choose a tree database for bad inputs
 REPORT_CASE_DATABASE ?= $(FLOW_BUILD)/clock.odb
 REPORT_CASE_DIR ?= $(REPORT_DIR)/bad_inputs
@@ -39,8 +43,8 @@ cell_shares:
 eco_untouched:
 	@mkdir -p $(REPORT_DIR)
 	@echo "Running eco_untouched on $(REPORT_DATABASE)"
-	@UNTOUCHED_ROUND=$(FLOW_BUILD)/eco/round_0.txt UNTOUCHED_DATABASE=$(REPORT_DATABASE) UNTOUCHED_SPEF=$(REPORT_SPEF) \
-	  UNTOUCHED_REPORT=$(REPORT_DIR)/eco_untouched.rpt FLOW_THREADS=$(REPORT_THREADS) \
+	@UNTOUCHED_ROUNDS="$(UNTOUCHED_ROUNDS)" UNTOUCHED_FIRST_SPEF=$(UNTOUCHED_FIRST_SPEF) \
+	  UNTOUCHED_DATABASE=$(REPORT_DATABASE) UNTOUCHED_SPEF=$(REPORT_SPEF) UNTOUCHED_REPORT=$(REPORT_DIR)/eco_untouched.rpt FLOW_THREADS=$(REPORT_THREADS) \
 	  $(OPENROAD) -no_init -no_splash -exit -threads $(REPORT_THREADS) scripts/eco_untouched.tcl > $(REPORT_DIR)/eco_untouched.log 2>&1; \
 	  status=$$?; \
 	  grep -E '^(Untouched paths|PASS|FAIL|Error|\[ERROR)' $(REPORT_DIR)/eco_untouched.log; \
@@ -75,13 +79,14 @@ report_bad_inputs:
 	  $(OPENROAD) -no_init -no_splash -exit -threads 1 scripts/cell_shares.tcl > $(REPORT_CASE_DIR)/slvt_loose.out 2>&1
 	@grep 'SHARES_SLVT_LIMIT is 50' $(REPORT_CASE_DIR)/slvt_loose.out
 	@echo "Bad input: untouched ECO paths from a record that names a missing endpoint"
-	@! UNTOUCHED_ROUND=tests/cases/eco_round_missing_endpoint.txt UNTOUCHED_DATABASE=$(REPORT_DATABASE) \
+	@! UNTOUCHED_ROUNDS=tests/cases/eco_round_missing_endpoint.txt UNTOUCHED_FIRST_SPEF=$(UNTOUCHED_FIRST_SPEF) \
+	  UNTOUCHED_DATABASE=$(REPORT_DATABASE) \
 	  UNTOUCHED_SPEF=$(REPORT_SPEF) UNTOUCHED_REPORT=$(REPORT_CASE_DIR)/untouched_missing.rpt \
 	  $(OPENROAD) -no_init -no_splash -exit -threads $(REPORT_THREADS) scripts/eco_untouched.tcl > $(REPORT_CASE_DIR)/untouched_missing.out 2>&1
 	@grep 'has no startpoint or endpoint' $(REPORT_CASE_DIR)/untouched_missing.out
 	@echo "Bad input: untouched ECO paths judged with no change allowed"
-	@! UNTOUCHED_ROUND=$(FLOW_BUILD)/eco/round_0.txt UNTOUCHED_DATABASE=$(REPORT_DATABASE) UNTOUCHED_SPEF=$(REPORT_SPEF) \
-	  UNTOUCHED_REPORT=$(REPORT_CASE_DIR)/untouched_strict.rpt UNTOUCHED_TOLERANCE=0 \
+	@! UNTOUCHED_ROUNDS="$(UNTOUCHED_ROUNDS)" UNTOUCHED_FIRST_SPEF=$(UNTOUCHED_FIRST_SPEF) \
+	  UNTOUCHED_DATABASE=$(REPORT_DATABASE) UNTOUCHED_SPEF=$(REPORT_SPEF) UNTOUCHED_REPORT=$(REPORT_CASE_DIR)/untouched_strict.rpt UNTOUCHED_TOLERANCE=0 \
 	  $(OPENROAD) -no_init -no_splash -exit -threads $(REPORT_THREADS) scripts/eco_untouched.tcl > $(REPORT_CASE_DIR)/untouched_strict.out 2>&1
 	@grep '^FAIL untouched paths lost more than 0' $(REPORT_CASE_DIR)/untouched_strict.out
 	@echo "Every bad input failed as it should"

@@ -1,16 +1,19 @@
 # Slack of the paths that the ECO left alone
 
-# The ECO stage records the worst path of each endpoint near failing before its first round. A
-# path is left alone when none of its pins is on a cell or a net that the round changed. For each
-# such path this script times the worst path between the same startpoint and endpoint on the
-# final database and compares it with the recorded slack. The endpoint's own worst slack would
-# not serve, since another path to it may run through a changed cell. Paths from or to a port
-# are reported apart and not judged: the SDC ties their budgets to the register nearest the
-# mean clock arrival, which is chosen again in each session.
+# The ECO stage records the worst path of each endpoint near failing before its first round. For
+# each recorded path this script times the worst path between the same startpoint and endpoint on
+# the final database and compares it with the recorded slack. The endpoint's own worst slack would
+# not serve, since another path to it may run through a changed cell. A path is edited when one of
+# its pins is on a cell or a net that any round changed, since the final database holds every
+# round's edits. A path that no round edited can still see its parasitics change, because the
+# detailed router also reroutes nets next to the ones it was given. Such paths are reported apart,
+# and only the rest are judged, port paths among them.
 source flow/setup.tcl
 
 # Read the settings
-set round_file $::env(UNTOUCHED_ROUND)
+# The first round file holds the recorded paths, and every round file adds the changes of its round.
+set round_files $::env(UNTOUCHED_ROUNDS)
+set first_spef $::env(UNTOUCHED_FIRST_SPEF)
 set database $::env(UNTOUCHED_DATABASE)
 set spef $::env(UNTOUCHED_SPEF)
 set report $::env(UNTOUCHED_REPORT)
@@ -18,22 +21,74 @@ set tolerance 10.0
 if {[info exists ::env(UNTOUCHED_TOLERANCE)]} {
   set tolerance $::env(UNTOUCHED_TOLERANCE)
 }
-foreach file [list $round_file $database $spef] {
+
+# Take a net as rerouted when its total capacitance moved by more than this, in fF
+# Coupling alone moves about 15,000 nets by a few aF, and a rerouted net moves by 1 fF or more.
+set capacitance_step 0.5
+if {[info exists ::env(UNTOUCHED_CAPACITANCE_STEP)]} {
+  set capacitance_step $::env(UNTOUCHED_CAPACITANCE_STEP)
+}
+if {[llength $round_files] == 0} {
+  error "UNTOUCHED_ROUNDS names no round file"
+}
+foreach file [list {*}$round_files $first_spef $database $spef] {
   if {![file readable $file]} {
     error "cannot read $file"
   }
 }
-set stream [open $round_file]
-set round [string trim [read $stream]]
-close $stream
-foreach key {setup_paths hold_paths changed_cells changed_pins} {
-  if {![dict exists $round $key]} {
-    error "$round_file has no $key"
+set changed_cells {}
+set changed_pins {}
+foreach file $round_files {
+  set stream [open $file]
+  set values [string trim [read $stream]]
+  close $stream
+  foreach key {setup_paths hold_paths changed_cells changed_pins} {
+    if {![dict exists $values $key]} {
+      error "$file has no $key"
+    }
+  }
+  if {$file eq [lindex $round_files 0]} {
+    set round $values
+  }
+  set changed_cells [dict merge $changed_cells [dict get $values changed_cells]]
+  set changed_pins [dict merge $changed_pins [dict get $values changed_pins]]
+}
+puts "Untouched paths: [dict size $changed_cells] changed cells and [dict size $changed_pins] changed net terminals in [llength $round_files] rounds"
+
+# Read each net's total capacitance from a SPEF, in fF
+proc net_capacitances {file} {
+  set names {}
+  set capacitances {}
+  set stream [open $file]
+  set unit 1.0
+  while {[gets $stream line] >= 0} {
+    if {[string match {\*D_NET *} $line]} {
+      lassign $line -> name value
+      if {[dict exists $names $name]} {
+        set name [dict get $names $name]
+      }
+      dict set capacitances [string map {\\ ""} $name] [expr {$value * $unit}]
+    } elseif {[regexp {^\*([0-9]+) (\S+)$} $line -> index name]} {
+      dict set names *$index $name
+    } elseif {[regexp {^\*C_UNIT ([0-9.]+) (PF|FF)} $line -> scale unit_name]} {
+      set unit [expr {$scale * ($unit_name eq "PF" ? 1000.0 : 1.0)}]
+    }
+  }
+  close $stream
+  if {[dict size $capacitances] == 0} {
+    error "$file holds no net"
+  }
+  return $capacitances
+}
+set first_capacitances [net_capacitances $first_spef]
+set final_capacitances [net_capacitances $spef]
+set rerouted {}
+dict for {name value} $final_capacitances {
+  if {[dict exists $first_capacitances $name] && abs($value - [dict get $first_capacitances $name]) > $capacitance_step} {
+    dict set rerouted $name 1
   }
 }
-set changed_cells [dict get $round changed_cells]
-set changed_pins [dict get $round changed_pins]
-puts "Untouched paths: [dict size $changed_cells] changed cells and [dict size $changed_pins] changed net terminals in $round_file"
+puts "Untouched paths: [dict size $rerouted] of [dict size $final_capacitances] nets moved by more than $capacitance_step fF between $first_spef and $spef"
 
 # Time the final database as the ECO stage does
 set_thread_count $thread_count
@@ -60,13 +115,36 @@ proc path_startpoint {pins} {
   return ""
 }
 
+# Name the nets that a path's pins sit on
+# A port's net is found through its block terminal, since get_nets takes only pins.
+proc path_nets {pins} {
+  set block [ord::get_db_block]
+  set names {}
+  foreach pin $pins {
+    set object [get_pins -quiet $pin]
+    if {$object ne ""} {
+      set net [get_nets -quiet -of_objects $object]
+      if {$net ne ""} {
+        dict set names [string map {\\ ""} [get_full_name $net]] 1
+      }
+      continue
+    }
+    set terminal [$block findBTerm $pin]
+    if {$terminal ne "NULL" && [$terminal getNet] ne "NULL"} {
+      dict set names [string map {\\ ""} [[$terminal getNet] getName]] 1
+    }
+  }
+  return [dict keys $names]
+}
+
 # Compare each path left alone
 set lines {}
 set failed 0
 foreach {label check} {setup max hold min} {
   set changes {}
-  set port_changes {}
-  set touched 0
+  set rerouted_changes {}
+  set edited 0
+  set ports 0
   set worst ""
   set done 0
   foreach entry [dict get $round ${label}_paths] {
@@ -84,7 +162,7 @@ foreach {label check} {setup max hold min} {
       }
     }
     if {$hit} {
-      incr touched
+      incr edited
       continue
     }
     set start [path_startpoint $pins]
@@ -100,9 +178,19 @@ foreach {label check} {setup max hold min} {
       error "no $label path from [get_full_name $start] to $endpoint on the final database"
     }
     set change [expr {[[lindex $path_ends 0] slack] * 1e12 - $slack}]
-    if {[string first / [get_full_name $start]] < 0 || [string first / $endpoint] < 0} {
-      lappend port_changes $change
+    set moved 0
+    foreach net [path_nets $pins] {
+      if {[dict exists $rerouted $net]} {
+        set moved 1
+        break
+      }
+    }
+    if {$moved} {
+      lappend rerouted_changes [list $change [get_full_name $start] $endpoint]
       continue
+    }
+    if {[string first / [get_full_name $start]] < 0 || [string first / $endpoint] < 0} {
+      incr ports
     }
     lappend changes $change
     if {$worst eq "" || $change < [lindex $worst 0]} {
@@ -121,13 +209,16 @@ foreach {label check} {setup max hold min} {
     }
   }
   set median [lindex $changes [expr {$count / 2}]]
-  lappend lines [format "%-5s register paths left alone %5d of %5d, change %.1f to %+.1f ps, median %+.1f ps, %d lost more than %.1f ps" \
-                   $label $count [expr {$count + $touched + [llength $port_changes]}] [lindex $changes 0] [lindex $changes end] $median $beyond $tolerance]
-  lappend lines [format "%-5s worst loss %.1f ps, from %s to %s" $label {*}$worst]
-  set port_changes [lsort -real $port_changes]
-  if {$port_changes ne ""} {
-    lappend lines [format "%-5s port paths left alone %d, change %.1f to %+.1f ps, not judged" \
-                     $label [llength $port_changes] [lindex $port_changes 0] [lindex $port_changes end]]
+  set total [expr {$count + $edited + [llength $rerouted_changes]}]
+  lappend lines [format "%-5s paths left alone %5d of %5d (%d from or to a port), change %+.1f to %+.1f ps, median %+.1f ps, %d lost more than %.1f ps" \
+                   $label $count $total $ports [lindex $changes 0] [lindex $changes end] $median $beyond $tolerance]
+  lappend lines [format "%-5s worst loss %+.1f ps, from %s to %s" $label {*}$worst]
+  lappend lines [format "%-5s paths edited in a round %d, not judged" $label $edited]
+  if {$rerouted_changes ne ""} {
+    set rerouted_changes [lsort -real -index 0 $rerouted_changes]
+    lappend lines [format "%-5s paths on a rerouted net %d, change %+.1f to %+.1f ps, not judged, worst from %s to %s" \
+                     $label [llength $rerouted_changes] [lindex $rerouted_changes 0 0] [lindex $rerouted_changes end 0] \
+                     [lindex $rerouted_changes 0 1] [lindex $rerouted_changes 0 2]]
   }
   if {$beyond > 0} {
     incr failed
@@ -138,9 +229,11 @@ foreach {label check} {setup max hold min} {
 set stream [open $report w]
 puts $stream "Slack of the paths that the ECO left alone"
 puts $stream ""
-puts $stream "Generated by scripts/eco_untouched.tcl from $round_file, $database and $spef."
+puts $stream "Generated by scripts/eco_untouched.tcl from [join $round_files ", "], $first_spef, $database and $spef."
 puts $stream "Each path is the recorded worst path of an endpoint before the first ECO round, timed again between"
-puts $stream "the same startpoint and endpoint with both corners loaded. Changes are in ps, negative for a loss."
+puts $stream "the same startpoint and endpoint with both corners loaded. Changes are in ps, negative for a loss. A"
+puts $stream "path is edited when any round changed a cell or a net on it, and on a rerouted net when a net on it"
+puts $stream "moved its total capacitance by more than $capacitance_step fF between the two extractions."
 puts $stream ""
 foreach line $lines {
   puts $stream $line
