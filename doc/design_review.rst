@@ -89,7 +89,7 @@ First review
      - high
      - No offset in the first schedule. The macros are a group planned level with the flops. An offset is added
        only where placed timing needs it, within 350 ps of insertion, with its own plan at SS and FF.
-     - Run 11 (``runs/release/skew_schedule.rpt``): the macros are one tree level ahead, -33.6 ps at SS and
+     - Run 11 (``runs/11/skew_schedule.rpt``): the macros are one tree level ahead, -33.6 ps at SS and
        -19.9 ps at FF against a plan of -35 and -20 ps, with 329.4 ps of insertion at SS. The hold-buffer share
        is 4.12%.
    * - R8
@@ -409,3 +409,16 @@ flow. Each row names the run or test that shows its state.
        (commit 8612266).
      - Run 14, built from an empty folder with this synthesis, passes every item of the rtl check on its final
        database.
+   * - K14
+     - ``make eco_untouched`` took only the first ECO round's edits as changes, so port paths that the second
+       round padded counted as left alone and read moves of up to +76.0 ps in hold in runs 14 and 15. The record had put
+       the port paths' moves down to the choice of reference register, but that register lies within 0.1 ps of
+       the mean arrival in both sessions. The detailed router also reroutes nets that no round changed:
+       ``tun_in_data[413]``'s input net lost 4.1 fF, and its hold path at FF lost 10.2 ps.
+     - low
+     - The check joins the edits of every round, sets apart the paths on a net whose total capacitance moved by
+       more than 0.5 fF between the ECO's first extraction and the final one, and judges port paths with the
+       rest (commit 401f17a).
+     - Run 15 (``runs/release/eco_untouched_all_rounds.rpt``): the paths left alone move by -2.8 to +1.9 ps in
+       setup and -1.5 to +1.2 ps in hold, ports included, and the paths on rerouted nets by -5.0 to +18.7 ps and
+       -10.2 to +8.7 ps.

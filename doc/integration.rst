@@ -10,9 +10,8 @@ Outline and placement
 ---------------------
 
 The block is a rectangle 233.28 um wide and 326.16 um tall, with the west and east edges as the long ones (the
-specification, section Outline, derives it). Release 1.0 (run 11) and run 14 are built on it. The outline is carried in the
-LEF view. The block is timed and checked in
-R0, with its host ports facing the link controller.
+specification, section Outline, derives it). Release 1.0 (run 15) is built on it. The outline is carried in the
+LEF view. The block is timed and checked in R0, with its host ports facing the link controller.
 
 The link controller should abut the west edge, because the host and PM ports have 380 ps of the 941 ps cycle
 outside the block. The tunnel engine may sit across a channel on the east edge, where 470 ps is outside the block.
@@ -76,14 +75,14 @@ Clocks
    * - ``core_clk``
      - 0.941 ns
      - From the chip PLL, enters at the middle of the west edge. Insertion delay at most 350 ps inside the block.
-       Run 14: registers from 281.0 to 326.9 ps at SS (mean 305.0) and 189.3 to 225.2 ps at FF (mean 207.5), the
+       Run 15: registers from 281.0 to 326.9 ps at SS (mean 305.0) and 189.3 to 225.2 ps at FF (mean 207.5), the
        SRAM clock pins 31.7 ps and 18.5 ps ahead of that mean.
    * - ``apb_clk``
      - 10 ns
-     - Asynchronous to the others. Run 14: 192.3 to 203.8 ps at SS and 131.9 to 142.9 ps at FF.
+     - Asynchronous to the others. Run 15: 192.3 to 203.8 ps at SS and 131.9 to 142.9 ps at FF.
    * - ``ref_clk``
      - 10 ns
-     - The 100 MHz PCIe reference, asynchronous to the others. The PM timers count it. Run 14: 116.3 to 121.4 ps
+     - The 100 MHz PCIe reference, asynchronous to the others. The PM timers count it. Run 15: 116.3 to 121.4 ps
        at SS and 73.8 to 79.3 ps at FF.
 
 The three clocks are asynchronous to each other, and every crossing inside the block is synchronized and bounded
@@ -208,7 +207,7 @@ The chip's grid connects to these straps. The block's static IR-drop limit of 3%
 per rail is measured from those pins, with 5 mW for each of the eight ``fakeram7_256x256`` macros and 1 mW for each
 of the four ``fakeram7_256x32`` macros (44 mW of macro power) plus the cell power from the bench's workload run.
 The drops of the chip grid and of the block add, so the chip's grid must keep its own drop to the block's pins
-within the chip's share of the supply budget. In run 14 the block drew 117.5 mW in the bench's workload, 80.2 mW of
+within the chip's share of the supply budget. In run 15 the block drew 117.5 mW in the bench's workload, 80.2 mW of
 it the macros' stated figures, and its worst static drop from those pins was 14.7 mV (2.09%). Both are estimates,
 since the SRAM views are typical only. Leave the chip's grid at most 0.91% of the supply, or budget less for the
 block.
@@ -243,7 +242,7 @@ The Makefile builds every view from the repository's own checkout and the instal
 ``make handoff`` writes every view from the final database and checks each one. The LEF and the GDS are read back
 and their pins and outline compared with the database, and the GDS is checked to leave the M7 bands empty. The pin
 order is compared with the LEF and with the pin placement script. Each Liberty abstract is read by OpenSTA in a
-small wrapper, and the worst port of each interface is compared with flat timing of the routed block. In run 14
+small wrapper, and the worst port of each interface is compared with flat timing of the routed block. In run 15
 the abstracts were within -2.2 to +5.8 ps of flat timing at SS and -0.9 to +2.7 ps at FF, against a tolerance of
 10 ps. Each Liberty view is written in a session that loads its own corner only. The summary of the checks is in
 ``handoff/summary.rpt``.
@@ -254,9 +253,10 @@ at SS or FF, in the abstract or in a report, is therefore an estimate.
 Known limitations
 -----------------
 
-Release 1.0 (run 11) was not signed off, with slew and the rtl check open. Run 14, the database whose views
-``handoff/`` holds, signs off with SIGNOFF PASS in func and shift at SS, TT and FF. Its smallest margin is hold at
-FF, +1.0 ps, and its worst slew is 318.7 ps at SS against the limit of 320 ps.
+Release 1.0 (run 15), the database whose views ``handoff/`` holds, signs off with SIGNOFF PASS in func and shift
+at SS, TT and FF. Its smallest margin is hold at FF, +1.0 ps on ``tun_in_data[413]``, and its worst slew is 318.7 ps
+at SS against the limit of 320 ps. The chip's flat timing can read hold inside the block a few ps worse than the
+block alone, so time ``tun_in_data`` and ``host_in_data`` hold at FF flat before you close the top.
 
 * The PM engine's limits are in the specification, section Known limitations of the PM engine. Do not assert
   ``core_rst_n`` alone while a PM grant may be in force.

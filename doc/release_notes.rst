@@ -4,31 +4,23 @@ Easterly-PME release notes
 Release 1.0
 -----------
 
-Release 1.0 is the block ``easterly_pme`` built from the RTL of commit c309aba by the flow of commit 4f04a4d, in
-run 11. ``make signoff`` took it from an empty build folder to GDS, through the sign-off command in func and shift
-at SS, TT and FF, and through the project's own checks and the hand-off views. The run record gives the details,
-and the README's table gives every target against its figure.
+Release 1.0 is the block ``easterly_pme`` at commit 89d1c92, built from the RTL of the freeze (commit c309aba) in
+run 15. One ``make signoff`` took it from an empty build folder to GDS, through the sign-off command in func and
+shift at SS, TT and FF, through the project's own checks, and through the hand-off views and their checks. The run
+record gives the details, and the README's table gives every target against its figure.
+
+Run 11 had first been marked as release 1.0. Its verdict was SIGNOFF FAIL, with the rtl and electrical checks
+open, so the mark moved to run 15 once the block signed off. Nothing from run 11 is part of the release.
 
 Verdict
 ~~~~~~~
 
-The release is not signed off. The sign-off command's verdict for run 11 is SIGNOFF FAIL. Of its failed groups,
-slack, clocks and drc failed only because the pending list still named them, and record because the recorded
-figures were those of run 7. Both files now hold run 11's state. Two groups are open:
+The release is signed off. The sign-off command's verdict for run 15 is::
 
-.. list-table::
-   :header-rows: 1
-   :widths: 20 80
+    SIGNOFF PASS easterly_pme: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-   * - Item
-     - Figure
-   * - electrical
-     - slew up to 552 ps at SS on 168 pins (limit 320 ps), on long port nets driven by one BUFx2
-   * - rtl
-     - 2,746 of 18,207 registers not paired with the RTL, in the fan-out of ``credit_active``
-
-Every other group passes, among them setup (+2.3 ps at SS), hold (+7.3 ps at FF), clocks, DRC (no marker), LVS,
-IR drop (2.14%), crossings, equivalence and the bench on the final netlist.
+Every project check passed. The pending list holds one row, the read engine's mutants 23 and 110, which the mutants
+check passes with (29 of 30 mutants and 19 of 20 control mutants caught).
 
 Results
 ~~~~~~~
@@ -39,28 +31,49 @@ Results
 
    * - Figure
      - Limit
-     - Run 11
+     - Run 15
+   * - Setup slack at SS, func / shift
+     - 0
+     - +2.5 / +2,109.1 ps
+   * - Hold slack at SS / FF, func
+     - 0
+     - +13.4 / +1.0 ps
+   * - Hold slack at SS / FF, shift
+     - 0
+     - +13.0 / +1.1 ps
    * - core_clk insertion at SS / FF
      - 350 ps
-     - 329.4 / 227.7 ps
+     - 326.9 / 225.2 ps
    * - Skew outside offsets at SS / FF
      - 80 ps
-     - 42.5 / 30.7 ps
+     - 46.0 / 35.9 ps
    * - Macro offset at SS / FF, plan -35 / -20 ps
      - within 20 ps of plan
-     - -33.6 / -19.9 ps
+     - -31.7 / -18.5 ps
+   * - Port registers about their mean at SS, host / tunnel
+     - 30 ps
+     - 18.2 / 19.7 ps
    * - Hold-buffer share
      - 10%
-     - 4.12%
+     - 3.78%
    * - SLVT share
      - 35%
-     - 11.68%
+     - 12.74%
    * - Utilization
      - 48% to 52%
-     - 49.7%
+     - 50.0%
    * - Die area
      - 77,500 um2
      - 76,087 um2
+   * - DRC markers
+     - 0
+     - 0
+   * - Worst slew at SS
+     - 320 ps
+     - 318.7 ps
+   * - Static IR drop
+     - 3%
+     - 2.09%, an estimate on the typical-only SRAM views
 
 The skew schedule, the cell shares, the ECO's summary and its untouched-path report of the release database are
 kept under ``runs/release``.
@@ -68,10 +81,39 @@ kept under ``runs/release``.
 Hand-off views
 ~~~~~~~~~~~~~~
 
-``make handoff`` wrote every view from run 11's final database. The small views (LEF, pin order, the SDC of each
+``make handoff`` wrote every view from run 15's final database. The small views (LEF, pin order, the SDC of each
 mode and the checks' summary) are kept in ``handoff/``. The GDS, the netlist, the Liberty abstracts and the SPEF are
 build outputs, which ``make handoff`` writes again. ``handoff/summary.rpt`` lists each view with the check that it
 passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View
+     - Check
+   * - LEF abstract
+     - read back, its pins and outline match the database, and the M7 bands are open
+   * - GDS
+     - read back, its pins and outline match the database, and no shape lies in the M7 bands
+   * - Pin order
+     - matches the LEF and the pin placement script
+   * - Liberty at SS and FF
+     - each written in a session with one corner, read by OpenSTA in a wrapper, port slacks within the
+       tolerance of flat timing
+   * - SDC of func and shift
+     - written by ``write_sdc`` from the constraints that sign-off read, with the port budgets' reference
+       registers of SS, and a copy at FF for the Liberty view
+   * - Netlist and SPEF
+     - the netlist that sign-off read, and sign-off's extraction of each corner
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+* Hold at FF has +1.0 ps of margin, on ``tun_in_data[413]``, whose input net the ECO's detailed router rerouted
+  without a change to its terminals.
+* Power and IR drop rest on the typical-only SRAM views and are estimates.
+* The README lists the remaining weaknesses of the bench, the proofs and the flow.
 
 Changes since run 7
 ~~~~~~~~~~~~~~~~~~~
@@ -81,4 +123,7 @@ Changes since run 7
 * The clock tree follows the plan of the specification, with branch points placed by geometry and leaf groups
   bounded to 20 um.
 * The scan-enable and scan-mode nets are buffered trees.
-* The ECO stage is incremental and keeps the wires of the nets that it leaves alone.
+* The ECO stage is incremental and keeps the wires of the nets that it leaves alone. It repairs slew and
+  capacitance on extracted parasitics, and its first round gives each constant pin a tie cell of its own.
+* The global-route stage repairs slew on the global routes.
+* Synthesis keeps every flop apart, so that each register of the RTL has a partner of its name.

@@ -1120,7 +1120,7 @@ from the core by query, so they follow the outline.
 The final design must stand between 48% and 52% utilization, counting cells, taps and macros over the core, fill
 and decap excluded. ``make check_final`` judges that window on the final database, and ``make check_floorplan``
 allows 42% to 52% on the placement, which leaves room for the tree and the repairs still to come. The first
-placement on this outline reads 47.6%, and the final design of run 14 reads 50.0%.
+placement on this outline reads 47.6%, and the final design of release 1.0 (run 15) reads 50.0%.
 
 Macro rows
 ~~~~~~~~~~
@@ -1364,7 +1364,7 @@ the net above their last tree net, and the nets between tree buffers get a rule 
 
 Kept off the macros, the builder put every branch point in the channel in the middle of the core, and the last
 taps drove cluster buffers up to 120 um away (run 9, 128.1 ps of skew at SS on placement estimates). On the
-extracted parasitics of run 14 the tree reaches core_clk registers between 281.0 and 326.9 ps at SS and between
+extracted parasitics of release 1.0 (run 15) the tree reaches core_clk registers between 281.0 and 326.9 ps at SS and between
 189.3 and 225.2 ps at FF, a skew of 46.0 and 35.9 ps. The macros are 31.7 and 18.5 ps ahead, within 3.3 ps of the
 plan, and the port registers of each interface lie within 19.7 ps of their mean at SS. Runs 11 and 13 read a skew
 of 42.5 and 65.9 ps at SS with the same tree script on netlists and placements of their own, and the spread

@@ -1,5 +1,8 @@
-Run 11: release 1.0
-===================
+Run 11: first mark of release 1.0
+=================================
+
+Run 11 was first marked as release 1.0. Its verdict was SIGNOFF FAIL, and the mark moved to run 15
+(:doc:`15_release`), which signed off. Its reports are kept under ``runs/11``.
 
 Run 11 took the RTL of the freeze (commit c309aba) from an empty build folder through ``make signoff``: the flow
 to GDS, the sign-off command in func and shift at SS, TT and FF, and the project's checks. The clock stage is the
@@ -41,7 +44,7 @@ The ECO stage
 
 The stage repairs on extracted parasitics with the signal wires held aside, legalises only new and resized cells,
 keeps the wires and guides of every other net, and routes the changed nets with the wires of the rest in place.
-Its summary (``runs/release/eco.rpt``) gives the figures of each round. Timing in the table is the stage's own,
+Its summary (``runs/11/eco.rpt``) gives the figures of each round. Timing in the table is the stage's own,
 with both corners loaded.
 
 .. list-table::
@@ -71,7 +74,7 @@ with both corners loaded.
 The stage stopped at its limit of two rounds. Sign-off read hold at FF as +7.3 ps, since it picks the port
 budgets' reference register with its own parasitics (below).
 
-``make eco_untouched`` (``runs/release/eco_untouched.rpt``) times again each recorded worst path whose pins met no
+``make eco_untouched`` (``runs/11/eco_untouched.rpt``) times again each recorded worst path whose pins met no
 changed cell or net, between its own startpoint and endpoint, on the final database.
 
 ::
@@ -191,11 +194,11 @@ Project checks
      - no control output unknown in 600 core cycles after reset
    * - Floorplan and scan targets on the final database
      - every target met, utilization 49.7%
-   * - Skew schedule (``runs/release/skew_schedule.rpt``)
+   * - Skew schedule (``runs/11/skew_schedule.rpt``)
      - 10 of 10 checks met: insertion 329.4 ps at SS and 227.7 ps at FF, skew 42.5 and 30.7 ps, macro offset
        -33.6 and -19.9 ps against a plan of -35 and -20 ps, port registers within 21.4 ps (host) and 24.3 ps
        (tunnel) of their mean at SS
-   * - Cell shares (``runs/release/cell_shares.rpt``)
+   * - Cell shares (``runs/11/cell_shares.rpt``)
      - hold buffers 517.3 of 12,547.2 um2, 4.12%, and SLVT 11.68% of cells
    * - Paths the ECO left alone
      - none lost more than 10 ps

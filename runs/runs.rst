@@ -1,7 +1,7 @@
 Runs
 ====
 
-The RTL is frozen at commit c309aba, after the PM request numbers and the rtl-check fixes. Release 1.0 is run 11, and run 14 is the latest signed-off database. Each row is one run of the flow or of the sign-off command that decided something. The record named in the last
+The RTL is frozen at commit c309aba, after the PM request numbers and the rtl-check fixes. Release 1.0 is run 15, one ``make signoff`` from an empty build folder, whose database equals run 14's, the first to sign off. Each row is one run of the flow or of the sign-off command that decided something. The record named in the last
 column has the tool's lines, the diagnosis and the fix that followed. Slack is at the SS corner in func, with
 scan flops, clock gates, 5% OCV, the 10% SRAM derate and 30 ps of uncertainty, on placement parasitics with
 ideal clocks, unless the row names other parasitics. Figures that rest on the typical-only fakeram view are estimates.
@@ -174,3 +174,14 @@ ideal clocks, unless the row names other parasitics. Figures that rest on the ty
      - 78,772 placed
      - 50.0%
      - :doc:`12_register_names_and_slew`
+   * - 15
+     - commit c309aba, ``make signoff`` at commit 89d1c92 from an empty folder (release 1.0)
+     - GDS, full sign-off, project checks and hand-off views, SIGNOFF PASS
+     - +2.5 (extracted)
+     - 0
+     - +1.0 (FF, extracted)
+     - 0
+     - 0
+     - 78,772 placed
+     - 50.0%
+     - :doc:`15_release`

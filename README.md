@@ -8,26 +8,26 @@ the remote device. It is built for ASAP7 at 1.0625 GHz as one flat level, `easte
 
 ![Routed layout](runs/images/final.png)
 
-The picture shows the routed block of run 14, drawn by `make images`: the H2T store's macros along the north edge,
-the T2H store's along the south edge, the cells coloured by unit, the clock tree and the M7 bands kept free for the
-chip's routes. Its worst paths are excerpted in `runs/images/final_paths.txt`.
+The picture shows the routed block of release 1.0 (run 15), drawn by `make images`: the H2T store's macros along the
+north edge, the T2H store's along the south edge, the cells coloured by unit, the clock tree and the M7 bands kept
+free for the chip's routes. Its worst paths are excerpted in `runs/images/final_paths.txt`.
 
 ## State of the design
 
-Run 14 is the latest signed-off database: the RTL of commit c309aba (the freeze), built by `make` from an empty
-folder with the flow of commit 8612266, and judged by the full sign-off command and every project check. The
-record is `runs/12_register_names_and_slew.rst`, and the skew schedule, cell-share, ECO and untouched-path reports of
-its final database are in `runs/14/`, copied from the run's build folder with a line that names it. The sign-off
-command and the project checks ran side by side on the final database rather than through `make signoff`, which
-runs the same steps one after another.
+Release 1.0 is run 15: the RTL of commit c309aba (the freeze), taken from an empty build folder by one
+`make signoff` at commit 89d1c92, which built the block to GDS, ran the full sign-off command with the project's
+checks beside it, and wrote and checked the hand-off views. Every figure in this file is run 15's unless it names
+another run. Its record is `runs/15_release.rst`, and the skew schedule, cell-share, ECO and untouched-path reports
+of its final database are in `runs/release/`, each with a line that names the run. The flow repeats exactly, so
+run 15's final database is the one of run 14, the first signed-off run, bit for bit.
 
-Run 14's verdict is **SIGNOFF PASS** in func and shift at SS, TT and FF: 29 checks passed and 5 had nothing to
+The verdict of run 15 is **SIGNOFF PASS** in func and shift at SS, TT and FF: 29 checks passed and 5 had nothing to
 judge (frozen, antenna, rebuilt, levels and faults). Every project check passed as well: the scan shift through all
 18 chains, the four-state check, the floorplan and scan targets, the skew schedule, the cell shares, the paths that
 the ECO left alone and the hand-off views with their bad inputs. The pending list holds only the read engine's two
 surviving mutants, which the mutants check passes with.
 
-| Target | Limit | Measured in run 14 |
+| Target | Limit | Measured in run 15 |
 |---|---|---|
 | Setup slack at SS, func | 0 | +2.5 ps (TT +95.4, FF +137.7), TNS 0; shift +2,109.1 ps |
 | Hold slack at SS / TT / FF, func and shift | 0 | func +13.4 / +8.9 / +1.0 ps, shift +13.0 / +8.8 / +1.1 ps, TNS 0 |
@@ -53,17 +53,15 @@ surviving mutants, which the mutants check passes with.
 | rtl check | every register equal to the RTL | every register equal to the RTL (6 of 6 items) |
 
 Power in the bench's workload is 117.5 mW, of which 80.2 mW are the macros' stated figures, so power and IR drop
-are estimates. Every figure that depends on macro timing at SS or FF rests on the typical-only SRAM views. Run 13,
-the database before the last synthesis fix, passed every check but rtl, and its figures are in the same record.
-
-
+are estimates. Every figure that depends on macro timing at SS or FF rests on the typical-only SRAM views.
 
 ## Release 1.0
 
-Release 1.0 is the RTL of commit c309aba built by the flow of commit 4f04a4d in run 11, which `make signoff` took
-from an empty build folder to GDS and through every check. Its verdict was SIGNOFF FAIL, with rtl and electrical
-open and stale pending rows. The release notes are in `doc/release_notes.rst`, the record in `runs/11_release.rst`,
-and its reports in `runs/release/`. The hand-off views in `handoff/` are those of run 14.
+Release 1.0 is commit 89d1c92 with the database of run 15, and its verdict is SIGNOFF PASS. The release notes are
+in `doc/release_notes.rst`, and the hand-off views in `handoff/` are those of run 15. Run 11 had first been marked
+as release 1.0, but its verdict was SIGNOFF FAIL with the rtl and electrical checks open, so the mark moved to run
+15 once the block signed off. Commit 401f17a, after the release, changes only the untouched-path check, whose
+report on run 15's database is in `runs/release/eco_untouched_all_rounds.rpt`.
 
 ## RTL freeze
 
@@ -71,7 +69,7 @@ The RTL was frozen at commit e32ff91 and changed once since, for reasons from fa
 PM engine numbers its requests in byte 13 and acts only on the answer to its latest request, holds T2H for 64
 cycles after a core reset and whenever the link does not report L0 outside a grant, and leaves one duty to the
 tunnel engine. The handshakes share one synchronizer per pair of domains, and the PM engine's header registers are
-kept apart and reset. The freeze stands at commit c309aba, and runs 11 to 14 are built from it.
+kept apart and reset. The freeze stands at commit c309aba, and runs 11 to 15 are built from it.
 
 ## Tools
 
@@ -111,7 +109,7 @@ CI runs `.ci/run`, which installs its packages and calls `make test`.
 | `flow/` | The Tcl flow library, the skew-schedule plan and the make fragments |
 | `scripts/` | The floorplan, scan, skew-schedule, cell-share, untouched-path, hand-off and four-state checks |
 | `signoff/` | The sign-off configuration, the locked limits, the coverage exclusions and the pending list |
-| `handoff/` | The small hand-off views of run 14's database, with their checks' summary |
+| `handoff/` | The small hand-off views of release 1.0 (run 15), with their checks' summary |
 | `doc/` | Specification, interface, design review, integration notes and release notes |
 | `runs/` | The table of runs, a record of each run that decided something, the release reports and `signoff.csv` |
 
@@ -122,11 +120,15 @@ CI runs `.ci/run`, which installs its packages and calls `make test`.
 - Port budgets count from a reference register that the SDC picks when it is read, nearest the mean clock arrival
   of the session. The ECO stage and the untouched-path check now read the parasitics first, as sign-off does, but
   the stages before routing read the SDC on estimates, so their port paths can be timed against another register.
-- Port paths that the ECO left alone still move between the ECO's timing and the final timing, by -5.0 to +18.7 ps
-  in setup and -10.2 to +76.0 ps in hold in run 14. Register paths move by at most 3.9 ps. The cause of the port
-  paths' shift is not traced.
-- Skew outside the offsets was 42.5 ps at SS in run 11, 65.9 ps in run 13 and 46.0 ps in run 14, with the same
-  tree script on netlists and placements of their own. The spread between runs is not traced to its cause.
+- Hold at FF has +1.0 ps of margin in run 15, on `tun_in_data[413]`. Its input net kept its terminals through the
+  ECO, but the detailed router rerouted it during the stage, and the path lost 10.2 ps. The ECO cannot hold the
+  wires of nets it leaves alone, so a path near a changed net can move after the stage's own timing has passed it.
+  The untouched-path check reports such paths apart and does not judge them.
+- The release's own untouched-path report, from the check of commit 89d1c92, counts the second ECO round's padded
+  port paths as left alone (up to +76.0 ps in hold). Commit 401f17a corrects the check, and its report on run 15's
+  database is `runs/release/eco_untouched_all_rounds.rpt`.
+- Skew outside the offsets was 42.5 ps at SS in run 11, 65.9 ps in run 13 and 46.0 ps in runs 14 and 15, with the
+  same tree script on netlists and placements of their own. The spread between runs is not traced to its cause.
 - The PM engine keeps one weakness: wake requests resent behind a stopped `tun_out` are not merged, so a full
   message queue drops the newest and the engine recovers on the next time-out (the specification, section Known
   limitations of the PM engine). Counterexample M6 rests on a duty of the tunnel engine, which the bench's
