@@ -83,7 +83,7 @@ You need the installed `signoff` command, which is the project's sign-off, and O
 |---|---|
 | `make test` | The CI test: `signoff run --only lock,design,bench,coverage,mutants`, the ECO stage's input readers on good and bad inputs, the flow through the repaired placement, `signoff run --early` on that database and the floorplan and scan target check |
 | `make synth` ... `make eco`, `make gds` | One flow stage each, saving a database in `build/flow/` (synth, floorplan, place, repair, clock, post_clock, scan_hold, global_route, route, eco) |
-| `make signoff` | Rebuilds to GDS, then runs the full sign-off command and the project's own checks: scan shift through every chain, the four-state check, the floorplan and scan targets on the final database, the skew schedule, the cell shares, the paths that the ECO left alone and the hand-off views. Every check runs, and the target fails if any fails |
+| `make signoff` | Rebuilds to GDS, then runs the full sign-off command with the project's own checks beside it, three at a time: scan shift through every chain, the four-state check, the floorplan and scan targets on the final database, the skew schedule, the cell shares and the paths that the ECO left alone. The hand-off views and their checks follow, since they read sign-off's parasitics. Every check runs, and the target fails if any fails |
 | `make scan_shift` | Writes the final netlist and shifts a pattern through each of the 18 chains in Verilator |
 | `make xcheck` | Four-state Icarus simulation of the final netlist: no control output is unknown after reset |
 | `make skew_schedule`, `make cell_shares` | The skew schedule at SS and FF, and the hold-buffer and SLVT shares, of a database |
