@@ -1362,11 +1362,12 @@ within 25 um, with its branch points placed by the tree's geometry over the macr
 cell that the builder leaves directly on a tap gets a tree buffer in front of it. The macro buffers are moved to
 the net above their last tree net, and the nets between tree buffers get a rule of double width and spacing.
 
-Kept off the macros, the builder put every branch point in the channel in the middle of the core, and the last
-taps drove cluster buffers up to 120 um away (run 9, 128.1 ps of skew at SS on placement estimates). On the
-extracted parasitics of release 1.0 (run 15) the tree reaches core_clk registers between 281.0 and 326.9 ps at SS and between
+Kept off the macros, the builder put every branch point in the channel in the middle of the core, and the last taps
+drove cluster buffers up to 120 um away (run 9, 128.1 ps of skew at SS on placement estimates). On the extracted
+parasitics of release 1.0 (run 15) the tree reaches core_clk registers between 281.0 and 326.9 ps at SS and between
 189.3 and 225.2 ps at FF, a skew of 46.0 and 35.9 ps. The macros are 31.7 and 18.5 ps ahead, within 3.3 ps of the
 plan, and the port registers of each interface lie within 19.7 ps of their mean at SS. Runs 11 and 13 read a skew
-of 42.5 and 65.9 ps at SS with the same tree script on netlists and placements of their own, and the spread
-between runs has not been traced to its cause. ``make
-skew_schedule`` reports these figures on any database.
+of 42.5 and 65.9 ps at SS with the same tree script on netlists and placements of their own. In run 13 the upper
+levels were faster and one leaf buffer of the T2H read-data registers slower than in run 15, and the leaf cells
+that the leveling step buffered arrived earliest. Why the builder loaded that leaf buffer more heavily is not
+traced. ``make skew_schedule`` reports these figures on any database.

@@ -134,8 +134,42 @@ comparison itself adds nothing. ``make report_bad_inputs`` of commit 401f17a on 
 failed on every bad input as it should: a record that names a missing endpoint stops the untouched-path check,
 and with no change allowed it fails on 1,756 setup and 1,911 hold paths.
 
+Skew between runs
+-----------------
+
+Skew outside the offsets read 42.5 ps at SS in run 11, 65.9 ps in run 13 and 46.0 ps in run 15. A trace of the
+final databases read each core_clk register's arrival at SS, midway between early and late, and the branch above
+it. These midpoints run lower than the skew schedule's late arrivals.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ps)
+     - Run 11
+     - Run 13
+     - Run 15
+   * - Earliest and latest register
+     - 268.0 and 307.5
+     - 244.6 and 304.2
+     - 263.7 and 304.9
+   * - Mean
+     - not read
+     - 272.9
+     - 284.7
+   * - Leaf cells buffered by the leveling step, and their sinks
+     - none
+     - 3, 14 sinks at 244.6 to 254.2
+     - 2, 18 sinks at 263.7 to 278.4
+
+In run 13 the tree's upper levels were faster on the path to the latest sinks, the T2H read-data registers (39.3
+and 41.6 ps against 48.2 and 50.2 ps in run 15), which lowered the mean, but their leaf buffer took 51.9 ps against
+36.7 ps, which held them as late as in run 15. The leaf cells that the leveling step buffered hold the earliest
+sinks in runs 13 and 15, since a level buffer drives one leaf cell over a short wire and is faster than the leaf
+buffer it stands for. Why the builder loaded the late leaf buffer of run 13 more heavily is not traced.
+
 Commits after the release
 -------------------------
 
-Commit 401f17a changes only the untouched-path check and its make fragment. The flow, the constraints, the RTL and
-the sign-off configuration are those of the release.
+Commit 401f17a changes only the untouched-path check and its make fragment, and the commits after it change only
+documents and reports. The flow, the constraints, the RTL and the sign-off configuration are those of the
+release.

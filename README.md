@@ -128,7 +128,11 @@ CI runs `.ci/run`, which installs its packages and calls `make test`.
   port paths as left alone (up to +76.0 ps in hold). Commit 401f17a corrects the check, and its report on run 15's
   database is `runs/release/eco_untouched_all_rounds.rpt`.
 - Skew outside the offsets was 42.5 ps at SS in run 11, 65.9 ps in run 13 and 46.0 ps in runs 14 and 15, with the
-  same tree script on netlists and placements of their own. The spread between runs is not traced to its cause.
+  same tree script on netlists and placements of their own. A trace of the register arrivals at SS (midway between
+  early and late) on the final databases found run 13's mean 11.8 ps below run 15's, while its latest sinks, the
+  T2H read-data registers, stayed within 1 ps of run 15's. On the path to them, run 13's upper levels took 39.3 and
+  41.6 ps against 48.2 and 50.2 ps in run 15, but its leaf buffer took 51.9 ps against 36.7 ps. Why the builder
+  loaded that leaf buffer more heavily in run 13 is not traced.
 - The PM engine keeps one weakness: wake requests resent behind a stopped `tun_out` are not merged, so a full
   message queue drops the newest and the engine recovers on the next time-out (the specification, section Known
   limitations of the PM engine). Counterexample M6 rests on a duty of the tunnel engine, which the bench's
@@ -136,8 +140,11 @@ CI runs `.ci/run`, which installs its packages and calls `make test`.
 - The bench's L0s case for a link report that leaves L0 reads the link state of the edge before the decision, as
   the specification now says. It kills mutant 109 but has no reference model of the PM engine behind it: its
   expectations are written in the scenario.
-- The tree's leveling step, which puts a buffer in front of a leaf cell that the builder hangs on a tap, found no
-  such leaf cell in run 11 and has not run on one.
+- The tree's leveling step puts a buffer in front of a leaf cell that the builder hangs on a tap. It found none in
+  run 11, three in run 13 and two in run 15. The level buffer drives one leaf cell over a short wire and is faster
+  than the leaf buffer it stands for, so the sinks behind it arrive early: 244.6 to 254.2 ps in
+  run 13 (14 sinks, mean 272.9 ps) and 263.7 to 278.4 ps in run 15 (18 sinks, mean 284.7 ps). In both runs they
+  hold the earliest sinks of the block, leveled in count but not in delay.
 - The bench's M5 case asserts a 45 ns core reset, shorter than the 100 ns minimum, because the controller's
   64-cycle report must fall after the reset; the 100 ns cases put the report inside the reset. Merged far-end wake
   acknowledges are never exercised, since the bench's far end keeps one request outstanding, and the bench's hold
