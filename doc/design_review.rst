@@ -553,8 +553,8 @@ run or test that shows it closed.
        margins, reports the worst path of each corner and check, and goes another round when one lies under
        its margin. Release 1.0's flow keeps the old exit so that its database rebuilds unchanged, and release
        1.1's ECO stage uses the new one.
-     - Run 17: the stage went a second round when round 1 ended under its margins, and its last timing agrees with
-       sign-off within 0.3 ps (setup +5.3 and +5.3 ps, hold at FF +3.6 and +3.9 ps). Hold at FF still ends under
+     - Runs 17 and 18: the stage went a second round when round 1 ended under its margins, and its last timing
+       agrees with sign-off within 0.3 ps (setup +5.3 and +5.3 ps, hold at FF +3.6 and +3.9 ps). Hold at FF still ends under
        the 8 ps margin, since round 2's reroute of a neighbour cost 6.1 ps and the stage keeps its last round
        (``signoff/pending``, ``eco_hold_margin``).
    * - V4

@@ -20,14 +20,16 @@ release 1.0's database with a ``[frozen]`` table and the ECO's own targets.
 Verdict
 ~~~~~~~
 
-Release 1.1 is signed off on its own configuration, ``signoff/easterly_pme_eco1.toml``, in run 17::
+Release 1.1 is signed off on its own configuration, ``signoff/easterly_pme_eco1.toml``, in run 18, one ``make
+signoff`` at commit 9fba567 from an empty build folder::
 
-    SIGNOFF PASS easterly_pme_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS easterly_pme_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-The record check had nothing to compare, since this first run of the configuration wrote its figures to
-``runs/signoff.csv``. Every project check passed on the ECO database. One own target is missed and listed in
-``signoff/pending``: the ECO stage ends with hold at FF +3.6 ps, under its margin of 8 ps. The run record,
-``runs/17_release_1_1.rst``, says how the release run was assembled from two commits whose inputs are equal.
+The record check compared all 17 figures with those that run 17, the configuration's first run, wrote to
+``runs/signoff.csv``, and found them equal. Every database of run 18 equals run 17's. Every project check passed
+on the ECO database. One own target is missed and listed in ``signoff/pending``: the ECO stage ends with hold at
+FF +3.6 ps, under its margin of 8 ps. The run record is ``runs/18_release_1_1.rst``, and run 17's record has the
+ECO stage's rounds in full.
 
 Results
 ~~~~~~~
@@ -39,11 +41,11 @@ Results
    * - Figure
      - Limit
      - Run 15 (1.0)
-     - Run 17 (1.1)
+     - Run 18 (1.1)
    * - Setup slack at SS, func / shift
      - 0
-     - +2.5 / +2,109.1 ps
-     - +5.3 / +2,109.1 ps
+     - +2.5 / +2,199.8 ps
+     - +5.3 / +2,199.8 ps
    * - Hold slack at SS / FF, func
      - 0
      - +13.4 / +1.0 ps
@@ -88,7 +90,7 @@ The ECO's own targets follow from the size of the netlist patch (runs/16_wake_re
 
    * - ECO figure
      - Target
-     - Run 17
+     - Run 18
    * - Cells added
      - at most 330
      - 287
@@ -103,7 +105,7 @@ The ECO's own targets follow from the size of the netlist patch (runs/16_wake_re
      - 761
 
 Release 1.0's database rebuilds bit for bit: the repair, clock, global-route, route and final databases and the
-final netlist of run 17 have run 15's MD5 sums, final.odb d1f625529d5ce9d4f71ccfc10fddb65e among them.
+final netlist of run 18 have run 15's MD5 sums, final.odb d1f625529d5ce9d4f71ccfc10fddb65e among them.
 
 Hand-off views
 ~~~~~~~~~~~~~~
@@ -167,7 +169,7 @@ Results
      - Run 15
    * - Setup slack at SS, func / shift
      - 0
-     - +2.5 / +2,109.1 ps
+     - +2.5 / +2,199.8 ps
    * - Hold slack at SS / FF, func
      - 0
      - +13.4 / +1.0 ps

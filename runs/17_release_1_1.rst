@@ -129,9 +129,9 @@ Sign-off
      - +94.9
      - +137.5
    * - Setup slack, shift (ps)
-     - +2,109.1
-     - +2,191.5
-     - +2,242.8
+     - +2,199.8
+     - +2,262.2
+     - +2,295.4
    * - Hold slack, func (ps)
      - +13.5
      - +11.9
@@ -140,6 +140,9 @@ Sign-off
      - +13.5
      - +11.9
      - +4.0
+
+The shift setup figures are read from this run's own report, and equal release 1.0's. This record first gave
++2,109.1, +2,191.5 and +2,242.8 ps, carried over from an earlier record.
 
 equiv proved the ECO netlist equal to ``build/eco/synth.v``, the changed RTL's synthesis, and rtl proved every
 register and output equal to the changed RTL. frozen passed: the ports, pins, pin order, outline, placement and
@@ -177,8 +180,9 @@ Project checks and hand-off
      - every path within 10 ps of its recorded slack (runs/release_1_1/eco_untouched.rpt)
 
 The hand-off views were written from the ECO database (``handoff/summary.rpt``). Every check passed and every bad
-input failed as it should. The Liberty abstracts' worst port slacks lie within -1.9 to +4.9 ps of flat timing at
-SS and -0.8 to +2.1 ps at FF (tolerance 10 ps), and the SDF reader finds 0 entries without an arc at either
+input failed as it should. The Liberty abstracts' worst port slacks lie within -2.2 to +5.8 ps of flat timing at
+SS and -0.9 to +2.7 ps at FF (tolerance 10 ps). This record first gave -1.9 to +4.9 and -0.8 to +2.1 ps, read from
+the host and PM groups only, and the SDF reader finds 0 entries without an arc at either
 corner. The layout picture and its path excerpt in ``runs/images/`` are drawn from the ECO database by
 ``make eco_images``.
 

@@ -1,7 +1,7 @@
 Runs
 ====
 
-The RTL is frozen at commit c309aba, after the PM request numbers and the rtl-check fixes. Release 1.0 is run 15, one ``make signoff`` from an empty build folder, whose database equals run 14's, the first to sign off. Release 1.1 is run 17, the wake resend change made as an ECO on release 1.0's rebuilt database, with its RTL change as a patch. Each row is one run of the flow or of the sign-off command that decided something. The record named in the last
+The RTL is frozen at commit c309aba, after the PM request numbers and the rtl-check fixes. Release 1.0 is run 15, one ``make signoff`` from an empty build folder, whose database equals run 14's, the first to sign off. Release 1.1 is run 18, one ``make signoff`` from an empty build folder whose databases equal run 17's: the wake resend change made as an ECO on release 1.0's rebuilt database, with its RTL change as a patch. Each row is one run of the flow or of the sign-off command that decided something. The record named in the last
 column has the tool's lines, the diagnosis and the fix that followed. Slack is at the SS corner in func, with
 scan flops, clock gates, 5% OCV, the 10% SRAM derate and 30 ps of uncertainty, on placement parasitics with
 ideal clocks, unless the row names other parasitics. Figures that rest on the typical-only fakeram view are estimates.
@@ -197,7 +197,7 @@ ideal clocks, unless the row names other parasitics. Figures that rest on the ty
      - 50.0%
      - :doc:`16_wake_resend_eco`
    * - 17
-     - commit c309aba with ``eco/wake_resend.patch``, ``make signoff`` at commit c43054f on release 1.0 rebuilt (release 1.1)
+     - commit c309aba with ``eco/wake_resend.patch``, ``make signoff`` at commit c43054f on release 1.0 rebuilt, the first run of the ECO configuration
      - ECO stage, full sign-off of the ECO configuration, project checks and hand-off views, SIGNOFF PASS
      - +5.3 (extracted)
      - 0
@@ -207,3 +207,14 @@ ideal clocks, unless the row names other parasitics. Figures that rest on the ty
      - 78,830 placed
      - 50.0%
      - :doc:`17_release_1_1`
+   * - 18
+     - commit c309aba with ``eco/wake_resend.patch``, one ``make signoff`` at commit 9fba567 from an empty build folder (release 1.1)
+     - release 1.0 rebuilt, ECO stage, full sign-off of the ECO configuration, project checks and hand-off views, SIGNOFF PASS
+     - +5.3 (extracted)
+     - 0
+     - +3.9 (FF, extracted)
+     - 0
+     - 0
+     - 78,830 placed
+     - 50.0%
+     - :doc:`18_release_1_1`

@@ -8,32 +8,33 @@ the remote device. It is built for ASAP7 at 1.0625 GHz as one flat level, `easte
 
 ![Routed layout](runs/images/final.png)
 
-The picture shows the routed block of release 1.1 (run 17), drawn by `make eco_images`: the H2T store's macros along
+The picture shows the routed block of release 1.1, drawn by `make eco_images` from run 17's ECO database, which
+equals run 18's: the H2T store's macros along
 the north edge, the T2H store's along the south edge, the cells coloured by unit, the clock tree, the M7 bands kept
 free for the chip's routes, and the 274 cells of the ECO as bright green dots where the stage placed them. Its worst
 paths are excerpted in `runs/images/final_paths.txt`.
 
 ## State of the design
 
-Release 1.1 is run 17: release 1.0's database, rebuilt by `make signoff` bit for bit, with the wake resend change
-made on it as an ECO. The change is a patch to the frozen RTL and bench (`eco/wake_resend.patch`), and the ECO
-stage builds its logic into a copy of release 1.0's final database without moving a release cell. Every figure in
-this file is run 17's unless it names another run. Its record is `runs/17_release_1_1.rst`, and the reports of the
-ECO database are in `runs/release_1_1/`. Run 17's `make signoff` ran at commit c43054f in a folder where make had
-built release 1.0 from commit ec4174c on, and reused the ECO synthesis of a first attempt at commit 60d24df. No
-input of any stage differs between those commits, but the release is not yet one `make signoff` from an empty
-folder at one commit.
+Release 1.1 is run 18: one `make signoff` at commit 9fba567 from an empty build folder. It rebuilt release 1.0's
+database bit for bit, made the wake resend change on it as an ECO, and signed off the ECO database. The change is
+a patch to the frozen RTL and bench (`eco/wake_resend.patch`), and the ECO stage builds its logic into a copy of
+release 1.0's final database without moving a release cell. Run 17, the first run of the ECO's configuration,
+recorded its figures, and every database of run 18 equals run 17's, the ECO's too. Every figure in this file is
+run 18's unless it names another run. The record is `runs/18_release_1_1.rst`, run 17's record
+(`runs/17_release_1_1.rst`) has the ECO stage's rounds in full, and the reports of the ECO database are in
+`runs/release_1_1/`.
 
-The verdict of run 17 on `signoff/easterly_pme_eco1.toml` is **SIGNOFF PASS** in func and shift at SS, TT and FF:
-29 checks passed and 5 had nothing to judge (antenna, rebuilt, levels, faults, and record, since this first run of
-the configuration wrote its 17 figures to `runs/signoff.csv`). Every project check passed on the ECO database: the
-scan shift through all 18 chains, the four-state check, the floorplan and scan targets, the skew schedule, the cell
-shares, the paths that the ECO left alone and the hand-off views with their bad inputs. One own target is missed:
-the ECO stage ends with hold at FF under its 8 ps margin (`signoff/pending`, row `eco_hold_margin`).
+The verdict of run 18 on `signoff/easterly_pme_eco1.toml` is **SIGNOFF PASS** in func and shift at SS, TT and FF:
+30 checks passed, the record check among them with all 17 figures at run 17's values, and 4 had nothing to judge
+(antenna, rebuilt, levels, faults). Every project check passed on the ECO database: the scan shift through all 18
+chains, the four-state check, the floorplan and scan targets, the skew schedule, the cell shares, the paths that
+the ECO left alone and the hand-off views with their bad inputs. One own target is missed: the ECO stage ends
+with hold at FF under its 8 ps margin (`signoff/pending`, row `eco_hold_margin`).
 
-| Target | Limit | Release 1.0 (run 15) | Release 1.1 (run 17) |
+| Target | Limit | Release 1.0 (run 15) | Release 1.1 (run 18) |
 |---|---|---|---|
-| Setup slack at SS, func | 0 | +2.5 ps (TT +95.4, FF +137.7), TNS 0; shift +2,109.1 ps | +5.3 ps (TT +94.9, FF +137.5), TNS 0; shift +2,109.1 ps |
+| Setup slack at SS, func | 0 | +2.5 ps (TT +95.4, FF +137.7), TNS 0; shift +2,199.8 ps | +5.3 ps (TT +94.9, FF +137.5), TNS 0; shift +2,199.8 ps |
 | Hold slack at SS / TT / FF, func and shift | 0 | func +13.4 / +8.9 / +1.0 ps, shift +13.0 / +8.8 / +1.1 ps, TNS 0 | func +13.5 / +11.9 / +3.9 ps, shift +13.5 / +11.9 / +4.0 ps, TNS 0 |
 | Uncertainty, setup and hold | 30 ps and 8 ps | applied in every mode | applied in every mode |
 | H2T and T2H throughput while draining | 1000 beats per 1000 cycles | 1000 and 1000 | 1000 and 1000 |
@@ -73,7 +74,7 @@ cells, removed the 229 cells of the old logic, and repaired, routed and timed th
 paths met the stage's margins or a round gained nothing. The release notes say why it is an all-layer ECO and what
 a metal-only one would need.
 
-| ECO target | Target | Run 17 |
+| ECO target | Target | Run 18 |
 |---|---|---|
 | Cells added | at most 330 | 287 (274 of the patch, 13 hold pads and buffers) |
 | Cells removed | at most 274 | 229 |
@@ -82,9 +83,9 @@ a metal-only one would need.
 | Cells resized | no target | 1 (a threshold swap) |
 | Stage's margins at its exit, setup 5 ps and hold 8 ps | both met | setup +5.3 ps met, hold at FF +3.6 ps missed (sign-off +3.9 ps) |
 
-Release 1.0's database rebuilds unchanged. The repair, clock, global-route, route and final databases of run 17 and its
-final netlist have the MD5 sums of run 15's (final.odb d1f625529d5ce9d4f71ccfc10fddb65e, the rest in
-`runs/17_release_1_1.rst`).
+Release 1.0's database rebuilds unchanged. The repair, clock, global-route, route and final databases of run 18 and
+its final netlist have the MD5 sums of runs 15 and 17 (final.odb d1f625529d5ce9d4f71ccfc10fddb65e, the rest in
+`runs/18_release_1_1.rst`). The ECO's final database equals run 17's (e58af67a93be15447a88a12064228a2d).
 
 ## Release 1.0
 
@@ -99,7 +100,7 @@ The RTL was frozen at commit e32ff91 and changed once since, for reasons from fa
 PM engine numbers its requests in byte 13 and acts only on the answer to its latest request, holds T2H for 64
 cycles after a core reset and whenever the link does not report L0 outside a grant, and leaves one duty to the
 tunnel engine. The handshakes share one synchronizer per pair of domains, and the PM engine's header registers are
-kept apart and reset. The freeze stands at commit c309aba, and runs 11 to 17 are built from it. Release 1.1 changes
+kept apart and reset. The freeze stands at commit c309aba, and runs 11 to 18 are built from it. Release 1.1 changes
 the RTL and the bench only through `eco/wake_resend.patch`, which make applies to a copy in `build/eco/source`.
 The bench's twelve tests each run in a fork of their own since commit 204180b, which changes no line that any run
 prints.
@@ -147,7 +148,7 @@ CI runs `.ci/run`, which installs its packages and calls `make test`.
 | `flow/` | The Tcl flow library, the skew-schedule plan and the make fragments |
 | `scripts/` | The floorplan, scan, skew-schedule, cell-share, untouched-path, hand-off and four-state checks |
 | `signoff/` | The sign-off configurations of both releases, the locked limits, the coverage exclusions, the ECO's removed cells and the pending list |
-| `handoff/` | The small hand-off views of release 1.1 (run 17), with their checks' summary |
+| `handoff/` | The small hand-off views of release 1.1 (run 18), with their checks' summary |
 | `doc/` | Specification, interface, design review, integration notes and release notes |
 | `runs/` | The table of runs, a record of each run that decided something, the release reports and `signoff.csv` |
 
@@ -163,9 +164,10 @@ CI runs `.ci/run`, which installs its packages and calls `make test`.
   database rebuilds unchanged. Release 1.1's ECO stage judges every round against its margins of 5 ps for setup
   and 8 ps for hold. The ECO cannot hold the wires of nets it leaves alone, so a path near a changed net can move
   in a round, and the untouched-path check reports such paths apart and does not judge them.
-- Release 1.1's ECO stage ends with hold at FF +3.6 ps, under its margin of 8 ps (`signoff/pending`). Round 1
-  reached +7.8 ps, round 2's reroute of a neighbour cost the path into `u_t2h_store.ingress.port_data[364]` 6.1 ps,
-  and the stage stopped on the larger shortfall and kept the last round's database rather than the best.
+- Release 1.1's ECO stage ends with hold at FF +3.6 ps in runs 17 and 18, under its margin of 8 ps
+  (`signoff/pending`). Round 1 reached +7.8 ps, round 2's reroute of a neighbour cost the path into
+  `u_t2h_store.ingress.port_data[364]` 6.1 ps, and the stage stopped on the larger shortfall and kept the last round's
+  database rather than the best.
 - Release 1.0's own untouched-path report, from the check of commit 89d1c92, counts the second ECO round's padded
   port paths as left alone (up to +76.0 ps in hold). Commit 401f17a corrects the check, and its report on run 15's
   database is `runs/release/eco_untouched_all_rounds.rpt`.
