@@ -536,7 +536,8 @@ run or test that shows it closed.
        lines as before). The function checks of release 1.0 and of the ECO run beside the flow through
        placement, four cores each, and the early check reads the placed database, as the requirements ask.
      - A clean clone of commit 019b3a6 passed ``.ci/run`` in 5 min 49 s on an otherwise idle machine, and one of
-       commit c43054f in 7 min 22 s with the release run beside it (runs/17_release_1_1.rst).
+       commit c43054f in 7 min 22 s with the release run beside it (runs/17_release_1_1.rst). A clean clone of
+       commit 5493bd8, the record of release 1.1's run 18, passed in 6 min 12 s (runs/18_release_1_1.rst).
    * - V2
      - ``make test`` ran ``eco_inputs``, a test of the ECO stage's readers, which the requirements keep out of
        CI.

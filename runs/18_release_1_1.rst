@@ -195,3 +195,9 @@ tolerance of 10 ps. Run 17's record gave -1.9 to +4.9 and -0.8 to +2.1 ps, read 
 The SDF reader finds 0 entries without an arc at either corner.
 
 The layout picture in ``runs/images/`` was drawn from run 17's ECO database, which equals this run's.
+
+CI
+--
+
+A clean clone of commit 5493bd8, the record of this run, passed ``.ci/run`` in 6 min 12 s (372 s) from an empty
+HOME on an otherwise idle machine, against the requirements' 20 minutes.

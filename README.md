@@ -133,7 +133,8 @@ You need the installed `signoff` command, which is the project's sign-off, and O
 | `make prove` | Proves the read engine's written-before-resolved implication and its two surviving mutants equivalent, in SymbiYosys |
 | `make model` | Runs the two Murphi models, the PM messages and the store pipeline, in about three minutes |
 
-CI runs `.ci/run`, which installs its packages and calls `make test`.
+CI runs `.ci/run`, which installs its packages and calls `make test`. A clean clone of commit 5493bd8 passed it in
+6 min 12 s from an empty HOME (`runs/18_release_1_1.rst`).
 
 ## Layout of the repository
 
