@@ -8,9 +8,10 @@ include flow/reports.mk
 include tests/formal/formal.mk
 include flow/handoff.mk
 include eco/eco.mk
+include eco/spares.mk
 
 .PHONY: test placement_checks function early model picture clean signoff signoff_release signoff_run \
-  eco_signoff_run eco_handoff xcheck check_final
+  signoff_eco1 eco_signoff_run eco_handoff xcheck check_final
 
 # Continuous-integration test
 # The function checks of both releases run beside the flow through placement and its checks, four
@@ -44,18 +45,26 @@ picture: $(FLOW_BUILD)/repair.odb scripts/layout_boxes.tcl scripts/layout_pictur
 	$(call run_picture_step,place_picture,$(IMAGES_PYTHON) scripts/layout_picture.py $(IMAGES_WORK)/place_boxes.txt \
 	  $(IMAGES_DIR)/place.png --title "easterly_pme placed")
 
-# Rebuild release 1.0 to GDS, make the release 1.1 ECO on it, and sign off the ECO database
+# Rebuild release 1.0 to GDS, make the release 1.1 ECO on it and the release 1.2 spares on that,
+# and sign off the spares' database
 # Every check runs even when an earlier one fails, and the target fails if any did. The checks run
 # beside the sign-off command, and the hand-off views follow it, since they take its parasitics.
 SIGNOFF_JOBS ?= 3
-signoff: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.v eco1
+signoff: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.v eco1 eco2
+	@status=0; \
+	  $(MAKE) -j $(SIGNOFF_JOBS) -k spare_signoff_run spare_checks || status=1; \
+	  $(MAKE) spare_handoff || status=1; \
+	  exit $$status
+
+# Rebuild release 1.1 and sign off its ECO database
+signoff_eco1: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.v eco1
 	@status=0; \
 	  $(MAKE) -j $(SIGNOFF_JOBS) -k eco_signoff_run eco_checks || status=1; \
 	  $(MAKE) eco_handoff || status=1; \
 	  exit $$status
 
-# Give SIGNOFF_RECORD=--record to write the ECO configuration's figures into runs/signoff.csv, as its
-# first run must, so that later runs are held to them
+# Give SIGNOFF_RECORD=--record to write a configuration's figures into runs/signoff.csv, as its first
+# run must, so that later runs are held to them
 SIGNOFF_RECORD ?=
 eco_signoff_run:
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out build/signoff/eco1

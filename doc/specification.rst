@@ -1317,6 +1317,179 @@ Every M7 via stack lies in a stretch between the bands, so none enters a reserve
 most 3% per rail with 5 mW per ``fakeram7_256x256`` and 1 mW per ``fakeram7_256x32``, 44 mW of macro power in all,
 measured from the block's supply pins. The achieved drop is to be measured on the routed design.
 
+Spare cells
+~~~~~~~~~~~
+
+Releases 1.0 and 1.1 hold no spare cells, so every functional change to them is an all-layer ECO. Release 1.2
+adds groups of spare cells to release 1.1's layout, spread over the core and tied off, so that a later fix can be
+made by wiring them and the base layers stay as they are. The groups go into free rows of the routed database by
+the ECO stage, and no release cell moves.
+
+Kinds
+^^^^^
+
+The kinds follow the control units and release 1.1's netlist patch. Every control register is an ``SDFHx1`` of
+the L flavour, with its synchronous reset and its enable built from gates in front of D. The six
+``DFFASRHQNx1`` cells are reset synchronizer stages only. A spare flop is therefore an ``SDFHx1`` (L). The kit has
+no multiplexer cell, so a 2:1 multiplexer is an AO22 with an inverter on its select.
+
+``SDFHx1`` has only the inverted output QN, so an enable must feed back the true state. With the group's single
+AO22 taken by a multiplexer, a flop with an enable and a synchronous reset is built from the inverting gates.
+For an active-high reset, D = NOR2(reset, AOI21(enable, data, NOR2(enable, QN))). For an active-low reset,
+D = INV(NAND2(reset_n, OAI21(enable, QN, NAND2(enable, data)))). Two such flops and a multiplexer fit one control
+group.
+
+A metal-only fix can use only the spare kinds, so the patch of release 1.1 (274 cells) was decomposed into them.
+An AND or OR is the inverting gate and an inverter, an AO21 or OA21 is an AOI21 or OAI21 and an inverter, and the
+wider gates are split into two-input ones. ``eco/spare_plan.py`` makes this count from the patch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Spare kind
+     - Cell
+     - Gates for the 1.1 patch
+     - Share
+     - Control group
+   * - Inverter
+     - ``INVx1`` (R)
+     - 154
+     - 32.0%
+     - 4
+   * - NAND2
+     - ``NAND2x1`` (R)
+     - 120
+     - 24.9%
+     - 3
+   * - OAI21
+     - ``OAI21x1`` (R)
+     - 65
+     - 13.5%
+     - 2
+   * - NOR2
+     - ``NOR2x1`` (R)
+     - 56
+     - 11.6%
+     - 2
+   * - AOI21
+     - ``AOI21x1`` (R)
+     - 42
+     - 8.7%
+     - 1
+   * - Buffer
+     - ``BUFx2`` (R)
+     - 24
+     - 5.0%
+     - 1
+   * - XNOR2
+     - ``XNOR2x2`` (R)
+     - 18
+     - 3.7%
+     - 1
+   * - Delay
+     - ``HB1xp67`` (R)
+     - none
+     -
+     - 1
+   * - AO22, the multiplexer
+     - ``AO22x1`` (R)
+     - 3
+     - 0.6%
+     - 1
+   * - Flop
+     - ``SDFHx1`` (L)
+     - none
+     -
+     - 2
+   * - Ties
+     - ``TIEHIx1``, ``TIELOx1`` (L)
+     -
+     -
+     - 1 each
+
+A control group thus holds 15 gates, one delay cell, two flops and two ties, 20 cells. The delay cell serves a
+fix whose new D path is too short for hold at FF, which the gates alone would mend only with several of them. The
+1.1 patch needed 482 spare gates, about half of the 1,017 that the groups hold in all and several times what lies
+near any one unit, so the groups serve fixes of a few tens of gates in one unit rather than a change of that
+size. A datapath group holds one NAND2, one NOR2, two inverters, one buffer,
+one AO22, one flop and the two ties, 9 cells. The gates are of the R flavour, as most of the patch was, since a
+later fix cannot change a cell's threshold flavour without changing base layers.
+
+Count and place
+^^^^^^^^^^^^^^^
+
+The control units are the PM engine, the register file with the APB registers, the timers, the credit
+trackers, the descriptor queues, the ingress and egress control and the read engine. A unit owns its registers
+and the gates of their data cones, found back from each D pin to the next register, macro or port. The 512-bit
+beat, skid, staging, read data and egress entry registers are the datapath and belong to no unit.
+
+The core is cut into tiles, 9 across and 12 high, of 25.44 x 26.82 um. The half diagonal of a tile is 18.5 um, so
+every cell lies within about 20 um of its tile's centre. Each tile that holds a cell of a control unit gets a
+control group at its centre. The other tiles with cells get a datapath group on every second tile, in a checker
+pattern, so the datapath pitch is about 1.4 times the control pitch. A centre that falls on a macro or its halo
+moves to the nearest free row, which can leave cells on the far side of the tile beyond reach. The plan then adds
+a control group wherever a control cell is still more than 18 um from every group, since a group's cells spread
+about 2 um around its centre.
+
+The figures below are those of ``eco/spare_plan.py`` on release 1.1's final database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Figure
+     - Value
+   * - Control groups on the grid and added
+     - 53 and 8
+   * - Datapath groups
+     - 17
+   * - Spare cells
+     - 1,373, which is 1.74% of the 78,830 placed cells
+   * - Spare cell area
+     - 149.9 um2, which is 1.18% of the 12,753.7 um2 of standard cells
+   * - Utilization with taps and macros
+     - 49.97% before and 50.17% with the spares
+
+The utilization stays inside the window of 48% to 52%.
+
+Tie-off and test
+^^^^^^^^^^^^^^^^
+
+Each group has one ``TIEHIx1`` and one ``TIELOx1``. The inputs of the NAND, NOR, OAI and XNOR spares go to the high
+tie, and those of the inverters, the buffer, the delay cell, the AOI21, the AO22 and the flops' D, SE and SI to the
+low tie. In a control group the high tie drives 18 pins and the low tie 19. Every output is left open, so each
+output is static. No spare flop is on a scan chain, since its SE is tied low, and the 18 chains keep their flops
+and lengths. ``make scan_shift`` holds every spare flop off the chains with SE and SI on a tie, and leaves D free
+for a later fix. ``make spare_reach`` fails on any input pin of the block that is not on a driven net, since
+equivalence reads an undriven input as 0 and would pass a fix that left a spare input floating.
+
+A spare flop's clock pin goes to the nearest core_clk leaf buffer of free registers (``core_clk_leaf_buffer_*``)
+that drives 11 sinks or fewer, so that no leaf drives more than the plan's 12. A tied clock pin would leave an unclocked register, which the sign-off's check of
+the constraints rejects, and a later fix would then have to change a clock net in a metal-only change. On a leaf,
+the spare's clock load is part of release 1.2's timing, and the skew schedule measures the spare with the other
+registers. A later fix connects only D and the output. Its new D path must meet hold at FF with the 8 ps margin
+against the spare's own clock arrival. The spare's leaf is not the launching register's, and at FF the leaves
+differ by up to 35.9 ps, so a direct hop from a register under a later leaf can miss hold. Such a path takes the
+group's delay cell (about 21 ps at FF) or its buffer. A fix that needs a flop on apb_clk,
+on ref_clk or behind a clock gate must move the clock pin to such a leaf, which changes that clock net.
+
+The ECO stage sets dont_touch on every spare and tie net so that its repairs leave them alone. A later fix must
+clear the flag on the spares that it uses and on the tie nets that it takes pins from or gives pins to, since the
+database refuses to disconnect a pin of a dont_touch net.
+
+Release 1.2's sign-off keeps the ports, pins, pin order, outline, placement, clock tree and logic of release
+1.1's final database, with the spares excepted by their prefix. Fill and decap are taken out and put back around
+the spares, and the frozen check does not count them.
+
+Names
+^^^^^
+
+Every spare has the prefix ``spare_``, followed by its group and its kind, such as ``spare_3_5_nand2_2`` or
+``spare_extra_4_flop_1``. A group is named by its tile's column and row, or as an added group. The ties are
+``spare_<group>_tie_high`` and ``spare_<group>_tie_low`` on the nets of the same names with ``_net``. Checks and scripts
+find the spares by the prefix, and no release cell carries it.
+
 Clocking and skew schedule
 --------------------------
 

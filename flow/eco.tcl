@@ -34,6 +34,17 @@ if {[info exists ::env(ECO_EDIT_SCRIPT)]} {
 }
 set margin_exit [expr {[info exists ::env(ECO_MARGIN_EXIT)] && $::env(ECO_MARGIN_EXIT)}]
 
+# Best round and hold guard of a later ECO
+# With ECO_KEEP_BEST the stage runs its rounds until the margins are met or the limit is reached,
+# and ends on the routed round nearest its margins rather than on its last one. ECO_HOLD_GUARD raises the hold target of the repairs above the margin that judges
+# each round, because the router's reroute of neighbours moved untouched hold paths by up to
+# 6.1 ps between rounds (release 1.1's stage). Both are off for the release flow and release 1.1.
+set keep_best [expr {[info exists ::env(ECO_KEEP_BEST)] && $::env(ECO_KEEP_BEST)}]
+set hold_repair_margin $hold_margin
+if {[info exists ::env(ECO_HOLD_GUARD)]} {
+  set hold_repair_margin [expr {$hold_margin + $::env(ECO_HOLD_GUARD)}]
+}
+
 # Setup repair moves of a later ECO
 # A functional ECO may leave no release cell moved, so it lists the moves that keep each cell's
 # footprint, such as "vt_swap,buffer". The release flow takes the resizer's own sequence.
@@ -113,8 +124,12 @@ if {$step eq "edit"} {
   lassign [electrical_violations] slew_violations capacitance_violations
   set summary {}
 
-  # Report the routed block, or the round before
-  if {$round == 0} {
+  # Report the routed block, the kept round or the round before
+  set keep_session [info exists ::env(ECO_KEEP)]
+  if {$keep_session} {
+    lappend summary "" "Round $round kept as the best routed round"
+    lappend summary {*}[figure_lines kept $figures]
+  } elseif {$round == 0} {
     report_stage route
     lappend summary "ECO stage on $::env(ECO_DB), $eco_thread_count threads, at most $round_limit rounds" ""
     lappend summary {*}[figure_lines route $figures]
@@ -165,7 +180,11 @@ if {$step eq "edit"} {
   if {$round == 0 && $edit_script ne ""} {
     set met 0
   }
-  if {$met && $markers eq "" && $slew_violations == 0 && $capacitance_violations == 0} {
+  set clean [expr {$markers eq "" && $slew_violations == 0 && $capacitance_violations == 0}]
+  write_values $data_dir/score_$round.txt [list shortfall $shortfall clean $clean met $met]
+  if {$keep_session} {
+    set stop "round $round is written as the final database"
+  } elseif {$met && $clean} {
     set stop "timing met at both corners[expr {$margin_exit ? " with the margins" : ""}], no slew, capacitance or DRC marker left, after $round rounds"
   } elseif {$round >= $round_limit} {
     set stop "the limit of $round_limit rounds is reached with timing, slew or capacitance not met"
@@ -183,8 +202,34 @@ if {$step eq "edit"} {
     if {$margin_exit} {
       set gained [expr {$failing_after < $failing_before || $shortfall < [dict get $previous shortfall] - 0.1}]
     }
-    if {!$gained} {
+    if {!$gained && !$keep_best} {
       set stop "round [expr {$round - 1}] gained nothing, so the stage stops"
+    }
+  }
+
+  # Choose the best routed round
+  # A round counts when it holds the change, has no DRC marker, slew or capacitance violation, and
+  # misses the margins by the least. An earlier round wins only when it is strictly better.
+  if {$stop ne "" && $keep_best && !$keep_session} {
+    set best $round
+    set best_score [read_values $data_dir/score_$round.txt]
+    for {set earlier [expr {$edit_script ne "" ? 1 : 0}]} {$earlier < $round} {incr earlier} {
+      set score [read_values $data_dir/score_$earlier.txt]
+      if {[dict get $score clean] > [dict get $best_score clean] ||
+          ([dict get $score clean] == [dict get $best_score clean] && [dict get $score shortfall] < [dict get $best_score shortfall] - 0.05)} {
+        set best $earlier
+        set best_score $score
+      }
+    }
+    if {$best != $round} {
+      set stop "$stop, and round $best, [format %.1f [dict get $best_score shortfall]] ps short of the margins, is kept"
+      puts "ECO: $stop"
+      lappend summary "" $stop
+      set stream [open $summary_file [expr {$round == 0 ? "w" : "a"}]]
+      puts $stream [join $summary "\n"]
+      close $stream
+      write_values $data_dir/decision_$round.txt [list keep $best]
+      exit
     }
   }
 
@@ -197,7 +242,7 @@ if {$step eq "edit"} {
     write_def $build_dir/final.def
     file copy -force $::env(ECO_SPEF) $build_dir/final.spef
     report_stage final
-    set stream [open $summary_file [expr {$round == 0 ? "w" : "a"}]]
+    set stream [open $summary_file [expr {$round == 0 && !$keep_session ? "w" : "a"}]]
     puts $stream [join $summary "\n"]
     close $stream
     write_values $data_dir/decision_$round.txt stop
@@ -254,9 +299,9 @@ if {$step eq "edit"} {
   repair_design -max_utilization 75
   repair_timing -setup -setup_margin $setup_margin -max_utilization 75 {*}$setup_sequence
   unset_dont_use $hold_cells
-  pad_hold_pins $hold_margin 35 130
+  pad_hold_pins $hold_repair_margin 35 130
   set_dont_use $hold_cells
-  repair_timing -hold -hold_margin $hold_margin -max_utilization 75 -max_buffer_percent 5
+  repair_timing -hold -hold_margin $hold_repair_margin -max_utilization 75 -max_buffer_percent 5
 
   # Legalise only the new and resized cells
   set held {}
@@ -358,14 +403,23 @@ if {$step eq "edit"} {
   # Mark the changed nets for an incremental global route
   # The router's callback marks a net when one of its terminals is disconnected or connected, so
   # each net to route again gets a route from its final pins, and no other net is marked.
+  # The database refuses to disconnect a pin of a dont_touch cell or net, such as a spare and its
+  # tie, so the flags are cleared around the reconnection.
   global_route -start_incremental
   dict for {name flag} $reroute_nets {
     set net [$block findNet $name]
     set iterms [$net getITerms]
     if {$iterms ne ""} {
       set iterm [lindex $iterms 0]
+      set inst [$iterm getInst]
+      set held_inst [$inst isDoNotTouch]
+      set held_net [$net isDoNotTouch]
+      $inst setDoNotTouch 0
+      $net setDoNotTouch 0
       $iterm disconnect
       $iterm connect $net
+      $inst setDoNotTouch $held_inst
+      $net setDoNotTouch $held_net
     }
   }
   global_route -end_incremental -congestion_report_file $report_dir/congestion_eco_$round.rpt
@@ -491,10 +545,24 @@ while {1} {
   set edited $build_dir/eco_edit_$round.odb
   lassign [run_session edit_$round edit [list ECO_DB $database ECO_SPEF $spef ECO_ROUND $round ECO_EDIT_DB $edited \
                                           ECO_ROUND_SECONDS $round_seconds ECO_ROUND_PEAK $round_peak]] seconds peak
-  if {$database ne "$build_dir/route.odb"} {
+  set decision [read_values $data_dir/decision_$round.txt]
+  if {$database ne "$build_dir/route.odb" && !$keep_best} {
     file delete $database
   }
-  if {[read_values $data_dir/decision_$round.txt] eq "stop"} {
+  if {$decision eq "stop"} {
+    break
+  }
+
+  # Write the kept round as the final database
+  # The round records of the later rounds are set aside, since their edits are not in it.
+  if {[lindex $decision 0] eq "keep"} {
+    set best [lindex $decision 1]
+    set kept_database [expr {$best == 0 ? "$build_dir/route.odb" : "$build_dir/eco_routed_[expr {$best - 1}].odb"}]
+    set kept_spef [expr {$best == 0 ? "$build_dir/route.spef" : "$build_dir/round$best.spef"}]
+    for {set later $best} {$later < $round} {incr later} {
+      file rename -force $data_dir/round_$later.txt $data_dir/discarded_round_$later.txt
+    }
+    run_session keep_$best edit [list ECO_DB $kept_database ECO_SPEF $kept_spef ECO_ROUND $best ECO_KEEP 1]
     break
   }
   set round_seconds $seconds

@@ -16,6 +16,7 @@ parser.add_argument("picture", help="PNG to write")
 parser.add_argument("--title", default="easterly_pme", help="first line of the legend")
 parser.add_argument("--width", type=int, default=600, help="picture width in pixels")
 parser.add_argument("--mark", default="", help="name prefix of the cells of an ECO, drawn in a colour of their own")
+parser.add_argument("--mark-label", default="ECO cells", help="legend label of the marked cells")
 arguments = parser.parse_args()
 
 background = (14, 17, 22)
@@ -41,7 +42,7 @@ units = [
     ("hold", "Hold, padding (stipple)", (175, 178, 190)),
     ("buffers", "Port, repair buffers", (165, 105, 55)),
     ("other", "Logic of no unit", (70, 72, 80)),
-    ("eco", "ECO cells", (0, 255, 120)),
+    ("eco", arguments.mark_label, (0, 255, 120)),
 ]
 unit_index = {key: index for index, (key, _, _) in enumerate(units)}
 

@@ -22,6 +22,7 @@ LIBRARY_GROUPS = [
 MACROS = ["fakeram7_256x256", "fakeram7_256x32"]
 CHECK_BITS = 1024
 ORDERED_STAGE = re.compile(r"_(sync|reset)\.stage\[")
+SPARE_PREFIX = "spare_"
 
 
 class Failure(Exception):
@@ -419,11 +420,28 @@ def main():
         if port not in ports:
             raise Failure(f"the netlist has no port {port}")
     problems, inverters, chained = trace_chains(netlist, chains)
-    scan_flops = [name for name in cells if netlist.scan_flop(name)]
+    scan_flops = [name for name in cells if netlist.scan_flop(name) and not name.startswith(SPARE_PREFIX)]
     clock_gates = [name for name, (master, pins) in cells.items() if master.startswith("ICG")]
     enable_problems = [name for name in scan_flops + clock_gates if netlist.backward(netlist.pin_net(name, "SE")) != ("scan_en", 0)]
     unchained = [name for name in scan_flops if name not in chained]
     say(f"trace: {len(scan_flops)} scan flops, {len(chained)} on chains, {len(clock_gates)} clock gates")
+
+    # Hold every spare flop off the chains, with its scan pins tied
+    # D is left free, since a later fix that uses the spare connects it.
+    spare_flops = [name for name in cells if netlist.scan_flop(name) and name.startswith(SPARE_PREFIX)]
+    spare_problems = []
+    for name in spare_flops:
+        if name in chained:
+            spare_problems.append(f"{name} is on a chain")
+        for pin in ("SE", "SI"):
+            driver, _ = netlist.backward(netlist.pin_net(name, pin))
+            if driver is None or not re.search(r"\(TIE(HI|LO)x", driver):
+                spare_problems.append(f"{name}/{pin} is driven by {driver}, not by a tie cell")
+    if spare_flops:
+        failing_spares = {text.split()[0].split("/")[0] for text in spare_problems}
+        say(f"trace: {len(spare_flops)} spare flops, {len(spare_flops) - len(failing_spares)} off the chains with SE and SI tied")
+    for text in spare_problems:
+        say(f"trace: spare flop {text}")
     for bit in sorted(chains):
         for text in problems.get(bit, []):
             say(f"trace: chain {bit} {text}")
@@ -485,7 +503,7 @@ def main():
     failed_shift = sorted(bit for bit, result in results.items() if result != "PASS")
     failed_trace = sorted(problems)
     say(f"{len(chains) - len(failed_shift)} of {len(chains)} chains shift, {len(chains) - len(failed_trace)} of {len(chains)} trace as listed, in {time.time() - started:.0f} s")
-    if failed_shift or failed_trace or unchained or enable_problems:
+    if failed_shift or failed_trace or unchained or enable_problems or spare_problems:
         if failed_shift:
             say(f"chains that fail to shift: {', '.join(map(str, failed_shift))}")
         if failed_trace:
