@@ -13,6 +13,10 @@ design["files"] = [f"{folder}/{path}" for path in design["files"]]
 design["bench"]["files"] = [f"{folder}/{path}" for path in design["bench"]["files"]]
 design["model"] = f"{folder}/{design['model']}"
 
+# Keep one bench run, for a bad input that runs a single case
+if len(sys.argv) > 4:
+    design["bench"]["plusargs"] = [sys.argv[4]]
+
 with open(target, "w") as stream:
     json.dump(design, stream, indent=2)
     stream.write("\n")

@@ -12,7 +12,7 @@ ECO_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 # an argument of the stage's call
 ECO_SETUP_SEQUENCE := vt_swap,buffer
 
-.PHONY: eco_source eco_function eco_synth eco_patch eco1 eco_checks eco_except eco_images
+.PHONY: eco_source eco_function eco_hold_bad_input eco_synth eco_patch eco1 eco_checks eco_except eco_images
 
 # Run the release's rules in the ECO's folder
 # The make that this calls has the ECO's folder as its flow folder, so the ECO's own file rules
@@ -85,3 +85,28 @@ eco_except: $(ECO_BUILD)/final.odb
 # Draw the ECO database with the new cells marked
 eco_images:
 	$(ECO_MAKE) -o $(ECO_BUILD)/final.gds IMAGES_TITLE="easterly_pme release 1.1" IMAGES_MARK=eco_wake_ images
+
+# Show the head case failing on the changed RTL with the hold of a replaced queue head removed
+# The copy takes the release's RTL and bench, the ECO's change and the mutation, and the sign-off command's bench
+# check runs the head case alone on it. The target passes only when that run fails first with the case's message.
+ECO_HOLD_BUILD := build/eco_hold
+ECO_HOLD_SOURCE := $(ECO_HOLD_BUILD)/source
+ECO_HOLD_LOG := $(ECO_HOLD_BUILD)/signoff/bench/run.test=pm_counterexamples,part=head.log
+ECO_HOLD_EXPECTED := Head: wake request [0-9]+, the target resend, never left tun_out, and [0-9]+, the number that it replaced at the queue head, did
+
+eco_hold_bad_input: $(RTL_FILES) $(wildcard tb/*.sv) design.json $(ECO_CHANGE) eco/design_json.py tests/cases/wake_hold_removed.patch
+	@rm -rf $(ECO_HOLD_BUILD)
+	@mkdir -p $(ECO_HOLD_SOURCE)
+	cp -r rtl tb $(ECO_HOLD_SOURCE)/
+	patch -d $(ECO_HOLD_SOURCE) -p1 --no-backup-if-mismatch < $(ECO_CHANGE)
+	patch -d $(ECO_HOLD_SOURCE) -p1 --no-backup-if-mismatch < tests/cases/wake_hold_removed.patch
+	python3 eco/design_json.py design.json $(ECO_HOLD_SOURCE) $(ECO_HOLD_SOURCE)/design.json "+test=pm_counterexamples +part=head"
+	signoff run tests/cases/eco_hold_bad_input.toml --only design,bench -j $(SIGNOFF_CORES) --out $(ECO_HOLD_BUILD)/signoff \
+	  > $(ECO_HOLD_BUILD)/signoff.log 2>&1 || true
+	@grep -E "^(PASS|FAIL) " $(ECO_HOLD_BUILD)/signoff.log
+	@grep -E "pm_counterexamples: Head: (trial|wake requests after)" $(ECO_HOLD_LOG) || true
+	@grep -q -E "^FAIL +bench" $(ECO_HOLD_BUILD)/signoff.log || { echo "bad input eco_hold_bad_input: the bench check did not fail"; exit 1; }
+	@grep -m 1 "BENCH FAIL" $(ECO_HOLD_LOG) > $(ECO_HOLD_BUILD)/failure.line || true
+	@grep -q -E '$(ECO_HOLD_EXPECTED)' $(ECO_HOLD_BUILD)/failure.line || \
+	  { tail -n 5 $(ECO_HOLD_LOG); echo "bad input eco_hold_bad_input did not fail with '$(ECO_HOLD_EXPECTED)'"; exit 1; }
+	@sed 's/^/  failed as it should: /' $(ECO_HOLD_BUILD)/failure.line

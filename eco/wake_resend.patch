@@ -68,11 +68,11 @@ diff -ruN a/tb/easterly_pme_tb.sv b/tb/easterly_pme_tb.sv
  
    // +part= runs only the named parts, for diagnosis; the listed run takes them all
 -  string counterexample_parts = "m1,m2,m4,m5,m6,retrain";
-+  string counterexample_parts = "m1,m2,m4,m5,m6,retrain,queue";
++  string counterexample_parts = "m1,m2,m4,m5,m6,retrain,queue,head";
  
    function automatic bit part_selected(string name);
      for (int i = 0; i + name.len() <= counterexample_parts.len(); i++) begin
-@@ -3258,6 +3258,215 @@
+@@ -3258,6 +3258,412 @@
      expect_pm_state(STATE_L0, "after the retrain cases");
    endtask
  
@@ -285,15 +285,215 @@ diff -ruN a/tb/easterly_pme_tb.sv b/tb/easterly_pme_tb.sv
 +    expect_pm_state(STATE_L0, "after the queue case");
 +  endtask
 +
++  // Response time-out for the head case, in ref_clk cycles
++  // Limits of 17 to 19 resend every 24 ref_clk cycles, 255.05 core_clk cycles at 0.941 ns. A resend nine periods
++  // after a reference then falls on its predicted edge or on the one after it.
++  localparam int HEAD_TIMEOUT = 18;
++
++  // Resends from the reference request to the target
++  // The message register and the egress take the first seven, the eighth waits at the queue head, and the target
++  // replaces it there.
++  localparam int HEAD_TARGET = QUEUE_LEFT_LIMIT + 2;
++  localparam int HEAD_TRIALS = 12;
++
++  // Outcome of one trial of the head case
++  bit     head_old_left;
++  longint head_delay;
++
++  // Head: one trial, tun_out_ready low from half a period after a reference request and high again offset cycles
++  // from the edge on which the target resend would leave a free tun_out
++  task automatic head_trial(int trial, longint offset);
++    longint period;
++    longint reference;
++    longint target_at;
++    longint release_at;
++    longint latest_ack_at;
++    longint skipped_before;
++    realtime limit;
++    int target;
++    int replaced;
++    int found;
++    string seen;
++    logic [31:0] value;
++    wait_ns(300);
++    wait_request_free();
++    expect_response(KIND_PCIPM_L1, 1, "Head: PCI-PM L1 on an idle block");
++    core_cycles(40);
++
++    // Hold H2T TLPs in the store, so that the first one on tun_out shows the release of H2T
++    push_random(H2T, 2, 3, 0, 32);
++    core_cycles(40);
++    far_end.hold_wake_ack = 1;
++    skipped_before = far_end.skipped_numbers;
++    queue_wake_edges.delete();
++    queue_wake_numbers.delete();
++    queue_ack_edges.delete();
++    queue_first_tlp_edge = -1;
++    queue_collecting = 1;
++    fork
++      collect_far_end_traffic();
++    join_none
++    link.wake();
++
++    // Take the period and the reference from the second and third wake requests
++    limit = $realtime + 5us;
++    while (queue_wake_edges.size() < 3 && $realtime < limit) begin
++      core_cycles(1);
++    end
++    if (queue_wake_edges.size() < 3) begin
++      fail($sformatf("Head: %0d wake requests in WAKING with the acknowledges held, the case needs three",
++                     queue_wake_edges.size()));
++      queue_collecting = 0;
++      far_end.hold_wake_ack = 0;
++      head_delay = -1;
++      return;
++    end
++    period = queue_wake_edges[2] - queue_wake_edges[1];
++    reference = queue_wake_edges[2];
++    target = (queue_wake_numbers[2] + HEAD_TARGET) % 256;
++    replaced = (target + 255) % 256;
++    target_at = reference + HEAD_TARGET * period;
++    release_at = target_at + offset;
++
++    // Stop tun_out between two time-outs
++    wait_edge(reference + period / 2, "Head: tun_out stop");
++    tunnel_sink.force_low = 1;
++    note($sformatf("Head: trial %0d, wake request %0d on edge %0d, resent every %0d cycles, tun_out_ready low until edge %0d, %0d from the free edge %0d of request %0d",
++                   trial, queue_wake_numbers[2], reference, period, release_at, offset, target_at, target));
++
++    // Send the held acknowledges once a time-out has passed, so that each one answers an earlier request
++    wait_edge(reference + period * 3 / 2, "Head: stale acknowledges");
++    far_end.hold_wake_ack = 0;
++
++    // Release tun_out and follow the far end for one and a half periods
++    wait_edge(release_at, "Head: tun_out release");
++    tunnel_sink.force_low = 0;
++    wait_edge(release_at + period * 3 / 2, "Head: end of watch");
++    queue_collecting = 0;
++    core_cycles(2);
++
++    // List the wake requests after the release
++    seen = "";
++    found = -1;
++    head_old_left = 0;
++    for (int i = 3; i < queue_wake_edges.size(); i++) begin
++      seen = {seen, $sformatf(" %0d (+%0d)", queue_wake_numbers[i], queue_wake_edges[i] - release_at)};
++      if (queue_wake_numbers[i] == target) begin
++        found = i;
++      end
++      if (queue_wake_numbers[i] == replaced) begin
++        head_old_left = 1;
++      end
++    end
++    note($sformatf("Head: wake requests after the release, with cycles from it:%s", seen));
++
++    // Check that the target leaves, and last
++    if (found < 0) begin
++      fail($sformatf("Head: wake request %0d, the target resend, never left tun_out%s", target,
++                     head_old_left ? $sformatf(", and %0d, the number that it replaced at the queue head, did", replaced) : ""));
++      head_delay = -1;
++    end else begin
++      head_delay = queue_wake_edges[found] - release_at;
++      if (found != queue_wake_edges.size() - 1) begin
++        fail($sformatf("Head: wake request %0d followed the target %0d, a further time-out", queue_wake_numbers[$],
++                       target));
++      end
++    end
++
++    // Check H2T released on the answer to the target, before a further time-out
++    latest_ack_at = queue_ack_edges.size() > 0 ? queue_ack_edges[$] : -1;
++    if (queue_first_tlp_edge < 0) begin
++      fail($sformatf("Head: no H2T TLP on tun_out within %0d cycles of the release", period * 3 / 2));
++    end else begin
++      if (queue_first_tlp_edge - release_at > period) begin
++        fail($sformatf("Head: H2T released %0d cycles after tun_out_ready rose, beyond the period of %0d, a further time-out",
++                       queue_first_tlp_edge - release_at, period));
++      end
++      if (queue_first_tlp_edge <= latest_ack_at) begin
++        fail($sformatf("Head: H2T TLP on edge %0d before the answer to wake request %0d on edge %0d",
++                       queue_first_tlp_edge, queue_wake_numbers[$], latest_ack_at));
++      end
++    end
++
++    // Check that a replaced number never appears
++    if (found >= 0 && far_end.skipped_numbers - skipped_before != (head_old_left ? 0 : 1)) begin
++      fail($sformatf("Head: %0d request numbers never appeared on tun_out, expected %0d",
++                     far_end.skipped_numbers - skipped_before, head_old_left ? 0 : 1));
++    end
++    reg_read(REG_PM_STATUS, value);
++    if (value[2:0] != 3'(STATE_L0) || value[3]) begin
++      fail($sformatf("Head: PM_STATUS %08h after the release, expected L0 with H2T released", value));
++    end
++    back_to_l0(5000);
++  endtask
++
++  // Head: a resend replaces the wake request at the queue head in the cycle that the queue would pop it (W10)
++  // The first trial releases tun_out late, so the head leaves on a pop of its own and gives the delay from the release
++  // to the target. With the release one cycle more than that delay before the target's free edge, the pop falls in
++  // the resend's cycle and the held head leaves one cycle later than the late delay. The resend's edge drifts by a
++  // cycle between trials, so the later trials step the release until that delay shows.
++  task automatic head_replaced_by_resend();
++    longint offset;
++    longint late_delay;
++    int     reached;
++    note($sformatf("Head: a resend replaces the wake request at the queue head in the cycle that it would pop, time-out of %0d ref_clk cycles",
++                   HEAD_TIMEOUT));
++    reg_write(REG_RESPONSE_TIMEOUT, HEAD_TIMEOUT);
++
++    // Find the delay of a head that pops on its own
++    head_trial(0, 0);
++    if (head_old_left || head_delay < 0) begin
++      fail("Head: the old head left in the first trial, so the case has no late delay to aim from");
++      reg_write(REG_RESPONSE_TIMEOUT, 200);
++      return;
++    end
++    late_delay = head_delay;
++    note($sformatf("Head: the target leaves %0d cycles after the release when the queue pops it on its own", late_delay));
++
++    // Step the release until the pop falls in the resend's cycle
++    offset = -late_delay - 1;
++    reached = -1;
++    for (int trial = 1; trial <= HEAD_TRIALS && reached < 0; trial++) begin
++      head_trial(trial, offset);
++      if (head_delay < 0) begin
++        break;
++      end
++      if (head_old_left) begin
++        note("Head: the old head left before the resend, the next trial releases one cycle later");
++        offset++;
++      end else if (head_delay == late_delay) begin
++        note("Head: the resend replaced a head that could not leave yet, the next trial releases one cycle earlier");
++        offset--;
++      end else if (head_delay == late_delay + 1) begin
++        reached = trial;
++      end else begin
++        fail($sformatf("Head: the target left %0d cycles after the release, expected %0d or %0d", head_delay, late_delay,
++                       late_delay + 1));
++        break;
++      end
++    end
++    if (reached > 0) begin
++      note($sformatf("Head: passed, in trial %0d the resend replaced the head in its pop cycle and the head left once, %0d cycles after the release, with the new number",
++                     reached, head_delay));
++    end else if (head_delay >= 0) begin
++      fail($sformatf("Head: no trial of %0d reached the cycle in which a resend replaces the head", HEAD_TRIALS));
++    end
++    reg_write(REG_RESPONSE_TIMEOUT, 200);
++    expect_pm_state(STATE_L0, "after the head case");
++  endtask
++
    task automatic run_pm_counterexamples();
      void'($value$plusargs("part=%s", counterexample_parts));
      start_bench();
-@@ -3300,6 +3509,9 @@
+@@ -3300,6 +3706,12 @@
      if (part_selected("retrain")) begin
        retrain_around_l0s();
      end
 +    if (part_selected("queue")) begin
 +      queue_behind_stopped_tun_out();
++    end
++    if (part_selected("head")) begin
++      head_replaced_by_resend();
 +    end
      check_status_registers();
    endtask
