@@ -138,8 +138,9 @@ puts "ECO spares: [llength $spare_added] cells added"
 set_placement_padding -instances [get_cells spare_*] -left 1 -right 1
 
 # Keep the repairs off the spares and their ties
-# The flag is set once every pin is connected, since the database refuses to connect a pin of a
-# cell that already carries it.
+# The flag is set once every pin is connected, supplies too, since the database refuses to connect
+# a pin of a cell that already carries it and global_connect skips such a cell.
+global_connect
 foreach cell $spare_added {
   $cell setDoNotTouch 1
 }
