@@ -15,10 +15,10 @@ include eco/spares.mk
 
 # Continuous-integration test
 # The function checks of both releases run beside the flow through placement and its checks, four
-# cores each beside the placer's eight.
+# cores each beside the placer's eight. The head case's bad input follows the first of them to end.
 CI_JOBS ?= 3
 test:
-	$(MAKE) -j $(CI_JOBS) SIGNOFF_CORES=4 function eco_function placement_checks
+	$(MAKE) -j $(CI_JOBS) SIGNOFF_CORES=4 function eco_function placement_checks eco_hold_bad_input
 
 placement_checks: early check_floorplan
 
