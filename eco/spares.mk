@@ -30,7 +30,7 @@ $(SPARE_BUILD)/final.odb: $(ECO_BUILD)/final.odb $(SPARE_BUILD)/spare_groups.txt
 	@mkdir -p $(SPARE_BUILD)/logs
 	cp $(ECO_BUILD)/final.odb $(SPARE_BUILD)/route.odb
 	$(call run_stage,eco_spares,env FLOW_BUILD=$(SPARE_BUILD) ECO_EDIT_SCRIPT=eco/add_spares.tcl \
-	  ECO_SPARES=$(SPARE_BUILD)/spare_groups.txt ECO_MARGIN_EXIT=1 ECO_ROUNDS=3 ECO_KEEP_BEST=1 \
+	  ECO_SPARES=$(SPARE_BUILD)/spare_groups.txt ECO_MARGIN_EXIT=1 ECO_ROUNDS=4 ECO_KEEP_BEST=1 \
 	  ECO_HOLD_GUARD=$(SPARE_HOLD_GUARD) ECO_SETUP_SEQUENCE=$(ECO_SETUP_SEQUENCE) \
 	  $(OPENROAD) $(OPENROAD_ARGS) flow/eco.tcl)
 
@@ -65,6 +65,7 @@ spare_scan_bad_input:
 
 # Show the spares within reach of each control unit
 spare_reach:
+	@mkdir -p $(SPARE_BUILD)/reports
 	python3 eco/spare_plan.py reach --netlist $(SPARE_BUILD)/final.v --def $(SPARE_BUILD)/final.def \
 	  --lef $(SPARE_LEFS) --patch $(ECO_BUILD)/patch.tcl --report $(SPARE_BUILD)/reports/spare_reach.rpt --strict
 

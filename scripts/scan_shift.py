@@ -427,8 +427,9 @@ def main():
     say(f"trace: {len(scan_flops)} scan flops, {len(chained)} on chains, {len(clock_gates)} clock gates")
 
     # Hold every spare flop off the chains, with its scan pins tied
-    # D is left free, since a later fix that uses the spare connects it.
-    spare_flops = [name for name in cells if netlist.scan_flop(name) and name.startswith(SPARE_PREFIX)]
+    # D is left free, since a later fix that uses the spare connects it. A spare flop is found by its
+    # master, since its open output keeps it out of the scan flops, which have QN connected.
+    spare_flops = [name for name, (master, pins) in cells.items() if name.startswith(SPARE_PREFIX) and master.startswith("SDF")]
     spare_problems = []
     for name in spare_flops:
         if name in chained:
