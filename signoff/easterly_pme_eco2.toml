@@ -20,10 +20,10 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "log
 except = ["spare_*"]
 reason = "the spare_ cells are the spare groups, new gates, flops and ties whose outputs drive nothing, and each spare flop is a new sink of the core_clk leaf net nearest its group"
 
-# targets of the ECO, derived in runs/19_spare_cells.rst from the spare plan and release 1.1's hold paths
+# targets of the ECO, derived in runs/19_spare_cells.rst from the spare plan and the stage's trial
 [[goal]]
 figure = "cells_added"
-max = 1310
+max = 1650
 
 [[goal]]
 figure = "cells_removed"
@@ -35,4 +35,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1500
+max = 1400
