@@ -8,7 +8,7 @@ SPARE_LEFS := $(foreach vt,L R SL,$(ECO_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a
 # Guard of the stage's hold repairs over its 8 ps margin, in ps
 SPARE_HOLD_GUARD := 1
 
-.PHONY: eco2 spare_plan spare_checks spare_reach spare_reach_bad_input spare_scan_bad_input spare_signoff_run spare_handoff spare_images
+.PHONY: eco2 spare_plan spare_checks spare_reach spare_reach_bad_input spare_scan_bad_input spare_floorplan_bad_input spare_signoff_run spare_handoff spare_images
 
 # Run the release's rules in the spares' folder
 SPARE_MAKE = $(MAKE) FLOW_BUILD=$(SPARE_BUILD) -o $(SPARE_BUILD)/final.odb
@@ -51,6 +51,7 @@ spare_checks:
 	  $(MAKE) spare_reach || status=1; \
 	  $(MAKE) spare_reach_bad_input || status=1; \
 	  $(MAKE) spare_scan_bad_input || status=1; \
+	  $(MAKE) spare_floorplan_bad_input || status=1; \
 	  exit $$status
 
 # Show the scan shift check failing on a spare flop whose scan enable is on scan_en
@@ -62,6 +63,16 @@ spare_scan_bad_input:
 	  ! python3 scripts/scan_shift.py --netlist $(SPARE_BUILD)/bad_inputs/spare_enable.v --chains $(FLOW_BUILD)/reports/scan_chains.txt \
 	    --work $(SPARE_BUILD)/bad_inputs/spare_enable > $(SPARE_BUILD)/bad_inputs/spare_enable.out 2>&1 && \
 	  grep "trace: spare flop $$flop/SE is driven by" $(SPARE_BUILD)/bad_inputs/spare_enable.out
+
+# Show the floorplan and scan check failing on a spare flop whose scan enable is on scan_en
+spare_floorplan_bad_input:
+	@mkdir -p $(SPARE_BUILD)/bad_inputs
+	@CASE_DATABASE=$(SPARE_BUILD)/final.odb CASE_OUTPUT=$(SPARE_BUILD)/bad_inputs/spare_enable.odb \
+	  $(OPENROAD) $(OPENROAD_ARGS) tests/cases/spare_enable_on_scan.tcl > $(SPARE_BUILD)/bad_inputs/spare_enable_odb.log 2>&1
+	@grep "^Bad input" $(SPARE_BUILD)/bad_inputs/spare_enable_odb.log
+	@! CHECK_STAGE=final CHECK_DATABASE=$(SPARE_BUILD)/bad_inputs/spare_enable.odb $(OPENROAD) $(OPENROAD_ARGS) \
+	  scripts/check_floorplan.tcl > $(SPARE_BUILD)/bad_inputs/spare_floorplan.out 2>&1
+	@grep "^FAIL .* spare flops with the scan enable off scan_en: 1 on it" $(SPARE_BUILD)/bad_inputs/spare_floorplan.out
 
 # Show the spares within reach of each control unit
 spare_reach:

@@ -312,12 +312,23 @@ set scan 0
 set plain {}
 set loose_enable {}
 set kept {}
+set spares 0
+set enabled_spares {}
 foreach cell [all_registers -edge_triggered -cells] {
   set inst [sta::sta_to_db_inst $cell]
   if {[[$inst getMaster] isBlock]} {
     continue
   }
   set master [[$inst getMaster] getName]
+
+  # Hold the spare flops apart, with their scan enable tied
+  if {[string match spare_* [$inst getName]]} {
+    incr spares
+    if {[source_port [$inst findITerm SE]] eq "scan_en"} {
+      lappend enabled_spares [$inst getName]
+    }
+    continue
+  }
   incr flops
   if {[string match SDFH* $master]} {
     incr scan
@@ -334,6 +345,10 @@ result [expr {$flops > 0 && ![llength $plain]}] \
   "$scan of $flops flops are scan flops, [llength $kept] reset synchronizer stages kept[expr {[llength $plain] ? ", plain: [lrange $plain 0 9]" : ""}]"
 result [expr {$scan > 0 && ![llength $loose_enable]}] \
   "every scan enable comes from scan_en[expr {[llength $loose_enable] ? ": [llength $loose_enable] do not, [lrange $loose_enable 0 4]" : ""}]"
+if {$spares > 0} {
+  result [expr {![llength $enabled_spares]}] \
+    "$spares spare flops with the scan enable off scan_en[expr {[llength $enabled_spares] ? ": [llength $enabled_spares] on it, [lrange $enabled_spares 0 4]" : ""}]"
+}
 
 if {$failures} {
   puts "Floorplan check: $failures targets missed"
