@@ -44,8 +44,8 @@ Results
      - Run 18 (1.1)
    * - Setup slack at SS, func / shift
      - 0
-     - +2.5 / +2,199.8 ps
-     - +5.3 / +2,199.8 ps
+     - +2.5 / +2,109.1 ps
+     - +5.3 / +2,109.1 ps
    * - Hold slack at SS / FF, func
      - 0
      - +13.4 / +1.0 ps
@@ -169,7 +169,7 @@ Results
      - Run 15
    * - Setup slack at SS, func / shift
      - 0
-     - +2.5 / +2,199.8 ps
+     - +2.5 / +2,109.1 ps
    * - Hold slack at SS / FF, func
      - 0
      - +13.4 / +1.0 ps

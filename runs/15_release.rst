@@ -55,9 +55,9 @@ Sign-off
      - +95.4
      - +137.7
    * - Setup slack, shift (ps)
-     - +2,199.8
-     - +2,262.2
-     - +2,295.4
+     - +2,109.1
+     - +2,191.5
+     - +2,242.8
    * - Hold slack, func (ps)
      - +13.4
      - +8.9
@@ -67,8 +67,8 @@ Sign-off
      - +8.8
      - +1.1
 
-TNS is 0 in both modes at every corner. The shift setup figures are read from this run's own report. This record
-first gave +2,109.1, +2,191.5 and +2,242.8 ps, carried over from run 12's record. Clock skew reads 41.1 ps, port skew 19.8 ps and clock slew 23.8 ps. The
+TNS is 0 in both modes at every corner. The shift setup figures are sign-off's own, from its report of this run. A revision of this
+record had replaced them with +2,199.8, +2,262.2 and +2,295.4 ps, which no report of the run gives. Clock skew reads 41.1 ps, port skew 19.8 ps and clock slew 23.8 ps. The
 worst slew is 318.7 ps at SS, with no pin over the limit. DRC has no marker and LVS passes. IR drop is 2.09%
 (14.7 mV), and power in the workload is 117.5 mW, of which 80.2 mW are the macros' stated figures, so both are
 estimates. The rtl check passes all six items. 29 of 30 mutants and 19 of 20 control mutants are caught, and

@@ -112,7 +112,7 @@ row in ``runs/signoff.csv`` until a run records one, so release 1.1's run record
      - +13.4 / +8.9 / +1.0
      - +14.3 / +12.3 / +8.0
    * - Setup slack at SS, shift (ps)
-     - +2,199.8
+     - +2,109.1
      - not read from the run's report, which is no longer kept
    * - Placed cells
      - 78,772

@@ -129,9 +129,9 @@ Sign-off
      - +94.9
      - +137.5
    * - Setup slack, shift (ps)
-     - +2,199.8
-     - +2,262.2
-     - +2,295.4
+     - +2,109.1
+     - +2,191.5
+     - +2,242.8
    * - Hold slack, func (ps)
      - +13.5
      - +11.9
@@ -141,8 +141,8 @@ Sign-off
      - +11.9
      - +4.0
 
-The shift setup figures are read from this run's own report, and equal release 1.0's. This record first gave
-+2,109.1, +2,191.5 and +2,242.8 ps, carried over from an earlier record.
+The shift setup figures are sign-off's own and equal release 1.0's. A revision of this record had replaced
+them with +2,199.8, +2,262.2 and +2,295.4 ps, which no report of the run gives.
 
 equiv proved the ECO netlist equal to ``build/eco/synth.v``, the changed RTL's synthesis, and rtl proved every
 register and output equal to the changed RTL. frozen passed: the ports, pins, pin order, outline, placement and

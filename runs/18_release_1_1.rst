@@ -154,9 +154,9 @@ Sign-off
 
 TNS is 0 in both modes at every corner. The worst setup path at SS runs into
 ``u_h2t_store.credit_tracker.data_free[25]``, and the worst hold path at FF from ``tun_in_data[364]`` into
-``u_t2h_store.ingress.port_data[364]``, as in run 17. The shift figures are those of run 17's own report, which
-equal release 1.0's. Earlier records gave shift setup as +2,109.1, +2,191.5 and +2,242.8 ps, figures that were
-carried over from the record of run 12 without reading the later reports.
+``u_t2h_store.ingress.port_data[364]``, as in run 17. The shift figures are sign-off's own (its report.json and
+its timing report of shift at SS, whose worst path reads 2.1091 ns), and equal release 1.0's. A revision of the
+records of runs 15, 17 and 18 had given them as +2,199.8, +2,262.2 and +2,295.4 ps, which no report gives.
 
 Record passed this time, where run 17 had written the figures: all 17 figures lie at run 17's values, and
 ``runs/signoff.csv`` is unchanged. equiv (6 of 6), rtl (6 of 6), frozen (7 of 7) and goals (9 of 9) passed as in

@@ -34,7 +34,7 @@ with hold at FF under its 8 ps margin (`signoff/pending`, row `eco_hold_margin`)
 
 | Target | Limit | Release 1.0 (run 15) | Release 1.1 (run 18) |
 |---|---|---|---|
-| Setup slack at SS, func | 0 | +2.5 ps (TT +95.4, FF +137.7), TNS 0; shift +2,199.8 ps | +5.3 ps (TT +94.9, FF +137.5), TNS 0; shift +2,199.8 ps |
+| Setup slack at SS, func | 0 | +2.5 ps (TT +95.4, FF +137.7), TNS 0; shift +2,109.1 ps | +5.3 ps (TT +94.9, FF +137.5), TNS 0; shift +2,109.1 ps |
 | Hold slack at SS / TT / FF, func and shift | 0 | func +13.4 / +8.9 / +1.0 ps, shift +13.0 / +8.8 / +1.1 ps, TNS 0 | func +13.5 / +11.9 / +3.9 ps, shift +13.5 / +11.9 / +4.0 ps, TNS 0 |
 | Uncertainty, setup and hold | 30 ps and 8 ps | applied in every mode | applied in every mode |
 | H2T and T2H throughput while draining | 1000 beats per 1000 cycles | 1000 and 1000 | 1000 and 1000 |
