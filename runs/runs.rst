@@ -218,3 +218,14 @@ ideal clocks, unless the row names other parasitics. Figures that rest on the ty
      - 78,830 placed
      - 50.0%
      - :doc:`18_release_1_1`
+   * - 19
+     - release 1.1's final database of run 18 with the spare plan, the spares' ECO stage by hand at commit 7ac0df6 with three rounds at most, and sign-off of its first routed round
+     - ECO stage met its margins after two rounds; sign-off of the first routed round SIGNOFF FAIL on slack, goals and record
+     - +5.2 (extracted)
+     - 0
+     - +8.9 (FF, extracted, stage); -9.0 on the first routed round
+     - 0
+     - 0
+     - 80,349 placed
+     - 50.2%
+     - :doc:`19_spare_cells`

@@ -25,8 +25,9 @@ puts $file "database $database"
 puts $file "die [box_of [$block getDieArea]]"
 
 # Write the macros and the standard cells
-# Fillers, taps and end caps carry no logic and are left out. A cell that drives a clock net is
-# flagged, since the tree's buffers are named by the tree builder and not by the hierarchy.
+# Fillers, taps and end caps carry no logic and are left out, and tie cells are kept. A cell that
+# drives a clock net is flagged, since the tree's buffers are named by the tree builder and not by
+# the hierarchy.
 set macros 0
 set cells 0
 foreach inst [$block getInsts] {
@@ -36,7 +37,7 @@ foreach inst [$block getInsts] {
     incr macros
     continue
   }
-  if {[$master getType] ne "CORE"} {
+  if {[$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW}} {
     continue
   }
   set clock_driver 0

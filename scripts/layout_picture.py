@@ -369,12 +369,18 @@ for name, box in macros:
         text((x0 + x1) / 2, (y0 + y1) / 2, f"{store} desc {parity}", 9, text_colour, vertical=True)
 
 # Mark the ECO's cells as dots over everything else
-# They are too few to lead a pixel, so each is drawn at least two pixels wide.
+# They are too few to lead a pixel, so each is drawn three pixels wide on a dark border, which keeps
+# them apart from the egress cells' green.
 marked = 0
 for identifier, (name, master, clock_driver, box) in cells.items():
     if colour_unit[identifier] == "eco":
         x0, y0 = column(box[0]), row(box[3])
-        fill_box(x0, y0, max(column(box[2]), x0 + 2.0), max(row(box[1]), y0 + 2.0), palette[unit_index["eco"]], 1.0)
+        fill_box(x0 - 1.0, y0 - 1.0, max(column(box[2]), x0 + 3.0) + 1.0, max(row(box[1]), y0 + 3.0) + 1.0, background, 1.0)
+marked_colour = palette[unit_index["eco"]]
+for identifier, (name, master, clock_driver, box) in cells.items():
+    if colour_unit[identifier] == "eco":
+        x0, y0 = column(box[0]), row(box[3])
+        fill_box(x0, y0, max(column(box[2]), x0 + 3.0), max(row(box[1]), y0 + 3.0), marked_colour, 1.0)
         marked += 1
 if arguments.mark:
     print(f"Picture: {marked} cells named {arguments.mark}* marked")
