@@ -70,6 +70,36 @@ gate simulation checks passed.
 floating input pin, and failed as it should with a reach of 5 um and with one spare input taken off its tie.
 ``make scan_shift`` shifted all 18 chains of 17,078 flops.
 
+Final database
+--------------
+
+The stage met both margins after two rounds and wrote round 2's routed database as the final one. Its last
+timing read setup at SS +5.2 ps and hold at FF +8.9 ps, against margins of 5 and 8 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Cells added
+     - Nets routed again and new
+     - Worst hold at FF after routing (ps)
+   * - 1
+     - 1,483 (1,373 spares, 110 hold pads)
+     - 216 and 266, one more after DRT-1231
+     - -9.1, ``port_data[501]``
+   * - 2
+     - 36 hold pads
+     - 36 and 36
+     - +8.9, ``u_h2t_store.ingress.port_data[16]``
+
+Sign-off of the final database on ``signoff/easterly_pme_eco2.toml`` passed 29 checks, slack and goals among them,
+and failed only record, since the configuration had no row in ``runs/signoff.csv`` yet. The project's checks and
+the hand-off views passed with one exception: ``make check_final`` failed with "every scan enable comes from
+scan_en: 139 do not", since it took the spare flops for scan flops. Commit 13ade7c holds the spare flops apart in
+that check, requires their SE off ``scan_en``, and shows the rule failing on a spare flop moved onto ``scan_en``
+(``make spare_floorplan_bad_input``). The picture's marks and the tie cells among its boxes followed from this
+run's picture.
+
 Targets
 -------
 
