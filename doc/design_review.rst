@@ -507,8 +507,9 @@ and a stoppable ``tun_out``, and its two new rules are W9 and W10.
        old number leaves and the entry with the new one is freed.
      - high
      - The queue does not pop in the cycle that the head is replaced (RTL, ``head_replaced``).
-     - Random runs of the engine alone, 53 million cycles, never lost the request. No run of the bench aims at
-       the one cycle, which is a stated gap.
+     - Random runs of the engine alone, 53 million cycles, never lost the request. ``+test=pm_counterexamples``,
+       part ``head``, steps the release of ``tun_out`` until a resend replaces the head in the cycle that it
+       would pop, and passes on the changed RTL. With the hold removed it fails (``make eco_hold_bad_input``).
 
 Review of release 1.0
 ---------------------
@@ -537,7 +538,9 @@ run or test that shows it closed.
        placement, four cores each, and the early check reads the placed database, as the requirements ask.
      - A clean clone of commit 019b3a6 passed ``.ci/run`` in 5 min 49 s on an otherwise idle machine, and one of
        commit c43054f in 7 min 22 s with the release run beside it (runs/17_release_1_1.rst). A clean clone of
-       commit 5493bd8, the record of release 1.1's run 18, passed in 6 min 12 s (runs/18_release_1_1.rst).
+       commit 5493bd8, the record of release 1.1's run 18, passed in 6 min 12 s (runs/18_release_1_1.rst), and one
+       of commit a4cc0dc, with release 1.2's code and the head case's bad input, in 8 min 24 s with run 20's
+       detailed route beside it (runs/20_release_1_2.rst).
    * - V2
      - ``make test`` ran ``eco_inputs``, a test of the ECO stage's readers, which the requirements keep out of
        CI.
@@ -579,3 +582,133 @@ run or test that shows it closed.
        43b22fa). The Liberty views written with the fix equal release 1.0's apart from their headers.
      - ``make handoff``: the SDF check finds 0 entries at SS and FF, fails on the release's SDFs (1,891 of 47,841)
        and on the bad input with one clock gate's conditions spelled with blanks.
+
+Review of release 1.1
+---------------------
+
+A review of release 1.1 (runs 17 and 18) raised two findings. Each row names the run or test that shows it
+closed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 27 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - X1
+     - The ECO stage keeps its last round, not its best. In runs 17 and 18 round 1 reached hold at FF +7.8 ps,
+       round 2's reroute of a neighbour cost the path into ``u_t2h_store.ingress.port_data[364]`` 6.1 ps, and the
+       stage stopped on the larger shortfall with +3.6 ps, under its own 8 ps margin. The path runs from
+       ``tun_in_data[364]`` through two buffers and a long input net whose wire delay the router changed, and
+       the repairs had left it at the margin itself.
+     - medium
+     - With ``ECO_KEEP_BEST`` the stage runs its rounds until the margins are met or the limit is reached and
+       writes the routed round nearest its margins as the final database. ``ECO_HOLD_GUARD`` sets the hold
+       repairs' target above the 8 ps that judges each round (1 ps in release 1.2), so that the router's moves
+       of untouched nets are less likely to take a repaired path back under the margin. Release 1.1's stage
+       keeps both off, so that its database rebuilds unchanged.
+     - Run 20: release 1.2's stage met both margins after two rounds, setup at SS +5.2 ps and hold at FF
+       +8.9 ps, and sign-off read +5.2 and +8.8 ps. Its first round had read hold at FF -9.1 ps on
+       ``tun_in_data[501]``, whose input net the router had shortened, and the next round padded it.
+   * - X2
+     - No bench run aims at the cycle in which a replaced head is held back (W10). Only random runs of the
+       engine alone covered it.
+     - medium
+     - Part ``head`` of ``+test=pm_counterexamples`` in release 1.1's bench fills the queue with seven resends
+       behind a stopped ``tun_out``, then steps the release of ``tun_out_ready`` one cycle per trial until the
+       queue would pop its head in the cycle that the next resend replaces it. It checks at the ports and in
+       ``PM_STATUS`` that the resend leaves last, that the replaced number never appears on ``tun_out``, and that
+       H2T is released within one time-out. The bench's other runs are unchanged.
+     - On the changed RTL the case reaches the cycle in its first trial and passes. ``make
+       eco_hold_bad_input`` applies ``tests/cases/wake_hold_removed.patch`` (``queue_pop`` without
+       ``!head_replaced``) and fails with "wake request 27, the target resend, never left tun_out, and 26, the
+       number that it replaced at the queue head, did", the queue popping 26 at edge 8226 while 27 replaced it.
+       ``make eco_function`` keeps release 1.1's figures (bench 17 of 17 items, lines 99.38%, branches 99.75%,
+       mutants 29 of 30 and 20 of 20).
+
+Review of the spare plan
+------------------------
+
+The spare plan of release 1.2 (specification, section Spare cells) was reviewed against the requirements and
+the specification before the ECO was run. The reviewer worked a fix with two flops and a multiplexer by the PM
+engine, a floating spare input, the scan and four-state checks, equivalence and the frozen check, and the power
+figures through the plan, and recomputed its counts, area, tile size and utilization. The counts, area and
+utilization held. The findings below were fixed in the plan and the scripts before the release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 27 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - S1
+     - The plan gave every tie a fan-out of 16 pins or fewer, but a control group's high tie drove 21 pins
+       (NAND2 6, OAI21 6, NOR2 4, AOI21 3, XNOR2 2).
+     - medium
+     - The AOI21 moves to the low tie. In a control group the high tie drives 18 pins and the low tie 19, and
+       the plan says so.
+     - ``make spare_reach`` lists every spare pin on a driven net, and sign-off's electrical check times the tie
+       nets (run 20, 13 of 13 items).
+   * - S2
+     - Clearing dont_touch on a spare alone does not free it for a later fix. Moving its input off a tie net
+       stops with ODB-0372, since the tie net carries the flag too.
+     - medium
+     - The plan and the release notes tell a fix to clear the flag on the tie nets that it edits. The ECO stage
+       clears both flags around the reconnection with which it marks a net for routing.
+     - Release 1.2's ECO stage, which reconnects every tie net (runs 19 and 20).
+   * - S3
+     - The plan built an enable as D = enable·data + enable'·QN with the AO22. Since SDFHx1 has only QN, a
+       flop so built toggles while its enable is low instead of holding.
+     - medium
+     - The plan gives forms that feed back the true state through the inverting gates, for an active-high and
+       an active-low reset, and two such flops and a multiplexer fit one control group.
+     - Not run. A rehearsal fix on a copy of the release 1.2 database would show it by equivalence.
+   * - S4
+     - A spare flop sits on the nearest leaf, not on the leaf of the register that launches a later fix's D
+       path. With the spare's leaf 20 ps later at FF, a direct hop reads about -7.3 ps of hold, and the group's
+       one buffer then serves one such path only.
+     - medium
+     - Each control group holds one ``HB1xp67`` delay cell (about 21 ps at FF) beside its buffer and its
+       inverters, and the plan tells a fix to check each new D path against the spare's own arrival.
+     - The group lists of the release run (run 20). A fix's own sign-off times its paths.
+   * - S5
+     - A spare input left floating passes equivalence, which reads an undriven input as 0, so a fix that used
+       a NOR2 as an inverter and left one input open would sign off with a floating gate in silicon.
+     - medium
+     - ``make spare_reach`` fails on any input pin of the block that is not on a driven net.
+     - ``make spare_reach`` passes on release 1.2 and fails on a copy of its netlist with one spare input taken
+       off its tie (``make spare_reach_bad_input``).
+   * - S6
+     - The plan gave no frozen table. Keeping the logic and the clock tree fails on the added gates and on the
+       spare flops as new clock sinks.
+     - medium
+     - ``signoff/easterly_pme_eco2.toml`` keeps ports, pins, pin order, outline, placement, clock tree and logic
+       and excepts ``spare_*`` with its reason. Fill and decap are not counted by the check.
+     - Run 20: frozen passed 8 of 8 items, with 1,519 cells added, none removed and none moved.
+   * - S7
+     - The plan said the 1.1 patch needed about a third of what the groups hold. It needs 482 of their 1,017
+       gates, about half.
+     - low
+     - Corrected.
+     - The specification, section Spare cells.
+   * - S8
+     - The leaf rule took a leaf with 12 sinks or fewer before the spare joined it, which let a leaf reach 14
+       sinks and about 2.5 fF more load, some 2.3 ps at SS and 1.1 ps at FF on its other registers.
+     - low
+     - A spare flop takes only a leaf with 11 sinks or fewer, so that no leaf drives more than 12. The ECO stage
+       repairs any path that the added load takes under its margins.
+     - Run 20: skew outside the offsets 47.2 ps at SS and 36.5 ps at FF, against 46.0 and 35.9 ps in release
+       1.1, and the stage met its margins.
+   * - S9
+     - The scan check required D, SE and SI of every spare flop on a tie, so it would fail once a later fix
+       used a spare flop.
+     - low
+     - The check requires SE and SI on a tie and the flop off every chain, and leaves D free.
+     - ``make scan_shift`` on release 1.2, and ``make spare_scan_bad_input`` with one spare's SE on
+       ``scan_en``.

@@ -209,10 +209,10 @@ The chip's grid connects to these straps. The block's static IR-drop limit of 3%
 per rail is measured from those pins, with 5 mW for each of the eight ``fakeram7_256x256`` macros and 1 mW for each
 of the four ``fakeram7_256x32`` macros (44 mW of macro power) plus the cell power from the bench's workload run.
 The drops of the chip grid and of the block add, so the chip's grid must keep its own drop to the block's pins
-within the chip's share of the supply budget. In run 15 the block drew 117.5 mW in the bench's workload, 80.2 mW of
-it the macros' stated figures, and its worst static drop from those pins was 14.7 mV (2.09%). Both are estimates,
-since the SRAM views are typical only. Leave the chip's grid at most 0.91% of the supply, or budget less for the
-block.
+within the chip's share of the supply budget. In run 20 (release 1.2) the block drew 117.8 mW in the bench's
+workload, 80.2 mW of it the macros' stated figures, and its worst static drop from those pins was 14.7 mV (2.10%).
+Both are estimates, since the SRAM views are typical only. Leave the chip's grid at most 0.90% of the supply, or
+budget less for the block.
 
 Hand-off views
 --------------
@@ -244,9 +244,8 @@ The Makefile builds every view from the repository's own checkout and the instal
 ``make handoff`` writes every view from the final database and checks each one. The LEF and the GDS are read back
 and their pins and outline compared with the database, and the GDS is checked to leave the M7 bands empty. The pin
 order is compared with the LEF and with the pin placement script. Each Liberty abstract is read by OpenSTA in a
-small wrapper, and the worst port of each interface is compared with flat timing of the routed block. In run 15
-the abstracts were within -2.2 to +5.8 ps of flat timing at SS and -0.9 to +2.7 ps at FF, against a tolerance of
-10 ps. Each Liberty view is written in a session that loads its own corner only. The summary of the checks is in
+small wrapper, and the worst port of each interface is compared with flat timing of the routed block. In run 20
+the abstracts were within -2.1 to +5.8 ps of flat timing at SS and -0.9 to +2.6 ps at FF, against a tolerance of 10 ps. Each Liberty view is written in a session that loads its own corner only. The summary of the checks is in
 ``handoff/summary.rpt``.
 
 The SRAM macros have one typical timing model only, at 0.7 V and 25 C. Every figure that depends on macro timing
@@ -255,10 +254,14 @@ at SS or FF, in the abstract or in a report, is therefore an estimate.
 Known limitations
 -----------------
 
-Release 1.0 (run 15), the database whose views ``handoff/`` holds, signs off with SIGNOFF PASS in func and shift
-at SS, TT and FF. Its smallest margin is hold at FF, +1.0 ps on ``tun_in_data[413]``, and its worst slew is 318.7 ps
-at SS against the limit of 320 ps. The chip's flat timing can read hold inside the block a few ps worse than the
-block alone, so time ``tun_in_data`` and ``host_in_data`` hold at FF flat before you close the top.
+Release 1.2 (run 20), the database whose views ``handoff/`` holds, signs off with SIGNOFF PASS in func and shift
+at SS, TT and FF. Its smallest margins are setup at SS, +5.2 ps, and hold at FF, +8.8 ps on the input ports of the
+stores. The chip's flat timing can read hold inside the block a few ps worse than the block alone, so time
+``tun_in_data`` and ``host_in_data`` hold at FF flat before you close the top.
+
+The block holds 1,373 spare cells whose names begin with ``spare_``, with every input tied and every output open.
+They are in the netlist, the GDS and the power figures, and a later metal-only fix of the block changes only its
+metal and via layers (the release notes, section Metal-only fixes on the spares).
 
 * The PM engine's limits are in the specification, section Known limitations of the PM engine. Do not assert
   ``core_rst_n`` alone while a PM grant may be in force.

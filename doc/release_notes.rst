@@ -1,6 +1,218 @@
 Easterly-PME release notes
 ==========================
 
+Release 1.2
+-----------
+
+Release 1.2 adds 78 groups of spare cells to release 1.1's final database, so that the next functional fix can be
+made by wiring them and keep the base layers. The function is release 1.1's, the RTL and bench are release 1.1's
+with one more directed case, and no release cell moves. The specification, section Spare cells, gives the plan:
+the kinds and their derivation, the grid, the tie-off, the spare flops' clock and the names.
+
+The ECO stage places the groups in free rows of a copy of release 1.1's final database, taking fill and decap
+out and putting them back around the spares. It routes the ties, the spare flops' leaf nets and its own repairs,
+and extracts and times the block in rounds until its margins are met. ``signoff/easterly_pme_eco2.toml`` signs
+it off against release 1.1's final database with a ``[frozen]`` table and the ECO's own targets.
+
+Verdict
+~~~~~~~
+
+Release 1.2 is signed off on its own configuration, ``signoff/easterly_pme_eco2.toml``, in run 20, one ``make
+signoff`` at commit 13ade7c from an empty build folder::
+
+    SIGNOFF PASS easterly_pme_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Run 20 was the configuration's first run, so it wrote its 17 figures to ``runs/signoff.csv`` with ``--record``,
+and the record check had nothing to compare. Later runs of the configuration are held to them.
+Every project check passed on the release 1.2 database, and the ECO stage ended within both of its margins. The
+run record is ``runs/20_release_1_2.rst``, and the trial of the stage before it is ``runs/19_spare_cells.rst``.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Limit
+     - Run 18 (1.1)
+     - Run 20 (1.2)
+   * - Setup slack at SS, func / shift
+     - 0
+     - +5.3 / +2,109.1 ps
+     - +5.2 / +2,109.1 ps
+   * - Hold slack at SS / FF, func
+     - 0
+     - +13.5 / +3.9 ps
+     - +16.1 / +8.8 ps
+   * - Hold slack at SS / FF, shift
+     - 0
+     - +13.5 / +4.0 ps
+     - +15.8 / +8.8 ps
+   * - core_clk insertion at SS / FF
+     - 350 ps
+     - 329.7 / 227.5 ps
+     - 331.4 / 228.5 ps
+   * - Skew outside offsets at SS / FF
+     - 80 ps
+     - 46.0 / 35.9 ps
+     - 47.2 / 36.5 ps
+   * - Hold-buffer share
+     - 10%
+     - 3.79%
+     - 3.85%
+   * - SLVT share
+     - 35%
+     - 12.76%
+     - 12.52%
+   * - Placed cells
+     - none
+     - 78,830
+     - 80,349
+   * - Utilization with macros
+     - 48% to 52%
+     - 50.0%
+     - 50.2%
+   * - DRC markers
+     - 0
+     - 0
+     - 0
+   * - Static IR drop
+     - 3%
+     - 2.09%, an estimate
+     - 2.10%, an estimate
+   * - Power, of which leakage and clock
+     - none
+     - 117.5, 1.85 and 13.76 mW, an estimate
+     - 117.8, 1.85 and 13.86 mW, an estimate
+
+The spares add about 0.5 uW of leakage, and their 139 flops on the clock leaves about 0.1 mW of clock power in the
+bench's workload. The worst static drop rises from 2.094% to 2.098%.
+
+The spares by kind, over all 78 groups:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Count
+   * - Inverter
+     - ``INVx1`` (R)
+     - 278
+   * - NAND2
+     - ``NAND2x1`` (R)
+     - 200
+   * - NOR2
+     - ``NOR2x1`` (R)
+     - 139
+   * - OAI21
+     - ``OAI21x1`` (R)
+     - 122
+   * - AOI21
+     - ``AOI21x1`` (R)
+     - 61
+   * - XNOR2
+     - ``XNOR2x2`` (R)
+     - 61
+   * - Buffer
+     - ``BUFx2`` (R)
+     - 78
+   * - AO22
+     - ``AO22x1`` (R)
+     - 78
+   * - Delay
+     - ``HB1xp67`` (R)
+     - 61
+   * - Flop
+     - ``SDFHx1`` (L)
+     - 139
+   * - Tie high and tie low
+     - ``TIEHIx1``, ``TIELOx1`` (L)
+     - 78 and 78
+
+The 1,373 spares take 149.9 um2, 1.18% of the standard-cell area. ``make spare_reach`` lists for each control
+unit the spares of each kind within 20 um of its cells, beside the kinds that release 1.1's netlist patch used,
+and the run record gives that table.
+
+The ECO's own targets follow from the plan and from the trial of the stage (runs/19_spare_cells.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO figure
+     - Target
+     - Run 20
+   * - Cells added
+     - at most 1,650
+     - 1,519, of which 1,373 spares and 146 hold pads
+   * - Cells removed
+     - 0
+     - 0
+   * - Cells moved
+     - 0
+     - 0
+   * - Nets rerouted
+     - at most 1,400
+     - 879
+   * - Stage's margins at its exit, setup 5 ps and hold 8 ps
+     - both met
+     - +5.2 and +8.9 ps (sign-off +5.2 and +8.8 ps)
+
+Release 1.0's database and release 1.1's ECO database rebuild bit for bit. The repair, clock, global-route, route
+and final databases of run 20 and its final netlist have the MD5 sums of runs 15 and 18 (final.odb
+d1f625529d5ce9d4f71ccfc10fddb65e), and release 1.1's ECO database and netlist have run 18's
+(e58af67a93be15447a88a12064228a2d and 4c311c095b8dc7d1e6b687a5ce73c586).
+
+Changes to release 1.1's files
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1's bench gains part ``head`` of ``+test=pm_counterexamples``, which aims at the cycle in which a resend
+replaces the head of the PM engine's queue and the queue must not pop it (design review, X2). The RTL hunks of
+``eco/wake_resend.patch`` are unchanged, so the ECO's synthesis and database are too. The ECO stage gained two
+switches, ``ECO_KEEP_BEST`` and ``ECO_HOLD_GUARD``, which release 1.2's stage sets and releases 1.0 and 1.1 leave
+off (design review, X1). ``make signoff_eco1`` now rebuilds and signs off release 1.1, as ``make signoff_release``
+does release 1.0, and ``make signoff`` signs off release 1.2.
+
+Metal-only fixes on the spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 is the first release on which a functional fix can keep the base layers. A fix is then made by
+wiring spares that are already placed, and no cell is added, removed, moved or resized. The specification,
+section Spare cells, gives the groups, their kinds and their tie-off.
+
+You make such a fix in these steps.
+
+1. Change the RTL by a patch in ``eco/``, synthesize the changed copy with the release's script, and find the
+   changed register cones with ``eco/netlist_patch.py``, as release 1.1 did.
+2. Map each cell of the patch onto the spare kinds. ``eco/spare_plan.py`` holds the decomposition that the plan
+   used (an AND2 is a NAND2 and an inverter, an OA21 an OAI21 and an inverter, and so on), and a 2:1 multiplexer
+   is an AO22 with an inverter on its select. Count the kinds the patch needs.
+3. Choose the spares by place. ``make spare_reach`` lists, for each control unit, the spares of each kind within
+   20 um of its cells. Take them from the groups nearest the changed registers, and keep each new net short,
+   since the fix cannot add a buffer that the groups do not hold.
+4. Write the edit script. It clears dont_touch on the spares that it uses, disconnects their inputs from the tie
+   nets, and connects them to the patch's nets. A spare flop keeps its clock pin on its leaf and takes its D and
+   QN only. The script creates, removes and places no cell, and it leaves fill and decap where they are.
+5. Route only the changed nets, extract and time the block in the ECO stage with its repairs off, since a
+   repair sizes or adds cells. Every new D path must meet hold at FF with the 8 ps margin against the spare flop's
+   own clock arrival, and a short one takes spare buffers or inverter pairs as delay.
+6. Sign the fix off on a configuration of its own whose ``[frozen]`` table starts from release 1.2's final
+   database and keeps the base layers::
+
+       [frozen]
+       start = "build/spares/final.odb"
+       keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+
+   Its ``files.synth`` is the changed RTL's synthesis, so that equiv shows the new function, and its goals hold
+   cells added, removed, moved and resized at 0. The GDS of the cell rows then equals release 1.2's, and only the
+   metal and via layers change.
+
+A fix of more than a few tens of gates in one unit, or one that needs a flop on apb_clk, on ref_clk or behind a
+clock gate, does not fit the groups. Such a fix is an all-layer ECO in the form of release 1.1's.
+
+
 Release 1.1
 -----------
 

@@ -1,7 +1,7 @@
 Runs
 ====
 
-The RTL is frozen at commit c309aba, after the PM request numbers and the rtl-check fixes. Release 1.0 is run 15, one ``make signoff`` from an empty build folder, whose database equals run 14's, the first to sign off. Release 1.1 is run 18, one ``make signoff`` from an empty build folder whose databases equal run 17's: the wake resend change made as an ECO on release 1.0's rebuilt database, with its RTL change as a patch. Each row is one run of the flow or of the sign-off command that decided something. The record named in the last
+The RTL is frozen at commit c309aba, after the PM request numbers and the rtl-check fixes. Release 1.0 is run 15, one ``make signoff`` from an empty build folder, whose database equals run 14's, the first to sign off. Release 1.1 is run 18, one ``make signoff`` from an empty build folder whose databases equal run 17's: the wake resend change made as an ECO on release 1.0's rebuilt database, with its RTL change as a patch. Release 1.2 is run 20, one ``make signoff`` from an empty build folder that rebuilt both and added the spare cells as an ECO on release 1.1's database. Each row is one run of the flow or of the sign-off command that decided something. The record named in the last
 column has the tool's lines, the diagnosis and the fix that followed. Slack is at the SS corner in func, with
 scan flops, clock gates, 5% OCV, the 10% SRAM derate and 30 ps of uncertainty, on placement parasitics with
 ideal clocks, unless the row names other parasitics. Figures that rest on the typical-only fakeram view are estimates.
@@ -229,3 +229,14 @@ ideal clocks, unless the row names other parasitics. Figures that rest on the ty
      - 80,349 placed
      - 50.2%
      - :doc:`19_spare_cells`
+   * - 20
+     - commit c309aba with ``eco/wake_resend.patch``, one ``make signoff SIGNOFF_RECORD=--record`` at commit 13ade7c from an empty build folder (release 1.2)
+     - releases 1.0 and 1.1 rebuilt, spares' ECO stage, full sign-off of release 1.2's configuration, project checks and hand-off views, SIGNOFF PASS
+     - +5.2 (extracted)
+     - 0
+     - +8.8 (FF, extracted)
+     - 0
+     - 0
+     - 80,349 placed
+     - 50.2%
+     - :doc:`20_release_1_2`

@@ -33,3 +33,20 @@ easterly_pme_eco1,setup_slack_ns,0.005314
 easterly_pme_eco1,synth_cells,63199
 easterly_pme_eco1,timed_endpoints,79031
 easterly_pme_eco1,wire_length_um,919587
+easterly_pme_eco2,bench_h2t_beats_per_kcycle,1000
+easterly_pme_eco2,bench_h2t_drain_cycles,519
+easterly_pme_eco2,bench_pass_latency_cycles,7
+easterly_pme_eco2,bench_t2h_beats_per_kcycle,1000
+easterly_pme_eco2,cell_area_um2,12918.5
+easterly_pme_eco2,core_area_um2,73688.5
+easterly_pme_eco2,die_area_um2,76086.6
+easterly_pme_eco2,excepted_endpoints,1664
+easterly_pme_eco2,exceptions,22
+easterly_pme_eco2,hold_slack_ns,0.0088
+easterly_pme_eco2,max_delays_ns,15.941
+easterly_pme_eco2,period_ns,0.941
+easterly_pme_eco2,power_mw,117.763
+easterly_pme_eco2,setup_slack_ns,0.005175
+easterly_pme_eco2,synth_cells,63199
+easterly_pme_eco2,timed_endpoints,79031
+easterly_pme_eco2,wire_length_um,921582

@@ -8,57 +8,88 @@ the remote device. It is built for ASAP7 at 1.0625 GHz as one flat level, `easte
 
 ![Routed layout](runs/images/final.png)
 
-The picture shows the routed block of release 1.1, drawn by `make eco_images` from run 17's ECO database, which
-equals run 18's: the H2T store's macros along
-the north edge, the T2H store's along the south edge, the cells coloured by unit, the clock tree, the M7 bands kept
-free for the chip's routes, and the 274 cells of the ECO as bright green dots where the stage placed them. Its worst
-paths are excerpted in `runs/images/final_paths.txt`.
+The picture shows the routed block of release 1.2, drawn by `make spare_images` from run 19's final database,
+which equals run 20's: the H2T store's macros along the north edge, the T2H store's along the south edge, the
+cells coloured by unit, the clock tree, the M7 bands kept free for the chip's routes, and the 1,373 spare cells as
+bright green dots in their 78 groups. Its worst paths are excerpted in `runs/images/final_paths.txt`.
 
 ## State of the design
 
-Release 1.1 is run 18: one `make signoff` at commit 9fba567 from an empty build folder. It rebuilt release 1.0's
-database bit for bit, made the wake resend change on it as an ECO, and signed off the ECO database. The change is
-a patch to the frozen RTL and bench (`eco/wake_resend.patch`), and the ECO stage builds its logic into a copy of
-release 1.0's final database without moving a release cell. Run 17, the first run of the ECO's configuration,
-recorded its figures, and every database of run 18 equals run 17's, the ECO's too. Every figure in this file is
-run 18's unless it names another run. The record is `runs/18_release_1_1.rst`, run 17's record
-(`runs/17_release_1_1.rst`) has the ECO stage's rounds in full, and the reports of the ECO database are in
-`runs/release_1_1/`.
+Release 1.2 is run 20: one `make signoff` at commit 13ade7c from an empty build folder. It rebuilt release 1.0's
+database and release 1.1's ECO database bit for bit, added 78 groups of spare cells to release 1.1's final
+database as an ECO, and signed off the result on its own configuration, `signoff/easterly_pme_eco2.toml`. Every
+figure in this file is run 20's unless it names another run. The record is `runs/20_release_1_2.rst`, the trial of
+the stage before it is `runs/19_spare_cells.rst`, and the reports of the release 1.2 database are in
+`runs/release_1_2/`.
 
-The verdict of run 18 on `signoff/easterly_pme_eco1.toml` is **SIGNOFF PASS** in func and shift at SS, TT and FF:
-30 checks passed, the record check among them with all 17 figures at run 17's values, and 4 had nothing to judge
-(antenna, rebuilt, levels, faults). Every project check passed on the ECO database: the scan shift through all 18
-chains, the four-state check, the floorplan and scan targets, the skew schedule, the cell shares, the paths that
-the ECO left alone and the hand-off views with their bad inputs. One own target is missed: the ECO stage ends
-with hold at FF under its 8 ps margin (`signoff/pending`, row `eco_hold_margin`).
+The verdict of run 20 on `signoff/easterly_pme_eco2.toml` is **SIGNOFF PASS** in func and shift at SS, TT and FF:
+29 checks passed and 5 had nothing to judge (antenna, rebuilt, levels, faults, and record, since this first run
+of the configuration wrote its 17 figures to `runs/signoff.csv`). Every project check passed on the release 1.2
+database: the scan shift through all 18 chains, the four-state check, the floorplan and scan targets, the skew
+schedule, the cell shares, the paths that the ECO left alone, the spares' reach and the bad inputs of the spare
+rules, and the hand-off views with their bad inputs. The ECO stage ended within both of its margins.
 
-| Target | Limit | Release 1.0 (run 15) | Release 1.1 (run 18) |
+| Target | Limit | Release 1.1 (run 18) | Release 1.2 (run 20) |
 |---|---|---|---|
-| Setup slack at SS, func | 0 | +2.5 ps (TT +95.4, FF +137.7), TNS 0; shift +2,109.1 ps | +5.3 ps (TT +94.9, FF +137.5), TNS 0; shift +2,109.1 ps |
-| Hold slack at SS / TT / FF, func and shift | 0 | func +13.4 / +8.9 / +1.0 ps, shift +13.0 / +8.8 / +1.1 ps, TNS 0 | func +13.5 / +11.9 / +3.9 ps, shift +13.5 / +11.9 / +4.0 ps, TNS 0 |
+| Setup slack at SS, func | 0 | +5.3 ps (TT +94.9, FF +137.5), TNS 0; shift +2,109.1 ps | +5.2 ps (TT +95.2, FF +137.3), TNS 0; shift +2,109.1 ps |
+| Hold slack at SS / TT / FF, func and shift | 0 | func +13.5 / +11.9 / +3.9 ps, shift +13.5 / +11.9 / +4.0 ps, TNS 0 | func +16.1 / +14.5 / +8.8 ps, shift +15.8 / +14.5 / +8.8 ps, TNS 0 |
 | Uncertainty, setup and hold | 30 ps and 8 ps | applied in every mode | applied in every mode |
 | H2T and T2H throughput while draining | 1000 beats per 1000 cycles | 1000 and 1000 | 1000 and 1000 |
 | Last beat of a full store after the wake acknowledge | at most 520 cycles | 519 | 519 |
 | Pass-through latency | at most 8 cycles | 7 | 7 |
-| core_clk insertion delay | at most 350 ps | 326.9 ps at SS, 225.2 ps at FF | 329.7 ps at SS, 227.5 ps at FF |
-| Skew outside scheduled offsets | at most 80 ps | 46.0 ps at SS, 35.9 ps at FF; sign-off's clock skew 41.1 ps | 46.0 ps at SS, 35.9 ps at FF; sign-off's clock skew 41.1 ps |
-| Macro offset against plan (-35 ps SS, -20 ps FF) | within 20 ps | -31.7 ps at SS and -18.5 ps at FF | -31.7 ps at SS and -18.5 ps at FF |
-| Port registers about their mean | 30 ps | 18.2 ps host, 19.7 ps tunnel at SS; sign-off's port skew 19.8 ps | 18.2 ps host, 19.8 ps tunnel at SS; sign-off's port skew 19.8 ps |
-| Hold-buffer share | at most 10% of cell area | 3.78% (481.7 of 12,748.1 um2) | 3.79% (482.7 of 12,753.7 um2) |
-| SLVT share | at most 35% of cells | 12.74% (10,036 of 78,772) | 12.76% (10,058 of 78,830) |
-| Utilization with macros | 48% to 52% at the end | 50.0% | 50.0% |
+| core_clk insertion delay | at most 350 ps | 329.7 ps at SS, 227.5 ps at FF | 331.4 ps at SS, 228.5 ps at FF |
+| Skew outside scheduled offsets | at most 80 ps | 46.0 ps at SS, 35.9 ps at FF; sign-off's clock skew 41.1 ps | 47.2 ps at SS, 36.5 ps at FF; sign-off's clock skew 42.4 ps |
+| Macro offset against plan (-35 ps SS, -20 ps FF) | within 20 ps | -31.7 ps at SS and -18.5 ps at FF | -31.9 ps at SS and -18.6 ps at FF |
+| Port registers about their mean | 30 ps | 18.2 ps host, 19.8 ps tunnel at SS; sign-off's port skew 19.8 ps | 18.4 ps host, 20.0 ps tunnel at SS; sign-off's port skew 19.6 ps |
+| Hold-buffer share | at most 10% of cell area | 3.79% (482.7 of 12,753.7 um2) | 3.85% (497.6 of 12,918.5 um2) |
+| SLVT share | at most 35% of cells | 12.76% (10,058 of 78,830) | 12.52% (10,058 of 80,349) |
+| Utilization with macros | 48% to 52% at the end | 50.0% | 50.2% |
 | Die | 77,500 um2 goal | 233.28 x 326.16 um (76,087 um2) | the same outline |
-| Static IR drop per rail | at most 3% | 2.09% (14.7 mV), an estimate | 2.09% (14.7 mV), an estimate |
+| Static IR drop per rail | at most 3% | 2.09% (14.7 mV), an estimate | 2.10% (14.7 mV), an estimate |
 | DRC markers | 0 | 0 | 0 |
-| Standard cells | about 67,000 in the corrected specification | 78,772 placed | 78,830 placed |
-| Scan chains | 16 on core_clk, one each on apb_clk and ref_clk | 18 chains of 17,070 flops shift and trace | 18 chains of 17,078 flops shift as listed on the ECO's final netlist |
+| Standard cells | about 67,000 in the corrected specification | 78,830 placed | 80,349 placed, 1,373 of them spares |
+| Scan chains | 16 on core_clk, one each on apb_clk and ref_clk | 18 chains of 17,078 flops shift as listed | the same 18 chains shift as listed, the 139 spare flops off them |
 | Coverage, lines and branches | 90% | 99.4% and 99.8% | 99.4% and 99.8% |
-| Mutants caught | 85% of all, 70% in control | 29 of 30 and 19 of 20 | 29 of 30 and 20 of 20 |
-| rtl and equiv checks | every register equal | equal (6 of 6 items) | rtl 6 of 6 items and equiv 6 of 6, against the changed RTL |
-| Power in the bench's workload | none | 117.5 mW, an estimate | 117.5 mW, an estimate |
+| Mutants caught | 85% of all, 70% in control | 29 of 30 and 20 of 20 | 29 of 30 and 20 of 20 |
+| rtl and equiv checks | every register equal | rtl 6 of 6 items and equiv 6 of 6, against the changed RTL | rtl 6 of 6 and equiv 6 of 6 against release 1.1's changed RTL, with the spares unloaded |
+| Power in the bench's workload | none | 117.5 mW, an estimate | 117.8 mW, an estimate |
 
 Power and IR drop rest on the macros' stated figures and typical-only SRAM views, so they are estimates. Every
 figure that depends on macro timing at SS or FF rests on the typical-only SRAM views.
+
+## Release 1.2
+
+Releases 1.0 and 1.1 hold no spare cells, so every functional change to them is an all-layer ECO. Release 1.2
+places 1,373 spares in 78 groups on a grid over the core: 61 control groups of 20 cells by the control units and
+17 datapath groups of 9 cells over the 512-bit registers. Each control group holds three NAND2, two NOR2, four
+inverters, a buffer, an AOI21, two OAI21, an AO22, an XNOR2, a delay cell, two `SDFHx1` flops and a tie of each
+kind. Every input is tied and every output open, no spare flop is on a scan chain, and each spare flop's clock pin
+is on the nearest core_clk leaf net. The specification, section Spare cells, derives the kinds from release 1.1's
+netlist patch and the grid from the control units' places, and the release notes say how a metal-only fix is made
+on them.
+
+| Spare figure | Plan | Run 20 |
+|---|---|---|
+| Spare cells | about 1% to 2% of the placed cells | 1,373, 1.74% of release 1.1's 78,830 |
+| Spare cell area | none | 149.9 um2, 1.18% of the standard-cell area |
+| Control cells within 20 um of a group | every cell | every cell of the eight units, the farthest 16.6 um from a spare |
+| Utilization with macros | 48% to 52% | 50.17% with the spares in the plan, 50.2% on the final database |
+| Spare flops on scan chains | none | none, 139 spare flops with SE and SI tied |
+| Spare inputs on a driven net | every input | every input |
+
+| ECO target | Target | Run 20 |
+|---|---|---|
+| Cells added | at most 1,650 | 1,519 (1,373 spares, 146 hold pads) |
+| Cells removed | 0 | 0 |
+| Cells moved | 0 | 0 |
+| Nets rerouted | at most 1,400 | 879 |
+| Cells resized | no target | 0 |
+| Stage's margins at its exit, setup 5 ps and hold 8 ps | both met | setup +5.2 ps and hold at FF +8.9 ps, both met (sign-off +5.2 and +8.8 ps) |
+
+Release 1.0's and release 1.1's databases rebuild unchanged. The repair, clock, global-route, route and final
+databases of run 20 and its final netlist have the MD5 sums of runs 15 and 18 (final.odb
+d1f625529d5ce9d4f71ccfc10fddb65e), and release 1.1's ECO database and netlist have run 18's
+(e58af67a93be15447a88a12064228a2d and 4c311c095b8dc7d1e6b687a5ce73c586). The rest are in `runs/20_release_1_2.rst`.
 
 ## Release 1.1
 
@@ -100,7 +131,7 @@ The RTL was frozen at commit e32ff91 and changed once since, for reasons from fa
 PM engine numbers its requests in byte 13 and acts only on the answer to its latest request, holds T2H for 64
 cycles after a core reset and whenever the link does not report L0 outside a grant, and leaves one duty to the
 tunnel engine. The handshakes share one synchronizer per pair of domains, and the PM engine's header registers are
-kept apart and reset. The freeze stands at commit c309aba, and runs 11 to 18 are built from it. Release 1.1 changes
+kept apart and reset. The freeze stands at commit c309aba, and runs 11 to 20 are built from it. Release 1.1 changes
 the RTL and the bench only through `eco/wake_resend.patch`, which make applies to a copy in `build/eco/source`.
 The bench's twelve tests each run in a fork of their own since commit 204180b, which changes no line that any run
 prints.
@@ -117,10 +148,15 @@ You need the installed `signoff` command, which is the project's sign-off, and O
 |---|---|
 | `make test` | The CI test: `signoff run --only lock,design,bench,coverage,mutants` on release 1.0 and on the ECO's changed RTL and bench, beside the flow through placement, `signoff run --early` on the placed database and the floorplan and scan target check |
 | `make synth` ... `make eco`, `make gds` | One flow stage each of release 1.0, saving a database in `build/flow/` (synth, floorplan, place, repair, clock, post_clock, scan_hold, global_route, route, eco) |
-| `make signoff` | Rebuilds release 1.0 to GDS, makes the release 1.1 ECO on its final database (`make eco1`), then runs the full sign-off command on the ECO's configuration with the project's own checks on the ECO database beside it, three at a time: scan shift through every chain, the four-state check, the floorplan and scan targets, the skew schedule, the cell shares and the paths that the ECO left alone. The hand-off views of the ECO database and their checks follow, since they read sign-off's parasitics. Every check runs, and the target fails if any fails |
+| `make signoff` | Rebuilds release 1.0 to GDS, makes the release 1.1 ECO on its final database (`make eco1`) and the release 1.2 spares on that (`make eco2`), then runs the full sign-off command on release 1.2's configuration with the project's own checks on its database beside it, three at a time: scan shift through every chain, the four-state check, the floorplan and scan targets, the skew schedule, the cell shares, the paths that the ECO left alone, the spares' reach and the bad inputs of the spare rules. The hand-off views of the release 1.2 database and their checks follow, since they read sign-off's parasitics. Every check runs, and the target fails if any fails |
+| `make signoff_eco1` | Rebuilds release 1.1 and signs off its ECO database with its own configuration, checks and hand-off views |
 | `make signoff_release` | Rebuilds release 1.0 to GDS and signs it off with its own configuration, checks and hand-off views |
 | `make eco_source`, `make eco_synth`, `make eco_patch`, `make eco1` | The ECO's steps in `build/eco/`: the patched copy of the RTL and bench, its synthesis, the netlist patch against release 1.0, and the ECO stage with its GDS and netlist |
 | `make eco_function`, `make eco_checks`, `make eco_except` | The function checks of the changed RTL and bench, the project's checks on the ECO database, and the list of cells that the ECO removes, for the frozen check |
+| `make eco_hold_bad_input` | Runs the bench's head case on release 1.1's RTL with the hold of a replaced queue head removed, and passes only when the case fails |
+| `make spare_plan`, `make eco2` | Release 1.2's steps in `build/spares/`: the spare groups planned on release 1.1's layout, and the ECO stage that places, ties and routes them, with its GDS and netlist |
+| `make spare_checks`, `make spare_reach` | The project's checks on the release 1.2 database, and the spares of each kind within 20 um of each control unit with every input pin on a driven net |
+| `make spare_reach_bad_input`, `make spare_scan_bad_input`, `make spare_floorplan_bad_input` | The reach, scan shift and floorplan checks failing on a cut reach, a floating spare input and a spare flop on `scan_en` |
 | `make eco_inputs` | The ECO stage's marker and guide readers on good and bad inputs |
 | `make scan_shift` | Writes the final netlist and shifts a pattern through each of the 18 chains in Verilator |
 | `make xcheck` | Four-state Icarus simulation of the final netlist: no control output is unknown after reset |
@@ -129,12 +165,13 @@ You need the installed `signoff` command, which is the project's sign-off, and O
 | `make check_floorplan`, `make check_final` | The floorplan and scan targets on the placed or the final database |
 | `make report_bad_inputs` | Shows the skew-schedule, cell-share and untouched-path checks failing on bad inputs |
 | `make handoff` | Writes the hand-off views from the final database (GDS, netlist, LEF with the M7 bands open, Liberty at SS and FF, SPEF, the SDC of each mode, the pin order) and checks each against the database or flat timing, with a bad input for each check |
-| `make images` | Draws the routed block and writes an excerpt of its worst paths |
+| `make images`, `make spare_images` | Draws the routed block and writes an excerpt of its worst paths, of release 1.0 or with release 1.2's spares marked |
 | `make prove` | Proves the read engine's written-before-resolved implication and its two surviving mutants equivalent, in SymbiYosys |
 | `make model` | Runs the two Murphi models, the PM messages and the store pipeline, in about three minutes |
 
-CI runs `.ci/run`, which installs its packages and calls `make test`. A clean clone of commit 5493bd8 passed it in
-6 min 12 s from an empty HOME (`runs/18_release_1_1.rst`).
+CI runs `.ci/run`, which installs its packages and calls `make test`. A clean clone of commit a4cc0dc, whose code
+is release 1.2's, passed it in 8 min 24 s from an empty HOME with run 20's detailed route beside it
+(`runs/20_release_1_2.rst`).
 
 ## Layout of the repository
 
@@ -143,13 +180,13 @@ CI runs `.ci/run`, which installs its packages and calls `make test`. A clean cl
 | `rtl/` | SystemVerilog, one module per file; the top is `rtl/easterly_pme.sv` |
 | `tb/` | The self-checking testbench, its reference model and the models of the link controller and far end |
 | `tests/` | The scan shift and four-state benches, the ECO input test, and the bad inputs of the project's own checks (`tests/cases/`) |
-| `eco/` | Release 1.1's change to the RTL and bench as a patch, the netlist comparison, the ECO stage's edit script and its make rules |
+| `eco/` | Release 1.1's change to the RTL and bench as a patch, the netlist comparison and its edit script, release 1.2's spare plan and edit script, and the make rules of both |
 | `model/` | Murphi models of the PM message protocol and the store pipeline |
 | `constraints/` | SDC for the modes func and shift |
 | `flow/` | The Tcl flow library, the skew-schedule plan and the make fragments |
 | `scripts/` | The floorplan, scan, skew-schedule, cell-share, untouched-path, hand-off and four-state checks |
-| `signoff/` | The sign-off configurations of both releases, the locked limits, the coverage exclusions, the ECO's removed cells and the pending list |
-| `handoff/` | The small hand-off views of release 1.1 (run 18), with their checks' summary |
+| `signoff/` | The sign-off configurations of the three releases, the locked limits, the coverage exclusions, release 1.1's removed cells and the pending list |
+| `handoff/` | The small hand-off views of release 1.2 (run 20), with their checks' summary |
 | `doc/` | Specification, interface, design review, integration notes and release notes |
 | `runs/` | The table of runs, a record of each run that decided something, the release reports and `signoff.csv` |
 
@@ -168,7 +205,20 @@ CI runs `.ci/run`, which installs its packages and calls `make test`. A clean cl
 - Release 1.1's ECO stage ends with hold at FF +3.6 ps in runs 17 and 18, under its margin of 8 ps
   (`signoff/pending`). Round 1 reached +7.8 ps, round 2's reroute of a neighbour cost the path into
   `u_t2h_store.ingress.port_data[364]` 6.1 ps, and the stage stopped on the larger shortfall and kept the last round's
-  database rather than the best.
+  database rather than the best. Release 1.2's stage keeps its best round and repairs hold 1 ps above its margin,
+  and it ends within both margins. Release 1.1's stays as it is, so that its database rebuilds unchanged.
+- The router's moves of untouched nets remain the stage's main hazard. In run 20's first round the reroute of the
+  input net of `tun_in_data[501]` shortened it from 19.6 to 12.6 fF, and its hold at FF fell from +9.7 to -9.1 ps
+  until the next round padded it. The 1 ps guard covers small moves only, and the stage meets its margins by
+  repairing again in the next round.
+- The first detailed route of the spares stops once on a release register's D pin next to a group (DRT-1231,
+  `u_h2t_store.egress.entry[0].stored_data[451]`), and the stage's retry routes it in a second session of about
+  14 minutes. The free site beside each spare did not prevent it.
+- Each spare flop takes the nearest core_clk leaf, not the leaf of the registers that a later fix will connect to
+  it, so a fix must time each new D path against the spare's own clock arrival. The enable and reset forms that the
+  plan gives for the spare flops were derived by hand and are not yet proved on a rehearsal fix.
+- The spares serve fixes of a few tens of gates in one unit. Release 1.1's patch of 274 cells would need 482 spare
+  gates, about half of all the groups hold and far more than lie near the PM engine.
 - Release 1.0's own untouched-path report, from the check of commit 89d1c92, counts the second ECO round's padded
   port paths as left alone (up to +76.0 ps in hold). Commit 401f17a corrects the check, and its report on run 15's
   database is `runs/release/eco_untouched_all_rounds.rpt`.
@@ -181,8 +231,9 @@ CI runs `.ci/run`, which installs its packages and calls `make test`. A clean cl
 - Release 1.1 replaces a queued wake request with its resend, so the request that the engine waits for is no
   longer dropped behind a stopped `tun_out`. Two cases remain (the specification, section Known limitations of
   the PM engine): a wake request that has already left the queue goes out with its old number, and a tunnel
-  engine with several requests of its own outstanding can still fill the queue. No bench run aims at the one
-  cycle in which a replaced head is held back. Counterexample M6 rests on a duty of the tunnel engine, which the
+  engine with several requests of its own outstanding can still fill the queue. The bench's part `head` aims at
+  the cycle in which a replaced head is held back by stepping the release of `tun_out` one cycle per trial, so it
+  finds the cycle by search rather than by prediction. Counterexample M6 rests on a duty of the tunnel engine, which the
   bench's far-end model checks.
 - The bench's L0s case for a link report that leaves L0 reads the link state of the edge before the decision, as
   the specification now says. It kills mutant 109 but has no reference model of the PM engine behind it: its
