@@ -91,7 +91,8 @@ Stage times
      - 1.5
 
 The clean clone of commit a4cc0dc ran ``.ci/run`` beside the detailed route, which took 1,757 s against run 18's
-1,519 s.
+1,519 s, and passed in 504 s. A clean clone of commit a51b0cf, this record's first commit, passed ``.ci/run`` in
+468 s (7 min 48 s) from an empty HOME on an otherwise idle machine.
 
 Verdict and timing
 ------------------

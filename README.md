@@ -170,8 +170,8 @@ You need the installed `signoff` command, which is the project's sign-off, and O
 | `make model` | Runs the two Murphi models, the PM messages and the store pipeline, in about three minutes |
 
 CI runs `.ci/run`, which installs its packages and calls `make test`. A clean clone of commit a4cc0dc, whose code
-is release 1.2's, passed it in 8 min 24 s from an empty HOME with run 20's detailed route beside it
-(`runs/20_release_1_2.rst`).
+is release 1.2's, passed it in 8 min 24 s from an empty HOME with run 20's detailed route beside it, and one of commit a51b0cf, the
+record of run 20, in 7 min 48 s on an otherwise idle machine (`runs/20_release_1_2.rst`).
 
 ## Layout of the repository
 
