@@ -9,6 +9,7 @@ include tests/formal/formal.mk
 include flow/handoff.mk
 include eco/eco.mk
 include eco/spares.mk
+include eco/metal.mk
 
 .PHONY: test placement_checks function early model picture clean signoff signoff_release signoff_run \
   signoff_eco1 eco_signoff_run eco_handoff xcheck check_final
