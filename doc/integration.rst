@@ -152,7 +152,7 @@ summary. The fields, reset values and access rules are in the interface document
    * - 0x000
      - ``ID``
      - RO
-     - Block identity, 0x504D0001.
+     - Block identity, 0x504D1001 in release 1.3 and 0x504D0001 before, bits 15:12 being the metal revision.
    * - 0x004
      - ``CONTROL``
      - RW

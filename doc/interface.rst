@@ -453,8 +453,9 @@ read-only register or an unmapped address is ignored.
      - ``ID``
      - RO
      - apb
-     - 0x504D0001
-     - Constant.
+     - 0x504D1001
+     - Constant. [11:0] 0x001, [15:12] metal revision, 0 in releases 1.0 to 1.2 (ID reads 0x504D0001) and 1
+       in release 1.3, [31:16] 0x504D.
    * - 0x004
      - ``CONTROL``
      - RW
@@ -608,8 +609,14 @@ is free.
        to L0 on the answer to that request without waiting for another time-out, unless a time-out fires after the
        request has left and before its answer arrives, which starts another round. Answers to the earlier requests
        are ignored. A tunnel engine that sends requests of its own, resends included, before its previous one is
-       answered can fill the queue with the answers it is owed, and a wake request of the block may then be
-       dropped until the next time-out.
+       answered can fill the queue with the answers it is owed. In releases 1.0 to 1.2 a wake request of the
+       block may then be dropped until the next time-out. From release 1.3 it is written over the newest answer
+       in the queue, so it always reaches ``tun_out``.
+   * - A block message that finds the queue full, from release 1.3
+     - An enter request or wake request of the block that finds the four entries taken, and no queued wake request
+       to replace, is written over the newest entry, which holds an answer to the tunnel engine or a stale enter
+       request. The tunnel engine gets no answer to that request of its own and must send it again after its own
+       response time-out. An answer that finds the queue full is dropped, as in every release.
    * - Answer from the far end with a byte 13 other than the number the engine waits for
      - Ignored, whatever its kind, and not counted.
    * - PM message pending while H2T is held

@@ -649,7 +649,7 @@ The engine's own messages (enter request, wake request) and its answers (wake ac
 through a queue of four entries in order, and are inserted in ``tun_out`` at a TLP boundary whether or not H2T is
 held. An own message has the queue's port first, and answers of one kind that are pending together are merged, so
 several far-end wake requests get one acknowledge, which carries the latest of their numbers. A message equal to
-the last one still queued, number included, is merged into it, and a message that finds the queue full is
+the last one still queued, number included, is merged into it, and an answer that finds the queue full is
 dropped. Neither happens with a far end that waits for each answer.
 
 The queue holds at most one wake request of the engine. A wake request sent again while an earlier one still
@@ -659,6 +659,14 @@ head of the queue in the cycle of the replacement, the queue does not pop in tha
 the earliest one cycle later and always with the new number. A wake request that has already left the queue, for
 the message register or the egress, is not replaced. It goes out with its own number, and the engine ignores the
 far end's answer to it as stale.
+
+From release 1.3 the engine's own messages always take an entry. An own message that finds the queue full, and
+does not replace a queued wake request by the rule above, is written over the newest entry, the one at the tail.
+The count, the tail and the pop are unchanged, so the queue stays full and in order. The newest entry is always an
+answer, or a stale enter request when a time-out in ENTRY sends the wake request, because the queue never holds
+two own messages of one kind. The far end then gets no answer to its latest request and recovers it by sending
+the request again after its own time-out, and the engine answers that resend once ``tun_out`` drains. A queue
+that pops in the same cycle still counts as full. Releases 1.0 to 1.2 drop such an own message instead.
 
 With a far end that sends no request of its own, a resend included, before its previous one is answered, the
 queue holds at most three entries, an enter request, a wake
@@ -766,8 +774,11 @@ The engine keeps two weaknesses.
        The engine leaves WAKING on the answer to the queued request, which follows it.
    * - A far end with several requests outstanding
      - Far-end requests with different numbers each owe an answer of their own, so a far end that sends them,
-       resends included, behind a stopped ``tun_out`` can fill the queue. A wake request that then finds no earlier one queued and
-       the queue full is dropped, and the engine recovers with the next time-out after ``tun_out`` drains.
+       resends included, behind a stopped ``tun_out`` can fill the queue. In releases 1.0 to 1.2 a wake request that
+       then finds no earlier one queued and the queue full is dropped, and the engine recovers with the next
+       time-out after ``tun_out`` drains. From release 1.3 the wake request takes the newest entry's place, the
+       engine leaves WAKING on its answer, and the far end loses the answer that it replaced and recovers it by
+       its own resend.
 
 LTR and OBFF
 ~~~~~~~~~~~~
