@@ -12,7 +12,7 @@ include eco/spares.mk
 include eco/metal.mk
 
 .PHONY: test placement_checks function early model picture clean signoff signoff_release signoff_run \
-  signoff_eco1 eco_signoff_run eco_handoff xcheck check_final
+  signoff_eco1 signoff_eco2 eco_signoff_run eco_handoff xcheck check_final
 
 # Continuous-integration test
 # The function checks of both releases run beside the flow through placement and its checks, four
@@ -36,7 +36,7 @@ model:
 	$(MAKE) -C model model
 
 clean:
-	rm -rf build/flow build/eco build/signoff build/model
+	rm -rf build/flow build/eco build/spares build/metal build/signoff build/model
 
 # Draw the layout picture of the repaired placement for the README
 picture: $(FLOW_BUILD)/repair.odb scripts/layout_boxes.tcl scripts/layout_picture.py
@@ -46,12 +46,19 @@ picture: $(FLOW_BUILD)/repair.odb scripts/layout_boxes.tcl scripts/layout_pictur
 	$(call run_picture_step,place_picture,$(IMAGES_PYTHON) scripts/layout_picture.py $(IMAGES_WORK)/place_boxes.txt \
 	  $(IMAGES_DIR)/place.png --title "easterly_pme placed")
 
-# Rebuild release 1.0 to GDS, make the release 1.1 ECO on it and the release 1.2 spares on that,
-# and sign off the spares' database
+# Rebuild release 1.0 to GDS, make the release 1.1 ECO on it, the release 1.2 spares on that and the
+# release 1.3 metal-only fix on those, and sign off the fix's database
 # Every check runs even when an earlier one fails, and the target fails if any did. The checks run
 # beside the sign-off command, and the hand-off views follow it, since they take its parasitics.
 SIGNOFF_JOBS ?= 3
-signoff: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.v eco1 eco2
+signoff: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.v eco1 eco2 eco3
+	@status=0; \
+	  $(MAKE) -j $(SIGNOFF_JOBS) -k metal_signoff_run metal_checks || status=1; \
+	  $(MAKE) metal_handoff || status=1; \
+	  exit $$status
+
+# Rebuild release 1.2 and sign off the spares' database
+signoff_eco2: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.v eco1 eco2
 	@status=0; \
 	  $(MAKE) -j $(SIGNOFF_JOBS) -k spare_signoff_run spare_checks || status=1; \
 	  $(MAKE) spare_handoff || status=1; \

@@ -14,14 +14,15 @@ cut eco_wake_257 Y own_enable_old_3
 
 # Find a full queue with the staged message not replacing a wake request
 # queue_count[2] is eco_wake_net_162, the count's two low bits both 0 is eco_wake_net_2 and staged is _42185_.
-# With the queue full no entry is written by queue_write, so an old enable is high only for a replaced wake request.
+# The replacement is taken from its own terms, the staged wake request eco_wake_net_136 with a wake request
+# queued in entries 0 to 2 (eco_wake_net_168) or in entry 3 (eco_wake_net_174). The old enables would give it
+# too, but only behind the queue's repeat compare, which left the eviction 58 ps short of setup at SS.
 gate own_full_n NAND2 PM A=eco_wake_net_162 B=eco_wake_net_2 Y=own_full_n
 gate own_full INV PM A=own_full_n Y=own_full
 gate own_staged_full_n NAND2 PM A=_42185_ B=own_full Y=own_staged_full_n
-gate own_none_01 NOR2 PM A=own_enable_old_0 B=own_enable_old_1 Y=own_none_01
-gate own_none_23 NOR2 PM A=own_enable_old_2 B=own_enable_old_3 Y=own_none_23
-gate own_any NAND2 PM A=own_none_01 B=own_none_23 Y=own_any
-gate own_evict NOR2 PM A=own_staged_full_n B=own_any Y=own_evict
+gate own_no_replace AOI21 PM A1=eco_wake_net_136 A2=eco_wake_net_168 B=eco_wake_net_174 Y=own_no_replace
+gate own_replace INV PM A=own_no_replace Y=own_replace
+gate own_evict NOR2 PM A=own_staged_full_n B=own_replace Y=own_evict
 
 # Decode the newest entry, tail minus one
 # queue_tail[1] is _42171_ and its inverse _42163_, queue_tail[0] is _42156_ and its inverse _42154_.

@@ -362,6 +362,23 @@ def reach(arguments):
     if not spares:
         raise SystemExit("spare_reach: no cell named spare_ in the database")
 
+    # Keep only the free spares, whose inputs are all on their ties and whose outputs are open
+    # A metal-only fix wires some of them, which then serve no later fix.
+    if arguments.free_only:
+        used = set()
+        for name, _, _, _ in spares:
+            if name not in instances:
+                raise SystemExit(f"spare_reach: spare {name} of the DEF is not in the netlist")
+            master, pins = instances[name]
+            for pin, net in pins.items():
+                direction = directions.get(master, {}).get(pin)
+                if direction == "OUTPUT" and net:
+                    used.add(name)
+                elif direction == "INPUT" and pin != "CLK" and not re.match(r"^spare_\w+_tie_(high|low)_net$", net or ""):
+                    used.add(name)
+        spares = [spare for spare in spares if spare[0] not in used]
+        print(f"spare_reach: {len(used)} spares wired by a fix left out, {len(spares)} free")
+
     # Find input pins without a driven net
     # A floating input of a spare would pass equivalence, which reads an undriven signal as 0.
     text = open(arguments.netlist).read()
@@ -458,6 +475,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--groups")
+    parser.add_argument("--free-only", action="store_true", help="count only the spares still on their ties")
     parser.add_argument("--patch")
     parser.add_argument("--report", required=True)
     parser.add_argument("--columns", type=int, default=9)

@@ -148,7 +148,14 @@ if {$step eq "time"} {
   lassign [electrical_violations] slew_violations capacitance_violations
   set round [read_values $data_dir/round_1.txt]
   set changed_nets [get_nets [read_names $::env(ECO_CHANGED_NETS)]]
-  set summary [figure_lines final $figures]
+  set summary {}
+  set routed_round [read_values $data_dir/round.txt]
+  set avoided [read_names $::env(ECO_AVOID)]
+  lappend summary "routed clean in round $routed_round, with [llength $avoided] spares left out after earlier rounds"
+  foreach line $avoided {
+    lappend summary "  $line"
+  }
+  lappend summary {*}[figure_lines final $figures]
 
   # Judge the new paths against the margins
   # The paths through a changed net are the fix's own and those that a new load or driver moved.

@@ -99,6 +99,8 @@ IMAGES_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 IMAGES_TITLE ?= easterly_pme routed
 IMAGES_MARK ?=
 IMAGES_MARK_LABEL ?= ECO cells
+IMAGES_USED ?=
+IMAGES_USED_LABEL ?= Used cells
 
 # Run one picture step with its log in IMAGES_WORK, and show its progress lines
 define run_picture_step
@@ -116,7 +118,8 @@ images: $(FLOW_BUILD)/final.odb flow/images.tcl scripts/layout_boxes.tcl scripts
 	$(call run_picture_step,final_boxes,env PICTURE_DATABASE=$(FLOW_BUILD)/final.odb \
 	  PICTURE_BOXES=$(IMAGES_WORK)/final_boxes.txt $(IMAGES_OPENROAD) scripts/layout_boxes.tcl)
 	$(call run_picture_step,final_picture,$(IMAGES_PYTHON) scripts/layout_picture.py $(IMAGES_WORK)/final_boxes.txt \
-	  $(IMAGES_DIR)/final.png --title "$(IMAGES_TITLE)" $(if $(IMAGES_MARK),--mark $(IMAGES_MARK) --mark-label "$(IMAGES_MARK_LABEL)"))
+	  $(IMAGES_DIR)/final.png --title "$(IMAGES_TITLE)" $(if $(IMAGES_MARK),--mark $(IMAGES_MARK) --mark-label "$(IMAGES_MARK_LABEL)") \
+	  $(if $(IMAGES_USED),--used $(IMAGES_USED) --used-label "$(IMAGES_USED_LABEL)"))
 	$(call run_picture_step,paths_slow,env IMAGES_CORNER=slow IMAGES_DATABASE=$(FLOW_BUILD)/final.odb \
 	  IMAGES_SPEF=$(IMAGES_SPEF) IMAGES_PATHS=$(IMAGES_DIR)/final_paths.txt IMAGES_WORK=$(IMAGES_WORK) \
 	  $(IMAGES_OPENROAD) flow/images.tcl)

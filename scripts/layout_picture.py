@@ -17,6 +17,8 @@ parser.add_argument("--title", default="easterly_pme", help="first line of the l
 parser.add_argument("--width", type=int, default=600, help="picture width in pixels")
 parser.add_argument("--mark", default="", help="name prefix of the cells of an ECO, drawn in a colour of their own")
 parser.add_argument("--mark-label", default="ECO cells", help="legend label of the marked cells")
+parser.add_argument("--used", default="", help="file of marked cell names, one a line, drawn larger in white")
+parser.add_argument("--used-label", default="Used cells", help="legend label of the cells in --used")
 arguments = parser.parse_args()
 
 background = (14, 17, 22)
@@ -43,7 +45,11 @@ units = [
     ("buffers", "Port, repair buffers", (165, 105, 55)),
     ("other", "Logic of no unit", (70, 72, 80)),
     ("eco", arguments.mark_label, (0, 255, 120)),
+    ("used", arguments.used_label, (255, 255, 255)),
 ]
+used_names = set()
+if arguments.used:
+    used_names = {line.strip() for line in open(arguments.used) if line.strip()}
 unit_index = {key: index for index, (key, _, _) in enumerate(units)}
 
 store_units = [
@@ -66,6 +72,8 @@ buffer_names = re.compile(r"^(input|output|wire|load_slew|rebuffer|max_length|sp
 
 def unit_of(name, master, clock_driver):
     """Unit of a cell from its name, or None for a gate that synthesis left with a flat name."""
+    if name in used_names:
+        return "used"
     if arguments.mark and name.startswith(arguments.mark):
         return "eco"
     if clock_driver or master.startswith("ICG") or clock_names.search(name):
@@ -384,6 +392,19 @@ for identifier, (name, master, clock_driver, box) in cells.items():
         marked += 1
 if arguments.mark:
     print(f"Picture: {marked} cells named {arguments.mark}* marked")
+
+# Mark the used cells five pixels wide over the other marks
+used = 0
+for identifier, (name, master, clock_driver, box) in cells.items():
+    if colour_unit[identifier] == "used":
+        x0, y0 = column(box[0]) - 1.0, row(box[3]) - 1.0
+        fill_box(x0 - 1.0, y0 - 1.0, x0 + 6.0, y0 + 6.0, background, 1.0)
+        fill_box(x0, y0, x0 + 5.0, y0 + 5.0, palette[unit_index["used"]], 1.0)
+        used += 1
+if arguments.used:
+    if used != len(used_names):
+        sys.exit(f"Picture: {len(used_names)} cells listed in {arguments.used}, {used} found")
+    print(f"Picture: {used} cells of {arguments.used} marked as used")
 
 # Write the legend
 legend_top = margin + die_height + 12

@@ -11,3 +11,33 @@ patience = 4
 synth = "build/metal/synth.v"
 odb = "build/metal/final.odb"
 gds = "build/metal/final.gds"
+
+# release 1.2's layout, changed only in the wires of the fix's nets
+# The fix wires placed spares and cuts or moves existing pins, so every cell, fill and decap stays in
+# its place and the base layers are release 1.2's. The fix's nets run on M1 to M5 with their vias,
+# and the layers above stay as they are.
+[frozen]
+start = "build/spares/final.odb"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
+
+# targets of the ECO, derived in runs/21_metal_fix.rst from the patch
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 52
