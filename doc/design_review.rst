@@ -712,3 +712,137 @@ utilization held. The findings below were fixed in the plan and the scripts befo
      - The check requires SE and SI on a tie and the flop off every chain, and leaves D free.
      - ``make scan_shift`` on release 1.2, and ``make spare_scan_bad_input`` with one spare's SE on
        ``scan_en``.
+
+Review of the own-message change
+--------------------------------
+
+Release 1.3 lets the PM engine's own messages write over the newest entry of a full message queue
+(specification, section Messages to the far end) and makes ``ID[15:12]`` the metal revision, as a metal-only fix
+on release 1.2's spares. The change and its mapping onto the spares were reviewed before the release run by a
+reviewer who had no part in them, with the requirements, the specification, the plan, the RTL patches, the fix in
+spare kinds and the mapping's report. The reviewer walked the queue cycle by cycle in a bench of the engine alone
+around behavioural models of the egress, the timer and the far end, proved the mapped fix against the changed
+RTL's synthesis with SAT miters, and timed the edited release 1.2 database with the fix's nets estimated. The
+cases of three far-end requests behind a stopped ``tun_out``, a core reset with messages queued and the wiring of
+the spares found nothing wrong. The findings below were fixed before the release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 27 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - Y1
+     - The bench expected release 1.2's ID, 0x504D0001, while the changed RTL reads 0x504D1001, so every run of
+       the changed bench failed before it reached a case.
+     - high
+     - The bench's ID value is 0x504D1001 in release 1.3's patch.
+     - ``make metal_function``: bench 17 of 17 items.
+   * - Y2
+     - The fix took "no wake request replaced" from the four old entry enables, which wait for the queue's 13-bit
+       repeat compare. On release 1.2's database with the fix's nets unwired, setup at SS into
+       ``queue[0][0]`` fell from +106.6 ps to -58.1 ps, on a path that cannot switch but that no check prunes.
+     - high
+     - The replacement is taken from its own terms, the staged wake request and a wake request queued in
+       entries 0 to 2 or in entry 3, by one AOI21 and an inverter ahead of the eviction's NOR2.
+     - The metal stage's time step on the routed and extracted database, and sign-off's timing (run 21).
+   * - Y3
+     - Nothing tested the new rule. With ``own_evict`` tied to 0 the bench still passed, since its far end kept one
+       request outstanding, and the PM message model had no eviction rule.
+     - medium
+     - Part ``outstanding`` of ``+test=pm_counterexamples`` gives the far end several requests outstanding
+       behind a stopped ``tun_out`` in three rounds, and the model gains ``FIX_OWN_PLACE`` and a far end with
+       three numbers in flight.
+     - The part fails on release 1.2's RTL with "no wake request after the release carries the latest number
+       66" and passes on release 1.3's. ``make metal_mutants`` catches ``own_evict`` stuck at 0 and four more
+       mutants of the changed lines. ``make -C model old_rule`` stops on "the wake request that the engine waits
+       for is on its way".
+   * - Y4
+     - The patch script's random patterns passed a wrong fix that holds the eviction off only when the staged
+       number is 0xA5 and entry 0 holds 0x5A.
+     - medium
+     - ``eco/metal_patch.py`` proves the wired fix equal to the changed synthesis with Yosys's SAT solver at every
+       register and port pin that the edit reaches, with registers, ports and undriven nets as free inputs, and
+       stops when the proof fails or does not end.
+     - ``make metal_patch_bad_inputs`` runs the wrong fix, which passes the patterns and fails the proof with a
+       model found.
+   * - Y5
+     - A spare input left on an undriven net, or on the tie of the wrong level, passes a proof that reads undriven
+       nets as 0, as sign-off's equivalence does.
+     - low
+     - The script applies the edit pin by pin to the layout's netlist, as the edit script will, and fails on any
+       input of an edited cell without a driven net, a tie pin on a tie of the other level, a used spare's input
+       still on a tie, or an output without a load. The fix's own text is checked for undriven nets first.
+     - ``make metal_patch_bad_inputs`` with an input of the fix on a net that nothing drives, and ``make
+       metal_reach_bad_input`` with a used spare's input left open in the final netlist.
+   * - Y6
+     - The specification said the queue stays full after an eviction, but when the queue pops in the same cycle
+       it holds three entries and the newest answer is lost all the same.
+     - low
+     - The specification says so. A later all-layer release could append the own message in a cycle that pops.
+     - Document only.
+   * - Y7
+     - The documents gave only a time-out in ENTRY as the cause of an evicted enter request, while an H2T beat
+       in ENTRY sends the wake request too, with ``tun_out`` running. They did not say that the evicted enter
+       request's number never appears, nor give the tunnel engine's duty to resend a request whose answer is
+       lost.
+     - low
+     - The specification, sections Messages to the far end and Request numbers, the interface, section PM
+       protocol, and the integration notes, section Far-end messages, say so.
+     - Document only.
+
+Review of release 1.2
+---------------------
+
+A review of release 1.2 (run 20) raised four findings. Each row names the run or test that closes it, or the
+reason it stays open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 27 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - Z1
+     - The detailed router rerouted neighbours of the nets it was given. In run 20's first round it rerouted the
+       input net of ``tun_in_data[501]`` and took 18.8 ps of hold from a path that the ECO did not touch, which
+       110 hold pads then mended. A metal-only fix can add no pad.
+     - high
+     - Release 1.3's stage routes only the changed nets, in a scratch copy of the database in which every other
+       net is special and its wire is redrawn as fixed special wires, and splices the changed nets' wires back
+       into a copy of the input (``flow/eco_route_changed.tcl``). ``scripts/check_held_wires.py`` compares every
+       net's wires with release 1.2's shape for shape.
+     - The release run's held-wire check and its untouched-path check at 1 ps (run 21 for the trial).
+   * - Z2
+     - The spares' first detailed route stopped once on DRT-1231 at the D pin of
+       ``u_h2t_store.egress.entry[0].stored_data[451]`` and needed a second routing session. The pin has the
+       same three access points with and without the spares. A wire kept since release 1.0's route ends
+       truncated on the pin at x 168.720 um, on the edge of one of the router's boxes in its third pass, and the
+       box holds none of the pin's access points. The spares only put violations into that box, which made the
+       router open it.
+     - medium
+     - Release 1.3's stage routes the changed nets alone, with no kept wire of theirs, so no truncated end of a
+       held net can be read as a contact. ``scripts/check_pin_contacts.py`` finds kept wires that end truncated
+       on a pin away from its access points (eight on release 1.2, all within 14 um of a group).
+     - The release run routes the fix's nets in one session per round (run 21 for the trial). The pin-contact
+       check fails on release 1.2's database with its eight ends and passes with them extended, on a cut-down
+       reproduction of the stop in 50 s.
+   * - Z3
+     - The spare flop's enable and reset forms (S3) are not shown on a database.
+     - medium
+     - Release 1.3's fix needs no register, so no spare flop is used and the forms stay not shown.
+     - Not run. The specification, section Spare cells, keeps them listed as not shown.
+   * - Z4
+     - Some datapath groups sit in the middle band's west and east margins among port and repair buffers only,
+       since the plan gives a datapath group to any tile with a placed cell.
+     - low
+     - No placed spare changes. Six of the 17 datapath groups (0_4, 0_6, 8_4, 8_6, 7_5 and 0_10) have no datapath
+       register within 20 um, and none has a control cell within reach. A derivative's plan gives a datapath
+       group only to a tile that holds a datapath register of a store, centred on those registers.
+     - ``eco/spare_margins.py --strict`` fails on release 1.2's groups with the six and passes on the rule's 11.

@@ -135,6 +135,13 @@ before, drop the answers it has not yet acted on (a wake acknowledge still ends 
 own unanswered request, counting an enter request as rejected. It keeps at most one request of its own
 outstanding at any time. The interface document, section PM protocol, lists the same duties.
 
+A tunnel engine that does send several requests of its own behind a stopped ``tun_out`` can fill the block's
+message queue with the answers it is owed. From release 1.3 the block's own enter request or wake request then
+takes the place of the newest queued answer, so that answer never reaches the tunnel engine. The tunnel engine
+must send such a request again after its own response time-out, with a new number, and the block answers the
+resend once ``tun_out`` drains. An answer that finds the queue full is dropped in every release, with the same
+duty.
+
 Registers
 ---------
 

@@ -398,7 +398,8 @@ the tunnel engine must number its own in the same way and copy the number of eac
      - block
      - The block's request number. It advances by one for every request, a resend after a response time-out
        included, and the first request after a core reset carries 1. A wake request sent again while the earlier
-       one is still queued in the block replaces it, so the replaced number never appears on ``tun_out``.
+       one is still queued in the block replaces it, so the replaced number never appears on ``tun_out``. From
+       release 1.3 an enter request written over by the block's wake request in a full queue never appears either.
    * - Enter accept, enter reject, wake acknowledge
      - tunnel engine
      - Byte 13 of the block's request that it answers. The block ignores an answer whose byte 13 is not the

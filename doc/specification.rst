@@ -662,11 +662,14 @@ far end's answer to it as stale.
 
 From release 1.3 the engine's own messages always take an entry. An own message that finds the queue full, and
 does not replace a queued wake request by the rule above, is written over the newest entry, the one at the tail.
-The count, the tail and the pop are unchanged, so the queue stays full and in order. The newest entry is always an
-answer, or a stale enter request when a time-out in ENTRY sends the wake request, because the queue never holds
-two own messages of one kind. The far end then gets no answer to its latest request and recovers it by sending
-the request again after its own time-out, and the engine answers that resend once ``tun_out`` drains. A queue
-that pops in the same cycle still counts as full. Releases 1.0 to 1.2 drop such an own message instead.
+The count, the tail and the pop are unchanged, so the message takes the newest entry's place in the order. The
+newest entry is an answer, or the engine's enter request when an H2T beat or a time-out in ENTRY sends the wake
+request, because the queue never holds two own messages of one kind. An enter request so written over is stale,
+since the engine has left ENTRY, and its number never appears on ``tun_out``. The far end gets no answer to the
+request whose answer is lost and recovers it by sending the request again after its own time-out, and the engine
+answers that resend once ``tun_out`` drains. A queue that pops in the same cycle still counts as full, so it
+holds three entries after that cycle and the answer is lost all the same. Releases 1.0 to 1.2 drop such an own
+message instead.
 
 With a far end that sends no request of its own, a resend included, before its previous one is answered, the
 queue holds at most three entries, an enter request, a wake
@@ -714,7 +717,8 @@ Request numbers
 Every enter request and wake request carries an 8-bit request number in byte 13, so that an answer can be told
 from an answer to an earlier request (design review, M4). The engine advances its number by one for every request
 that it sends, a wake request sent again after a response time-out included, so a resend has a new number. A
-resend that replaces a queued wake request also advances the number, and the replaced number is never sent. The
+resend that replaces a queued wake request also advances the number, and the replaced number is never sent, nor
+from release 1.3 is the number of an enter request that a wake request writes over in a full queue. The
 core reset sets the number to 0, and the wake request that the reset queues is the first request after it and
 carries 1. The number wraps from 255 to 0.
 
@@ -991,8 +995,11 @@ and missed by another.
 Protocol models
 ---------------
 
-The message protocol between the PM engine and the far end, and the store's pipeline, are model-checked in Murphi
-at the smallest sizes at which requests collide. ``make model`` runs both models outside continuous integration.
+The message protocol between the PM engine and the far end, and the store's pipeline, are model-checked in Murphi at
+the smallest sizes at which requests collide. ``make model`` runs three checks outside continuous integration. The
+PM message model runs twice, once with a far end that waits for each answer and once with a far end that keeps
+several requests outstanding. The second run is a copy of the same file that the model Makefile writes with two
+constants changed, ``FAR_REQUESTS`` 3 and ``STORE_DEPTH`` 0, so both runs check one protocol.
 
 .. list-table::
    :header-rows: 1
@@ -1003,26 +1010,39 @@ at the smallest sizes at which requests collide. ``make model`` runs both models
      - What it checks
    * - PM messages
      - Two messages in flight each way in the tunnel, a message queue of three entries in front of a
-       ``tun_out`` that can stop, one TLP per store, the controller, the far end and core reset
+       ``tun_out`` that can stop, one TLP per store, the controller, a far end with one request outstanding and
+       core reset
      - A message that a state does not expect is an error, and so is an answer at the far end with another
        number than its request's. No H2T TLP reaches a far end in L1, no T2H TLP reaches a host link that is not
        in L0, also after a core reset that lost a grant (M5), L1 is never granted with a T2H TLP on its way (C1),
        no T2H TLP waits without an exit request outside the report window (C2), one answer per request, and both
-       sides agree on the state when quiet. No message is dropped at the queue, and the request that the engine
-       waits for is always queued, in the tunnel or answered.
+       sides agree on the state when quiet. The queue never fills, and the request that the engine waits for,
+       in ENTRY and in WAKING, is always queued, in the tunnel or answered.
+   * - PM messages with several far-end requests
+     - As above, with a far end that sends its request again, with a new number, while up to three of its
+       numbers are in flight, and with no TLPs
+     - As above where no TLP is involved, except that answers may now be dropped or written over at the full
+       queue. The request that the engine waits for, in ENTRY and in WAKING, is always queued, in the tunnel or
+       answered, and a far end that has lost an answer can always take one again.
    * - Store pipeline
      - 8 beats, 4 descriptors, staging of 2, egress of 6, TLPs of 1 to 3 beats, cycle by cycle with hold, output
        ready and message insertion
      - Beats leave in order and unchanged, no beat or descriptor is overwritten before it is read, no FIFO
        overflows, no message goes inside a TLP, and a drain issues in every cycle.
 
-``make model`` runs rumur 2025.02.02 with 4 verifier threads and a limit of 300 s per verifier, and it fails on
-any error, time-out or missing "No error found" line. Both models pass, with these figures from one run on the
-shared machine.
+The far end with several requests outstanding takes an answer to any request of its current wait and ignores an
+answer to an earlier wait, which it tells apart by the number. It sends a request, first or again, only while at
+most three of its numbers are then in flight, so its numbers count modulo 3 without aliasing. Three answers then
+fill the queue, which is the case that release 1.3 changes. An own message that finds the queue full, and replaces
+no queued wake request, is written over the newest entry (``FIX_OWN_PLACE``).
+
+``make model`` runs rumur 2025.02.02 with 4 verifier threads and a limit of 300 s per verifier, and it fails on any
+error, time-out or missing "No error found" line. All three pass, with these figures from one run of ``make model``
+from an empty build folder.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 16 16 48
+   :widths: 24 14 14 48
 
    * - Model
      - States
@@ -1031,15 +1051,73 @@ shared machine.
    * - PM messages
      - 1,147,894
      - 37,587,976
-     - 182 s, about 44 s of safety checks and the rest the liveness proof, which rumur runs on one thread
+     - 191 s, about 50 s of safety checks and the rest the liveness proof, which rumur runs on one thread
+   * - PM messages with several far-end requests
+     - 1,702,891
+     - 38,080,215
+     - 216 s, about 51 s of safety checks and the rest the liveness proof
    * - Store pipeline
      - 3,949,900
      - 31,210,824
-     - 70 s
+     - 79 s
 
-The whole ``make model`` took 4 min 18 s, which leaves margins of 1.6 and 4.3 to the limit. The liveness check of
-the PM model asks that a quiet state with every request answered is reachable from every state. It shows that
-no deadlock exists, not that the quiet state is always reached under fairness.
+The whole ``make model`` took 8 min 19 s, which leaves margins of 1.6, 1.4 and 3.8 to the limit. The first PM run
+has the same state and rule counts as the model before ``FIX_OWN_PLACE`` was added, and keeps them with
+``FIX_OWN_PLACE`` false (199 s), so the new rule changes nothing for a far end that waits for each answer.
+
+The liveness checks of the PM model ask that a quiet state with every request answered is reachable from every
+state, and that from every state in which the far end has lost an answer that it waits for, a state is reachable in
+which it takes one. They show that no deadlock exists, not that these states are always reached under fairness. The
+model allows no core reset while the far end has lost an answer, because the far end then withdraws its request and
+the second check would pass without a resend. With that restriction a far end that stops sending its request again
+after a loss fails both checks (1,372,416 states, 211 s). Without the restriction the same far end passes (1,529,230
+states, 197 s).
+
+Release 1.2's rule
+~~~~~~~~~~~~~~~~~~
+
+``make -C model old_rule`` writes the model with several far-end requests and ``FIX_OWN_PLACE`` false, which is the
+queue of releases 1.0 to 1.2, and passes only when the verifier stops on the invariant "the wake request that the
+engine waits for is on its way". It fails on a pass, a time-out or any other error. In four runs the verifier
+stopped after 3,157 to 4,054 states, in less than 1 s, each time on the same trace.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 64
+
+   * - Step
+     - Rule
+     - Effect
+   * - 1
+     - Far end requests L1
+     - Its enter request A is on ``tun_in``, and the far end waits.
+   * - 2
+     - Far end sends its request again
+     - Its enter request A + 1 follows on ``tun_in``.
+   * - 3
+     - Controller requests ASPM L1
+     - ``pm_req`` rises.
+   * - 4
+     - Core cycle, ``tun_out`` stopped
+     - The engine registers ``pm_req``, takes request A and queues its enter reject. One of three entries is
+       used.
+   * - 5
+     - Core cycle, ``tun_out`` stopped, idle timer expired
+     - The engine queues its enter request and enters ENTRY, then takes request A + 1 and queues its enter reject.
+       The queue is full.
+   * - 6
+     - Core cycle, ``tun_out`` stopped, response time-out
+     - The engine answers ``pm_nak``, enters WAKING and sends a wake request. No wake request is queued and the
+       queue is full, so the request is dropped. The number that the engine waits for is neither queued, nor in
+       the tunnel, nor answered.
+
+With ``FIX_OWN_PLACE`` true the wake request of step 6 is written over the enter reject of A + 1. The far end takes
+the reject of A and ends its wait, and the engine leaves WAKING on the answer to its wake request once ``tun_out``
+drains. With the rule false the model still passes both liveness checks, since the engine recovers at its next
+time-out (1,945,411 states, 249 s, with the wake-request invariant switched off).
+
+What the models leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -1058,13 +1136,21 @@ no deadlock exists, not that the quiet state is always reached under fairness.
        bounded. So the wrap of the number after 256 time-outs behind a stopped ``tun_out`` (section Request
        numbers) is not covered. The queue has three entries, not four, and the message register and the egress are
        folded into the tunnel's two places. Merging of answers and of a message equal to the last one queued is
-       left out, since the far end's single outstanding request never leaves two equal messages pending. A far end
-       with several requests outstanding, or one that resends, is not modelled. The report window has no cycle
-       count. It ends at a free point after the controller has reported the granted state, which the controller's
-       duty to report within 64 cycles gives. The far end's own numbers have one value, because it keeps one
-       request outstanding and withdraws it at a core reset, so that a copied number can only be the right one.
-       With two values every safety check held over 2,615,736 states, but the liveness proof did not finish within
-       the limit.
+       left out, since the far end's single outstanding request never leaves two equal messages pending. The
+       report window has no cycle count. It ends at a free point after the controller has reported the granted
+       state, which the controller's duty to report within 64 cycles gives. The far end's own numbers have one
+       value, because it keeps one request outstanding and withdraws it at a core reset, so that a copied number
+       can only be the right one. With two values every safety check held over 2,615,736 states, but the liveness
+       proof did not finish within the limit.
+   * - PM messages with several far-end requests
+     - Everything that the first run leaves out, and TLPs, so the checks on TLPs (C1, C2, C3, M5) and the cancel
+       of an entry by an H2T beat are not made with this far end. With one TLP per store the safety checks had
+       not finished after 600 s and 13,970,000 states, with no error found up to then. The far end's
+       numbers count modulo 3, and at most three are in flight, so the case in which a far end keeps more
+       numbers in flight than the queue has entries is not covered. Merging of answers in the engine's collection
+       register is left out, so the model queues an answer for each far-end request and fills the queue at least
+       as fast as the RTL does. A far end in L1 that still waits for the acknowledge of an earlier wake does not
+       send it again. No core reset comes while the far end has lost an answer.
    * - Store pipeline
      - Byte enables, classification, credit classes and the split, absorbed messages, length enforcement and
        early sop (every beat has a correct eop), the byte rule, ``credit_enable``, reset, the unknown macro
@@ -1072,22 +1158,35 @@ no deadlock exists, not that the quiet state is always reached under fairness.
        as the PM engine guarantees. A stall check of 8 cycles replaces a liveness proof, which would not finish
        in time.
 
+The model's view of an empty H2T path leaves out the block's messages. In the RTL an enter request is sent only
+while the message register, the read pipeline and the H2T egress are empty. The queue pops its head into the message
+register whenever the register is empty and no entry is being presented, and the register stays full until its
+message is in the read pipeline. In a cycle in which the path is empty the queue therefore holds at most one entry.
+At most two answers are written between that cycle and the enter request, so the enter request finds at most three
+of the four entries in use and never finds the queue full. This bound is read from the RTL and no run checks it. The
+model gives an L1 decision a free queue entry in place of that condition. Without it the model with several far-end
+requests and release 1.2's rule drops an enter request at a full queue of three enter rejects (15,767 states, with
+the wake-request invariant switched off), which the RTL cannot do.
+
 The PM model carries the protocol that the RTL builds, with request numbers in byte 13, the T2H hold after a core
 reset and the tunnel engine's duties when ``tun_fc_valid`` falls. It also carries the message queue of section
-Messages to the far end, with the replacement of a queued wake request. Changing one constant shows each model's
-margin. With a window of four newer numbers, as many as there are numbers, the PM model stops on an aliased answer.
-An enter request waits in the queue behind a stopped ``tun_out`` across four time-outs, the number of the wake
-request behind it comes round to the enter request's, and the far end's accept then carries the number that the
-engine waits for in WAKING. A window of four with five numbers passed in one run, over 1,729,466 states in 284 s,
-which is too close to the limit, so the model keeps four numbers and a window of three. With a queue of two entries
-the PM model drops an answer behind an enter request and a wake request, which shows that three entries are in use.
-With an egress of 3 places the store model finds a drain that skips an issue, and 4 and 5 pass. The model's egress
-bypasses the output port register, so these depths do not replace the 6 places derived in section Egress FIFO
-depth, whose rate ``+test=workload`` checks.
+Messages to the far end, with the replacement of a queued wake request and release 1.3's placement of an own message
+at a full queue. Changing one constant shows each model's margin. With a window of four newer numbers, as many as
+there are numbers, the PM model stops on an aliased answer. An enter request waits in the queue behind a stopped
+``tun_out`` across four time-outs, the number of the wake request behind it comes round to the enter request's, and
+the far end's accept then carries the number that the engine waits for in WAKING. A window of four with five numbers
+passed in one run, over 1,729,466 states in 284 s, which is too close to the limit, so the model keeps four numbers
+and a window of three. With a queue of two entries the PM model drops an answer behind an enter request and a wake
+request, which shows that three entries are in use. With several far-end requests, a queue of two entries and two
+far-end numbers the model also passes (597,121 states, 78 s), and release 1.2's rule then fails after a core reset,
+with the reset's wake request on ``tun_out`` and two enter rejects in the queue. With an egress of 3 places the
+store model finds a drain that skips an issue, and 4 and 5 pass. The model's egress bypasses the output port
+register, so these depths do not replace the 6 places derived in section Egress FIFO depth, whose rate
+``+test=workload`` checks.
 
-Each rule that a model showed to be needed is in this specification. Its counterexample is replayed by switching
-the rule off in the model. The design review, section Model counterexamples, lists the first seven with their
-state in the RTL and the run that covers each. The last two, for the message queue, are not in that list.
+Each rule that a model showed to be needed is in this specification. Its counterexample is replayed by switching the
+rule off in the model. The design review, section Model counterexamples, lists the first seven with their state in
+the RTL and the run that covers each. The last three, for the message queue, are not in that list.
 
 * A path counts as empty only when no beat was accepted in the cycle before the decision (section PM engine).
   Without it L0s is granted with a T2H TLP in the store, or an L1 enter request overtakes an H2T beat.
@@ -1103,12 +1202,17 @@ state in the RTL and the run that covers each. The last two, for the message que
   from before a core reset ends a wait after it, and the model stops on an unexpected answer.
 * A wake request sent again while an earlier one is queued takes that entry's place (section Messages to the far
   end). With ``FIX_WAKE_REPLACE`` false each resend takes an entry of its own. While ``tun_out`` is stopped the
-  time-outs fill the queue, and the model stops on a message dropped at the full queue. That is the wake request
-  that the engine waits for, or an answer behind an enter request and two wake requests.
+  time-outs fill the queue, and the model stops on a request of the engine at a full queue, which a far end with
+  one request outstanding never causes.
 * A queue entry replaced at the head is held back for one cycle (section Messages to the far end). With
   ``FIX_WAKE_HOLD`` false the head leaves with its old number in the cycle of a time-out and the entry with the
-  new number is freed, so the model finds the request that the engine waits for neither queued, nor in the
-  tunnel, nor answered.
+  new number is freed, so the model stops on the invariant that the wake request that the engine waits for is on
+  its way.
+* An own message that finds the queue full, and replaces no queued wake request, is written over the newest entry
+  (section Messages to the far end). With ``FIX_OWN_PLACE`` false the model with several far-end requests drops
+  the wake request that the engine waits for, as in the table above, and ``make -C model old_rule`` checks that it
+  does. The entry written over can hold an answer, which the far end recovers by sending its request again, or
+  the engine's own enter request, which is then never sent because the engine has already left ENTRY.
 
 Register file
 -------------
@@ -1500,6 +1604,183 @@ Every spare has the prefix ``spare_``, followed by its group and its kind, such 
 ``spare_extra_4_flop_1``. A group is named by its tile's column and row, or as an added group. The ties are
 ``spare_<group>_tie_high`` and ``spare_<group>_tie_low`` on the nets of the same names with ``_net``. Checks and scripts
 find the spares by the prefix, and no release cell carries it.
+
+The fix of release 1.3
+^^^^^^^^^^^^^^^^^^^^^^
+
+Release 1.3 changes the PM engine's queue (section Messages to the far end) and the ID register's bits 15:12 on
+release 1.2's spares. The release's synthesis script runs on the changed RTL, and ``eco/metal_patch.py`` compares
+it with release 1.1's synthesis register by register. It finds 53 changed register pins, the 52 bits of the four
+queue entries and ``apb_prdata[12]``. The fix needs no register. The next state of each queue entry changes only
+through the entry's write enable, which synthesis built once for each entry ahead of a buffer tree, and through
+entry 3's kind bit 10, whose enable synthesis built apart. The read of ``apb_prdata[12]`` gains the ID word's decode.
+
+The fix is written by hand in ``eco/own_message_fix.txt`` in the spare kinds of section Kinds, on release 1.2's
+netlist. It cuts the outputs of the four enable drivers and of bit 10's next-state gate onto new nets, moves one
+input of the read data's OAI22, and wires 21 spare gates. The script applies the fix to the layout netlist pin by
+pin, as the edit script will, checks that every pin of an edited cell is on a driven net of its level, screens it
+against the changed synthesis at every register pin on 8,192 random patterns, and proves it equal with Yosys's SAT
+solver at the 81 pins that it reaches.
+
+Each gate takes the spare of its kind that lies nearest the cells it connects to, and a pass of moves and swaps
+then shortens the new nets. A spare whose output pin has another net's M2 wire over each of its horizontal bars is
+left out, since no spare output was routed in release 1.2 and the router cannot move a held wire to reach it.
+That leaves out 99 of the 1,217 free spares. The mapping below is the first round's, with distances between cell
+centres.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 9 27 10 12 20
+
+   * - Patch cell
+     - Kind
+     - Spare used
+     - Group
+     - Registers served
+     - Nearest and farthest, um
+   * - ``own_full_n``
+     - NAND2
+     - ``spare_3_6_nand2_3``
+     - 3_6
+     - 52
+     - 7.3 and 18.6
+   * - ``own_full``
+     - INV
+     - ``spare_3_6_inv_4``
+     - 3_6
+     - 52
+     - 7.6 and 19.0
+   * - ``own_staged_full_n``
+     - NAND2
+     - ``spare_3_6_nand2_1``
+     - 3_6
+     - 52
+     - 7.0 and 18.7
+   * - ``own_wake_3_n``
+     - NAND2
+     - ``spare_extra_6_nand2_1``
+     - extra_6
+     - 52
+     - 4.1 and 14.9
+   * - ``own_kind_3_n``
+     - NAND2
+     - ``spare_extra_6_nand2_2``
+     - extra_6
+     - 52
+     - 4.3 and 15.2
+   * - ``own_wake_012_n``
+     - INV
+     - ``spare_extra_6_inv_3``
+     - extra_6
+     - 52
+     - 2.9 and 13.7
+   * - ``own_wake_queued``
+     - OAI21
+     - ``spare_extra_6_oai21_2``
+     - extra_6
+     - 52
+     - 3.3 and 14.1
+   * - ``own_evict``
+     - AOI21
+     - ``spare_3_6_aoi21_1``
+     - 3_6
+     - 52
+     - 7.9 and 19.4
+   * - ``own_newest_0``
+     - NOR2
+     - ``spare_extra_6_nor2_2``
+     - extra_6
+     - 13
+     - 4.8 and 14.5
+   * - ``own_newest_1``
+     - NOR2
+     - ``spare_3_6_nor2_2``
+     - 3_6
+     - 13
+     - 8.1 and 12.7
+   * - ``own_newest_2``
+     - NOR2
+     - ``spare_3_6_nor2_1``
+     - 3_6
+     - 13
+     - 13.9 and 17.9
+   * - ``own_newest_3``
+     - NOR2
+     - ``spare_extra_6_nor2_1``
+     - extra_6
+     - 13
+     - 6.3 and 14.9
+   * - ``own_enable_0``
+     - AO22
+     - ``spare_extra_6_ao22_1``
+     - extra_6
+     - 13
+     - 5.5 and 15.0
+   * - ``own_enable_1``
+     - AO22
+     - ``spare_3_6_ao22_1``
+     - 3_6
+     - 13
+     - 7.9 and 12.7
+   * - ``own_enable_2``
+     - AO22
+     - ``spare_extra_3_ao22_1``
+     - extra_3
+     - 13
+     - 13.4 and 22.3
+   * - ``own_enable_3``
+     - AO22
+     - ``spare_3_5_ao22_1``
+     - 3_5
+     - 12
+     - 8.9 and 13.3
+   * - ``own_write_n_3``
+     - NAND2
+     - ``spare_extra_3_nand2_3``
+     - extra_3
+     - 1
+     - 10.6 and 10.6
+   * - ``own_bit10_keep_n_3``
+     - NAND2
+     - ``spare_extra_3_nand2_2``
+     - extra_3
+     - 1
+     - 11.4 and 11.4
+   * - ``own_bit10_3``
+     - OAI21
+     - ``spare_extra_3_oai21_2``
+     - extra_3
+     - 1
+     - 10.6 and 10.6
+   * - ``id_bit12_high``
+     - NAND2
+     - ``spare_extra_1_nand2_3``
+     - extra_1
+     - 1
+     - 18.4 and 18.4
+   * - ``id_bit12_low``
+     - INV
+     - ``spare_extra_1_inv_3``
+     - extra_1
+     - 1
+     - 18.6 and 18.6
+
+The fix takes 21 spares, seven NAND2, four AO22, four NOR2, three inverters, two OAI21 and one AOI21, all but two
+of them for the PM engine, from groups 3_5, 3_6, extra_1, extra_3 and extra_6. Each kind needed lies within reach
+several times over, so no form of the rule had to change. The rule's four enables use the group's AO22 as an OR of
+the old enable and the eviction, with its second B input on the high tie, because an AO22 puts the late eviction
+one gate from the enable tree. The spare flops' enable and reset forms of section Kinds are not used by this fix
+and stay not shown on a database.
+
+Datapath groups
+^^^^^^^^^^^^^^^
+
+The plan gives a datapath group to every other tile that holds a placed cell and no control cell, so a tile that
+holds only port or repair buffers gets one too. Six of release 1.2's 17 datapath groups, 0_4, 0_6, 8_4, 8_6, 7_5
+and 0_10, have no datapath register within 20 um, and no control cell either, so they serve no fix. They hold 54
+cells and stay in place. A derivative's plan gives a datapath group only to a tile that holds a datapath register
+of a store, centred on those registers and snapped to a free row. On release 1.1's layout that rule gives 11
+groups. ``make spare_margins`` counts the groups and fails on release 1.2's six.
 
 Clocking and skew schedule
 --------------------------

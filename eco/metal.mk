@@ -24,8 +24,10 @@ metal_function: $(METAL_SOURCE)/design.json
 	signoff run $(METAL_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/metal_function
 
 # Synthesize the changed RTL with the release's script
+ifneq ($(FLOW_BUILD),$(METAL_BUILD))
 $(METAL_BUILD)/synth.v: $(METAL_SOURCE)/design.json flow/synth.tcl $(FLOW_SETUP)
 	$(call run_stage,metal_synth,env FLOW_BUILD=$(METAL_BUILD) RTL_FILES="$(METAL_RTL_FILES)" $(YOSYS) -c flow/synth.tcl)
+endif
 
 metal_synth: $(METAL_BUILD)/synth.v
 
@@ -270,3 +272,21 @@ metal_handoff:
 metal_images:
 	$(METAL_MAKE) -o $(METAL_BUILD)/final.gds IMAGES_TITLE="easterly_pme release 1.3" IMAGES_MARK=spare_ \
 	  IMAGES_MARK_LABEL="Free spare cells" IMAGES_USED=$(METAL_USED) IMAGES_USED_LABEL="Spares used by the fix" images
+
+.PHONY: metal_patch_bad_inputs
+
+# Show the patch script failing on a fix that the patterns pass but the proof does not, and on a floating input
+METAL_BAD_PATCH = python3 eco/metal_patch.py $(filter-out --fix $(METAL_FIX) --edit $(METAL_EDIT) --nets $(METAL_NETS) \
+  --used $(METAL_USED) --proof $(METAL_BUILD)/reports/metal_proof --report $(METAL_BUILD)/reports/metal_patch.rpt,$(METAL_PATCH_ARGUMENTS))
+metal_patch_bad_inputs:
+	@mkdir -p $(METAL_BUILD)/bad_inputs
+	@echo "Bad input: the eviction held off when the staged number is 0xA5 and entry 0 holds 0x5A"
+	@! $(METAL_BAD_PATCH) --fix tests/cases/metal_fix_rare_miss.txt $(foreach item,edit nets used report,--$(item) $(METAL_BUILD)/bad_inputs/rare_$(item).txt) \
+	  --proof $(METAL_BUILD)/bad_inputs/rare_proof > $(METAL_BUILD)/bad_inputs/rare.out 2>&1
+	@grep "^PASS the patched layout equals the changed netlist at every pin" $(METAL_BUILD)/bad_inputs/rare.out
+	@grep "^FAIL the proof of the fix failed" $(METAL_BUILD)/bad_inputs/rare.out
+	@grep "SAT proof finished - model found: FAIL" $(METAL_BUILD)/bad_inputs/rare_proof.log
+	@echo "Bad input: an input of the fix on a net that nothing drives"
+	@! $(METAL_BAD_PATCH) --fix tests/cases/metal_fix_floating.txt $(foreach item,edit nets used report,--$(item) $(METAL_BUILD)/bad_inputs/floating_$(item).txt) \
+	  --proof $(METAL_BUILD)/bad_inputs/floating_proof > $(METAL_BUILD)/bad_inputs/floating_fix.out 2>&1
+	@grep "^FAIL gate own_bit10_3: input net _01506x_ has no driver" $(METAL_BUILD)/bad_inputs/floating_fix.out

@@ -40,11 +40,6 @@ SPARE = re.compile(r"^spare_(\d+_\d+|extra_\d+)_")
 TIE_NET = re.compile(r"^spare_(\d+_\d+|extra_\d+)_tie_(high|low)_net$")
 IGNORED = re.compile(r"(/CLK$|^PORT/scan_out\[)")
 
-# Extra length charged to a spare whose output pin lies under another net's M1 or M2 wire
-# Spare outputs were never routed, so the release's wires cross many of them, and the router
-# cannot move a held wire to reach the pin. In the first trial of release 1.3 a NAND2 under two
-# such wires kept one short through every pass. About a third of the free outputs lie clear.
-BLOCKED_PENALTY_UM = 10.0
 
 # Time limit of the proof, in seconds
 PROOF_SECONDS = 600
@@ -166,14 +161,20 @@ def placed_rectangle(size, x, y, orientation, rectangle):
 
 
 def blocked_outputs(def_file, lef_shapes, sizes, spares, skip_nets):
-    """Nets whose M1 or M2 wires in the DEF cross each spare's output pin."""
+    """Spares whose output pin has another net's M2 wire over each of its horizontal bars.
+
+    Spare outputs were never routed, so the release's wires run over many of them, and the router
+    cannot move a held wire to reach the pin. The access points of an output lie on its horizontal
+    M1 bars, and in the first two trials of release 1.3 a NAND2 whose two bars both lay under M2
+    wires of other nets kept one short through every pass. Returns {spare: nets over it}."""
     orientation = {}
     component = re.compile(r"^\s*- (\S+) (\S+) \+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)")
     wanted = set(spares)
     grid_size = 2000
     grid = collections.defaultdict(list)
-    hits = collections.defaultdict(set)
-    segment = re.compile(r"(?:ROUTED|NEW) (M[12]) \( (-?\d+) (-?\d+)(?: -?\d+)? \)(?: \( (\S+) (\S+)(?: -?\d+)? \))?")
+    hits = collections.defaultdict(lambda: collections.defaultdict(set))
+    bars = collections.defaultdict(list)
+    segment = re.compile(r"(?:ROUTED|NEW) (M2) \( (-?\d+) (-?\d+)(?: -?\d+)? \)(?: \( (\S+) (\S+)(?: -?\d+)? \))?")
     in_components = in_nets = False
     net = None
     for line in open(def_file):
@@ -183,8 +184,11 @@ def blocked_outputs(def_file, lef_shapes, sizes, spares, skip_nets):
         if line.startswith("END COMPONENTS"):
             in_components = False
             for name, (master, x, y, turn) in orientation.items():
-                for rectangle in lef_shapes[master].get("Y", []):
+                rectangles = lef_shapes[master].get("Y", [])
+                horizontal = [r for r in rectangles if r[2] - r[0] > r[3] - r[1]] or rectangles
+                for rectangle in horizontal:
                     box = placed_rectangle(sizes[master], x, y, turn, rectangle)
+                    bars[name].append(box)
                     for gx in range(box[0] // grid_size, box[2] // grid_size + 1):
                         for gy in range(box[1] // grid_size, box[3] // grid_size + 1):
                             grid[(gx, gy)].append((name, box))
@@ -217,10 +221,11 @@ def blocked_outputs(def_file, lef_shapes, sizes, spares, skip_nets):
                 for gy in range(box[1] // grid_size, box[3] // grid_size + 1):
                     for name, pin_box in grid.get((gx, gy), []):
                         if box[0] < pin_box[2] and box[2] > pin_box[0] and box[1] < pin_box[3] and box[3] > pin_box[1]:
-                            hits[name].add(net)
+                            hits[name][pin_box].add(net)
     if len(orientation) != len(wanted):
         fail(f"{len(wanted) - len(orientation)} spares have no place in {def_file}")
-    return hits
+    return {name: set().union(*hits[name].values()) for name in bars
+            if bars[name] and all(box in hits[name] for box in bars[name])}
 
 
 def liberty_texts(paths):
@@ -431,8 +436,10 @@ def main():
     skip = {net for net in nets_before if TIE_NET.match(net)} | listed
     blocked = blocked_outputs(arguments.def_file, read_pin_shapes(arguments.lef), sizes,
                               [name for names in free.values() for name in names], skip)
-    print(f"Free spare outputs under another net's M1 or M2 wire: {len(blocked)} of "
-          f"{sum(len(names) for names in free.values())}")
+    print(f"Free spares whose output lies under other nets' M2 wires: {len(blocked)} of "
+          f"{sum(len(names) for names in free.values())}, left out")
+    for master in free:
+        free[master] = [name for name in free[master] if name not in blocked]
 
     # Place each gate at the middle of what it connects to
     loads = collections.defaultdict(list)
@@ -468,7 +475,7 @@ def main():
         if not points:
             return 0.0
         distance = sum(math.dist(centre(spare), point) for point in points) / len(points)
-        return distance + (BLOCKED_PENALTY_UM if spare in blocked else 0.0)
+        return distance
 
     # Take the spare of each gate's kind that costs least
     # Gates with the most fixed pins choose first, and the others follow their neighbours' choices.
@@ -709,10 +716,10 @@ def main():
         f"Spares left out: {len(avoid)}",
     ] + [f"  {spare}: {reason}" for spare, reason in sorted(avoid.items())] + [
         "",
-        f"Free spare outputs under another net's M1 or M2 wire: {len(blocked)}, charged {BLOCKED_PENALTY_UM:.0f} um each",
+        f"Free spares left out since other nets' M2 wires cover their output's bars: {len(blocked)}",
         "",
         "Mapping (distances in um between cell centres)",
-        f"{'patch cell':22s} {'kind':6s} {'spare used':26s} {'group':8s} {'blocked':7s} {'registers':>9s} "
+        f"{'patch cell':22s} {'kind':6s} {'spare used':26s} {'group':8s} {'registers':>9s} "
         f"{'nearest':>8s} {'farthest':>8s}",
     ]
     for name, kind, unit, pins in gates:
@@ -721,7 +728,7 @@ def main():
         distances = [math.dist(centre(spare), centre(register)) for register in registers] or [0.0]
         used[(UNIT_NAMES[unit], KINDS[kind])] += 1
         lines.append(f"{name:22s} {kind:6s} {spare:26s} {SPARE.match(spare).group(1):8s} "
-                     f"{'yes' if spare in blocked else 'no':7s} {len(registers):9d} {min(distances):8.1f} {max(distances):8.1f}")
+                     f"{len(registers):9d} {min(distances):8.1f} {max(distances):8.1f}")
     lines += ["", "Spares used by unit and kind, and free spares of each kind left in the block"]
     for (unit, master), count_used in sorted(used.items()):
         lines.append(f"  {unit:14s} {master:22s} {count_used:3d} used, {len(free[master]):4d} of {total_free[master]} left")

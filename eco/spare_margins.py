@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Datapath spare groups and their neighbours
+"""Datapath spare groups and their neighbours"""
 
 import argparse
 import collections

@@ -102,3 +102,19 @@ spare_handoff:
 # Draw the spares' database with the spares marked
 spare_images:
 	$(SPARE_MAKE) -o $(SPARE_BUILD)/final.gds IMAGES_TITLE="easterly_pme release 1.2" IMAGES_MARK=spare_ IMAGES_MARK_LABEL="Spare cells" images
+
+.PHONY: spare_margins spare_margins_rule
+
+# Count the datapath groups with no datapath register within reach
+# Release 1.2's plan gives a datapath group to any checkerboard tile with a placed cell, so six groups sit among
+# port and repair buffers only. The check fails on them, and no placed spare changes. The rule's own list, with
+# groups only on tiles that hold datapath registers, must pass.
+spare_margins:
+	@mkdir -p $(SPARE_BUILD)/reports
+	python3 eco/spare_margins.py --netlist $(ECO_BUILD)/final.v --def $(ECO_BUILD)/final.def --lef $(SPARE_LEFS) \
+	  --groups $(SPARE_BUILD)/spare_groups.txt --placed-def $(SPARE_BUILD)/final.def \
+	  --report $(SPARE_BUILD)/reports/spare_margins.rpt --rule-groups $(SPARE_BUILD)/reports/rule_groups.txt --strict
+
+spare_margins_rule:
+	python3 eco/spare_margins.py --netlist $(ECO_BUILD)/final.v --def $(ECO_BUILD)/final.def --lef $(SPARE_LEFS) \
+	  --groups $(SPARE_BUILD)/reports/rule_groups.txt --report $(SPARE_BUILD)/reports/spare_margins_rule.rpt --strict

@@ -4,13 +4,19 @@ const
   TUNNEL_DEPTH : 2;
   -- One entry fewer than the RTL. With one far-end request outstanding at most an enter
   -- request, a wake request and an answer are queued, so a fourth entry is never needed.
+  -- Several far-end requests fill it with their answers alone.
   QUEUE_DEPTH : 3;
   STORE_DEPTH : 1;
   -- Request numbers modulo 4, which holds the window below without aliasing
   TAG_COUNT : 4;
-  -- The far end keeps one request outstanding, so one number of its own suffices. With 2
-  -- every safety check holds, but the liveness proof overruns the 300 s limit.
-  FAR_TAG_COUNT : 1;
+  -- Far-end requests, resends included, whose numbers may be in flight at once, at most
+  -- TAG_COUNT. With 1 the far end waits for each answer. With more it sends its request again
+  -- with a new number while the earlier ones are unanswered, and takes an answer to any request
+  -- of the same wait. make model checks 1 here and 3 in a copy without TLPs.
+  FAR_REQUESTS : 1;
+  -- One far-end number for each request in flight. With 2 numbers and one request every safety
+  -- check holds, but the liveness proof overruns the 300 s limit.
+  FAR_TAG_COUNT : FAR_REQUESTS;
 
   -- Rules added by this model, set one false to replay its counterexample
   FIX_PULSE_NOT_EMPTY : true;
@@ -21,6 +27,8 @@ const
   FIX_RESET_FLUSH : true;
   FIX_WAKE_REPLACE : true;
   FIX_WAKE_HOLD : true;
+  -- Its counterexample needs several far-end requests, make old_rule replays it
+  FIX_OWN_PLACE : true;
 
   -- Newer request numbers that a request may see while it or its answer is in flight.
   -- It bounds the response time-outs across a stopped tun_out or a slow far end, except
@@ -90,9 +98,12 @@ var
   -- far end
   far : FarState;
   far_level : Level;
-  far_awaiting_answer : boolean;
+  -- requests of the far end's current wait, at most FAR_REQUESTS
+  far_outstanding : 0..FAR_REQUESTS;
   -- number of the far end's latest request
   far_tag : 0..FAR_TAG_COUNT - 1;
+  -- an answer to a waiting far-end request was lost at the queue, until the far end takes one
+  far_lost : boolean;
 
   -- link controller
   controller : ControllerState;
@@ -152,6 +163,113 @@ begin
   c.count := c.count - 1;
 end;
 
+-- Requests of the engine and their answers in flight
+
+function own_item(item : Item) : boolean;
+begin
+  if item.kind = TLP then
+    return false;
+  endif;
+  if FIX_RESET_FLUSH then
+    return !item.before_reset;
+  endif;
+  return true;
+end;
+
+function is_request(item : Item) : boolean;
+begin
+  return item.kind = ENTER_REQUEST | item.kind = WAKE_REQUEST;
+end;
+
+function is_answer(item : Item) : boolean;
+begin
+  return item.kind = ENTER_ACCEPT | item.kind = ENTER_REJECT | item.kind = WAKE_ACK;
+end;
+
+-- Far-end numbers
+-- They are carried by the far end's requests on tun_in and by the answers to them in the queue and
+-- on tun_out.
+
+function far_age(tag : Tag) : Tag;
+begin
+  return (far_tag + FAR_TAG_COUNT - tag) % FAR_TAG_COUNT;
+end;
+
+-- Answer to a request of the far end's current wait
+
+function far_current(item : Item) : boolean;
+begin
+  if FIX_ANSWER_TAG then
+    return far_age(item.tag) < far_outstanding;
+  endif;
+  return far_outstanding > 0;
+end;
+
+function far_oldest_age() : Tag;
+var oldest : Tag;
+begin
+  oldest := 0;
+  for i := 0 to QUEUE_DEPTH - 1 do
+    if i < queue.count then
+      if is_answer(queue.entry[i]) & far_age(queue.entry[i].tag) > oldest then
+        oldest := far_age(queue.entry[i].tag);
+      endif;
+    endif;
+  endfor;
+  for i := 0 to TUNNEL_DEPTH - 1 do
+    if i < down.count then
+      if own_item(down.entry[i]) then
+        if is_answer(down.entry[i]) & far_age(down.entry[i].tag) > oldest then
+          oldest := far_age(down.entry[i].tag);
+        endif;
+      endif;
+    endif;
+    if i < up.count then
+      if is_request(up.entry[i]) & far_age(up.entry[i].tag) > oldest then
+        oldest := far_age(up.entry[i].tag);
+      endif;
+    endif;
+  endfor;
+  return oldest;
+end;
+
+-- Let the far end send a request only while at most FAR_REQUESTS of its numbers are then in flight
+-- A far end that waits for each answer leaves no earlier answer in flight.
+
+function far_window_open() : boolean;
+begin
+  return FAR_REQUESTS = 1 | !FIX_ANSWER_TAG | far_oldest_age() + 1 < FAR_TAG_COUNT;
+end;
+
+-- Renumber from the far end's latest request, as for the engine's numbers
+
+procedure rotate_far_numbers();
+begin
+  if !FIX_ANSWER_TAG | far_tag = 0 then
+    return;
+  endif;
+  for i := 0 to QUEUE_DEPTH - 1 do
+    if i < queue.count then
+      if is_answer(queue.entry[i]) then
+        queue.entry[i].tag := (queue.entry[i].tag + FAR_TAG_COUNT - far_tag) % FAR_TAG_COUNT;
+      endif;
+    endif;
+  endfor;
+  for i := 0 to TUNNEL_DEPTH - 1 do
+    if i < down.count then
+      if is_answer(down.entry[i]) then
+        down.entry[i].tag := (down.entry[i].tag + FAR_TAG_COUNT - far_tag) % FAR_TAG_COUNT;
+      endif;
+    endif;
+    if i < up.count then
+      if is_request(up.entry[i]) then
+        up.entry[i].tag := (up.entry[i].tag + FAR_TAG_COUNT - far_tag) % FAR_TAG_COUNT;
+      endif;
+    endif;
+  endfor;
+  far_tag := 0;
+end;
+
 -- Message queue access
 
 function queue_holds(kind : Kind) : boolean;
@@ -175,10 +293,27 @@ begin
   queue.count := queue.count - 1;
 end;
 
+-- Mark an answer lost at the queue while the far end waits for it
+
+procedure note_lost(item : Item);
+begin
+  if is_answer(item) & far_current(item) then
+    far_lost := true;
+  endif;
+end;
+
 procedure queue_answer(item : Item);
 begin
-  assert !queue_holds(WAKE_ACK) & !queue_holds(ENTER_REJECT) "second answer owed to the far end";
-  assert queue.count < QUEUE_DEPTH "answer dropped at a full message queue";
+  if FAR_REQUESTS = 1 then
+    assert !queue_holds(WAKE_ACK) & !queue_holds(ENTER_REJECT) "second answer owed to the far end";
+    assert queue.count < QUEUE_DEPTH "answer dropped at a full message queue";
+  endif;
+
+  -- Drop an answer at a full queue
+  if queue.count = QUEUE_DEPTH then
+    note_lost(item);
+    return;
+  endif;
   queue.entry[queue.count] := item;
   queue.count := queue.count + 1;
 end;
@@ -208,32 +343,20 @@ begin
     endfor;
   endif;
 
-  assert queue.count < QUEUE_DEPTH "latest request of the engine dropped at a full message queue";
+  -- Write over the newest entry of a full queue
+  -- Only a far end with several requests outstanding fills the queue. Without the rule the request
+  -- is dropped, as in releases 1.0 to 1.2, and the invariants below find it missing. With a wake
+  -- request the newest entry can be the engine's own enter request, which is then never sent.
+  if queue.count = QUEUE_DEPTH then
+    assert FAR_REQUESTS > 1 "message queue full at a request of the engine";
+    if FIX_OWN_PLACE then
+      note_lost(queue.entry[QUEUE_DEPTH - 1]);
+      queue.entry[QUEUE_DEPTH - 1] := item;
+    endif;
+    return;
+  endif;
   queue.entry[queue.count] := item;
   queue.count := queue.count + 1;
-end;
-
--- Requests of the engine and their answers in flight
-
-function own_item(item : Item) : boolean;
-begin
-  if item.kind = TLP then
-    return false;
-  endif;
-  if FIX_RESET_FLUSH then
-    return !item.before_reset;
-  endif;
-  return true;
-end;
-
-function is_request(item : Item) : boolean;
-begin
-  return item.kind = ENTER_REQUEST | item.kind = WAKE_REQUEST;
-end;
-
-function is_answer(item : Item) : boolean;
-begin
-  return item.kind = ENTER_ACCEPT | item.kind = ENTER_REJECT | item.kind = WAKE_ACK;
 end;
 
 -- Newer numbers since the oldest request in flight
@@ -452,7 +575,11 @@ begin
           nak_out := true;
         endif;
       else
-        if link_q = LINK_L0 & h2t_path_empty() & t2h_path_empty() & idle_expired & !exit_request then
+        -- The RTL sends an enter request only with its message register and H2T egress empty, and
+        -- its queue then holds at most three of its four entries. The model's path view leaves
+        -- messages out, so a free entry stands in for that.
+        if link_q = LINK_L0 & h2t_path_empty() & t2h_path_empty() & idle_expired & !exit_request &
+           queue.count < QUEUE_DEPTH then
           queue_request(ENTER_REQUEST, request_kind_q);
           h2t_hold := true;
           engine := E_ENTRY;
@@ -556,6 +683,7 @@ begin
     far_tag := (far_tag + 1) % FAR_TAG_COUNT;
   endif;
   push(up, make_item(kind, state, far_tag, true));
+  rotate_far_numbers();
 end;
 
 -- Far end checks the number of an answer to its own request
@@ -563,7 +691,7 @@ end;
 procedure far_check_tag(item : Item);
 begin
   if FIX_ANSWER_TAG then
-    assert item.tag = far_tag "answer with another number at the far end";
+    assert far_current(item) "answer with another number at the far end";
   endif;
 end;
 
@@ -614,8 +742,9 @@ begin
 
   far := F_L0;
   undefine far_level;
-  far_awaiting_answer := false;
+  far_outstanding := 0;
   far_tag := 0;
+  far_lost := false;
 
   controller := C_L0;
   link := LINK_L0;
@@ -754,16 +883,18 @@ begin
     endif;
   endfor;
   up := kept;
-  far_awaiting_answer := false;
+  far_outstanding := 0;
   if far = F_ENTRY then
     far := F_L0;
   endif;
 end;
 
 -- Core reset alone, the stores and the message slots are lost
+-- No reset comes while the far end has lost an answer, so that the liveness check below needs
+-- its resend. After such a reset it would withdraw its request and the loss would not matter.
 
 rule "core reset"
-  true
+  !far_lost
 ==>
 begin
   engine := E_WAKING;
@@ -834,20 +965,29 @@ begin
       undefine far_level;
     endif;
   case WAKE_ACK:
-    if !far_awaiting_answer then
+    -- Ignore an answer to an earlier wait
+    if FAR_REQUESTS > 1 & !far_current(item) then
+      return;
+    endif;
+    if far_outstanding = 0 then
       error "unexpected wake acknowledge at the far end";
     endif;
     far_check_tag(item);
-    far_awaiting_answer := false;
+    far_outstanding := 0;
+    far_lost := false;
     if far = F_WAKING then
       far := F_L0;
       undefine far_level;
     endif;
   case ENTER_REJECT:
+    if FAR_REQUESTS > 1 & !far_current(item) then
+      return;
+    endif;
     if far = F_ENTRY then
       far_check_tag(item);
       far := F_L0;
-      far_awaiting_answer := false;
+      far_outstanding := 0;
+      far_lost := false;
     else
       error "unexpected enter reject at the far end";
     endif;
@@ -869,28 +1009,45 @@ begin
 end;
 
 rule "far end sends a T2H TLP"
-  far = F_L0 & up.count < TUNNEL_DEPTH
+  STORE_DEPTH > 0 & far = F_L0 & up.count < TUNNEL_DEPTH
 ==>
 begin
   far_send(TLP, L0);
 end;
 
 rule "far end requests L1"
-  far = F_L0 & !far_awaiting_answer & up.count < TUNNEL_DEPTH
+  far = F_L0 & far_outstanding = 0 & up.count < TUNNEL_DEPTH & far_window_open()
 ==>
 begin
-  far_awaiting_answer := true;
+  far_outstanding := 1;
   far_request(ENTER_REQUEST, ASPM_L1);
   far := F_ENTRY;
 end;
 
 rule "far end wakes"
-  far = F_L1 & !far_awaiting_answer & up.count < TUNNEL_DEPTH
+  far = F_L1 & far_outstanding = 0 & up.count < TUNNEL_DEPTH & far_window_open()
 ==>
 begin
-  far_awaiting_answer := true;
+  far_outstanding := 1;
   far_request(WAKE_REQUEST, L0);
   far := F_WAKING;
+end;
+
+-- Far end sends its waiting request again with a new number, on a time-out of its own
+-- Every number of the wait still counts. A far end back in L1 has no wake to send again.
+
+rule "far end sends its request again"
+  FAR_REQUESTS > 1 & far_outstanding > 0 & far != F_L1 & up.count < TUNNEL_DEPTH & far_window_open()
+==>
+begin
+  if far_outstanding < FAR_REQUESTS then
+    far_outstanding := far_outstanding + 1;
+  endif;
+  if far = F_ENTRY then
+    far_request(ENTER_REQUEST, ASPM_L1);
+  else
+    far_request(WAKE_REQUEST, L0);
+  endif;
 end;
 
 -- Link controller
@@ -954,8 +1111,11 @@ end;
 invariant "C2: no T2H TLP waits without an exit request"
   (t2h_count > 0 & t2h_hold()) -> (exit_request | t2h_accepted_q | settling);
 
-invariant "the request that the engine waits for is on its way"
-  (FIX_ANSWER_TAG & (engine = E_ENTRY | engine = E_WAKING)) -> request_on_its_way();
+invariant "the enter request that the engine waits for is on its way"
+  (FIX_ANSWER_TAG & engine = E_ENTRY) -> request_on_its_way();
+
+invariant "the wake request that the engine waits for is on its way"
+  (FIX_ANSWER_TAG & engine = E_WAKING) -> request_on_its_way();
 
 invariant "both sides agree when quiet"
   (down.count = 0 & up.count = 0 & queue.count = 0 & !request & !ack_out & !nak_out &
@@ -971,3 +1131,6 @@ invariant "both sides agree when quiet"
 liveness "every request is answered and all paths return to L0"
   engine = E_L0 & far = F_L0 & controller = C_L0 & !request & down.count = 0 & up.count = 0 &
   queue.count = 0 & h2t_count = 0 & t2h_count = 0;
+
+liveness "a far end that lost an answer takes one again"
+  !far_lost;
