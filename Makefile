@@ -15,11 +15,12 @@ include eco/metal.mk
   signoff_eco1 signoff_eco2 eco_signoff_run eco_handoff xcheck check_final
 
 # Continuous-integration test
-# The function checks of both releases run beside the flow through placement and its checks, four
-# cores each beside the placer's eight. The head case's bad input follows the first of them to end.
+# The function checks of the three changed RTLs run beside the flow through placement and its checks,
+# four cores each beside the placer's eight. The bad inputs of the head case and the mutants of release
+# 1.3's changed lines follow as jobs come free.
 CI_JOBS ?= 3
 test:
-	$(MAKE) -j $(CI_JOBS) SIGNOFF_CORES=4 function eco_function placement_checks eco_hold_bad_input
+	$(MAKE) -j $(CI_JOBS) SIGNOFF_CORES=4 function eco_function metal_function placement_checks eco_hold_bad_input metal_mutants
 
 placement_checks: early check_floorplan
 

@@ -133,8 +133,9 @@ foreach group $spare_groups {
 puts "ECO spares: [llength $spare_added] cells added"
 
 # Keep a free site on each side of every spare
-# A spare that abutted a release register in run 19 left the register's D pin without an access
-# point (DRT-1231), and each such stop costs the router another session.
+# The site was meant to keep the register pins next to a spare accessible after run 19's DRT-1231. That
+# stop came from a kept wire ending on a pin at a router box's edge, not from the pin's access, so the
+# site does not prevent it (design review, Z2). It stays, so that release 1.2 rebuilds unchanged.
 set_placement_padding -instances [get_cells spare_*] -left 1 -right 1
 
 # Keep the repairs off the spares and their ties

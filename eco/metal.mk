@@ -199,11 +199,13 @@ metal_route_trial:
 
 # Run the project's checks on the metal ECO's database
 # The scan chains are the release's, since the fix adds no register, and the paths left alone are
-# held to 1 ps of release 1.2, since no neighbour may be rerouted.
+# held to 1 ps of release 1.2, since no neighbour may be rerouted. With every other wire held, a net
+# can move only by its coupling to the fix's new wires, and a step of 0.1 fF names those apart.
 metal_checks:
 	@status=0; \
 	  $(METAL_MAKE) -o $(METAL_BUILD)/final.v -j $(SIGNOFF_JOBS) -k SCAN_CHAINS=$(FLOW_BUILD)/reports/scan_chains.txt \
-	    UNTOUCHED_FIRST_SPEF=$(SPARE_BUILD)/final.spef UNTOUCHED_TOLERANCE=1 \
+	    UNTOUCHED_FIRST_SPEF=$(SPARE_BUILD)/final.spef UNTOUCHED_TOLERANCE=1 UNTOUCHED_CAPACITANCE_STEP=0.1 \
+	    UNTOUCHED_MOVED_LABEL="net coupled to a new wire of the fix" UNTOUCHED_LIST_MOVED=1 \
 	    scan_shift xcheck check_final skew_schedule cell_shares eco_untouched || status=1; \
 	  $(MAKE) metal_reach || status=1; \
 	  $(MAKE) metal_reach_bad_input || status=1; \

@@ -18,37 +18,37 @@ gate own_full_n NAND2 PM A=eco_wake_net_162 B=eco_wake_net_2 Y=own_full_n
 gate own_full INV PM A=own_full_n Y=own_full
 gate own_staged_full_n NAND2 PM A=_42185_ B=own_full Y=own_staged_full_n
 
-# Find a wake request queued in any entry
-# Entries 0 to 2 give eco_wake_net_168. Entry 3 holds a wake request when queue[3][12] is set (_42193_),
-# bits 10 and 11 are clear (the inverted outputs _01401_ and _01403_) and the entry is in use (eco_wake_net_172).
-gate own_wake_3_n NAND2 PM A=_42193_ B=eco_wake_net_172 Y=own_wake_3_n
-gate own_kind_3_n NAND2 PM A=_01401_ B=_01403_ Y=own_kind_3_n
-gate own_wake_012_n INV PM A=eco_wake_net_168 Y=own_wake_012_n
-gate own_wake_queued OAI21 PM A1=own_wake_3_n A2=own_kind_3_n B=own_wake_012_n Y=own_wake_queued
+# Find the staged wake request not replacing a queued one
+# The staged wake request is eco_wake_net_136, a wake request queued in entries 0 to 2 is eco_wake_net_168, and the
+# staged wake request with one queued in entry 3 is eco_wake_net_174. These arrive last, so the fix takes them one
+# AOI21 and a buffer from the enable tree, and every other term of the eviction goes into the early side. Taken
+# from the old entry enables, or with the terms merged behind the eviction, setup at SS missed by 58 to 137 ps.
+gate own_no_replace_single AOI21 PM A1=eco_wake_net_136 A2=eco_wake_net_168 B=eco_wake_net_174 Y=own_no_replace_single
+gate own_no_replace BUF PM A=own_no_replace_single Y=own_no_replace
 
-# Evict when full unless the staged wake request replaces a queued one
-# The staged wake request eco_wake_net_136 arrives last, so it enters at the final gate. Taken from the old entry
-# enables or through the queue's own replacement terms, the eviction missed setup at SS by 58 and 137 ps.
-gate own_evict AOI21 PM A1=eco_wake_net_136 A2=own_wake_queued B=own_staged_full_n Y=own_evict
-
-# Decode the newest entry, tail minus one
-# queue_tail[1] is _42171_ and its inverse _42163_, queue_tail[0] is _42156_ and its inverse _42154_.
-gate own_newest_0 NOR2 PM A=_42171_ B=_42154_ Y=own_newest_0
-gate own_newest_1 NOR2 PM A=_42163_ B=_42156_ Y=own_newest_1
-gate own_newest_2 NOR2 PM A=_42163_ B=_42154_ Y=own_newest_2
-gate own_newest_3 NOR2 PM A=_42171_ B=_42156_ Y=own_newest_3
+# Decode the newest entry of a full queue with the staged message
+# queue_tail[1] is _42171_ and its inverse _42163_, queue_tail[0] is _42156_ and its inverse _42154_. The newest
+# entry is the one before the tail.
+gate own_newest_n_0 NAND2 PM A=_42163_ B=_42156_ Y=own_newest_n_0
+gate own_newest_n_1 NAND2 PM A=_42171_ B=_42154_ Y=own_newest_n_1
+gate own_newest_n_2 NAND2 PM A=_42171_ B=_42156_ Y=own_newest_n_2
+gate own_newest_n_3 NAND2 PM A=_42163_ B=_42154_ Y=own_newest_n_3
+gate own_evict_at_0 NOR2 PM A=own_newest_n_0 B=own_staged_full_n Y=own_evict_at_0
+gate own_evict_at_1 NOR2 PM A=own_newest_n_1 B=own_staged_full_n Y=own_evict_at_1
+gate own_evict_at_2 NOR2 PM A=own_newest_n_2 B=own_staged_full_n Y=own_evict_at_2
+gate own_evict_at_3 NOR2 PM A=own_newest_n_3 B=own_staged_full_n Y=own_evict_at_3
 
 # Merge each entry's old enable with the eviction
-gate own_enable_0 AO22 PM A1=own_evict A2=own_newest_0 B1=own_enable_old_0 B2=HIGH Y=eco_wake_net_432
-gate own_enable_1 AO22 PM A1=own_evict A2=own_newest_1 B1=own_enable_old_1 B2=HIGH Y=eco_wake_net_372
-gate own_enable_2 AO22 PM A1=own_evict A2=own_newest_2 B1=own_enable_old_2 B2=HIGH Y=eco_wake_net_316
-gate own_enable_3 AO22 PM A1=own_evict A2=own_newest_3 B1=own_enable_old_3 B2=HIGH Y=eco_wake_net_258
+gate own_enable_0 AO22 PM A1=own_no_replace A2=own_evict_at_0 B1=own_enable_old_0 B2=HIGH Y=eco_wake_net_432
+gate own_enable_1 AO22 PM A1=own_no_replace A2=own_evict_at_1 B1=own_enable_old_1 B2=HIGH Y=eco_wake_net_372
+gate own_enable_2 AO22 PM A1=own_no_replace A2=own_evict_at_2 B1=own_enable_old_2 B2=HIGH Y=eco_wake_net_316
+gate own_enable_3 AO22 PM A1=own_no_replace A2=own_evict_at_3 B1=own_enable_old_3 B2=HIGH Y=eco_wake_net_258
 
 # Write entry 3's kind bit 10 on an eviction
 # Synthesis built this bit's enable on its own, without the wake replacement, which never changes it. The
 # eviction writes the staged entry, whose bit 10 is the inverse of _01506_, over the bit's old next state.
 cut eco_wake_271 Y own_bit10_old_3
-gate own_write_n_3 NAND2 PM A=own_evict B=own_newest_3 Y=own_write_n_3
+gate own_write_n_3 NAND2 PM A=own_no_replace B=own_evict_at_3 Y=own_write_n_3
 gate own_bit10_keep_n_3 NAND2 PM A=own_write_n_3 B=own_bit10_old_3 Y=own_bit10_keep_n_3
 gate own_bit10_3 OAI21 PM A1=own_write_n_3 A2=_01506_ B=own_bit10_keep_n_3 Y=eco_wake_net_272
 

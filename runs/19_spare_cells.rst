@@ -37,7 +37,10 @@ Findings
    * - The first detailed route stopped with DRT-1231 on the D pin of
        ``u_h2t_store.egress.entry[0].stored_data[451]``, 1.2 um from group 6_7's centre, in both trials, with and
        without a free site beside each spare.
-     - The pin's access points were taken again next to the new cells.
+     - Read at first as the pin's access points taken again next to the new cells. Release 1.3's review of
+       release 1.2 found the cause elsewhere (design review, Z2): the pin keeps the same three access points,
+       and a wire kept since release 1.0 ends truncated on it on the edge of a router box of the third pass that
+       holds none of them. The spares only put violations into that box.
      - The stage's own retry removes the wires of the net that stopped it and routes again in a new session,
        which ended with 0 DRC violations. Each stop costs one more routing session, about 14 minutes.
    * - Hold at FF read -9.1 ps on ``tun_in_data[501]`` into ``u_t2h_store.ingress.port_data[501]``, an untouched path
