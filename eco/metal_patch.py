@@ -41,6 +41,9 @@ TIE_NET = re.compile(r"^spare_(\d+_\d+|extra_\d+)_tie_(high|low)_net$")
 IGNORED = re.compile(r"(/CLK$|^PORT/scan_out\[)")
 
 
+# Weight of a gate marked critical in the fix, on its distance from what it connects to
+CRITICAL_WEIGHT = 4.0
+
 # Time limit of the proof, in seconds
 PROOF_SECONDS = 600
 
@@ -98,6 +101,7 @@ def read_fix(path):
     moves = []
     gates = []
     avoid = {}
+    critical = set()
     for number, line in enumerate(open(path), 1):
         words = line.split()
         if not words or words[0].startswith("#"):
@@ -113,6 +117,9 @@ def read_fix(path):
             if unit not in UNIT_NAMES:
                 fail(f"{path}:{number}: unit {unit} is not one of {sorted(UNIT_NAMES)}")
             pins = {}
+            if words[4] == "critical":
+                critical.add(name)
+                words = words[:4] + words[5:]
             for word in words[4:]:
                 if "=" not in word:
                     fail(f"{path}:{number}: {word} is not PIN=NET")
@@ -121,7 +128,7 @@ def read_fix(path):
             gates.append((name, kind, unit, pins))
         else:
             fail(f"{path}:{number}: line not understood: {line.strip()}")
-    return cuts, moves, gates, avoid
+    return cuts, moves, gates, avoid, critical
 
 
 def read_pin_shapes(paths):
@@ -378,7 +385,7 @@ def main():
         fail(f"the layout differs from the release at {len(before)} pins, such as {before[:3]}")
 
     # Check the fix's own names
-    cuts, moves, gates, avoid = read_fix(arguments.fix)
+    cuts, moves, gates, avoid, critical = read_fix(arguments.fix)
     if arguments.avoid:
         for number, line in enumerate(open(arguments.avoid), 1):
             words = line.split()
@@ -470,17 +477,18 @@ def main():
     neighbours = {name: set().union(*(by_net[net] for net in pins.values() if net in by_net)) - {name}
                   for name, _, _, pins in gates}
 
+    # Charge a critical gate's distance four times, so that it takes the nearest place
     def cost(name, spare, trial):
         points = list(fixed[name]) + [centre(trial[other]) for other in neighbours[name] if other in trial]
         if not points:
             return 0.0
         distance = sum(math.dist(centre(spare), point) for point in points) / len(points)
-        return distance
+        return distance * (CRITICAL_WEIGHT if name in critical else 1.0)
 
     # Take the spare of each gate's kind that costs least
     # Gates with the most fixed pins choose first, and the others follow their neighbours' choices.
     chosen = {}
-    for name, kind, unit, pins in sorted(gates, key=lambda gate: -len(fixed[gate[0]])):
+    for name, kind, unit, pins in sorted(gates, key=lambda gate: (gate[0] not in critical, -len(fixed[gate[0]]))):
         master = KINDS[kind]
         if not free[master]:
             fail(f"gate {name}: no free {master} left")
