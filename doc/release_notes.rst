@@ -1,6 +1,50 @@
 Easterly-PME release notes
 ==========================
 
+Release 1.3
+-----------
+
+Release 1.3 is a functional fix made only in the metal and via layers of release 1.2. The PM engine's own enter
+request or wake request that finds the message queue full is written over the newest entry, and ``ID[15:12]``
+becomes the metal revision, 1 in this release. The specification, sections Messages to the far end and Spare
+cells, gives the rule and the mapping, and the interface, sections Registers and Where requests meet, what the
+tunnel engine sees. The change was reviewed before its layout was made (design review, findings Y1 to Y7).
+
+The release's run has not been made yet. Run 21 tried the metal-only stage on run 20's database of release 1.2
+(``runs/21_metal_fix.rst``).
+
+The worked fix
+~~~~~~~~~~~~~~
+
+The fix followed the steps of section Metal-only fixes on the spares, with these results.
+
+1. ``eco/own_message.patch``, applied after release 1.1's patch, changes the RTL and the bench. Synthesized with
+   the release's script and compared with release 1.1's synthesis, it moves 53 register pins, the 52 bits of the
+   four queue entries and ``apb_prdata[12]``. An all-layer patch of the changed cones would add 179 cells.
+2. The fix is written by hand in the spare kinds in ``eco/own_message_fix.txt``, on release 1.2's netlist. It
+   reuses the layout's nets for the terms that the change keeps, such as the tail's decode and the staged wake
+   request's registers, so that it takes METAL_GATES spare gates and no register. ``eco/metal_patch.py`` applies it
+   to the layout netlist pin by pin, checks the wiring of every edited cell, screens it on random patterns and
+   proves it equal to the changed synthesis at every register pin that it reaches.
+3. The script chooses each spare by place, nearest the cells that the gate connects to, the gates on the fix's
+   worst path first, and leaves out spares whose output lies under other nets' M2 wires, since the router cannot
+   reach them without moving a held wire. The specification gives the mapping table.
+4. The stage (``eco/metal_rounds.sh`` with ``flow/eco_metal.tcl``) wires the spares on a copy of release 1.2's
+   final database, clearing dont_touch only on the cells and nets that it changes, takes the wires off the
+   changed nets and routes those alone with every other wire held as fixed special wires
+   (``flow/eco_route_changed.tcl``). A route that ends with violations leaves the spares that they touch out of
+   the next round's choice.
+5. The stage extracts and times the block with no repair, and judges the paths through the changed nets against
+   its margins of 5 ps for setup and 8 ps for hold.
+6. ``signoff/easterly_pme_eco3.toml`` signs it off against release 1.2's final database with a ``[frozen]`` table
+   that keeps the base layers and M6 to M9 with their vias, and goals of no cell added, removed, moved or resized.
+
+Three trials of the stage's timing showed how a metal-only fix loses setup where a logic fix would not. Spare
+gates are of the smallest drive and lie 10 to 15 um from the logic that they join, so each new net costs 20 to
+100 ps at SS, and each tap of an existing net slows the paths that already run through it. The fix met setup
+only once the latest term of the eviction was one NAND2 and a buffer from each entry's enable, every other term
+was built from registers on the early side, and no new load sat on the old enables' worst nets.
+
 Release 1.2
 -----------
 

@@ -57,6 +57,20 @@ rules, and the hand-off views with their bad inputs. The ECO stage ended within 
 Power and IR drop rest on the macros' stated figures and typical-only SRAM views, so they are estimates. Every
 figure that depends on macro timing at SS or FF rests on the typical-only SRAM views.
 
+## Release 1.3, in preparation
+
+Release 1.3 is a metal-only fix on release 1.2's spares. The PM engine's own enter request or wake request that
+finds the message queue full is written over the newest entry, so that a tunnel engine with several requests
+outstanding can no longer make the engine drop the wake request that it waits for, and `ID[15:12]` becomes the
+metal revision, so that ID reads 0x504D1001. The specification, sections Messages to the far end and Spare cells,
+and the interface, sections Registers and Where requests meet, give the rule and the mapping.
+
+The release's own run, one `make signoff` from an empty build folder that rebuilds releases 1.0 to 1.2 and makes
+and signs off the fix, has not been run yet. Run 21 is the trial of the metal-only stage on run 20's database of
+release 1.2 (`runs/21_metal_fix.rst`), and its figures below are the trial's.
+
+RUN21_TABLE
+
 ## Release 1.2
 
 Releases 1.0 and 1.1 hold no spare cells, so every functional change to them is an all-layer ECO. Release 1.2
@@ -146,9 +160,10 @@ You need the installed `signoff` command, which is the project's sign-off, and O
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI test: `signoff run --only lock,design,bench,coverage,mutants` on release 1.0 and on the ECO's changed RTL and bench, beside the flow through placement, `signoff run --early` on the placed database and the floorplan and scan target check |
+| `make test` | The CI test: `signoff run --only lock,design,bench,coverage,mutants` on release 1.0 and on the changed RTL and bench of releases 1.1 and 1.3, beside the flow through placement, `signoff run --early` on the placed database and the floorplan and scan target check, the head case's bad input and the mutants of release 1.3's changed lines |
 | `make synth` ... `make eco`, `make gds` | One flow stage each of release 1.0, saving a database in `build/flow/` (synth, floorplan, place, repair, clock, post_clock, scan_hold, global_route, route, eco) |
-| `make signoff` | Rebuilds release 1.0 to GDS, makes the release 1.1 ECO on its final database (`make eco1`) and the release 1.2 spares on that (`make eco2`), then runs the full sign-off command on release 1.2's configuration with the project's own checks on its database beside it, three at a time: scan shift through every chain, the four-state check, the floorplan and scan targets, the skew schedule, the cell shares, the paths that the ECO left alone, the spares' reach and the bad inputs of the spare rules. The hand-off views of the release 1.2 database and their checks follow, since they read sign-off's parasitics. Every check runs, and the target fails if any fails |
+| `make signoff` | Rebuilds release 1.0 to GDS, makes the release 1.1 ECO on its final database (`make eco1`), the release 1.2 spares on that (`make eco2`) and the release 1.3 metal-only fix on those (`make eco3`), then runs the full sign-off command on release 1.3's configuration with the project's own checks on its database beside it, three at a time: scan shift through every chain, the four-state check, the floorplan and scan targets, the skew schedule, the cell shares, the paths that the fix left alone, the free spares' reach, the held wires, the changed masks and their bad inputs. The hand-off views of the release 1.3 database and their checks follow, since they read sign-off's parasitics. Every check runs, and the target fails if any fails |
+| `make signoff_eco2` | Rebuilds release 1.2 and signs off its spares' database with its own configuration, checks and hand-off views |
 | `make signoff_eco1` | Rebuilds release 1.1 and signs off its ECO database with its own configuration, checks and hand-off views |
 | `make signoff_release` | Rebuilds release 1.0 to GDS and signs it off with its own configuration, checks and hand-off views |
 | `make eco_source`, `make eco_synth`, `make eco_patch`, `make eco1` | The ECO's steps in `build/eco/`: the patched copy of the RTL and bench, its synthesis, the netlist patch against release 1.0, and the ECO stage with its GDS and netlist |
@@ -157,6 +172,12 @@ You need the installed `signoff` command, which is the project's sign-off, and O
 | `make spare_plan`, `make eco2` | Release 1.2's steps in `build/spares/`: the spare groups planned on release 1.1's layout, and the ECO stage that places, ties and routes them, with its GDS and netlist |
 | `make spare_checks`, `make spare_reach` | The project's checks on the release 1.2 database, and the spares of each kind within 20 um of each control unit with every input pin on a driven net |
 | `make spare_reach_bad_input`, `make spare_scan_bad_input`, `make spare_floorplan_bad_input` | The reach, scan shift and floorplan checks failing on a cut reach, a floating spare input and a spare flop on `scan_en` |
+| `make metal_source`, `make metal_function`, `make metal_synth` | Release 1.3's changed RTL and bench in `build/metal/source/`, their function checks, and their synthesis |
+| `make metal_patch`, `make eco3` | Release 1.3's fix checked, proved and mapped onto the spares, and the metal-only stage in rounds that wires the spares, routes only the changed nets and times the block, with its GDS and netlist |
+| `make metal_checks`, `make metal_held_wires`, `make metal_masks`, `make metal_reach` | The project's checks on the release 1.3 database, every net's wires against release 1.2's, the GDS layers that differ from release 1.2's, and the free spares within reach of each unit |
+| `make metal_mutants`, `make metal_patch_bad_inputs` | The bench catching five mutants of release 1.3's changed lines, and the patch script failing on a fix that only the proof catches and on a floating input |
+| `make metal_route_trial` | The routing step of changed nets on a toy edit of release 1.2's database, with the held-wire check and its bad inputs |
+| `make spare_margins` | Counts the datapath spare groups with no datapath register within reach, and fails on release 1.2's six |
 | `make eco_inputs` | The ECO stage's marker and guide readers on good and bad inputs |
 | `make scan_shift` | Writes the final netlist and shifts a pattern through each of the 18 chains in Verilator |
 | `make xcheck` | Four-state Icarus simulation of the final netlist: no control output is unknown after reset |
@@ -167,7 +188,7 @@ You need the installed `signoff` command, which is the project's sign-off, and O
 | `make handoff` | Writes the hand-off views from the final database (GDS, netlist, LEF with the M7 bands open, Liberty at SS and FF, SPEF, the SDC of each mode, the pin order) and checks each against the database or flat timing, with a bad input for each check |
 | `make images`, `make spare_images` | Draws the routed block and writes an excerpt of its worst paths, of release 1.0 or with release 1.2's spares marked |
 | `make prove` | Proves the read engine's written-before-resolved implication and its two surviving mutants equivalent, in SymbiYosys |
-| `make model` | Runs the two Murphi models, the PM messages and the store pipeline, in about three minutes |
+| `make model`, `make -C model old_rule` | Runs the Murphi models, the PM messages with a far end of one and of three requests in flight and the store pipeline, in about eight minutes, and shows the PM model failing with release 1.2's queue rule |
 
 CI runs `.ci/run`, which installs its packages and calls `make test`. A clean clone of commit a4cc0dc, whose code
 is release 1.2's, passed it in 8 min 24 s from an empty HOME with run 20's detailed route beside it, and one of commit a51b0cf, the
@@ -180,7 +201,7 @@ record of run 20, in 7 min 48 s on an otherwise idle machine (`runs/20_release_1
 | `rtl/` | SystemVerilog, one module per file; the top is `rtl/easterly_pme.sv` |
 | `tb/` | The self-checking testbench, its reference model and the models of the link controller and far end |
 | `tests/` | The scan shift and four-state benches, the ECO input test, and the bad inputs of the project's own checks (`tests/cases/`) |
-| `eco/` | Release 1.1's change to the RTL and bench as a patch, the netlist comparison and its edit script, release 1.2's spare plan and edit script, and the make rules of both |
+| `eco/` | The changes of releases 1.1 and 1.3 to the RTL and bench as patches, the netlist comparison and its edit script, release 1.2's spare plan and edit script, release 1.3's fix in spare kinds with its patch script and rounds, and the make rules of each |
 | `model/` | Murphi models of the PM message protocol and the store pipeline |
 | `constraints/` | SDC for the modes func and shift |
 | `flow/` | The Tcl flow library, the skew-schedule plan and the make fragments |
