@@ -30,9 +30,10 @@ gate own_staged_full_n INV PM A=own_staged_full Y=own_staged_full_n
 # The layout's staged wake request, eco_wake_net_136, lies on the enables' worst paths, and the nearest groups are
 # 12 um from its driver. The staged message is a wake request when staged_entry[12] is set and bit 10 is clear
 # (the inverted outputs _00767_ and _01506_), and bit 11 is always clear.
-gate own_staged_high NOR2 PM A=_00319_ B=_00767_ Y=own_staged_high
-gate own_staged_wake_n NAND2 PM A=own_staged_high B=_01506_ Y=own_staged_wake_n
-gate own_staged_wake INV PM A=own_staged_wake_n Y=own_staged_wake
+gate own_staged_high NOR2 PM critical A=_00319_ B=_00767_ Y=own_staged_high
+gate own_staged_wake_n NAND2 PM critical A=own_staged_high B=_01506_ Y=own_staged_wake_n
+gate own_staged_wake INV PM critical A=own_staged_wake_n Y=own_staged_wake
+gate own_staged_wake_copy INV PM A=own_staged_wake_n Y=own_staged_wake_copy
 
 # Find a wake request in any entry of a full queue
 # Every entry of a full queue is in use, so the kind bits alone tell a queued wake request there: bit 12 set and
@@ -48,7 +49,11 @@ gate own_kind_3 OAI21 PM B=HIGH A1=_01274_ A2=own_low_3_n Y=own_kind_3
 gate own_none_01 AOI21 PM A2=HIGH A1=own_kind_0 B=own_kind_1 Y=own_none_01
 gate own_none_23 NOR2 PM A=own_kind_2 B=own_kind_3 Y=own_none_23
 gate own_any NAND2 PM A=own_none_01 B=own_none_23 Y=own_any
-gate own_keep NAND2 PM A=own_staged_wake B=own_any Y=own_keep
+gate own_keep_single NAND2 PM critical A=own_staged_wake B=own_any Y=own_keep_single
+
+# Drive the keep term's five loads from a buffer
+# Driven by the NAND2 alone, the net of about 50 um reached a slew of 237 ps at SS and took 170 ps.
+gate own_keep BUF PM critical A=own_keep_single Y=own_keep
 
 # Decode the newest entry of a full queue with the staged message
 # Copies of queue_tail[1] and of queue_tail[0]'s inverse come from the buffered _42163_ and _42156_, so that the
@@ -67,10 +72,10 @@ gate own_evict_at_3 OAI21 PM B=HIGH A1=own_newest_n_3 A2=own_staged_full_n Y=own
 # Merge the replacement and the eviction of each entry
 # The replacement is the staged wake request with the entry's own queued wake request (eco_wake_net_166, 144 and
 # 154), and for entry 3 the layout's product eco_wake_net_174.
-gate own_write_0 AO22 PM A1=own_staged_wake A2=eco_wake_net_166 B1=own_keep B2=own_evict_at_0 Y=own_write_0
-gate own_write_1 AO22 PM A1=own_staged_wake A2=eco_wake_net_144 B1=own_keep B2=own_evict_at_1 Y=own_write_1
-gate own_write_2 AO22 PM A1=own_staged_wake A2=eco_wake_net_154 B1=own_keep B2=own_evict_at_2 Y=own_write_2
-gate own_write_3 AO22 PM A1=eco_wake_net_174 A2=HIGH B1=own_keep B2=own_evict_at_3 Y=own_write_3
+gate own_write_0 AO22 PM critical A1=own_staged_wake_copy A2=eco_wake_net_166 B1=own_keep B2=own_evict_at_0 Y=own_write_0
+gate own_write_1 AO22 PM critical A1=own_staged_wake_copy A2=eco_wake_net_144 B1=own_keep B2=own_evict_at_1 Y=own_write_1
+gate own_write_2 AO22 PM critical A1=own_staged_wake_copy A2=eco_wake_net_154 B1=own_keep B2=own_evict_at_2 Y=own_write_2
+gate own_write_3 AO22 PM critical A1=eco_wake_net_174 A2=HIGH B1=own_keep B2=own_evict_at_3 Y=own_write_3
 
 # Write entry 3's kind bit 10 on an eviction
 # Synthesis built this bit's enable on its own, without the wake replacement, which never changes it. The

@@ -234,10 +234,29 @@ record of run 20, in 7 min 48 s on an otherwise idle machine (`runs/20_release_1
   repairing again in the next round.
 - The first detailed route of the spares stops once on a release register's D pin next to a group (DRT-1231,
   `u_h2t_store.egress.entry[0].stored_data[451]`), and the stage's retry routes it in a second session of about
-  14 minutes. The free site beside each spare did not prevent it.
+  14 minutes. The cause is a wire kept since release 1.0 that ends truncated on the pin at the edge of a router box
+  (design review, Z2), so the free site beside each spare does nothing against it. `scripts/check_pin_contacts.py`
+  finds eight such ends on release 1.2's database, all within 14 um of a group. Release 1.3's stage routes only
+  new wires, so it cannot meet them, but a later all-layer ECO near the groups can.
 - Each spare flop takes the nearest core_clk leaf, not the leaf of the registers that a later fix will connect to
   it, so a fix must time each new D path against the spare's own clock arrival. The enable and reset forms that the
-  plan gives for the spare flops were derived by hand and are not yet proved on a rehearsal fix.
+  plan gives for the spare flops were derived by hand and are not yet shown on a database, since release 1.3's fix
+  needs no register.
+- Spare outputs were never routed in release 1.2, so other nets' wires run over many of them. The patch script
+  leaves out the 99 free spares whose output has an M2 wire over each of its horizontal bars, and the stage's
+  rounds leave out any spare whose wiring the router could not finish. The rule reads the DEF's M2 wires only and
+  is a screen, not the router's own pin access.
+- A metal-only fix pays for every new net. Spare gates are of the smallest drive and lie 10 to 15 um from the
+  logic that they join, and each tap of an existing net slows the paths that run through it. Release 1.3's trials
+  missed setup at SS by 14.7 to 137 ps before the fix was rebuilt around the enables' slack.
+- Six of release 1.2's 17 datapath spare groups lie among port and repair buffers with no datapath register
+  within 20 um (design review, Z4). They stay in place, and `make spare_margins` fails on them.
+- Release 1.3's eviction writes over the newest answer even in a cycle in which the queue pops, so the answer is
+  lost although an entry comes free. A tunnel engine with more requests in flight than the queue holds can lose
+  every acknowledge of its own wake, and the PM model, with three numbers in flight and no TLPs, does not reach
+  that case. The bench's case `outstanding` relies on margins of about a tenth of a response period around its
+  predicted time-outs and was not run at other starts, and the far end's resend after 1.2 periods is the bench's
+  own choice, since the interface gives the tunnel engine only the duty to resend.
 - The spares serve fixes of a few tens of gates in one unit. Release 1.1's patch of 274 cells would need 482 spare
   gates, about half of all the groups hold and far more than lie near the PM engine.
 - Release 1.0's own untouched-path report, from the check of commit 89d1c92, counts the second ECO round's padded
@@ -250,9 +269,10 @@ record of run 20, in 7 min 48 s on an otherwise idle machine (`runs/20_release_1
   41.6 ps against 48.2 and 50.2 ps in run 15, but its leaf buffer took 51.9 ps against 36.7 ps. Why the builder
   loaded that leaf buffer more heavily in run 13 is not traced.
 - Release 1.1 replaces a queued wake request with its resend, so the request that the engine waits for is no
-  longer dropped behind a stopped `tun_out`. Two cases remain (the specification, section Known limitations of
-  the PM engine): a wake request that has already left the queue goes out with its old number, and a tunnel
-  engine with several requests of its own outstanding can still fill the queue. The bench's part `head` aims at
+  longer dropped behind a stopped `tun_out`. Two cases remain in releases 1.1 and 1.2 (the specification, section
+  Known limitations of the PM engine): a wake request that has already left the queue goes out with its old
+  number, and a tunnel engine with several requests of its own outstanding can still fill the queue. Release 1.3
+  closes the second. The bench's part `head` aims at
   the cycle in which a replaced head is held back by stepping the release of `tun_out` one cycle per trial, so it
   finds the cycle by search rather than by prediction. Counterexample M6 rests on a duty of the tunnel engine, which the
   bench's far-end model checks.
