@@ -746,9 +746,12 @@ the spares found nothing wrong. The findings below were fixed before the release
        repeat compare. On release 1.2's database with the fix's nets unwired, setup at SS into
        ``queue[0][0]`` fell from +106.6 ps to -58.1 ps, on a path that cannot switch but that no check prunes.
      - high
-     - The replacement is taken from its own terms, the staged wake request and a wake request queued in
-       entries 0 to 2 or in entry 3, by one AOI21 and an inverter ahead of the eviction's NOR2.
-     - The metal stage's time step on the routed and extracted database, and sign-off's timing (run 21).
+     - The eviction joins each entry enable's replacement term, which has over 150 ps more setup than its tail
+       term, and its own terms come from registers rather than from nets on the enables' worst paths. Run 21's
+       trials showed the merge behind the enable driver, and the taps of those nets, 9.6 to 137 ps short.
+     - Run 21: the metal stage's time step reads setup at SS +54.8 ps and hold at FF +23.8 ps through the
+       changed nets on the routed and extracted database, and sign-off's slack check passes (setup at SS +5.2
+       ps, release 1.2's own path).
    * - Y3
      - Nothing tested the new rule. With ``own_evict`` tied to 0 the bench still passed, since its far end kept one
        request outstanding, and the PM message model had no eviction rule.
@@ -818,7 +821,10 @@ reason it stays open.
        net is special and its wire is redrawn as fixed special wires, and splices the changed nets' wires back
        into a copy of the input (``flow/eco_route_changed.tcl``). ``scripts/check_held_wires.py`` compares every
        net's wires with release 1.2's shape for shape.
-     - The release run's held-wire check and its untouched-path check at 1 ps (run 21 for the trial).
+     - Run 21: the held-wire check finds 82,292 of 82,370 nets with release 1.2's wires and the other 78 exactly
+       the fix's nets. The untouched-path check at 1 ps passes on the 2,154 setup and 2,078 hold paths that no
+       changed net's coupling reaches, and names the 158 nets whose capacitance the new wires moved by more than
+       0.1 fF, whose paths moved by -2.8 to +2.1 ps.
    * - Z2
      - The spares' first detailed route stopped once on DRT-1231 at the D pin of
        ``u_h2t_store.egress.entry[0].stored_data[451]`` and needed a second routing session. The pin has the
@@ -830,9 +836,9 @@ reason it stays open.
      - Release 1.3's stage routes the changed nets alone, with no kept wire of theirs, so no truncated end of a
        held net can be read as a contact. ``scripts/check_pin_contacts.py`` finds kept wires that end truncated
        on a pin away from its access points (eight on release 1.2, all within 14 um of a group).
-     - The release run routes the fix's nets in one session per round (run 21 for the trial). The pin-contact
-       check fails on release 1.2's database with its eight ends and passes with them extended, on a cut-down
-       reproduction of the stop in 50 s.
+     - Run 21 routed the fix's nets in one session of its first round, with no violation left and no stop.
+       The pin-contact check fails on release 1.2's database with its eight ends and passed with them extended
+       on a cut-down reproduction of the stop, which stops in 50 s with the end kept.
    * - Z3
      - The spare flop's enable and reset forms (S3) are not shown on a database.
      - medium

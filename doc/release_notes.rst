@@ -23,7 +23,7 @@ The fix followed the steps of section Metal-only fixes on the spares, with these
    four queue entries and ``apb_prdata[12]``. An all-layer patch of the changed cones would add 179 cells.
 2. The fix is written by hand in the spare kinds in ``eco/own_message_fix.txt``, on release 1.2's netlist. It
    reuses the layout's nets for the terms that the change keeps, such as the tail's decode and the staged wake
-   request's registers, so that it takes METAL_GATES spare gates and no register. ``eco/metal_patch.py`` applies it
+   request's registers, so that it takes 39 spare gates and no register. ``eco/metal_patch.py`` applies it
    to the layout netlist pin by pin, checks the wiring of every edited cell, screens it on random patterns and
    proves it equal to the changed synthesis at every register pin that it reaches.
 3. The script chooses each spare by place, nearest the cells that the gate connects to, the gates on the fix's
@@ -39,11 +39,12 @@ The fix followed the steps of section Metal-only fixes on the spares, with these
 6. ``signoff/easterly_pme_eco3.toml`` signs it off against release 1.2's final database with a ``[frozen]`` table
    that keeps the base layers and M6 to M9 with their vias, and goals of no cell added, removed, moved or resized.
 
-Three trials of the stage's timing showed how a metal-only fix loses setup where a logic fix would not. Spare
+Eight trials of the stage (run 21) showed how a metal-only fix loses setup where a logic fix would not. Spare
 gates are of the smallest drive and lie 10 to 15 um from the logic that they join, so each new net costs 20 to
-100 ps at SS, and each tap of an existing net slows the paths that already run through it. The fix met setup
-only once the latest term of the eviction was one NAND2 and a buffer from each entry's enable, every other term
-was built from registers on the early side, and no new load sat on the old enables' worst nets.
+100 ps at SS, and each tap of an existing net slows the paths that already run through it. The first forms merged
+the eviction behind each entry's enable driver, on paths with 106.6 ps of setup, and missed by 9.6 to 137 ps.
+The fix met its margins once the eviction joined the enables' replacement terms, which had 150 ps more, its terms
+came from registers rather than from nets on the enables' worst paths, and each net of five loads had a buffer.
 
 Release 1.2
 -----------

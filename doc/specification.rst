@@ -1616,17 +1616,21 @@ through the entry's write enable, which synthesis built once for each entry ahea
 entry 3's kind bit 10, whose enable synthesis built apart. The read of ``apb_prdata[12]`` gains the ID word's decode.
 
 The fix is written by hand in ``eco/own_message_fix.txt`` in the spare kinds of section Kinds, on release 1.2's
-netlist. It cuts the outputs of the four enable drivers and of bit 10's next-state gate onto new nets, moves one
-input of the read data's OAI22, and wires 21 spare gates. The script applies the fix to the layout netlist pin by
-pin, as the edit script will, checks that every pin of an edited cell is on a driven net of its level, screens it
-against the changed synthesis at every register pin on 8,192 random patterns, and proves it equal with Yosys's SAT
-solver at the 81 pins that it reaches.
+netlist. Each entry's enable is an AO32 (an AO21 for entry 3) whose A term writes the tail and whose B term
+replaces a queued wake request. The A term carries the enables' worst paths, so the fix leaves it alone and moves
+both B inputs to an AO22 of the replacement and the eviction. The eviction's terms come from registers where the
+layout's own nets lie on those worst paths: the staged wake request from the staged entry's kind bits, and a wake
+request queued in a full queue from the entries' kind bits alone, since every entry of a full queue is in use. The
+fix also cuts the output of bit 10's next-state gate onto a new net and moves one input of the read data's OAI22.
 
-Each gate takes the spare of its kind that lies nearest the cells it connects to, and a pass of moves and swaps
-then shortens the new nets. A spare whose output pin has another net's M2 wire over each of its horizontal bars is
-left out, since no spare output was routed in release 1.2 and the router cannot move a held wire to reach it.
-That leaves out 99 of the 1,217 free spares. The mapping below is the first round's, with distances between cell
-centres.
+The script applies the fix to the layout netlist pin by pin, as the edit script will, checks that every pin of an
+edited cell is on a driven net of its level, screens it against the changed synthesis at every register pin on
+8,192 random patterns, and proves it equal with Yosys's SAT solver at the 84 pins that it reaches. Each gate takes
+the spare of its kind that lies nearest the cells it connects to, the gates marked critical first, and a pass of
+moves and swaps then shortens the new nets. A spare whose output pin has another net's M2 wire over each of its
+horizontal bars is left out, since no spare output was routed in release 1.2 and the router cannot move a held
+wire to reach it. That leaves out 99 of the 1,217 free spares. The mapping below is run 21's, with distances between
+cell centres.
 
 .. list-table::
    :header-rows: 1
@@ -1640,112 +1644,220 @@ centres.
      - Nearest and farthest, um
    * - ``own_full_n``
      - NAND2
+     - ``spare_2_6_nand2_2``
+     - 2_6
+     - 52
+     - 25.4 and 36.3
+   * - ``own_staged_full``
+     - NOR2
+     - ``spare_extra_3_nor2_2``
+     - extra_3
+     - 52
+     - 12.0 and 22.4
+   * - ``own_staged_full_n``
+     - INV
+     - ``spare_extra_3_inv_2``
+     - extra_3
+     - 52
+     - 12.1 and 22.4
+   * - ``own_staged_high``
+     - NOR2
+     - ``spare_extra_3_nor2_1``
+     - extra_3
+     - 52
+     - 10.1 and 20.5
+   * - ``own_staged_wake_n``
+     - NAND2
+     - ``spare_extra_3_nand2_3``
+     - extra_3
+     - 52
+     - 10.5 and 20.8
+   * - ``own_staged_wake``
+     - INV
+     - ``spare_extra_3_inv_3``
+     - extra_3
+     - 52
+     - 11.6 and 22.1
+   * - ``own_staged_wake_copy``
+     - INV
+     - ``spare_extra_3_inv_1``
+     - extra_3
+     - 39
+     - 12.3 and 22.6
+   * - ``own_low_0_n``
+     - NAND2
      - ``spare_3_6_nand2_3``
      - 3_6
      - 52
      - 7.3 and 18.6
-   * - ``own_full``
-     - INV
-     - ``spare_3_6_inv_4``
-     - 3_6
-     - 52
-     - 7.6 and 19.0
-   * - ``own_staged_full_n``
+   * - ``own_low_1_n``
      - NAND2
      - ``spare_3_6_nand2_1``
      - 3_6
      - 52
      - 7.0 and 18.7
-   * - ``own_wake_3_n``
+   * - ``own_low_2_n``
      - NAND2
-     - ``spare_extra_6_nand2_1``
-     - extra_6
+     - ``spare_extra_5_nand2_1``
+     - extra_5
      - 52
-     - 4.1 and 14.9
-   * - ``own_kind_3_n``
+     - 25.5 and 38.2
+   * - ``own_low_3_n``
      - NAND2
-     - ``spare_extra_6_nand2_2``
-     - extra_6
+     - ``spare_3_5_nand2_1``
+     - 3_5
      - 52
-     - 4.3 and 15.2
-   * - ``own_wake_012_n``
-     - INV
-     - ``spare_extra_6_inv_3``
-     - extra_6
+     - 10.0 and 21.7
+   * - ``own_kind_0``
+     - NOR2
+     - ``spare_3_6_nor2_2``
+     - 3_6
      - 52
-     - 2.9 and 13.7
-   * - ``own_wake_queued``
+     - 7.9 and 19.3
+   * - ``own_kind_1``
+     - NOR2
+     - ``spare_3_6_nor2_1``
+     - 3_6
+     - 52
+     - 8.0 and 19.6
+   * - ``own_kind_2``
      - OAI21
-     - ``spare_extra_6_oai21_2``
-     - extra_6
+     - ``spare_extra_5_oai21_1``
+     - extra_5
      - 52
-     - 3.3 and 14.1
-   * - ``own_evict``
+     - 25.8 and 38.6
+   * - ``own_kind_3``
+     - OAI21
+     - ``spare_3_5_oai21_2``
+     - 3_5
+     - 52
+     - 9.0 and 20.8
+   * - ``own_none_01``
      - AOI21
      - ``spare_3_6_aoi21_1``
      - 3_6
      - 52
      - 7.9 and 19.4
-   * - ``own_newest_0``
+   * - ``own_none_23``
      - NOR2
-     - ``spare_extra_6_nor2_2``
+     - ``spare_3_5_nor2_1``
+     - 3_5
+     - 52
+     - 9.8 and 21.6
+   * - ``own_any``
+     - NAND2
+     - ``spare_extra_3_nand2_1``
+     - extra_3
+     - 52
+     - 11.3 and 21.7
+   * - ``own_keep_single``
+     - NAND2
+     - ``spare_extra_3_nand2_2``
+     - extra_3
+     - 52
+     - 11.3 and 21.8
+   * - ``own_keep``
+     - BUF
+     - ``spare_extra_3_buf_1``
+     - extra_3
+     - 52
+     - 11.7 and 22.1
+   * - ``own_tail_1``
+     - INV
+     - ``spare_extra_6_inv_1``
+     - extra_6
+     - 26
+     - 3.6 and 13.9
+   * - ``own_tail_0_n``
+     - INV
+     - ``spare_extra_6_inv_2``
+     - extra_6
+     - 26
+     - 4.9 and 13.5
+   * - ``own_newest_n_0``
+     - OAI21
+     - ``spare_extra_6_oai21_1``
      - extra_6
      - 13
-     - 4.8 and 14.5
-   * - ``own_newest_1``
-     - NOR2
-     - ``spare_3_6_nor2_2``
-     - 3_6
+     - 6.3 and 15.7
+   * - ``own_newest_n_1``
+     - OAI21
+     - ``spare_extra_6_oai21_2``
+     - extra_6
      - 13
-     - 8.1 and 12.7
-   * - ``own_newest_2``
-     - NOR2
-     - ``spare_3_6_nor2_1``
-     - 3_6
+     - 4.9 and 13.6
+   * - ``own_newest_n_2``
+     - NAND2
+     - ``spare_extra_6_nand2_2``
+     - extra_6
      - 13
-     - 13.9 and 17.9
-   * - ``own_newest_3``
+     - 4.3 and 13.4
+   * - ``own_newest_n_3``
+     - NAND2
+     - ``spare_extra_6_nand2_1``
+     - extra_6
+     - 13
+     - 5.9 and 14.3
+   * - ``own_evict_at_0``
      - NOR2
      - ``spare_extra_6_nor2_1``
      - extra_6
      - 13
-     - 6.3 and 14.9
-   * - ``own_enable_0``
+     - 6.4 and 15.6
+   * - ``own_evict_at_1``
+     - NOR2
+     - ``spare_extra_6_nor2_2``
+     - extra_6
+     - 13
+     - 5.0 and 14.0
+   * - ``own_evict_at_2``
+     - AOI21
+     - ``spare_3_5_aoi21_1``
+     - 3_5
+     - 13
+     - 9.5 and 16.6
+   * - ``own_evict_at_3``
+     - OAI21
+     - ``spare_extra_3_oai21_1``
+     - extra_3
+     - 13
+     - 11.8 and 20.8
+   * - ``own_write_0``
      - AO22
      - ``spare_extra_6_ao22_1``
      - extra_6
      - 13
      - 5.5 and 15.0
-   * - ``own_enable_1``
+   * - ``own_write_1``
      - AO22
      - ``spare_3_6_ao22_1``
      - 3_6
      - 13
      - 7.9 and 12.7
-   * - ``own_enable_2``
-     - AO22
-     - ``spare_extra_3_ao22_1``
-     - extra_3
-     - 13
-     - 13.4 and 22.3
-   * - ``own_enable_3``
+   * - ``own_write_2``
      - AO22
      - ``spare_3_5_ao22_1``
      - 3_5
+     - 13
+     - 9.7 and 16.8
+   * - ``own_write_3``
+     - AO22
+     - ``spare_extra_3_ao22_1``
+     - extra_3
      - 12
-     - 8.9 and 13.3
+     - 12.0 and 21.0
    * - ``own_write_n_3``
      - NAND2
-     - ``spare_extra_3_nand2_3``
-     - extra_3
+     - ``spare_3_5_nand2_2``
+     - 3_5
      - 1
-     - 10.6 and 10.6
+     - 12.6 and 12.6
    * - ``own_bit10_keep_n_3``
      - NAND2
-     - ``spare_extra_3_nand2_2``
-     - extra_3
+     - ``spare_3_5_nand2_3``
+     - 3_5
      - 1
-     - 11.4 and 11.4
+     - 13.0 and 13.0
    * - ``own_bit10_3``
      - OAI21
      - ``spare_extra_3_oai21_2``
@@ -1765,12 +1877,12 @@ centres.
      - 1
      - 18.6 and 18.6
 
-The fix takes 21 spares, seven NAND2, four AO22, four NOR2, three inverters, two OAI21 and one AOI21, all but two
-of them for the PM engine, from groups 3_5, 3_6, extra_1, extra_3 and extra_6. Each kind needed lies within reach
-several times over, so no form of the rule had to change. The rule's four enables use the group's AO22 as an OR of
-the old enable and the eviction, with its second B input on the high tie, because an AO22 puts the late eviction
-one gate from the enable tree. The spare flops' enable and reset forms of section Kinds are not used by this fix
-and stay not shown on a database.
+The fix takes 39 spares, 13 NAND2, seven NOR2, six inverters, six OAI21, four AO22, two AOI21 and one buffer, all
+but two of them for the PM engine, from groups 2_6, 3_5, 3_6, extra_1, extra_3, extra_5 and extra_6. Where the
+four groups around the queue logic ran short of a kind, an OAI21 or an AOI21 with one input on a tie stands for a
+NAND2 or a NOR2, which the plan's decomposition allows, and a few gates went to groups up to 26 um away. No kind
+ran out within reach, so no form of the rule had to change. The spare flops' enable and reset forms of section
+Kinds are not used by this fix and stay not shown on a database.
 
 Datapath groups
 ^^^^^^^^^^^^^^^

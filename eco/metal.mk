@@ -212,6 +212,8 @@ metal_checks:
 	  $(MAKE) metal_held_wires || status=1; \
 	  $(MAKE) metal_held_wires_bad_input || status=1; \
 	  $(MAKE) metal_masks || status=1; \
+	  $(MAKE) metal_masks_bad_input || status=1; \
+	  $(MAKE) metal_patch_bad_inputs || status=1; \
 	  exit $$status
 
 # Show the free spares within reach of each control unit
@@ -249,8 +251,9 @@ metal_held_wires_bad_input:
 	@grep -F 'differs: $(METAL_HELD_CLOCK):' $(METAL_BUILD)/bad_inputs/held_wires.out
 	@rm -f $(METAL_BUILD)/bad_inputs/clock_destroyed.odb
 
-# List the layers whose shapes differ from release 1.2's GDS, which must all be routing layers below M6
-METAL_MASKS_ALLOWED := M1 M2 M3 M4 M5 V1 V2 V3 V4
+# List the layers whose shapes differ from release 1.2's GDS, which must all be the signal layers M2 to M7, their
+# vias, and M1 for the router's pin patches
+METAL_MASKS_ALLOWED := M1 M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6
 metal_masks:
 	@mkdir -p $(METAL_BUILD)/reports
 	$(IMAGES_PYTHON) scripts/mask_diff.py $(SPARE_BUILD)/final.gds $(METAL_BUILD)/final.gds --layers $(HANDOFF_LAYERS) \

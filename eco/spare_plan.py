@@ -370,6 +370,8 @@ def reach(arguments):
             if name not in instances:
                 raise SystemExit(f"spare_reach: spare {name} of the DEF is not in the netlist")
             master, pins = instances[name]
+            if master.startswith("TIE"):
+                continue
             for pin, net in pins.items():
                 direction = directions.get(master, {}).get(pin)
                 if direction == "OUTPUT" and net:

@@ -114,7 +114,7 @@ if {$step eq "edit"} {
       }
     }
   }
-  set lines [list "cells added 0, removed 0, resized 0, moved 0, spares wired [llength [lsearch -all -inline [dict keys $changed_cells] spare_*]]" \
+  set lines [list "cells added 0, removed 0, resized 0, moved 0, spare cells on the changed nets, ties included, [llength [lsearch -all -inline [dict keys $changed_cells] spare_*]]" \
                "nets changed [dict size $changed_nets], their wires taken off for routing"]
   write_values $data_dir/round_1.txt [dict create figures $figures setup_paths $setup_paths hold_paths $hold_paths \
                                         changed_cells $changed_cells changed_pins $changed_pins lines $lines]

@@ -69,7 +69,21 @@ The release's own run, one `make signoff` from an empty build folder that rebuil
 and signs off the fix, has not been run yet. Run 21 is the trial of the metal-only stage on run 20's database of
 release 1.2 (`runs/21_metal_fix.rst`), and its figures below are the trial's.
 
-RUN21_TABLE
+| Figure | Target | Run 21, the trial |
+|---|---|---|
+| Setup at SS through the changed nets | at least +5 ps | +54.8 ps |
+| Hold at FF through the changed nets | at least +8 ps | +23.8 ps |
+| Setup at SS and hold at FF of the block | 0, and the stage's 5 and 8 ps | +5.1 ps and +8.9 ps, release 1.2's own paths |
+| Cells added, removed, moved, resized | 0 each | 0, 0, 0, 0 |
+| Nets rerouted | at most 78, the fix's nets | 78 (39 new, 27 of the layout, 12 ties); every other net's wires as release 1.2's |
+| Spares used | no register, within reach | 39 gates, no flop: 13 NAND2, 7 NOR2, 6 inverters, 6 OAI21, 4 AO22, 2 AOI21, 1 buffer |
+| Layers changed | none from the base layers to V6 upward | M1 to M7 and V1 to V6; every cell layer and M8, M9 and their vias as release 1.2's |
+| Routing sessions | one | one, 162 s, no violation left and no DRT-1231 |
+| Paths left alone | within 1 ps of release 1.2 | setup -0.7 to +0.6 ps and hold -0.3 to +0.3 ps on the 2,154 and 2,078 paths judged; the rest run on 158 nets whose capacitance moved by coupling to the new wires, by -2.8 to +2.1 ps |
+
+The change, its model, bench, mutants and review are done, and the fix is proved, mapped, routed and signed off
+in the trial as the run record says. The release run from an empty build folder, with its rebuilds of releases 1.0
+to 1.2 and the hand-off views of release 1.3, is still to come.
 
 ## Release 1.2
 
@@ -190,7 +204,9 @@ You need the installed `signoff` command, which is the project's sign-off, and O
 | `make prove` | Proves the read engine's written-before-resolved implication and its two surviving mutants equivalent, in SymbiYosys |
 | `make model`, `make -C model old_rule` | Runs the Murphi models, the PM messages with a far end of one and of three requests in flight and the store pipeline, in about eight minutes, and shows the PM model failing with release 1.2's queue rule |
 
-CI runs `.ci/run`, which installs its packages and calls `make test`. A clean clone of commit a4cc0dc, whose code
+CI runs `.ci/run`, which installs its packages and calls `make test`. With release 1.3's function checks and
+mutants added, a clean clone of commit bdf5ec9 passed it in 14 min 7 s from an empty HOME with a trial of the
+metal-only stage beside it (`runs/21_metal_fix.rst`). A clean clone of commit a4cc0dc, whose code
 is release 1.2's, passed it in 8 min 24 s from an empty HOME with run 20's detailed route beside it, and one of commit a51b0cf, the
 record of run 20, in 7 min 48 s on an otherwise idle machine (`runs/20_release_1_2.rst`).
 
