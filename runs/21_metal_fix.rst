@@ -279,4 +279,8 @@ Not run
 -------
 
 The release run from an empty build folder, which rebuilds releases 1.0 to 1.2 with their checksums, has not been
-made. RUN21_HANDOFF
+made. The hand-off views were written from run 21's database and its sign-off parasitics as a trial, and every
+check and bad input passed (``runs/21/handoff_summary.rpt``), but the committed views in ``handoff/`` stay release
+1.2's until the release run writes release 1.3's. The final database's MD5 sums are d13c9847a5713eea61439c3eb6c26ac0
+(final.odb), 6f5b7efd4586ef29bd3eff8a984008d2 (final.v) and 75d61b4774d858a3b36148bb9f24341d (final.gds), for the
+release run to compare.
