@@ -208,7 +208,8 @@ You need the installed `signoff` command, which is the project's sign-off, and O
 
 CI runs `.ci/run`, which installs its packages and calls `make test`. With release 1.3's function checks and
 mutants added, a clean clone of commit bdf5ec9 passed it in 14 min 7 s from an empty HOME with a trial of the
-metal-only stage beside it (`runs/21_metal_fix.rst`). A clean clone of commit a4cc0dc, whose code
+metal-only stage beside it, and one of commit d01c95d, run 21's record, in 12 min 19 s with the trial's hand-off
+checks beside its first minutes (`runs/21_metal_fix.rst`). A clean clone of commit a4cc0dc, whose code
 is release 1.2's, passed it in 8 min 24 s from an empty HOME with run 20's detailed route beside it, and one of commit a51b0cf, the
 record of run 20, in 7 min 48 s on an otherwise idle machine (`runs/20_release_1_2.rst`).
 
