@@ -211,17 +211,18 @@ with the changed RTL, so both show the new function on the layout.
      - +8.9 ps
    * - Setup, shift
      - +2,109.1, +2,191.4, +2,242.8 ps
-     - +2,199.6 ps
-     - +2,262.1 ps
-     - +2,295.3 ps
+     - +2,109.2 ps
+     - +2,191.4 ps
+     - +2,242.9 ps
    * - Hold, shift
      - +15.8, +14.5, +8.8 ps
      - +15.8 ps
      - +13.8 ps
      - +8.9 ps
 
-Shift setup rose by about 90 ps at each corner. Its worst path in release 1.2 is not traced here; the fix moved
-``_43081_``'s long wire of the read data path to a net of 1.7 um, which is one candidate.
+Shift setup is within 0.1 ps of release 1.2's at each corner, on the same path into ``apb_prdata[25]``. An
+earlier form of this record gave +2,199.6, +2,262.1 and +2,295.3 ps and a rise of about 90 ps, which no report of
+the run gives; the figures above are read from the run's ``report.json``.
 
 With the configuration as committed after the run (frozen layers V7, M8, V8, M9 and V9, nets rerouted at most
 78), ``signoff run --only frozen,goals`` on the same database passed frozen with 11 of 11 items, and the five ECO
