@@ -37,7 +37,7 @@ The fix followed the steps of section Metal-only fixes on the spares, with these
 5. The stage extracts and times the block with no repair, and judges the paths through the changed nets against
    its margins of 5 ps for setup and 8 ps for hold.
 6. ``signoff/easterly_pme_eco3.toml`` signs it off against release 1.2's final database with a ``[frozen]`` table
-   that keeps the base layers and M6 to M9 with their vias, and goals of no cell added, removed, moved or resized.
+   that keeps the base layers, V7, M8, V8, M9 and V9, and goals of no cell added, removed, moved or resized.
 
 Eight trials of the stage (run 21) showed how a metal-only fix loses setup where a logic fix would not. Spare
 gates are of the smallest drive and lie 10 to 15 um from the logic that they join, so each new net costs 20 to
