@@ -821,10 +821,11 @@ reason it stays open.
        net is special and its wire is redrawn as fixed special wires, and splices the changed nets' wires back
        into a copy of the input (``flow/eco_route_changed.tcl``). ``scripts/check_held_wires.py`` compares every
        net's wires with release 1.2's shape for shape.
-     - Run 21: the held-wire check finds 82,292 of 82,370 nets with release 1.2's wires and the other 78 exactly
-       the fix's nets. The untouched-path check at 1 ps passes on the 2,154 setup and 2,078 hold paths that no
-       changed net's coupling reaches, and names the 158 nets whose capacitance the new wires moved by more than
-       0.1 fF, whose paths moved by -2.8 to +2.1 ps.
+     - Runs 21 and 22, the release run: the held-wire check finds 82,292 of 82,370 nets with release 1.2's
+       wires and the other 78 exactly the fix's nets. The untouched-path check at 1 ps passes on the 2,154 setup
+       and 2,078 hold paths that no changed net's coupling reaches, and names the 158 nets whose capacitance
+       moved by more than 0.1 fF, whose paths moved by -2.8 to +2.1 ps. 32 of those nets are the fix's own
+       layout and tie nets, and the other 126 kept their wires.
    * - Z2
      - The spares' first detailed route stopped once on DRT-1231 at the D pin of
        ``u_h2t_store.egress.entry[0].stored_data[451]`` and needed a second routing session. The pin has the
@@ -836,7 +837,7 @@ reason it stays open.
      - Release 1.3's stage routes the changed nets alone, with no kept wire of theirs, so no truncated end of a
        held net can be read as a contact. ``scripts/check_pin_contacts.py`` finds kept wires that end truncated
        on a pin away from its access points (eight on release 1.2, all within 14 um of a group).
-     - Run 21 routed the fix's nets in one session of its first round, with no violation left and no stop.
+     - Runs 21 and 22 routed the fix's nets in one session of the first round, with no violation left and no stop.
        The pin-contact check fails on release 1.2's database with its eight ends and passed with them extended
        on a cut-down reproduction of the stop, which stops in 50 s with the end kept.
    * - Z3

@@ -10,8 +10,86 @@ becomes the metal revision, 1 in this release. The specification, sections Messa
 cells, gives the rule and the mapping, and the interface, sections Registers and Where requests meet, what the
 tunnel engine sees. The change was reviewed before its layout was made (design review, findings Y1 to Y7).
 
-The release's run has not been made yet. Run 21 tried the metal-only stage on run 20's database of release 1.2
-(``runs/21_metal_fix.rst``).
+Verdict
+~~~~~~~
+
+Release 1.3 is signed off on its own configuration, ``signoff/easterly_pme_eco3.toml``, in run 22, one ``make
+signoff`` at commit 8e29a6f from an empty build folder::
+
+    SIGNOFF PASS easterly_pme_eco3: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Run 22 was the configuration's first run, so it wrote its 17 figures to ``runs/signoff.csv`` with ``--record``.
+The same run rebuilt the databases of releases 1.0, 1.1 and 1.2 bit for bit before it made the fix, and its final
+database equals that of run 21, the trial of the stage on run 20's database. Every project check passed on the
+release 1.3 database, and the stage ended within both of its margins in one routing session. The run record is
+``runs/22_release_1_3.rst`` and the trial's is ``runs/21_metal_fix.rst``.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Limit
+     - Run 20 (1.2)
+     - Run 22 (1.3)
+   * - Setup slack at SS, func / shift
+     - 0
+     - +5.2 / +2,109.1 ps
+     - +5.2 / +2,109.2 ps
+   * - Hold slack at SS / FF, func
+     - 0
+     - +16.1 / +8.8 ps
+     - +16.1 / +8.9 ps
+   * - Hold slack at SS / FF, shift
+     - 0
+     - +15.8 / +8.8 ps
+     - +15.8 / +8.9 ps
+   * - Setup at SS / hold at FF through the changed nets
+     - 5 / 8 ps
+     - none
+     - +54.8 / +23.8 ps
+   * - Cells added, removed, moved, resized
+     - 0
+     - 1,519, 0, 0, 0
+     - 0, 0, 0, 0
+   * - Nets rerouted
+     - 78 for release 1.3
+     - 879
+     - 78
+   * - Spares wired
+     - none
+     - none
+     - 39 of 1,373
+   * - Masks changed against the release before
+     - none
+     - every layer
+     - M1 to M7 and V1 to V6
+   * - core_clk insertion at SS / FF
+     - 350 ps
+     - 331.4 / 228.5 ps
+     - 332.1 / 229.1 ps
+   * - Skew outside offsets at SS / FF
+     - 80 ps
+     - 47.2 / 36.5 ps
+     - 47.2 / 36.5 ps
+   * - DRC markers
+     - 0
+     - 0
+     - 0
+   * - Static IR drop
+     - 3%
+     - 2.10%, an estimate
+     - 2.10%, an estimate
+   * - Power, of which leakage and clock
+     - none
+     - 117.8, 1.85 and 13.86 mW, an estimate
+     - 117.8, 1.85 and 13.86 mW, an estimate
+
+The ID register reads 0x504D1001 in release 1.3. Software that tells the releases apart reads ``ID[15:12]``, which
+is 0 in releases 1.0 to 1.2.
 
 The worked fix
 ~~~~~~~~~~~~~~

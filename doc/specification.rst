@@ -1629,7 +1629,7 @@ edited cell is on a driven net of its level, screens it against the changed synt
 the spare of its kind that lies nearest the cells it connects to, the gates marked critical first, and a pass of
 moves and swaps then shortens the new nets. A spare whose output pin has another net's M2 wire over each of its
 horizontal bars is left out, since no spare output was routed in release 1.2 and the router cannot move a held
-wire to reach it. That leaves out 99 of the 1,217 free spares. The mapping below is run 21's, with distances between
+wire to reach it. That leaves out 99 of the 1,217 free spares. The mapping below is that of runs 21 and 22, with distances between
 cell centres.
 
 .. list-table::

@@ -258,7 +258,7 @@ The project's checks
        and moved by their coupling to the fix's new wires (``runs/21/eco_untouched.rpt`` lists them). 29 setup and
        2 hold paths run through the fix's own nets and are not judged.
    * - Free spares' reach
-     - every cell of the eight units within 20 um of a free spare (farthest 16.7 um), 39 spares used, 1,334 free
+     - every cell of the eight units within 20 um of a free spare (farthest 16.6 um), 39 spares used, 1,334 free
    * - Held wires
      - 82,292 of 82,370 nets with the same wires as release 1.2, the 78 others exactly the fix's nets
        (``runs/21/held_wires.rpt``, with each changed net's wire length before and after)

@@ -1,7 +1,7 @@
 Runs
 ====
 
-The RTL is frozen at commit c309aba, after the PM request numbers and the rtl-check fixes. Release 1.0 is run 15, one ``make signoff`` from an empty build folder, whose database equals run 14's, the first to sign off. Release 1.1 is run 18, one ``make signoff`` from an empty build folder whose databases equal run 17's: the wake resend change made as an ECO on release 1.0's rebuilt database, with its RTL change as a patch. Release 1.2 is run 20, one ``make signoff`` from an empty build folder that rebuilt both and added the spare cells as an ECO on release 1.1's database. Run 21 is the trial of release 1.3's metal-only fix on run 20's database, ahead of its release run. Each row is one run of the flow or of the sign-off command that decided something. The record named in the last
+The RTL is frozen at commit c309aba, after the PM request numbers and the rtl-check fixes. Release 1.0 is run 15, one ``make signoff`` from an empty build folder, whose database equals run 14's, the first to sign off. Release 1.1 is run 18, one ``make signoff`` from an empty build folder whose databases equal run 17's: the wake resend change made as an ECO on release 1.0's rebuilt database, with its RTL change as a patch. Release 1.2 is run 20, one ``make signoff`` from an empty build folder that rebuilt both and added the spare cells as an ECO on release 1.1's database. Run 21 is the trial of release 1.3's metal-only fix on run 20's database, and release 1.3 is run 22, one ``make signoff`` from an empty build folder that rebuilt the three releases and made the fix. Each row is one run of the flow or of the sign-off command that decided something. The record named in the last
 column has the tool's lines, the diagnosis and the fix that followed. Slack is at the SS corner in func, with
 scan flops, clock gates, 5% OCV, the 10% SRAM derate and 30 ps of uncertainty, on placement parasitics with
 ideal clocks, unless the row names other parasitics. Figures that rest on the typical-only fakeram view are estimates.
@@ -251,3 +251,14 @@ ideal clocks, unless the row names other parasitics. Figures that rest on the ty
      - 80,349 placed, 39 spares wired
      - 50.2%
      - :doc:`21_metal_fix`
+   * - 22
+     - commit 8e29a6f, one ``make signoff SIGNOFF_RECORD=--record`` from an empty build folder: releases 1.0, 1.1 and 1.2 rebuilt with their MD5 sums, release 1.3's metal-only fix made on release 1.2's final database
+     - release 1.3, SIGNOFF PASS on ``signoff/easterly_pme_eco3.toml`` (29 passed), every project check and hand-off view passed, final database equal to run 21's
+     - +5.2 (sign-off); changed nets +54.8
+     - 0
+     - +8.9 (FF, sign-off); changed nets +23.8
+     - 0
+     - 0
+     - 80,349 placed, 39 spares wired
+     - 50.2%
+     - :doc:`22_release_1_3`

@@ -50,3 +50,20 @@ easterly_pme_eco2,setup_slack_ns,0.005175
 easterly_pme_eco2,synth_cells,63199
 easterly_pme_eco2,timed_endpoints,79031
 easterly_pme_eco2,wire_length_um,921582
+easterly_pme_eco3,bench_h2t_beats_per_kcycle,1000
+easterly_pme_eco3,bench_h2t_drain_cycles,519
+easterly_pme_eco3,bench_pass_latency_cycles,7
+easterly_pme_eco3,bench_t2h_beats_per_kcycle,1000
+easterly_pme_eco3,cell_area_um2,12918.5
+easterly_pme_eco3,core_area_um2,73688.5
+easterly_pme_eco3,die_area_um2,76086.6
+easterly_pme_eco3,excepted_endpoints,1664
+easterly_pme_eco3,exceptions,22
+easterly_pme_eco3,hold_slack_ns,0.008943
+easterly_pme_eco3,max_delays_ns,15.941
+easterly_pme_eco3,period_ns,0.941
+easterly_pme_eco3,power_mw,117.765
+easterly_pme_eco3,setup_slack_ns,0.00515
+easterly_pme_eco3,synth_cells,63168
+easterly_pme_eco3,timed_endpoints,79031
+easterly_pme_eco3,wire_length_um,922569

@@ -8,84 +8,89 @@ the remote device. It is built for ASAP7 at 1.0625 GHz as one flat level, `easte
 
 ![Routed layout](runs/images/final.png)
 
-The picture shows the routed block of release 1.2, drawn by `make spare_images` from run 19's final database,
-which equals run 20's: the H2T store's macros along the north edge, the T2H store's along the south edge, the
-cells coloured by unit, the clock tree, the M7 bands kept free for the chip's routes, and the 1,373 spare cells as
-bright green dots in their 78 groups. Its worst paths are excerpted in `runs/images/final_paths.txt`.
+The picture shows the routed block of release 1.3, drawn by `make metal_images` from run 22's final database:
+the H2T store's macros along the north edge, the T2H store's along the south edge, the cells coloured by unit,
+the clock tree, the M7 bands kept free for the chip's routes, the 39 spares that release 1.3's fix wired as white
+dots and the 1,334 spares still free as green dots. Its worst paths are excerpted in `runs/images/final_paths.txt`.
 
 ## State of the design
 
-Release 1.2 is run 20: one `make signoff` at commit 13ade7c from an empty build folder. It rebuilt release 1.0's
-database and release 1.1's ECO database bit for bit, added 78 groups of spare cells to release 1.1's final
-database as an ECO, and signed off the result on its own configuration, `signoff/easterly_pme_eco2.toml`. Every
-figure in this file is run 20's unless it names another run. The record is `runs/20_release_1_2.rst`, the trial of
-the stage before it is `runs/19_spare_cells.rst`, and the reports of the release 1.2 database are in
-`runs/release_1_2/`.
+Release 1.3 is run 22: one `make signoff` at commit 8e29a6f from an empty build folder. It rebuilt the databases
+of releases 1.0, 1.1 and 1.2 bit for bit, made release 1.3's metal-only fix on release 1.2's final database, and
+signed off the result on its own configuration, `signoff/easterly_pme_eco3.toml`. Every figure in this file is
+run 22's unless it names another run. The record is `runs/22_release_1_3.rst`, the trial of the stage before it
+is `runs/21_metal_fix.rst`, and the reports of the release 1.3 database are in `runs/release_1_3/`.
 
-The verdict of run 20 on `signoff/easterly_pme_eco2.toml` is **SIGNOFF PASS** in func and shift at SS, TT and FF:
+The verdict of run 22 on `signoff/easterly_pme_eco3.toml` is **SIGNOFF PASS** in func and shift at SS, TT and FF:
 29 checks passed and 5 had nothing to judge (antenna, rebuilt, levels, faults, and record, since this first run
-of the configuration wrote its 17 figures to `runs/signoff.csv`). Every project check passed on the release 1.2
-database: the scan shift through all 18 chains, the four-state check, the floorplan and scan targets, the skew
-schedule, the cell shares, the paths that the ECO left alone, the spares' reach and the bad inputs of the spare
-rules, and the hand-off views with their bad inputs. The ECO stage ended within both of its margins.
+of the configuration wrote its 17 figures to `runs/signoff.csv`). Every project check passed on the release 1.3 database: the scan shift through all 18 chains,
+the four-state check, the floorplan and scan targets, the skew schedule, the cell shares, the paths that the fix
+left alone, the free spares' reach, the held wires, the changed masks and the bad inputs, and the hand-off views
+with their bad inputs. The metal-only stage ended within both of its margins in one routing session.
 
-| Target | Limit | Release 1.1 (run 18) | Release 1.2 (run 20) |
+| Target | Limit | Release 1.2 (run 20) | Release 1.3 (run 22) |
 |---|---|---|---|
-| Setup slack at SS, func | 0 | +5.3 ps (TT +94.9, FF +137.5), TNS 0; shift +2,109.1 ps | +5.2 ps (TT +95.2, FF +137.3), TNS 0; shift +2,109.1 ps |
-| Hold slack at SS / TT / FF, func and shift | 0 | func +13.5 / +11.9 / +3.9 ps, shift +13.5 / +11.9 / +4.0 ps, TNS 0 | func +16.1 / +14.5 / +8.8 ps, shift +15.8 / +14.5 / +8.8 ps, TNS 0 |
+| Setup slack at SS, func | 0 | +5.2 ps (TT +95.2, FF +137.3), TNS 0; shift +2,109.1 ps | +5.2 ps (TT +94.5, FF +137.4), TNS 0; shift +2,109.2 ps |
+| Hold slack at SS / TT / FF, func and shift | 0 | func +16.1 / +14.5 / +8.8 ps, shift +15.8 / +14.5 / +8.8 ps, TNS 0 | func +16.1 / +13.8 / +8.9 ps, shift +15.8 / +13.8 / +8.9 ps, TNS 0 |
 | Uncertainty, setup and hold | 30 ps and 8 ps | applied in every mode | applied in every mode |
 | H2T and T2H throughput while draining | 1000 beats per 1000 cycles | 1000 and 1000 | 1000 and 1000 |
 | Last beat of a full store after the wake acknowledge | at most 520 cycles | 519 | 519 |
 | Pass-through latency | at most 8 cycles | 7 | 7 |
-| core_clk insertion delay | at most 350 ps | 329.7 ps at SS, 227.5 ps at FF | 331.4 ps at SS, 228.5 ps at FF |
-| Skew outside scheduled offsets | at most 80 ps | 46.0 ps at SS, 35.9 ps at FF; sign-off's clock skew 41.1 ps | 47.2 ps at SS, 36.5 ps at FF; sign-off's clock skew 42.4 ps |
-| Macro offset against plan (-35 ps SS, -20 ps FF) | within 20 ps | -31.7 ps at SS and -18.5 ps at FF | -31.9 ps at SS and -18.6 ps at FF |
-| Port registers about their mean | 30 ps | 18.2 ps host, 19.8 ps tunnel at SS; sign-off's port skew 19.8 ps | 18.4 ps host, 20.0 ps tunnel at SS; sign-off's port skew 19.6 ps |
-| Hold-buffer share | at most 10% of cell area | 3.79% (482.7 of 12,753.7 um2) | 3.85% (497.6 of 12,918.5 um2) |
-| SLVT share | at most 35% of cells | 12.76% (10,058 of 78,830) | 12.52% (10,058 of 80,349) |
-| Utilization with macros | 48% to 52% at the end | 50.0% | 50.2% |
+| core_clk insertion delay | at most 350 ps | 331.4 ps at SS, 228.5 ps at FF | 332.1 ps at SS, 229.1 ps at FF |
+| Skew outside scheduled offsets | at most 80 ps | 47.2 ps at SS, 36.5 ps at FF; sign-off's clock skew 42.4 ps | 47.2 ps at SS, 36.5 ps at FF; sign-off's clock skew 42.4 ps |
+| Macro offset against plan (-35 ps SS, -20 ps FF) | within 20 ps | -31.9 ps at SS and -18.6 ps at FF | -31.9 ps at SS and -18.6 ps at FF |
+| Port registers about their mean | 30 ps | 18.4 ps host, 20.0 ps tunnel at SS; sign-off's port skew 19.6 ps | 18.4 ps host, 20.0 ps tunnel at SS; sign-off's port skew 19.6 ps |
+| Hold-buffer share | at most 10% of cell area | 3.85% (497.6 of 12,918.5 um2) | 3.85% (497.6 of 12,918.5 um2) |
+| SLVT share | at most 35% of cells | 12.52% (10,058 of 80,349) | 12.52% (10,058 of 80,349) |
+| Utilization with macros | 48% to 52% at the end | 50.2% | 50.2% |
 | Die | 77,500 um2 goal | 233.28 x 326.16 um (76,087 um2) | the same outline |
-| Static IR drop per rail | at most 3% | 2.09% (14.7 mV), an estimate | 2.10% (14.7 mV), an estimate |
+| Static IR drop per rail | at most 3% | 2.10% (14.7 mV), an estimate | 2.10% (14.7 mV), an estimate |
 | DRC markers | 0 | 0 | 0 |
-| Standard cells | about 67,000 in the corrected specification | 78,830 placed | 80,349 placed, 1,373 of them spares |
-| Scan chains | 16 on core_clk, one each on apb_clk and ref_clk | 18 chains of 17,078 flops shift as listed | the same 18 chains shift as listed, the 139 spare flops off them |
+| Standard cells | about 67,000 in the corrected specification | 80,349 placed, 1,373 of them spares | 80,349 placed, 39 of the 1,373 spares wired |
+| Scan chains | 16 on core_clk, one each on apb_clk and ref_clk | the same 18 chains shift as listed, the 139 spare flops off them | the same 18 chains shift as listed, the 139 spare flops off them |
 | Coverage, lines and branches | 90% | 99.4% and 99.8% | 99.4% and 99.8% |
 | Mutants caught | 85% of all, 70% in control | 29 of 30 and 20 of 20 | 29 of 30 and 20 of 20 |
-| rtl and equiv checks | every register equal | rtl 6 of 6 items and equiv 6 of 6, against the changed RTL | rtl 6 of 6 and equiv 6 of 6 against release 1.1's changed RTL, with the spares unloaded |
-| Power in the bench's workload | none | 117.5 mW, an estimate | 117.8 mW, an estimate |
+| rtl and equiv checks | every register equal | rtl 6 of 6 and equiv 6 of 6 against release 1.1's changed RTL, with the spares unloaded | rtl 6 of 6 and equiv 6 of 6 against release 1.3's changed RTL |
+| Power in the bench's workload | none | 117.8 mW, an estimate | 117.8 mW, an estimate |
 
 Power and IR drop rest on the macros' stated figures and typical-only SRAM views, so they are estimates. Every
 figure that depends on macro timing at SS or FF rests on the typical-only SRAM views.
 
-## Release 1.3, in preparation
+## Release 1.3
 
 Release 1.3 is a metal-only fix on release 1.2's spares. The PM engine's own enter request or wake request that
 finds the message queue full is written over the newest entry, so that a tunnel engine with several requests
 outstanding can no longer make the engine drop the wake request that it waits for, and `ID[15:12]` becomes the
 metal revision, so that ID reads 0x504D1001. The specification, sections Messages to the far end and Spare cells,
-and the interface, sections Registers and Where requests meet, give the rule and the mapping.
+and the interface, sections Registers and Where requests meet, give the rule and the mapping. The bench's part
+`outstanding` of `+test=pm_counterexamples` fails on release 1.2's RTL, where no wake request carries the latest
+number after the release, and passes on release 1.3's, where H2T is released 51 cycles after `tun_out_ready` rises.
 
-The release's own run, one `make signoff` from an empty build folder that rebuilds releases 1.0 to 1.2 and makes
-and signs off the fix, has not been run yet. Run 21 is the trial of the metal-only stage on run 20's database of
-release 1.2 (`runs/21_metal_fix.rst`), and its figures below are the trial's.
+The fix takes 39 spare gates and no register, and the stage wires them on a copy of release 1.2's final database,
+routes the 78 changed nets alone with every other wire held, and times the block with no repair. Run 21 tried the
+stage on run 20's database and found the fix's form (`runs/21_metal_fix.rst`). Run 22's final database equals the
+trial's.
 
-| Figure | Target | Run 21, the trial |
+| ECO target | Target | Run 22 |
 |---|---|---|
-| Setup at SS through the changed nets | at least +5 ps | +54.8 ps |
-| Hold at FF through the changed nets | at least +8 ps | +23.8 ps |
-| Setup at SS and hold at FF of the block | 0, and the stage's 5 and 8 ps | +5.1 ps and +8.9 ps, release 1.2's own paths |
 | Cells added, removed, moved, resized | 0 each | 0, 0, 0, 0 |
 | Nets rerouted | at most 78, the fix's nets | 78 (39 new, 27 of the layout, 12 ties); every other net's wires as release 1.2's |
-| Spares used | no register, within reach | 39 gates, no flop: 13 NAND2, 7 NOR2, 6 inverters, 6 OAI21, 4 AO22, 2 AOI21, 1 buffer |
+| Setup at SS through the changed nets | at least +5 ps | +54.8 ps |
+| Hold at FF through the changed nets | at least +8 ps | +23.8 ps |
+| Setup at SS and hold at FF of the block | 0, and the stage's 5 and 8 ps | +5.1 ps and +8.9 ps, release 1.2's own paths (sign-off +5.2 and +8.9 ps) |
+| Spares used | no register, within reach | 39 gates, no flop: 13 NAND2, 7 NOR2, 6 inverters, 6 OAI21, 4 AO22, 2 AOI21, 1 buffer; 1,334 spares free |
 | Layers changed | no cell layer, nothing above M7 | M1 to M7 and V1 to V6; every cell layer, V7, M8, V8, M9 and V9 as release 1.2's |
-| Routing sessions | one | one, 162 s, no violation left and no DRT-1231 |
-| Sign-off on `signoff/easterly_pme_eco3.toml` | SIGNOFF PASS | 27 passed; frozen, goals and record failed on the configuration as it then stood (layers M6 to M7 held, 52 nets, no recorded row); frozen and the ECO goals pass on the committed one |
-| Paths left alone | within 1 ps of release 1.2 | setup -0.7 to +0.6 ps and hold -0.3 to +0.3 ps on the 2,154 and 2,078 paths judged; the rest run on 158 nets whose capacitance moved by coupling to the new wires, by -2.8 to +2.1 ps |
+| Routing sessions | one | one, no violation left and no DRT-1231 |
+| Paths left alone | within 1 ps of release 1.2, or their nets named | setup -0.7 to +0.6 ps and hold -0.3 to +0.3 ps on the 2,154 and 2,078 paths judged; 2,322 setup and 2,009 hold paths run on 158 named nets whose capacitance moved, by -2.8 to +2.1 ps |
 
-The change, its model, bench, mutants and review are done, and the fix is proved, mapped and routed. Its trial
-sign-off passed every check of function, timing, layout and power, and the project's checks and hand-off views
-passed on its database. The release run from an empty build folder, with its rebuilds of releases 1.0
-to 1.2 and the hand-off views of release 1.3, is still to come.
+Release 1.2's database rebuilds unchanged, and so do releases 1.0 and 1.1 before it. In run 22 the final
+databases of release 1.0 (d1f625529d5ce9d4f71ccfc10fddb65e), release 1.1 (e58af67a93be15447a88a12064228a2d) and
+release 1.2 (a34d6bdcef23b5fb6e1465944b2f4b26) have the MD5 sums of run 20, and release 1.3's
+(d13c9847a5713eea61439c3eb6c26ac0) has the trial's. The rest are in `runs/22_release_1_3.rst`.
+
+The fix costs thirteen masks, seven of metal and six of vias. M7 and V6 took only eight and five shapes, so a later
+fix could save both by routing on M2 to M6 alone. Of the 158 nets that the untouched-path check names, 32 are the
+fix's own layout and tie nets and 126 kept their wires and moved by coupling to the new ones.
 
 ## Release 1.2
 
@@ -161,8 +166,9 @@ The RTL was frozen at commit e32ff91 and changed once since, for reasons from fa
 PM engine numbers its requests in byte 13 and acts only on the answer to its latest request, holds T2H for 64
 cycles after a core reset and whenever the link does not report L0 outside a grant, and leaves one duty to the
 tunnel engine. The handshakes share one synchronizer per pair of domains, and the PM engine's header registers are
-kept apart and reset. The freeze stands at commit c309aba, and runs 11 to 20 are built from it. Release 1.1 changes
-the RTL and the bench only through `eco/wake_resend.patch`, which make applies to a copy in `build/eco/source`.
+kept apart and reset. The freeze stands at commit c309aba, and runs 11 to 22 are built from it. Release 1.1 changes
+the RTL and the bench only through `eco/wake_resend.patch`, which make applies to a copy in `build/eco/source`,
+and release 1.3 through `eco/own_message.patch` on top of it, in a copy in `build/metal/source`.
 The bench's twelve tests each run in a fork of their own since commit 204180b, which changes no line that any run
 prints.
 
@@ -225,8 +231,8 @@ record of run 20, in 7 min 48 s on an otherwise idle machine (`runs/20_release_1
 | `constraints/` | SDC for the modes func and shift |
 | `flow/` | The Tcl flow library, the skew-schedule plan and the make fragments |
 | `scripts/` | The floorplan, scan, skew-schedule, cell-share, untouched-path, hand-off and four-state checks |
-| `signoff/` | The sign-off configurations of the three releases, the locked limits, the coverage exclusions, release 1.1's removed cells and the pending list |
-| `handoff/` | The small hand-off views of release 1.2 (run 20), with their checks' summary |
+| `signoff/` | The sign-off configurations of the four releases, the locked limits, the coverage exclusions, release 1.1's removed cells and the pending list |
+| `handoff/` | The small hand-off views of release 1.3 (run 22), with their checks' summary |
 | `doc/` | Specification, interface, design review, integration notes and release notes |
 | `runs/` | The table of runs, a record of each run that decided something, the release reports and `signoff.csv` |
 
@@ -268,6 +274,11 @@ record of run 20, in 7 min 48 s on an otherwise idle machine (`runs/20_release_1
 - A metal-only fix pays for every new net. Spare gates are of the smallest drive and lie 10 to 15 um from the
   logic that they join, and each tap of an existing net slows the paths that run through it. Release 1.3's trials
   missed setup at SS by 14.7 to 137 ps before the fix was rebuilt around the enables' slack.
+- The untouched-path check labels every net whose capacitance moved by more than 0.1 fF as coupled to a new wire
+  of the fix. In run 22, 32 of the 158 nets so named are the fix's own layout and tie nets, whose wires and loads
+  the fix changed, and a path through one of them that passes no changed pin is counted among the coupled paths
+  rather than the edited ones. Neither kind is judged, so the verdict stands, but the counts of the two kinds are
+  not exact.
 - Six of release 1.2's 17 datapath spare groups lie among port and repair buffers with no datapath register
   within 20 um (design review, Z4). They stay in place, and `make spare_margins` fails on them.
 - Release 1.3's eviction writes over the newest answer even in a cycle in which the queue pops, so the answer is
