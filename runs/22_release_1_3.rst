@@ -522,6 +522,12 @@ Targets of the ECO
      - one
      - one, with no DRT-1231
 
+Continuous integration
+----------------------
+
+A clean clone of commit 69e1aad, this record with the layout picture, passed ``.ci/run`` in 671 s (11 min 11 s)
+from an empty HOME on an otherwise idle machine.
+
 What was not run
 ----------------
 

@@ -92,6 +92,12 @@ The fix costs thirteen masks, seven of metal and six of vias. M7 and V6 took onl
 fix could save both by routing on M2 to M6 alone. Of the 158 nets that the untouched-path check names, 32 are the
 fix's own layout and tie nets and 126 kept their wires and moved by coupling to the new ones.
 
+Four items stay open after release 1.3. The spare flops' enable and reset forms are still not shown on a
+database, since the fix needs no register. Six datapath spare groups have no datapath register within reach, and
+`make spare_margins` fails on them (`signoff/pending`). The eviction writes over the newest answer even in a cycle
+in which the queue pops (design review, Y6). The untouched-path check's count of coupled paths includes paths on
+the fix's own layout nets (Known weaknesses).
+
 ## Release 1.2
 
 Releases 1.0 and 1.1 hold no spare cells, so every functional change to them is an all-layer ECO. Release 1.2
@@ -212,7 +218,8 @@ You need the installed `signoff` command, which is the project's sign-off, and O
 | `make prove` | Proves the read engine's written-before-resolved implication and its two surviving mutants equivalent, in SymbiYosys |
 | `make model`, `make -C model old_rule` | Runs the Murphi models, the PM messages with a far end of one and of three requests in flight and the store pipeline, in about eight minutes, and shows the PM model failing with release 1.2's queue rule |
 
-CI runs `.ci/run`, which installs its packages and calls `make test`. With release 1.3's function checks and
+CI runs `.ci/run`, which installs its packages and calls `make test`. A clean clone of commit 69e1aad, run 22's
+record, passed it in 11 min 11 s from an empty HOME on an otherwise idle machine. With release 1.3's function checks and
 mutants added, a clean clone of commit bdf5ec9 passed it in 14 min 7 s from an empty HOME with a trial of the
 metal-only stage beside it, and one of commit d01c95d, run 21's record, in 12 min 19 s with the trial's hand-off
 checks beside its first minutes (`runs/21_metal_fix.rst`). A clean clone of commit a4cc0dc, whose code
