@@ -12,7 +12,7 @@ include eco/spares.mk
 include eco/metal.mk
 
 .PHONY: test placement_checks function early model picture clean signoff signoff_release signoff_run \
-  signoff_eco1 signoff_eco2 eco_signoff_run eco_handoff xcheck check_final
+  signoff_eco1 signoff_eco2 eco_signoff_run eco_handoff xcheck check_final release_1_3
 
 # Continuous-integration test
 # The function checks of the three changed RTLs run beside the flow through placement and its checks,
@@ -98,3 +98,18 @@ xcheck: $(FLOW_BUILD)/final.v
 # Floorplan and scan targets, utilization and aspect ratio on the final database
 check_final: $(FLOW_BUILD)/final.odb
 	CHECK_STAGE=final CHECK_DATABASE=$(FLOW_BUILD)/final.odb $(OPENROAD) $(OPENROAD_ARGS) scripts/check_floorplan.tcl
+
+# Rebuild release 1.3 from its release commit
+# The release commit's own make signoff runs unchanged in a clone under build/. Run 22's recorded figures
+# are put beside it, so that its record check compares them, and the four final databases must have run
+# 22's checksums.
+RELEASE_1_3_COMMIT := 8e29a6f1137980fa977400438ad16ccce482ac47
+RELEASE_1_3_RECORD := 1ecb2c5e9d036a22c703adac222010c20a3871a0
+RELEASE_1_3_DIR := build/release_1_3
+release_1_3:
+	rm -rf $(RELEASE_1_3_DIR)
+	git clone --quiet --no-checkout . $(RELEASE_1_3_DIR)
+	git -C $(RELEASE_1_3_DIR) checkout --quiet --detach $(RELEASE_1_3_COMMIT)
+	git show $(RELEASE_1_3_RECORD):runs/signoff.csv > $(RELEASE_1_3_DIR)/runs/signoff.csv
+	cd $(RELEASE_1_3_DIR) && env -u FLOW_BUILD -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u MAKEOVERRIDES make signoff
+	cd $(RELEASE_1_3_DIR) && md5sum -c $(CURDIR)/runs/release_1_3/checksums.md5
