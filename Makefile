@@ -7,20 +7,19 @@ include flow/flow.mk
 include flow/reports.mk
 include tests/formal/formal.mk
 include flow/handoff.mk
-include eco/eco.mk
-include eco/spares.mk
-include eco/metal.mk
+include tests/mutants.mk
+include flow/period.mk
 
-.PHONY: test placement_checks function early model picture clean signoff signoff_release signoff_run \
-  signoff_eco1 signoff_eco2 eco_signoff_run eco_handoff xcheck check_final release_1_3
+.PHONY: test placement_checks function early model picture clean signoff signoff_run xcheck check_final \
+  release_1_3
 
 # Continuous-integration test
-# The function checks of the three changed RTLs run beside the flow through placement and its checks,
-# four cores each beside the placer's eight. The bad inputs of the head case and the mutants of release
-# 1.3's changed lines follow as jobs come free.
+# The function checks run beside the flow through placement and its checks, four cores each beside the
+# placer's eight, and the mutants of the lines that release 2.0 took from releases 1.1 and 1.3 follow as
+# jobs come free.
 CI_JOBS ?= 3
 test:
-	$(MAKE) -j $(CI_JOBS) SIGNOFF_CORES=4 function eco_function metal_function placement_checks eco_hold_bad_input metal_mutants
+	$(MAKE) -j $(CI_JOBS) SIGNOFF_CORES=4 function placement_checks fold_mutants
 
 placement_checks: early check_floorplan
 
@@ -37,7 +36,7 @@ model:
 	$(MAKE) -C model model
 
 clean:
-	rm -rf build/flow build/eco build/spares build/metal build/signoff build/model
+	rm -rf build/flow build/signoff build/model build/mutants build/period build/release_1_3
 
 # Draw the layout picture of the repaired placement for the README
 picture: $(FLOW_BUILD)/repair.odb scripts/layout_boxes.tcl scripts/layout_picture.py
@@ -47,49 +46,21 @@ picture: $(FLOW_BUILD)/repair.odb scripts/layout_boxes.tcl scripts/layout_pictur
 	$(call run_picture_step,place_picture,$(IMAGES_PYTHON) scripts/layout_picture.py $(IMAGES_WORK)/place_boxes.txt \
 	  $(IMAGES_DIR)/place.png --title "easterly_pme placed")
 
-# Rebuild release 1.0 to GDS, make the release 1.1 ECO on it, the release 1.2 spares on that and the
-# release 1.3 metal-only fix on those, and sign off the fix's database
+# Rebuild release 2.0 to GDS and sign it off
 # Every check runs even when an earlier one fails, and the target fails if any did. The checks run
 # beside the sign-off command, and the hand-off views follow it, since they take its parasitics.
+# Give SIGNOFF_RECORD=--record to write the configuration's figures into runs/signoff.csv, as its first
+# run must, so that later runs are held to them.
 SIGNOFF_JOBS ?= 3
-signoff: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.v eco1 eco2 eco3
-	@status=0; \
-	  $(MAKE) -j $(SIGNOFF_JOBS) -k metal_signoff_run metal_checks || status=1; \
-	  $(MAKE) metal_handoff || status=1; \
-	  exit $$status
-
-# Rebuild release 1.2 and sign off the spares' database
-signoff_eco2: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.v eco1 eco2
-	@status=0; \
-	  $(MAKE) -j $(SIGNOFF_JOBS) -k spare_signoff_run spare_checks || status=1; \
-	  $(MAKE) spare_handoff || status=1; \
-	  exit $$status
-
-# Rebuild release 1.1 and sign off its ECO database
-signoff_eco1: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.v eco1
-	@status=0; \
-	  $(MAKE) -j $(SIGNOFF_JOBS) -k eco_signoff_run eco_checks || status=1; \
-	  $(MAKE) eco_handoff || status=1; \
-	  exit $$status
-
-# Give SIGNOFF_RECORD=--record to write a configuration's figures into runs/signoff.csv, as its first
-# run must, so that later runs are held to them
 SIGNOFF_RECORD ?=
-eco_signoff_run:
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out build/signoff/eco1
-
-eco_handoff:
-	$(ECO_MAKE) -o $(ECO_BUILD)/final.gds HANDOFF_PARASITICS=build/signoff/eco1/parasitics handoff
-
-# Rebuild release 1.0 to GDS and sign it off
-signoff_release: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.v
+signoff: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.v
 	@status=0; \
 	  $(MAKE) -j $(SIGNOFF_JOBS) -k signoff_run scan_shift xcheck check_final skew_schedule cell_shares eco_untouched || status=1; \
 	  $(MAKE) handoff || status=1; \
 	  exit $$status
 
 signoff_run:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/full
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out build/signoff/full
 
 # Four-state check of the control outputs on the final netlist
 xcheck: $(FLOW_BUILD)/final.v

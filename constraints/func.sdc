@@ -4,6 +4,11 @@ set core_period 941
 set apb_period 10000
 set ref_period 10000
 
+# Take another core_clk period for the period study alone
+if {[info exists ::env(CORE_PERIOD_PS)]} {
+  set core_period $::env(CORE_PERIOD_PS)
+}
+
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name apb_clk -period $apb_period [get_ports apb_clk]
 create_clock -name ref_clk -period $ref_period [get_ports ref_clk]

@@ -5,6 +5,9 @@ source flow/setup.tcl
 
 set rtl_files $::env(RTL_FILES)
 set period_ps 941
+if {[info exists ::env(CORE_PERIOD_PS)]} {
+  set period_ps $::env(CORE_PERIOD_PS)
+}
 file mkdir $report_dir
 
 # Read cells and macros as black boxes

@@ -146,6 +146,12 @@ module pme_pm_engine (
   logic        queue_pop;
   logic        queue_repeat;
   logic        queue_write;
+  logic [1:0]  queue_offset [4];
+  logic [3:0]  wake_queued;
+  logic        staged_wake;
+  logic        wake_replace;
+  logic        head_replaced;
+  logic        own_evict;
   logic [12:0] head_entry;
   logic        presenting;
   logic [12:0] popped_entry;
@@ -554,13 +560,32 @@ module pme_pm_engine (
   end
 
   // Queue messages to the far end in order
-  // A message equal to the last one still queued is merged into it, and a message
-  // that finds the queue full is dropped. Neither happens with a far end that waits
-  // for each answer.
+  // A message equal to the last one still queued is merged into it. A message that meets a full queue in a
+  // cycle in which the head leaves takes the freed place, and an answer that finds the queue full otherwise
+  // is dropped, which never happens with a far end that keeps one request of its own outstanding.
   assign head_entry   = queue[queue_head];
   assign queue_repeat = (queue_count != 3'd0) && (queue[queue_tail - 2'd1] == push_entry);
-  assign queue_pop    = (queue_count != 3'd0) && config_valid && !h2t_message_valid && !presenting;
-  assign queue_write  = push && !queue_repeat && (queue_count != 3'd4);
+  assign queue_pop    = (queue_count != 3'd0) && config_valid && !h2t_message_valid && !presenting && !head_replaced;
+  assign queue_write  = push && !queue_repeat && !wake_replace && ((queue_count != 3'd4) || queue_pop);
+
+  // Find the engine's wake request among the queued entries
+  for (genvar i = 0; i < 4; i++) begin : g_wake_queued
+    assign queue_offset[i] = 2'(i) - queue_head;
+    assign wake_queued[i]  = ({1'b0, queue_offset[i]} < queue_count) && (queue[i][12:10] == MESSAGE_WAKE_REQUEST);
+  end
+
+  // Write a wake request sent again over the queued one
+  // The queue then holds at most one wake request of the engine. An entry replaced at the head is held back for
+  // a cycle, so that it leaves with the new number, and the head needs no offset since it is the first entry.
+  assign staged_wake   = staged && (staged_entry[12:10] == MESSAGE_WAKE_REQUEST);
+  assign wake_replace  = staged_wake && (wake_queued != 4'd0);
+  assign head_replaced = staged_wake && (queue_count != 3'd0) && (head_entry[12:10] == MESSAGE_WAKE_REQUEST);
+
+  // Write an own message that finds the queue full and no pop over the newest entry
+  // The engine's messages then always take a place, and the answer that held the newest entry is lost. A far end
+  // with several requests outstanding recovers it by sending its request again. A wake request with one already
+  // queued replaces that one instead.
+  assign own_evict = staged && (queue_count == 3'd4) && !queue_pop && !wake_replace;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -584,14 +609,14 @@ module pme_pm_engine (
     if (reset) begin
       queue[0] <= {MESSAGE_WAKE_REQUEST, 2'd0, 8'd1};
     end
-    else if (queue_write && (queue_tail == 2'd0)) begin
+    else if ((queue_write && (queue_tail == 2'd0)) || (wake_replace && wake_queued[0]) || (own_evict && (queue_tail == 2'd1))) begin
       queue[0] <= push_entry;
     end
   end
 
   for (genvar i = 1; i < 4; i++) begin : g_queue
     always_ff @(posedge clk) begin
-      if (queue_write && (queue_tail == 2'(i))) begin
+      if ((queue_write && (queue_tail == 2'(i))) || (wake_replace && wake_queued[i]) || (own_evict && (queue_tail == 2'(i + 1)))) begin
         queue[i] <= push_entry;
       end
     end

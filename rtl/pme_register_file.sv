@@ -52,7 +52,10 @@ module pme_register_file (
   output logic [79:0] timer_limit
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h504D0001;
+  // Identify the block, with the metal revision in bits 15:12 and the base revision in bits 11:0
+  localparam logic [3:0]  METAL_REVISION = 4'd0;
+  localparam logic [11:0] BASE_REVISION  = 12'h002;
+  localparam logic [31:0] ID_VALUE = {16'h504D, METAL_REVISION, BASE_REVISION};
 
   localparam logic [7:0]  DEFAULT_P_HDR    = 8'h40;
   localparam logic [11:0] DEFAULT_P_DATA   = 12'h200;

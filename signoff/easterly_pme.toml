@@ -1,4 +1,4 @@
-# Easterly-PME sign-off configuration, release 1.0
+# Easterly-PME sign-off configuration, release 2.0
 include = ["signoff/easterly_pme.limits.toml", "signoff/coverage.toml", "signoff/easterly_pme_common.toml"]
 design = "design.json"
 patience = 4

@@ -1,0 +1,5 @@
+# Mutants of the folded lines
+
+.PHONY: fold_mutants
+
+fold_mutants:
