@@ -136,11 +136,12 @@ own unanswered request, counting an enter request as rejected. It keeps at most 
 outstanding at any time. The interface document, section PM protocol, lists the same duties.
 
 A tunnel engine that does send several requests of its own behind a stopped ``tun_out`` can fill the block's
-message queue with the answers it is owed. From release 1.3 the block's own enter request or wake request then
-takes the place of the newest queued answer, so that answer never reaches the tunnel engine. The tunnel engine
-must send such a request again after its own response time-out, with a new number, and the block answers the
-resend once ``tun_out`` drains. An answer that finds the queue full is dropped in every release, with the same
-duty.
+message queue with the answers it is owed. The block's own enter request or wake request then takes the place of
+the newest queued answer, unless an entry leaves in the same cycle, so that answer never reaches the tunnel
+engine. The tunnel engine must send such a request again after its own response time-out, with a new number, and
+the block answers the resend once ``tun_out`` drains. An answer that finds the queue full is dropped, with the
+same duty. Release 1.3 wrote over the newest answer even in a cycle in which an entry left, and releases 1.0 to
+1.2 dropped the block's own message instead.
 
 Registers
 ---------
@@ -159,7 +160,8 @@ summary. The fields, reset values and access rules are in the interface document
    * - 0x000
      - ``ID``
      - RO
-     - Block identity, 0x504D1001 in release 1.3 and 0x504D0001 before, bits 15:12 being the metal revision.
+     - Block identity, bits 11:0 the base revision and bits 15:12 the metal revision. Release 2.0 reads
+       0x504D0002, release 1.3 0x504D1001 and releases 1.0 to 1.2 0x504D0001.
    * - 0x004
      - ``CONTROL``
      - RW

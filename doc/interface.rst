@@ -398,8 +398,8 @@ the tunnel engine must number its own in the same way and copy the number of eac
      - block
      - The block's request number. It advances by one for every request, a resend after a response time-out
        included, and the first request after a core reset carries 1. A wake request sent again while the earlier
-       one is still queued in the block replaces it, so the replaced number never appears on ``tun_out``. From
-       release 1.3 an enter request written over by the block's wake request in a full queue never appears either.
+       one is still queued in the block replaces it, so the replaced number never appears on ``tun_out``. An
+       enter request written over by the block's wake request in a full queue never appears either.
    * - Enter accept, enter reject, wake acknowledge
      - tunnel engine
      - Byte 13 of the block's request that it answers. The block ignores an answer whose byte 13 is not the
@@ -454,9 +454,10 @@ read-only register or an unmapped address is ignored.
      - ``ID``
      - RO
      - apb
-     - 0x504D1001
-     - Constant. [11:0] 0x001, [15:12] metal revision, 0 in releases 1.0 to 1.2 (ID reads 0x504D0001) and 1
-       in release 1.3, [31:16] 0x504D.
+     - 0x504D0002
+     - Constant. [11:0] base revision, [15:12] metal revision, [31:16] 0x504D. Releases 1.0 to 1.2 read
+       0x504D0001, release 1.3 reads 0x504D1001 (metal revision 1 on base 1) and release 2.0 reads 0x504D0002
+       (base 2, metal revision 0).
    * - 0x004
      - ``CONTROL``
      - RW
@@ -610,14 +611,18 @@ is free.
        to L0 on the answer to that request without waiting for another time-out, unless a time-out fires after the
        request has left and before its answer arrives, which starts another round. Answers to the earlier requests
        are ignored. A tunnel engine that sends requests of its own, resends included, before its previous one is
-       answered can fill the queue with the answers it is owed. In releases 1.0 to 1.2 a wake request of the
-       block may then be dropped until the next time-out. From release 1.3 it is written over the newest answer
-       in the queue, so it always reaches ``tun_out``.
-   * - A block message that finds the queue full, from release 1.3
-     - An enter request or wake request of the block that finds the four entries taken, and no queued wake request
-       to replace, is written over the newest entry, which holds an answer to the tunnel engine or a stale enter
-       request. The tunnel engine gets no answer to that request of its own and must send it again after its own
-       response time-out. An answer that finds the queue full is dropped, as in every release.
+       answered can fill the queue with the answers it is owed. A wake request of the block is then written over
+       the newest answer in the queue, so it always reaches ``tun_out``. In releases 1.0 to 1.2 it could be
+       dropped until the next time-out.
+   * - A block message that finds the queue full
+     - An enter request or wake request of the block that finds the four entries taken, no entry leaving in the
+       same cycle and no queued wake request to replace, is written over the newest entry, which holds an answer
+       to the tunnel engine or a stale enter request. The tunnel engine gets no answer to that request of its own
+       and must send it again after its own response time-out. An answer that finds the queue full is dropped.
+   * - A message that meets a full queue in the cycle in which the head leaves
+     - Appended in the place that the head frees, whether it is a block message or an answer, so no answer is
+       lost while an entry comes free. Release 1.3 wrote a block message over the newest answer in that cycle
+       too (design review, Y6), and releases 1.0 to 1.2 dropped either.
    * - Answer from the far end with a byte 13 other than the number the engine waits for
      - Ignored, whatever its kind, and not counted.
    * - PM message pending while H2T is held

@@ -649,8 +649,10 @@ The engine's own messages (enter request, wake request) and its answers (wake ac
 through a queue of four entries in order, and are inserted in ``tun_out`` at a TLP boundary whether or not H2T is
 held. An own message has the queue's port first, and answers of one kind that are pending together are merged, so
 several far-end wake requests get one acknowledge, which carries the latest of their numbers. A message equal to
-the last one still queued, number included, is merged into it, and an answer that finds the queue full is
-dropped. Neither happens with a far end that waits for each answer.
+the last one still queued, number included, is merged into it. A message that meets a full queue in a cycle in
+which the head leaves takes the place that the head frees, so the queue counts as full only when it stays full
+through the cycle. An answer that finds the queue full in that sense is dropped, which never happens with a far
+end that waits for each answer.
 
 The queue holds at most one wake request of the engine. A wake request sent again while an earlier one still
 waits in the queue is written into that entry, with its new number, and takes no entry of its own. The entry
@@ -660,16 +662,21 @@ the earliest one cycle later and always with the new number. A wake request that
 the message register or the egress, is not replaced. It goes out with its own number, and the engine ignores the
 far end's answer to it as stale.
 
-From release 1.3 the engine's own messages always take an entry. An own message that finds the queue full, and
-does not replace a queued wake request by the rule above, is written over the newest entry, the one at the tail.
+The engine's own messages always take an entry. An own message that finds the queue full, and does not replace
+a queued wake request by the rule above, is written over the newest entry, the one at the tail.
 The count, the tail and the pop are unchanged, so the message takes the newest entry's place in the order. The
 newest entry is an answer, or the engine's enter request when an H2T beat or a time-out in ENTRY sends the wake
 request, because the queue never holds two own messages of one kind. An enter request so written over is stale,
 since the engine has left ENTRY, and its number never appears on ``tun_out``. The far end gets no answer to the
 request whose answer is lost and recovers it by sending the request again after its own time-out, and the engine
-answers that resend once ``tun_out`` drains. A queue that pops in the same cycle still counts as full, so it
-holds three entries after that cycle and the answer is lost all the same. Releases 1.0 to 1.2 drop such an own
-message instead.
+answers that resend once ``tun_out`` drains. A queue whose head leaves in the same cycle is not full, so the own
+message is appended there and no answer is lost.
+
+The rule has changed between releases. Releases 1.0 to 1.2 drop an own message that finds the queue full. Release
+1.3 writes it over the newest entry, and counts a queue whose head leaves in the same cycle as full, so that queue
+holds three entries after the cycle and the newest answer is lost although an entry comes free (design review,
+Y6). Release 2.0 appends any message in such a cycle, and an own message evicts the newest entry only when the
+queue stays full.
 
 With a far end that sends no request of its own, a resend included, before its previous one is answered, the
 queue holds at most three entries, an enter request, a wake
@@ -718,7 +725,7 @@ Every enter request and wake request carries an 8-bit request number in byte 13,
 from an answer to an earlier request (design review, M4). The engine advances its number by one for every request
 that it sends, a wake request sent again after a response time-out included, so a resend has a new number. A
 resend that replaces a queued wake request also advances the number, and the replaced number is never sent, nor
-from release 1.3 is the number of an enter request that a wake request writes over in a full queue. The
+is the number of an enter request that a wake request writes over in a full queue. The
 core reset sets the number to 0, and the wake request that the reset queues is the first request after it and
 carries 1. The number wraps from 255 to 0.
 
@@ -778,11 +785,12 @@ The engine keeps two weaknesses.
        The engine leaves WAKING on the answer to the queued request, which follows it.
    * - A far end with several requests outstanding
      - Far-end requests with different numbers each owe an answer of their own, so a far end that sends them,
-       resends included, behind a stopped ``tun_out`` can fill the queue. In releases 1.0 to 1.2 a wake request that
-       then finds no earlier one queued and the queue full is dropped, and the engine recovers with the next
-       time-out after ``tun_out`` drains. From release 1.3 the wake request takes the newest entry's place, the
-       engine leaves WAKING on its answer, and the far end loses the answer that it replaced and recovers it by
-       its own resend.
+       resends included, behind a stopped ``tun_out`` can fill the queue. A wake request that then finds no
+       earlier one queued and the queue full through the cycle takes the newest entry's place, the engine leaves
+       WAKING on its answer, and the far end loses the answer that it replaced and recovers it by its own resend.
+       Answers that the far end's requests raise while the queue stays full are dropped in the same way. In
+       releases 1.0 to 1.2 the wake request was dropped instead, and the engine recovered with the next time-out
+       after ``tun_out`` drained.
 
 LTR and OBFF
 ~~~~~~~~~~~~
@@ -1435,464 +1443,19 @@ measured from the block's supply pins. The achieved drop is to be measured on th
 Spare cells
 ~~~~~~~~~~~
 
-Releases 1.0 and 1.1 hold no spare cells, so every functional change to them is an all-layer ECO. Release 1.2
-adds groups of spare cells to release 1.1's layout, spread over the core and tied off, so that a later fix can be
-made by wiring them and the base layers stay as they are. The groups go into free rows of the routed database by
-the ECO stage, and no release cell moves.
+Release 2.0 holds no spare cells yet. Releases 1.2 and 1.3 added 1,373 spares to release 1.1's routed layout as an
+ECO and made release 1.3's fix on 39 of them. Their plan, kinds, tie-off and fix are specified in this document at
+release 1.3's release commit, 8e29a6f, which keeps the scripts that built them. Release 2.0's spare plan is to be
+designed into the floorplan before placement, and it must answer the four findings of the review of release 1.3
+(design review, section Review of release 1.3).
 
-Kinds
-^^^^^
-
-The kinds follow the control units and release 1.1's netlist patch. Every control register is an ``SDFHx1`` of
-the L flavour, with its synchronous reset and its enable built from gates in front of D. The six
-``DFFASRHQNx1`` cells are reset synchronizer stages only. A spare flop is therefore an ``SDFHx1`` (L). The kit has
-no multiplexer cell, so a 2:1 multiplexer is an AO22 with an inverter on its select.
-
-``SDFHx1`` has only the inverted output QN, so an enable must feed back the true state. With the group's single
-AO22 taken by a multiplexer, a flop with an enable and a synchronous reset is built from the inverting gates.
-For an active-high reset, D = NOR2(reset, AOI21(enable, data, NOR2(enable, QN))). For an active-low reset,
-D = INV(NAND2(reset_n, OAI21(enable, QN, NAND2(enable, data)))). Two such flops and a multiplexer fit one control
-group.
-
-A metal-only fix can use only the spare kinds, so the patch of release 1.1 (274 cells) was decomposed into them.
-An AND or OR is the inverting gate and an inverter, an AO21 or OA21 is an AOI21 or OAI21 and an inverter, and the
-wider gates are split into two-input ones. ``eco/spare_plan.py`` makes this count from the patch.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 20 20 20 20
-
-   * - Spare kind
-     - Cell
-     - Gates for the 1.1 patch
-     - Share
-     - Control group
-   * - Inverter
-     - ``INVx1`` (R)
-     - 154
-     - 32.0%
-     - 4
-   * - NAND2
-     - ``NAND2x1`` (R)
-     - 120
-     - 24.9%
-     - 3
-   * - OAI21
-     - ``OAI21x1`` (R)
-     - 65
-     - 13.5%
-     - 2
-   * - NOR2
-     - ``NOR2x1`` (R)
-     - 56
-     - 11.6%
-     - 2
-   * - AOI21
-     - ``AOI21x1`` (R)
-     - 42
-     - 8.7%
-     - 1
-   * - Buffer
-     - ``BUFx2`` (R)
-     - 24
-     - 5.0%
-     - 1
-   * - XNOR2
-     - ``XNOR2x2`` (R)
-     - 18
-     - 3.7%
-     - 1
-   * - Delay
-     - ``HB1xp67`` (R)
-     - none
-     -
-     - 1
-   * - AO22, the multiplexer
-     - ``AO22x1`` (R)
-     - 3
-     - 0.6%
-     - 1
-   * - Flop
-     - ``SDFHx1`` (L)
-     - none
-     -
-     - 2
-   * - Ties
-     - ``TIEHIx1``, ``TIELOx1`` (L)
-     -
-     -
-     - 1 each
-
-A control group thus holds 15 gates, one delay cell, two flops and two ties, 20 cells. The delay cell serves a
-fix whose new D path is too short for hold at FF, which the gates alone would mend only with several of them. The
-1.1 patch needed 482 spare gates, about half of the 1,017 that the groups hold in all and several times what lies
-near any one unit, so the groups serve fixes of a few tens of gates in one unit rather than a change of that
-size. A datapath group holds one NAND2, one NOR2, two inverters, one buffer,
-one AO22, one flop and the two ties, 9 cells. The gates are of the R flavour, as most of the patch was, since a
-later fix cannot change a cell's threshold flavour without changing base layers.
-
-Count and place
-^^^^^^^^^^^^^^^
-
-The control units are the PM engine, the register file with the APB registers, the timers, the credit
-trackers, the descriptor queues, the ingress and egress control and the read engine. A unit owns its registers
-and the gates of their data cones, found back from each D pin to the next register, macro or port. The 512-bit
-beat, skid, staging, read data and egress entry registers are the datapath and belong to no unit.
-
-The core is cut into tiles, 9 across and 12 high, of 25.44 x 26.82 um. The half diagonal of a tile is 18.5 um, so
-every cell lies within about 20 um of its tile's centre. Each tile that holds a cell of a control unit gets a
-control group at its centre. The other tiles with cells get a datapath group on every second tile, in a checker
-pattern, so the datapath pitch is about 1.4 times the control pitch. A centre that falls on a macro or its halo
-moves to the nearest free row, which can leave cells on the far side of the tile beyond reach. The plan then adds
-a control group wherever a control cell is still more than 18 um from every group, since a group's cells spread
-about 2 um around its centre.
-
-The figures below are those of ``eco/spare_plan.py`` on release 1.1's final database.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 60 40
-
-   * - Figure
-     - Value
-   * - Control groups on the grid and added
-     - 53 and 8
-   * - Datapath groups
-     - 17
-   * - Spare cells
-     - 1,373, which is 1.74% of the 78,830 placed cells
-   * - Spare cell area
-     - 149.9 um2, which is 1.18% of the 12,753.7 um2 of standard cells
-   * - Utilization with taps and macros
-     - 49.97% before and 50.17% with the spares
-
-The utilization stays inside the window of 48% to 52%.
-
-Tie-off and test
-^^^^^^^^^^^^^^^^
-
-Each group has one ``TIEHIx1`` and one ``TIELOx1``. The inputs of the NAND, NOR, OAI and XNOR spares go to the high
-tie, and those of the inverters, the buffer, the delay cell, the AOI21, the AO22 and the flops' D, SE and SI to the
-low tie. In a control group the high tie drives 18 pins and the low tie 19. Every output is left open, so each
-output is static. No spare flop is on a scan chain, since its SE is tied low, and the 18 chains keep their flops
-and lengths. ``make scan_shift`` holds every spare flop off the chains with SE and SI on a tie, and leaves D free
-for a later fix. ``make spare_reach`` fails on any input pin of the block that is not on a driven net, since
-equivalence reads an undriven input as 0 and would pass a fix that left a spare input floating.
-
-A spare flop's clock pin goes to the nearest core_clk leaf buffer of free registers (``core_clk_leaf_buffer_*``)
-that drives 11 sinks or fewer, so that no leaf drives more than the plan's 12. A tied clock pin would leave an unclocked register, which the sign-off's check of
-the constraints rejects, and a later fix would then have to change a clock net in a metal-only change. On a leaf,
-the spare's clock load is part of release 1.2's timing, and the skew schedule measures the spare with the other
-registers. A later fix connects only D and the output. Its new D path must meet hold at FF with the 8 ps margin
-against the spare's own clock arrival. The spare's leaf is not the launching register's, and at FF the leaves
-differ by up to 35.9 ps, so a direct hop from a register under a later leaf can miss hold. Such a path takes the
-group's delay cell (about 21 ps at FF) or its buffer. A fix that needs a flop on apb_clk,
-on ref_clk or behind a clock gate must move the clock pin to such a leaf, which changes that clock net.
-
-The ECO stage sets dont_touch on every spare and tie net so that its repairs leave them alone. A later fix must
-clear the flag on the spares that it uses and on the tie nets that it takes pins from or gives pins to, since the
-database refuses to disconnect a pin of a dont_touch net.
-
-Release 1.2's sign-off keeps the ports, pins, pin order, outline, placement, clock tree and logic of release
-1.1's final database, with the spares excepted by their prefix. Fill and decap are taken out and put back around
-the spares, and the frozen check does not count them.
-
-Names
-^^^^^
-
-Every spare has the prefix ``spare_``, followed by its group and its kind, such as ``spare_3_5_nand2_2`` or
-``spare_extra_4_flop_1``. A group is named by its tile's column and row, or as an added group. The ties are
-``spare_<group>_tie_high`` and ``spare_<group>_tie_low`` on the nets of the same names with ``_net``. Checks and scripts
-find the spares by the prefix, and no release cell carries it.
-
-The fix of release 1.3
-^^^^^^^^^^^^^^^^^^^^^^
-
-Release 1.3 changes the PM engine's queue (section Messages to the far end) and the ID register's bits 15:12 on
-release 1.2's spares. The release's synthesis script runs on the changed RTL, and ``eco/metal_patch.py`` compares
-it with release 1.1's synthesis register by register. It finds 53 changed register pins, the 52 bits of the four
-queue entries and ``apb_prdata[12]``. The fix needs no register. The next state of each queue entry changes only
-through the entry's write enable, which synthesis built once for each entry ahead of a buffer tree, and through
-entry 3's kind bit 10, whose enable synthesis built apart. The read of ``apb_prdata[12]`` gains the ID word's decode.
-
-The fix is written by hand in ``eco/own_message_fix.txt`` in the spare kinds of section Kinds, on release 1.2's
-netlist. Each entry's enable is an AO32 (an AO21 for entry 3) whose A term writes the tail and whose B term
-replaces a queued wake request. The A term carries the enables' worst paths, so the fix leaves it alone and moves
-both B inputs to an AO22 of the replacement and the eviction. The eviction's terms come from registers where the
-layout's own nets lie on those worst paths: the staged wake request from the staged entry's kind bits, and a wake
-request queued in a full queue from the entries' kind bits alone, since every entry of a full queue is in use. The
-fix also cuts the output of bit 10's next-state gate onto a new net and moves one input of the read data's OAI22.
-
-The script applies the fix to the layout netlist pin by pin, as the edit script will, checks that every pin of an
-edited cell is on a driven net of its level, screens it against the changed synthesis at every register pin on
-8,192 random patterns, and proves it equal with Yosys's SAT solver at the 84 pins that it reaches. Each gate takes
-the spare of its kind that lies nearest the cells it connects to, the gates marked critical first, and a pass of
-moves and swaps then shortens the new nets. A spare whose output pin has another net's M2 wire over each of its
-horizontal bars is left out, since no spare output was routed in release 1.2 and the router cannot move a held
-wire to reach it. That leaves out 99 of the 1,217 free spares. The mapping below is that of runs 21 and 22, with distances between
-cell centres.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 9 27 10 12 20
-
-   * - Patch cell
-     - Kind
-     - Spare used
-     - Group
-     - Registers served
-     - Nearest and farthest, um
-   * - ``own_full_n``
-     - NAND2
-     - ``spare_2_6_nand2_2``
-     - 2_6
-     - 52
-     - 25.4 and 36.3
-   * - ``own_staged_full``
-     - NOR2
-     - ``spare_extra_3_nor2_2``
-     - extra_3
-     - 52
-     - 12.0 and 22.4
-   * - ``own_staged_full_n``
-     - INV
-     - ``spare_extra_3_inv_2``
-     - extra_3
-     - 52
-     - 12.1 and 22.4
-   * - ``own_staged_high``
-     - NOR2
-     - ``spare_extra_3_nor2_1``
-     - extra_3
-     - 52
-     - 10.1 and 20.5
-   * - ``own_staged_wake_n``
-     - NAND2
-     - ``spare_extra_3_nand2_3``
-     - extra_3
-     - 52
-     - 10.5 and 20.8
-   * - ``own_staged_wake``
-     - INV
-     - ``spare_extra_3_inv_3``
-     - extra_3
-     - 52
-     - 11.6 and 22.1
-   * - ``own_staged_wake_copy``
-     - INV
-     - ``spare_extra_3_inv_1``
-     - extra_3
-     - 39
-     - 12.3 and 22.6
-   * - ``own_low_0_n``
-     - NAND2
-     - ``spare_3_6_nand2_3``
-     - 3_6
-     - 52
-     - 7.3 and 18.6
-   * - ``own_low_1_n``
-     - NAND2
-     - ``spare_3_6_nand2_1``
-     - 3_6
-     - 52
-     - 7.0 and 18.7
-   * - ``own_low_2_n``
-     - NAND2
-     - ``spare_extra_5_nand2_1``
-     - extra_5
-     - 52
-     - 25.5 and 38.2
-   * - ``own_low_3_n``
-     - NAND2
-     - ``spare_3_5_nand2_1``
-     - 3_5
-     - 52
-     - 10.0 and 21.7
-   * - ``own_kind_0``
-     - NOR2
-     - ``spare_3_6_nor2_2``
-     - 3_6
-     - 52
-     - 7.9 and 19.3
-   * - ``own_kind_1``
-     - NOR2
-     - ``spare_3_6_nor2_1``
-     - 3_6
-     - 52
-     - 8.0 and 19.6
-   * - ``own_kind_2``
-     - OAI21
-     - ``spare_extra_5_oai21_1``
-     - extra_5
-     - 52
-     - 25.8 and 38.6
-   * - ``own_kind_3``
-     - OAI21
-     - ``spare_3_5_oai21_2``
-     - 3_5
-     - 52
-     - 9.0 and 20.8
-   * - ``own_none_01``
-     - AOI21
-     - ``spare_3_6_aoi21_1``
-     - 3_6
-     - 52
-     - 7.9 and 19.4
-   * - ``own_none_23``
-     - NOR2
-     - ``spare_3_5_nor2_1``
-     - 3_5
-     - 52
-     - 9.8 and 21.6
-   * - ``own_any``
-     - NAND2
-     - ``spare_extra_3_nand2_1``
-     - extra_3
-     - 52
-     - 11.3 and 21.7
-   * - ``own_keep_single``
-     - NAND2
-     - ``spare_extra_3_nand2_2``
-     - extra_3
-     - 52
-     - 11.3 and 21.8
-   * - ``own_keep``
-     - BUF
-     - ``spare_extra_3_buf_1``
-     - extra_3
-     - 52
-     - 11.7 and 22.1
-   * - ``own_tail_1``
-     - INV
-     - ``spare_extra_6_inv_1``
-     - extra_6
-     - 26
-     - 3.6 and 13.9
-   * - ``own_tail_0_n``
-     - INV
-     - ``spare_extra_6_inv_2``
-     - extra_6
-     - 26
-     - 4.9 and 13.5
-   * - ``own_newest_n_0``
-     - OAI21
-     - ``spare_extra_6_oai21_1``
-     - extra_6
-     - 13
-     - 6.3 and 15.7
-   * - ``own_newest_n_1``
-     - OAI21
-     - ``spare_extra_6_oai21_2``
-     - extra_6
-     - 13
-     - 4.9 and 13.6
-   * - ``own_newest_n_2``
-     - NAND2
-     - ``spare_extra_6_nand2_2``
-     - extra_6
-     - 13
-     - 4.3 and 13.4
-   * - ``own_newest_n_3``
-     - NAND2
-     - ``spare_extra_6_nand2_1``
-     - extra_6
-     - 13
-     - 5.9 and 14.3
-   * - ``own_evict_at_0``
-     - NOR2
-     - ``spare_extra_6_nor2_1``
-     - extra_6
-     - 13
-     - 6.4 and 15.6
-   * - ``own_evict_at_1``
-     - NOR2
-     - ``spare_extra_6_nor2_2``
-     - extra_6
-     - 13
-     - 5.0 and 14.0
-   * - ``own_evict_at_2``
-     - AOI21
-     - ``spare_3_5_aoi21_1``
-     - 3_5
-     - 13
-     - 9.5 and 16.6
-   * - ``own_evict_at_3``
-     - OAI21
-     - ``spare_extra_3_oai21_1``
-     - extra_3
-     - 13
-     - 11.8 and 20.8
-   * - ``own_write_0``
-     - AO22
-     - ``spare_extra_6_ao22_1``
-     - extra_6
-     - 13
-     - 5.5 and 15.0
-   * - ``own_write_1``
-     - AO22
-     - ``spare_3_6_ao22_1``
-     - 3_6
-     - 13
-     - 7.9 and 12.7
-   * - ``own_write_2``
-     - AO22
-     - ``spare_3_5_ao22_1``
-     - 3_5
-     - 13
-     - 9.7 and 16.8
-   * - ``own_write_3``
-     - AO22
-     - ``spare_extra_3_ao22_1``
-     - extra_3
-     - 12
-     - 12.0 and 21.0
-   * - ``own_write_n_3``
-     - NAND2
-     - ``spare_3_5_nand2_2``
-     - 3_5
-     - 1
-     - 12.6 and 12.6
-   * - ``own_bit10_keep_n_3``
-     - NAND2
-     - ``spare_3_5_nand2_3``
-     - 3_5
-     - 1
-     - 13.0 and 13.0
-   * - ``own_bit10_3``
-     - OAI21
-     - ``spare_extra_3_oai21_2``
-     - extra_3
-     - 1
-     - 10.6 and 10.6
-   * - ``id_bit12_high``
-     - NAND2
-     - ``spare_extra_1_nand2_3``
-     - extra_1
-     - 1
-     - 18.4 and 18.4
-   * - ``id_bit12_low``
-     - INV
-     - ``spare_extra_1_inv_3``
-     - extra_1
-     - 1
-     - 18.6 and 18.6
-
-The fix takes 39 spares, 13 NAND2, seven NOR2, six inverters, six OAI21, four AO22, two AOI21 and one buffer, all
-but two of them for the PM engine, from groups 2_6, 3_5, 3_6, extra_1, extra_3, extra_5 and extra_6. Where the
-four groups around the queue logic ran short of a kind, an OAI21 or an AOI21 with one input on a tie stands for a
-NAND2 or a NOR2, which the plan's decomposition allows, and a few gates went to groups up to 26 um away. No kind
-ran out within reach, so no form of the rule had to change. The spare flops' enable and reset forms of section
-Kinds are not used by this fix and stay not shown on a database.
-
-Datapath groups
-^^^^^^^^^^^^^^^
-
-The plan gives a datapath group to every other tile that holds a placed cell and no control cell, so a tile that
-holds only port or repair buffers gets one too. Six of release 1.2's 17 datapath groups, 0_4, 0_6, 8_4, 8_6, 7_5
-and 0_10, have no datapath register within 20 um, and no control cell either, so they serve no fix. They hold 54
-cells and stay in place. A derivative's plan gives a datapath group only to a tile that holds a datapath register
-of a store, centred on those registers and snapped to a free row. On release 1.1's layout that rule gives 11
-groups. ``make spare_margins`` counts the groups and fails on release 1.2's six.
+* Every spare's pins stay reachable by a metal-only fix that holds every other wire. In release 1.2, 99 of the
+  1,373 spares had their output pins under other nets' M2 wires, because the spares went into a routed layout.
+* A datapath group goes only to a tile that holds a datapath register of a store, and the spare flops' enable and
+  reset forms are shown on a database by a trial fix.
+* A metal-only stage routes on the fewest layers that the fix needs, so that it changes the fewest masks.
+* The check of the paths that a fix leaves alone counts the paths on the fix's own nets apart from those on nets
+  whose capacitance moved only by coupling.
 
 Clocking and skew schedule
 --------------------------
