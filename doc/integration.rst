@@ -101,7 +101,9 @@ synchronizers are bypassed and the pins drive the resets directly.
 
 A reset of one domain alone is allowed. Its effects at the ports are given in the specification, section Reset of
 one domain alone. A core reset loses every TLP stored in the block, so the chip's recovery must treat it like a
-link reset of the tunnelled device. Do not assert ``core_rst_n`` alone while a PM grant may be in force, because
+link reset of the tunnelled device. A TLP that the block is sending on ``host_out`` or ``tun_out`` when
+``core_rst_n`` asserts ends without its eop, so the link controller and the tunnel engine must drop a TLP that is
+still open when the port's ``fc_valid`` falls. Do not assert ``core_rst_n`` alone while a PM grant may be in force, because
 the block then loses the grant and forwards tunnel traffic to a host link in L0s or L1 (specification, section
 Known limitations of the PM engine).
 
@@ -146,7 +148,8 @@ same duty. Release 1.3 wrote over the newest answer even in a cycle in which an 
 Registers
 ---------
 
-Software reaches the block over APB3 on ``apb_clk``, 32 bits wide, with up to four wait states. The table is a
+Software reaches the block over APB3 on ``apb_clk``, 32 bits wide, with one wait state, and up to five (six when
+the reset synchronizer settles late) for an access that starts as the APB domain leaves reset. The table is a
 summary. The fields, reset values and access rules are in the interface document, section Registers.
 
 .. list-table::

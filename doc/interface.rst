@@ -324,7 +324,10 @@ traffic. It drops only in these cases:
 A TLP starts with a beat that has sop set and ends with a beat that has eop set. Every beat except the last has all
 64 byte-valid bits set, and the last beat's valid bytes are contiguous from byte 0. The block's handling of a TLP
 that breaks these rules, or whose length disagrees with its header, is given in the specification, sections
-Streams and Length enforcement. Its output always obeys them.
+Streams and Length enforcement. Its output obeys them, with one exception. A TLP that is being sent when
+``core_rst_n`` asserts ends without its eop after the beats sent up to the third edge, since the rest of it is lost
+with the store. The port's ``fc_valid`` falls by the same edge, and the receiver must drop a TLP that is still open
+when ``fc_valid`` falls.
 
 Each direction delivers its TLPs in the order it took them, whether they passed straight through or were held. A
 TLP that is dropped for lack of credit, and the beats dropped by length enforcement, never appear. An absorbed
@@ -337,9 +340,9 @@ Latency
 With empty stores, the engine in L0 and the output always ready, a beat taken at edge 0 is sent at edge 7, inside
 the limit of 8, when its TLP arrives without gaps. A beat that is not the last of its TLP waits until the next beat
 of the TLP has been taken, so a gap of n cycles inside a TLP delays the beat before it by n cycles. The last beat
-never waits. The last beat of a full H2T store is sent 518 cycles after the edge that takes the tunnel's wake
-acknowledge on ``tun_in``, inside the limit of 520, with ``tun_out_ready`` always 1. Each direction sustains one beat per cycle while it drains and new TLPs
-arrive at full rate.
+never waits. The last beat of a full H2T store is sent 519 cycles after the edge that takes the tunnel's wake
+acknowledge on ``tun_in``, inside the limit of 520, with ``tun_out_ready`` always 1. Each direction sustains one
+beat per cycle while it drains and new TLPs arrive at full rate.
 
 Credit protocol
 ---------------
@@ -422,8 +425,9 @@ APB protocol
 The register file is an APB3 slave. The setup phase has ``apb_psel`` 1 and ``apb_penable`` 0, and the access phase
 has both at 1 until ``apb_pready`` is 1. ``apb_pready`` is 0 in the first cycle of the access phase and 1 in the
 second, so each access has exactly one wait state and takes three apb_clk cycles. The one exception is an access
-that starts while the APB domain is leaving reset, up to four edges after ``apb_rst_n`` rises. It is answered once
-the domain is out, after up to four wait states. ``apb_prdata`` and ``apb_pslverr`` are valid in the cycle in which
+that starts while the APB domain is leaving reset, with its setup phase in the cycle in which ``apb_rst_n`` rises
+or up to three edges later. It is answered once the domain is out, after up to five wait states, or six when the
+reset synchronizer's first stage settles late. ``apb_prdata`` and ``apb_pslverr`` are valid in the cycle in which
 ``apb_pready`` is 1.
 
 * An access to an unmapped address completes with ``apb_pslverr`` 0 and reads 0.
@@ -629,9 +633,13 @@ is free.
      - Sent. The hold stops TLP beats only.
    * - APB access to a register whose domain is in reset
      - ``apb_pslverr`` 1, a write is ignored, a read returns 0. The register keeps its value.
+   * - ``core_rst_n`` asserted while a TLP is being sent on ``host_out`` or ``tun_out``
+     - The beats sent up to the third edge after the assertion leave, and the rest of the TLP is lost with the
+       store, so the TLP ends without its eop. ``fc_valid`` falls by the same edge. The receiver drops the open
+       TLP, and the next beat that the port sends after the reset has sop set.
    * - APB access in the first cycle after ``apb_rst_n`` rises
      - ``apb_pready`` stays 0 until the apb reset pipeline releases, then the access completes normally after up to
-       four wait states.
+       five wait states, six when the reset synchronizer's first stage settles late.
    * - APB access in the first cycle after ``core_rst_n`` or ``ref_rst_n`` rises
      - ``apb_pslverr`` 1 until the register file sees the domain out of reset (and, for read-only core registers,
        until the first snapshot), then normal accesses.

@@ -223,10 +223,11 @@ Every latency figure follows from it.
 
 * Pass-through with empty stores in L0 issues the read at edge 3, so the beat is sent at 3 + 4 = 7. The limit of
   ``pass_latency_cycles`` is 8, a margin of one cycle.
-* For a drain, the tunnel's wake acknowledge is accepted on ``tun_in`` at edge 0, decoded at edge 1, and the hold
-  drops at edge 2. The first read issues at edge 3 and its beat is sent at edge 7. Reads issue in every cycle of
-  the drain, so the 512th beat of a full store is sent at 7 + 511 = 518. The limit of ``h2t_drain_cycles`` is 520,
-  a margin of two cycles.
+* For a drain, the tunnel's wake acknowledge is accepted on ``tun_in`` at edge 0 and absorbed by the T2H
+  classifier at edge 1. The PM engine registers the decoded message at edge 2, as it registers every store signal
+  before it decides, and the hold drops at edge 3. The first read issues at edge 4 and its beat is sent at edge 8.
+  Reads issue in every cycle of the drain, so the 512th beat of a full store is sent at 8 + 511 = 519. The limit
+  of ``h2t_drain_cycles`` is 520, a margin of one cycle.
 
 Both figures hold for TLPs sent without gaps inside them (section Length enforcement). The bench's run
 ``+test=workload`` measures both and fails above the limits.
@@ -948,7 +949,9 @@ Reset of one domain alone
        which starts in WAKING with H2T and T2H held, sends a wake request with number 1. T2H stays held for the
        report window of 64 cycles and then while the link is not in L0, and ``pm_exit_req`` rises while the link
        is not in L0 (section Core reset and the link state). Core status registers are refused until their first
-       snapshot has arrived.
+       snapshot has arrived. A TLP that an output port is sending when the reset asserts ends without its eop
+       after the beats sent up to the third edge, since the rest of it is lost, and the receiver drops it when
+       ``fc_valid`` falls (interface, section Stream protocol).
    * - ``apb_rst_n``
      - Every register returns to its reset value and ``apb_pready`` is low. The core keeps its last configuration
        and the timers their limits. After release the register file sends the reset values to both domains, so
@@ -1030,8 +1033,9 @@ constants changed, ``FAR_REQUESTS`` 3 and ``STORE_DEPTH`` 0, so both runs check 
      - As above, with a far end that sends its request again, with a new number, while up to three of its
        numbers are in flight, and with no TLPs
      - As above where no TLP is involved, except that answers may now be dropped or written over at the full
-       queue. The request that the engine waits for, in ENTRY and in WAKING, is always queued, in the tunnel or
-       answered, and a far end that has lost an answer can always take one again.
+       queue. An own message writes over an entry only when the queue stays full through the cycle. The request
+       that the engine waits for, in ENTRY and in WAKING, is always queued, in the tunnel or answered, and a far
+       end that has lost an answer can always take one again.
    * - Store pipeline
      - 8 beats, 4 descriptors, staging of 2, egress of 6, TLPs of 1 to 3 beats, cycle by cycle with hold, output
        ready and message insertion
@@ -1041,12 +1045,17 @@ constants changed, ``FAR_REQUESTS`` 3 and ``STORE_DEPTH`` 0, so both runs check 
 The far end with several requests outstanding takes an answer to any request of its current wait and ignores an
 answer to an earlier wait, which it tells apart by the number. It sends a request, first or again, only while at
 most three of its numbers are then in flight, so its numbers count modulo 3 without aliasing. Three answers then
-fill the queue, which is the case that release 1.3 changes. An own message that finds the queue full, and replaces
-no queued wake request, is written over the newest entry (``FIX_OWN_PLACE``).
+fill the queue, which is the case that releases 1.3 and 2.0 change. An own message that finds the queue full, and
+replaces no queued wake request, is written over the newest entry (``FIX_OWN_PLACE``). From release 2.0 a message
+that meets a full queue in a cycle in which the head leaves takes the freed place, so that an own message writes
+over an entry only when the queue stays full (``FIX_POP_PLACE``). The model's core cycle writes the queue and pops
+its head in one step, as the RTL does on one edge, so each write sees the pop of its own cycle. An assertion at the
+end of the core cycle checks that the queue is still full after a cycle in which an entry was written over.
 
-``make model`` runs rumur 2025.02.02 with 4 verifier threads and a limit of 300 s per verifier, and it fails on any
-error, time-out or missing "No error found" line. All three pass, with these figures from one run of ``make model``
-from an empty build folder.
+``make model`` runs rumur 2025.02.02 with the verifier threads that ``THREADS`` sets, 4 unless you give another
+number, and a limit of 300 s per verifier, and it fails on any error, time-out or missing "No error found" line. All
+three pass with release 2.0's rule, with these figures from one run of ``make -C model THREADS=2`` after
+``make -C model clean``.
 
 .. list-table::
    :header-rows: 1
@@ -1059,17 +1068,22 @@ from an empty build folder.
    * - PM messages
      - 1,147,894
      - 37,587,976
-     - 191 s, about 50 s of safety checks and the rest the liveness proof, which rumur runs on one thread
+     - 238 s, about 91 s of safety checks and the rest the liveness proof, which rumur runs on one thread
    * - PM messages with several far-end requests
      - 1,702,891
      - 38,080,215
-     - 216 s, about 51 s of safety checks and the rest the liveness proof
+     - 295 s, about 112 s of safety checks and the rest the liveness proof
    * - Store pipeline
      - 3,949,900
      - 31,210,824
-     - 79 s
+     - 145 s
 
-The whole ``make model`` took 8 min 19 s, which leaves margins of 1.6, 1.4 and 3.8 to the limit. The first PM run
+The whole run took 11 min 30 s, which leaves margins of 1.26, 1.02 and 2.07 to the limit. With two threads the run
+with several far-end requests is therefore close to its limit, and an earlier run of the same model took 279 s.
+With release 1.3's rule and 4 threads the three runs took 191, 216 and 79 s. The state and rule counts are those
+of release 1.3's rule, so release 2.0's rule reaches as many states and the model tells the two rules apart only
+in the cycle that the assertion checks. With ``FIX_POP_PLACE`` false, the assertion and the liveness checks left out,
+the model with several far-end requests also explores 1,702,891 states and fires 38,080,215 rules. The first PM run
 has the same state and rule counts as the model before ``FIX_OWN_PLACE`` was added, and keeps them with
 ``FIX_OWN_PLACE`` false (199 s), so the new rule changes nothing for a far end that waits for each answer.
 
@@ -1084,10 +1098,11 @@ states, 197 s).
 Release 1.2's rule
 ~~~~~~~~~~~~~~~~~~
 
-``make -C model old_rule`` writes the model with several far-end requests and ``FIX_OWN_PLACE`` false, which is the
-queue of releases 1.0 to 1.2, and passes only when the verifier stops on the invariant "the wake request that the
-engine waits for is on its way". It fails on a pass, a time-out or any other error. In four runs the verifier
-stopped after 3,157 to 4,054 states, in less than 1 s, each time on the same trace.
+``make -C model old_rule`` writes the model with several far-end requests and ``FIX_OWN_PLACE`` and
+``FIX_POP_PLACE`` false, which is the queue of releases 1.0 to 1.2, and passes only when the verifier stops on the
+invariant "the wake request that the engine waits for is on its way". It fails on a pass, a time-out or any other
+error. In four runs the verifier stopped after 3,157 to 4,054 states, in less than 1 s, each time on the same
+trace. Two runs with two threads stopped on the same trace after 3,168 and 2,989 states.
 
 .. list-table::
    :header-rows: 1
@@ -1124,6 +1139,32 @@ the reject of A and ends its wait, and the engine leaves WAKING on the answer to
 drains. With the rule false the model still passes both liveness checks, since the engine recovers at its next
 time-out (1,945,411 states, 249 s, with the wake-request invariant switched off).
 
+Release 1.3's rule
+~~~~~~~~~~~~~~~~~~
+
+``make -C model rule_1_3`` writes the model with several far-end requests and ``FIX_POP_PLACE`` false, which is the
+queue of release 1.3, and passes only when the verifier stops on the assertion "an own message evicts an entry only
+from a queue that stays full". It fails on a pass, a time-out or any other error. In five runs with two threads the
+verifier stopped after 2,463 to 3,251 states, in less than 1 s, each time on a trace of six rules. The first five
+rules are those of release 1.2's trace above, which leave the reject of A, the enter request and the reject of
+A + 1 in the queue.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 64
+
+   * - Step
+     - Rule
+     - Effect
+   * - 6
+     - Core cycle, ``tun_out`` running, response time-out
+     - The engine answers ``pm_nak``, enters WAKING and sends a wake request. The queue is full, so the wake
+       request is written over the reject of A + 1, and the head, the reject of A, leaves in the same cycle. The
+       queue holds two entries after the cycle, and the far end has lost the reject of A + 1.
+
+With ``FIX_POP_PLACE`` true the wake request takes the place that the reject of A frees, the queue stays full, and
+both rejects reach the far end.
+
 What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1157,8 +1198,13 @@ What the models leave out
        numbers count modulo 3, and at most three are in flight, so the case in which a far end keeps more
        numbers in flight than the queue has entries is not covered. Merging of answers in the engine's collection
        register is left out, so the model queues an answer for each far-end request and fills the queue at least
-       as fast as the RTL does. A far end in L1 that still waits for the acknowledge of an earlier wake does not
-       send it again. No core reset comes while the far end has lost an answer.
+       as fast as the RTL does. An own message and an answer of one cycle are written in the same step, the own
+       message first, while the RTL offers the answer a cycle later. No property checks that an answer is dropped
+       only at a queue that stays full. Releases 1.0 to 1.3 also drop an answer in a cycle in which the head
+       leaves, and an assertion of that kind, tried on copies of the model, stopped both of their rules on such a
+       drop after six rules, ahead of the errors that ``old_rule`` and ``rule_1_3`` replay. A far end in L1 that
+       still waits for the acknowledge of an earlier wake does not send it again. No core reset comes while the
+       far end has lost an answer.
    * - Store pipeline
      - Byte enables, classification, credit classes and the split, absorbed messages, length enforcement and
        early sop (every beat has a correct eop), the byte rule, ``credit_enable``, reset, the unknown macro
@@ -1178,8 +1224,8 @@ the wake-request invariant switched off), which the RTL cannot do.
 
 The PM model carries the protocol that the RTL builds, with request numbers in byte 13, the T2H hold after a core
 reset and the tunnel engine's duties when ``tun_fc_valid`` falls. It also carries the message queue of section
-Messages to the far end, with the replacement of a queued wake request and release 1.3's placement of an own message
-at a full queue. Changing one constant shows each model's margin. With a window of four newer numbers, as many as
+Messages to the far end, with the replacement of a queued wake request and release 2.0's placement of a message at
+a full queue. Changing one constant shows each model's margin. With a window of four newer numbers, as many as
 there are numbers, the PM model stops on an aliased answer. An enter request waits in the queue behind a stopped
 ``tun_out`` across four time-outs, the number of the wake request behind it comes round to the enter request's, and
 the far end's accept then carries the number that the engine waits for in WAKING. A window of four with five numbers
@@ -1194,7 +1240,9 @@ register, so these depths do not replace the 6 places derived in section Egress 
 
 Each rule that a model showed to be needed is in this specification. Its counterexample is replayed by switching the
 rule off in the model. The design review, section Model counterexamples, lists the first seven with their state in
-the RTL and the run that covers each. The last three, for the message queue, are not in that list.
+the RTL and the run that covers each. The last three, for the message queue, are not in that list. Release 2.0's
+placement of a message in a cycle in which the head leaves came from the design review (Y6), not from a model, and
+the model checks it with the assertion of section Release 1.3's rule.
 
 * A path counts as empty only when no beat was accepted in the cycle before the decision (section PM engine).
   Without it L0s is granted with a T2H TLP in the store, or an L1 enter request overtakes an H2T beat.
@@ -1228,7 +1276,9 @@ Register file
 The register file is an APB3 slave on apb_clk with a 12-bit byte address, 32-bit data and registered ``pready`` and
 ``pslverr``. It serves an access from its registered setup phase and answers on the next edge, so every access has
 exactly one wait state. An access that starts while the APB domain is still leaving reset is served from its
-registered access phase once the domain is out, after up to four wait states. Each register belongs to a domain,
+registered access phase once the domain is out, after up to five wait states, or six when the reset
+synchronizer's first stage settles late. The most is reached by an access whose setup phase is the cycle in which
+``apb_rst_n`` rises. Each register belongs to a domain,
 apb, core or ref, and an access to a register whose domain is in reset, as seen through a synchronizer, ends with
 ``pslverr`` set. The registers are listed with their fields and reset values in the interface document, section
 Registers.
