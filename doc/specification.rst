@@ -1009,8 +1009,8 @@ Protocol models
 The message protocol between the PM engine and the far end, and the store's pipeline, are model-checked in Murphi at
 the smallest sizes at which requests collide. ``make model`` runs three checks outside continuous integration. The
 PM message model runs twice, once with a far end that waits for each answer and once with a far end that keeps
-several requests outstanding. The second run is a copy of the same file that the model Makefile writes with two
-constants changed, ``FAR_REQUESTS`` 3 and ``STORE_DEPTH`` 0, so both runs check one protocol.
+several requests outstanding. The second run is a copy of the same file that the model Makefile writes with three
+constants changed, ``FAR_REQUESTS`` 3, ``STORE_DEPTH`` 0 and ``ANSWER_WINDOW`` 2, so both runs check one protocol.
 
 .. list-table::
    :header-rows: 1
@@ -1031,7 +1031,8 @@ constants changed, ``FAR_REQUESTS`` 3 and ``STORE_DEPTH`` 0, so both runs check 
        in ENTRY and in WAKING, is always queued, in the tunnel or answered.
    * - PM messages with several far-end requests
      - As above, with a far end that sends its request again, with a new number, while up to three of its
-       numbers are in flight, and with no TLPs
+       numbers are in flight, with no TLPs, and with at most two newer numbers seen by a request of the engine in
+       flight
      - As above where no TLP is involved, except that answers may now be dropped or written over at the full
        queue. An own message writes over an entry only when the queue stays full through the cycle. The request
        that the engine waits for, in ENTRY and in WAKING, is always queued, in the tunnel or answered, and a far
@@ -1055,7 +1056,7 @@ end of the core cycle checks that the queue is still full after a cycle in which
 ``make model`` runs rumur 2025.02.02 with the verifier threads that ``THREADS`` sets, 4 unless you give another
 number, and a limit of 300 s per verifier, and it fails on any error, time-out or missing "No error found" line. All
 three pass with release 2.0's rule, with these figures from one run of ``make -C model THREADS=2`` after
-``make -C model clean``.
+``make -C model clean``, ``make -C model rule_1_3`` and ``make -C model old_rule``.
 
 .. list-table::
    :header-rows: 1
@@ -1068,24 +1069,27 @@ three pass with release 2.0's rule, with these figures from one run of ``make -C
    * - PM messages
      - 1,147,894
      - 37,587,976
-     - 238 s, about 91 s of safety checks and the rest the liveness proof, which rumur runs on one thread
+     - 241 s, about 91 s of safety checks and the rest the liveness proof, which rumur runs on one thread
    * - PM messages with several far-end requests
-     - 1,702,891
-     - 38,080,215
-     - 295 s, about 112 s of safety checks and the rest the liveness proof
+     - 1,104,481
+     - 23,110,829
+     - 173 s, about 63 s of safety checks and the rest the liveness proof
    * - Store pipeline
      - 3,949,900
      - 31,210,824
-     - 145 s
+     - 148 s
 
-The whole run took 11 min 30 s, which leaves margins of 1.26, 1.02 and 2.07 to the limit. With two threads the run
-with several far-end requests is therefore close to its limit, and an earlier run of the same model took 279 s.
-With release 1.3's rule and 4 threads the three runs took 191, 216 and 79 s. The state and rule counts are those
-of release 1.3's rule, so release 2.0's rule reaches as many states and the model tells the two rules apart only
-in the cycle that the assertion checks. With ``FIX_POP_PLACE`` false, the assertion and the liveness checks left out,
-the model with several far-end requests also explores 1,702,891 states and fires 38,080,215 rules. The first PM run
-has the same state and rule counts as the model before ``FIX_OWN_PLACE`` was added, and keeps them with
-``FIX_OWN_PLACE`` false (199 s), so the new rule changes nothing for a far end that waits for each answer.
+The whole run took 9 min 34 s, which leaves margins of 1.24, 1.73 and 2.03 to the limit. The second run had a
+window of three newer numbers up to release 1.3 (1,702,891 states, 216 s with 4 threads). With release 2.0's rule
+and two threads it took 279 s and 295 s in two runs of ``make model``, and the same model ran past the limit in a
+third run, so its window is now two. Release 2.0's rule reaches as many states as release 1.3's, and the model
+tells the two rules apart only in the cycle that the assertion checks. With ``FIX_POP_PLACE`` false and the
+assertion and the liveness checks left out, the second run explores the same 1,104,481 states and fires the same
+23,110,829 rules, and with a window of three the same 1,702,891 states and 38,080,215 rules as with release 2.0's
+rule. The other figures of this section for the second run and its copies come from runs with a window of three
+and were not repeated with two. The first PM run has the same state and rule counts as the model before
+``FIX_OWN_PLACE`` was added, and keeps them with ``FIX_OWN_PLACE`` false (199 s), so the new rule changes nothing
+for a far end that waits for each answer.
 
 The liveness checks of the PM model ask that a quiet state with every request answered is reachable from every
 state, and that from every state in which the far end has lost an answer that it waits for, a state is reachable in
@@ -1101,8 +1105,10 @@ Release 1.2's rule
 ``make -C model old_rule`` writes the model with several far-end requests and ``FIX_OWN_PLACE`` and
 ``FIX_POP_PLACE`` false, which is the queue of releases 1.0 to 1.2, and passes only when the verifier stops on the
 invariant "the wake request that the engine waits for is on its way". It fails on a pass, a time-out or any other
-error. In four runs the verifier stopped after 3,157 to 4,054 states, in less than 1 s, each time on the same
-trace. Two runs with two threads stopped on the same trace after 3,168 and 2,989 states.
+error. The check runs its verifier on one thread, so that it stops on one trace. In four runs it stopped each
+time on the trace below, after 1,898 states and 17,657 rules fired, in less than 1 s. With 2 or 4 threads the
+verifier can stop on a longer trace first, and one run with 4 threads took 13 rules, with a core reset ahead of the
+steps below.
 
 .. list-table::
    :header-rows: 1
@@ -1144,10 +1150,10 @@ Release 1.3's rule
 
 ``make -C model rule_1_3`` writes the model with several far-end requests and ``FIX_POP_PLACE`` false, which is the
 queue of release 1.3, and passes only when the verifier stops on the assertion "an own message evicts an entry only
-from a queue that stays full". It fails on a pass, a time-out or any other error. In five runs with two threads the
-verifier stopped after 2,463 to 3,251 states, in less than 1 s, each time on a trace of six rules. The first five
-rules are those of release 1.2's trace above, which leave the reject of A, the enter request and the reject of
-A + 1 in the queue.
+from a queue that stays full". It fails on a pass, a time-out or any other error. Its verifier also runs on one
+thread, and in four runs it stopped each time after 1,898 states and 17,660 rules fired, in less than 1 s, on a
+trace of six rules. The first five rules are those of release 1.2's trace above, which leave the reject of A, the
+enter request and the reject of A + 1 in the queue.
 
 .. list-table::
    :header-rows: 1
@@ -1192,19 +1198,20 @@ What the models leave out
        can only be the right one. With two values every safety check held over 2,615,736 states, but the liveness
        proof did not finish within the limit.
    * - PM messages with several far-end requests
-     - Everything that the first run leaves out, and TLPs, so the checks on TLPs (C1, C2, C3, M5) and the cancel
-       of an entry by an H2T beat are not made with this far end. With one TLP per store the safety checks had
-       not finished after 600 s and 13,970,000 states, with no error found up to then. The far end's
-       numbers count modulo 3, and at most three are in flight, so the case in which a far end keeps more
-       numbers in flight than the queue has entries is not covered. Merging of answers in the engine's collection
-       register is left out, so the model queues an answer for each far-end request and fills the queue at least
-       as fast as the RTL does. An own message and an answer of one cycle are written in the same step, the own
-       message first, while the RTL offers the answer a cycle later. No property checks that an answer is dropped
-       only at a queue that stays full. Releases 1.0 to 1.3 also drop an answer in a cycle in which the head
+     - Everything that the first run leaves out, and TLPs, so the checks on TLPs (C1, C2, C3, M5) and the cancel of
+       an entry by an H2T beat are not made with this far end. A request of the engine, or its answer, stays in
+       flight across at most two newer numbers, not three, so fewer response time-outs come while it waits. With one
+       TLP per store the safety checks had not finished after 600 s and 13,970,000 states, with no error found up to
+       then. The far end's numbers count modulo 3, and at most three are in flight, so the case in which a far end
+       keeps more numbers in flight than the queue has entries is not covered. Merging of answers in the engine's
+       collection register is left out, so the model queues an answer for each far-end request and fills the queue
+       at least as fast as the RTL does. An own message and an answer of one cycle are written in the same step, the
+       own message first, while the RTL offers the answer a cycle later. No property checks that an answer is
+       dropped only at a queue that stays full. Releases 1.0 to 1.3 also drop an answer in a cycle in which the head
        leaves, and an assertion of that kind, tried on copies of the model, stopped both of their rules on such a
        drop after six rules, ahead of the errors that ``old_rule`` and ``rule_1_3`` replay. A far end in L1 that
-       still waits for the acknowledge of an earlier wake does not send it again. No core reset comes while the
-       far end has lost an answer.
+       still waits for the acknowledge of an earlier wake does not send it again. No core reset comes while the far
+       end has lost an answer.
    * - Store pipeline
      - Byte enables, classification, credit classes and the split, absorbed messages, length enforcement and
        early sop (every beat has a correct eop), the byte rule, ``credit_enable``, reset, the unknown macro

@@ -11,19 +11,25 @@ RUMUR_FLAGS := --threads $(THREADS) --pack-state off
 pm_messages_DEADLOCK := stuttering
 pm_far_requests_DEADLOCK := stuttering
 pm_old_rule_DEADLOCK := stuttering
+pm_rule_1_3_DEADLOCK := stuttering
 store_pipeline_DEADLOCK := stuck
 
 MODELS := pm_messages pm_far_requests store_pipeline
 
 # Far end with three requests outstanding, whose answers fill the queue of three
-# Its TLPs are left out to keep the liveness proof within the limit.
-FAR_REQUESTS_CONSTANTS := FAR_REQUESTS:3 STORE_DEPTH:0
+# Its TLPs are left out, and a request of the engine sees at most two newer numbers in flight, to keep the liveness
+# proof within the limit. With a window of three it took 279 s and 295 s on two threads and once ran past 300 s.
+FAR_REQUESTS_CONSTANTS := FAR_REQUESTS:3 STORE_DEPTH:0 ANSWER_WINDOW:2
 
 # The same far end with release 1.2's queue, which must fail this invariant
-OLD_RULE_CONSTANTS := $(FAR_REQUESTS_CONSTANTS) FIX_OWN_PLACE:false
-OLD_RULE_INVARIANT := the wake request that the engine waits for is on its way
+OLD_RULE_CONSTANTS := $(FAR_REQUESTS_CONSTANTS) FIX_OWN_PLACE:false FIX_POP_PLACE:false
+OLD_RULE_ERROR := invariant "the wake request that the engine waits for is on its way" failed
 
-.PHONY: model old_rule clean
+# The same far end with release 1.3's queue, which must fail this assertion
+RULE_1_3_CONSTANTS := $(FAR_REQUESTS_CONSTANTS) FIX_POP_PLACE:false
+RULE_1_3_ERROR := Assertion failed: .*: an own message evicts an entry only from a queue that stays full
+
+.PHONY: model old_rule rule_1_3 clean
 .SECONDARY:
 
 model: $(MODELS:%=$(BUILD)/%.pass)
@@ -48,6 +54,9 @@ $(BUILD)/pm_far_requests.m: pm_messages.m Makefile
 
 $(BUILD)/pm_old_rule.m: pm_messages.m Makefile
 	$(call set_constants,$(OLD_RULE_CONSTANTS))
+
+$(BUILD)/pm_rule_1_3.m: pm_messages.m Makefile
+	$(call set_constants,$(RULE_1_3_CONSTANTS))
 
 $(BUILD)/%.c: %.m
 	@mkdir -p $(BUILD)
@@ -76,22 +85,35 @@ $(BUILD)/%.pass: $(BUILD)/%.verifier
 	echo "PASS $* in $$((end - start)) s"; \
 	touch $@
 
-# Check that release 1.2's rule drops the wake request that the engine waits for
-# The verifier must stop on exactly that invariant. Any other error, a pass or a time-out fails.
-old_rule: $(BUILD)/pm_old_rule.verifier
-	@echo "checking pm_old_rule (limit $(TIME_LIMIT) s), expecting invariant \"$(OLD_RULE_INVARIANT)\" to fail"
+# Check that a model stops on one error, given as an extended regular expression
+# Any other error, a pass or a time-out fails. The verifier runs on one thread, since several threads can stop
+# on a longer trace first.
+$(BUILD)/pm_old_rule.c $(BUILD)/pm_rule_1_3.c: RUMUR_FLAGS := --threads 1 --pack-state off
+
+define expect_error
+	@echo 'checking $(1) (limit $(TIME_LIMIT) s), expecting $(2)'
 	@start=$$(date +%s); \
-	timeout $(TIME_LIMIT) $< > $(BUILD)/pm_old_rule.log 2>&1; status=$$?; \
+	timeout $(TIME_LIMIT) $< > $(BUILD)/$(1).log 2>&1; status=$$?; \
 	end=$$(date +%s); \
-	sed -n "/error trace for the error/{n;n;p;q}" $(BUILD)/pm_old_rule.log; \
-	tail -n 2 $(BUILD)/pm_old_rule.log; \
-	if [ $$status -eq 124 ]; then echo "FAIL pm_old_rule: time-out after $(TIME_LIMIT) s"; exit 1; fi; \
-	if grep -q "No error found" $(BUILD)/pm_old_rule.log; then echo "FAIL pm_old_rule: no error found"; exit 1; fi; \
-	if [ $$status -ne 1 ]; then echo "FAIL pm_old_rule: exit status $$status, see $(BUILD)/pm_old_rule.log"; exit 1; fi; \
-	if ! grep -q "invariant \"$(OLD_RULE_INVARIANT)\" failed" $(BUILD)/pm_old_rule.log; then \
-	  echo "FAIL pm_old_rule: another error, see $(BUILD)/pm_old_rule.log"; exit 1; \
+	sed -n "/error trace for the error/{n;n;p;q}" $(BUILD)/$(1).log; \
+	echo "error trace of $$(grep -c '^Rule .* fired\.$$' $(BUILD)/$(1).log) rules after the start state"; \
+	tail -n 2 $(BUILD)/$(1).log; \
+	if [ $$status -eq 124 ]; then echo "FAIL $(1): time-out after $(TIME_LIMIT) s"; exit 1; fi; \
+	if grep -q "No error found" $(BUILD)/$(1).log; then echo "FAIL $(1): no error found"; exit 1; fi; \
+	if [ $$status -ne 1 ]; then echo "FAIL $(1): exit status $$status, see $(BUILD)/$(1).log"; exit 1; fi; \
+	if ! grep -qE '$(2)' $(BUILD)/$(1).log; then \
+	  echo "FAIL $(1): another error, see $(BUILD)/$(1).log"; exit 1; \
 	fi; \
-	echo "PASS pm_old_rule: the invariant fails in $$((end - start)) s, trace in $(BUILD)/pm_old_rule.log"
+	echo "PASS $(1): the expected error in $$((end - start)) s, trace in $(BUILD)/$(1).log"
+endef
+
+# Check that release 1.2's rule drops the wake request that the engine waits for
+old_rule: $(BUILD)/pm_old_rule.verifier
+	$(call expect_error,pm_old_rule,$(OLD_RULE_ERROR))
+
+# Check that release 1.3's rule evicts an entry in a cycle in which the head leaves
+rule_1_3: $(BUILD)/pm_rule_1_3.verifier
+	$(call expect_error,pm_rule_1_3,$(RULE_1_3_ERROR))
 
 clean:
 	rm -rf $(BUILD)

@@ -29,6 +29,9 @@ const
   FIX_WAKE_HOLD : true;
   -- Its counterexample needs several far-end requests, make old_rule replays it
   FIX_OWN_PLACE : true;
+  -- A message that meets a full queue in a cycle in which the head leaves takes the freed
+  -- place, as from release 2.0. False gives release 1.3's rule, which make rule_1_3 replays.
+  FIX_POP_PLACE : true;
 
   -- Newer request numbers that a request may see while it or its answer is in flight.
   -- It bounds the response time-outs across a stopped tun_out or a slow far end, except
@@ -81,6 +84,10 @@ var
   queue : MessageQueue;
   -- head entry replaced in the current cycle, false between cycles
   head_replaced : boolean;
+  -- head offered to tun_out and not yet popped in the current cycle, false between cycles
+  queue_popping : boolean;
+  -- entry written over by an own message in the current cycle, false between cycles
+  queue_evicted : boolean;
 
   -- engine input registers
   request_q : boolean;
@@ -293,6 +300,38 @@ begin
   queue.count := queue.count - 1;
 end;
 
+-- Head leaves in the current cycle unless a replacement holds it back
+
+function head_leaves() : boolean;
+begin
+  return queue_popping & !(head_replaced & FIX_WAKE_HOLD);
+end;
+
+-- Room for one more entry
+-- From release 2.0 the place that the head frees in the same cycle counts. Releases 1.0 to 1.3
+-- count a queue that pops in the cycle as full.
+
+function queue_has_room() : boolean;
+begin
+  return queue.count < QUEUE_DEPTH | (FIX_POP_PLACE & head_leaves());
+end;
+
+-- Append an entry, into the place that the head frees if the queue is full
+-- The RTL writes the tail and moves the head on one edge. The model pops the head first, so
+-- that its three entries never have to hold four, and the pop at the end of the cycle is skipped.
+
+procedure queue_append(item : Item);
+begin
+  if queue.count = QUEUE_DEPTH then
+    assert head_leaves() "entry appended to a full message queue";
+    push(down, queue.entry[0]);
+    queue_pop();
+    queue_popping := false;
+  endif;
+  queue.entry[queue.count] := item;
+  queue.count := queue.count + 1;
+end;
+
 -- Mark an answer lost at the queue while the far end waits for it
 
 procedure note_lost(item : Item);
@@ -310,12 +349,11 @@ begin
   endif;
 
   -- Drop an answer at a full queue
-  if queue.count = QUEUE_DEPTH then
+  if !queue_has_room() then
     note_lost(item);
     return;
   endif;
-  queue.entry[queue.count] := item;
-  queue.count := queue.count + 1;
+  queue_append(item);
 end;
 
 -- Number each enter and wake request
@@ -343,20 +381,22 @@ begin
     endfor;
   endif;
 
-  -- Write over the newest entry of a full queue
+  -- Write over the newest entry of a queue that stays full
   -- Only a far end with several requests outstanding fills the queue. Without the rule the request
   -- is dropped, as in releases 1.0 to 1.2, and the invariants below find it missing. With a wake
   -- request the newest entry can be the engine's own enter request, which is then never sent.
   if queue.count = QUEUE_DEPTH then
     assert FAR_REQUESTS > 1 "message queue full at a request of the engine";
+  endif;
+  if !queue_has_room() then
     if FIX_OWN_PLACE then
       note_lost(queue.entry[QUEUE_DEPTH - 1]);
       queue.entry[QUEUE_DEPTH - 1] := item;
+      queue_evicted := true;
     endif;
     return;
   endif;
-  queue.entry[queue.count] := item;
-  queue.count := queue.count + 1;
+  queue_append(item);
 end;
 
 -- Newer numbers since the oldest request in flight
@@ -729,6 +769,8 @@ begin
   undefine queue;
   queue.count := 0;
   head_replaced := false;
+  queue_popping := false;
+  queue_evicted := false;
 
   request_q := false;
   undefine request_kind_q;
@@ -825,16 +867,25 @@ begin
   endif;
 
   -- Advance the PM engine
+  -- Its writes to the queue see the pop of the same cycle, as queue_write and own_evict do.
+  queue_popping := message_out;
   engine_cycle(message, has_message, timeout, idle_expired);
 
   -- Pop the head that the queue offered at the start of the cycle
   -- The queue writes and pops on one edge, so a head replaced in this cycle would leave
   -- with its old number and free the entry that holds the new one. It is held back.
-  if message_out & !(head_replaced & FIX_WAKE_HOLD) then
+  if head_leaves() then
     push(down, head);
     queue_pop();
   endif;
+
+  -- Check that an eviction leaves the queue full
+  -- An entry written over in a cycle in which the head leaves is lost although a place comes
+  -- free, as with release 1.3's rule (design review, Y6).
+  assert !queue_evicted | queue.count = QUEUE_DEPTH "an own message evicts an entry only from a queue that stays full";
   head_replaced := false;
+  queue_popping := false;
+  queue_evicted := false;
 
   -- End the wait for a grant lost in the reset
   if settled then
