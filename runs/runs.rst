@@ -262,3 +262,14 @@ ideal clocks, unless the row names other parasitics. Figures that rest on the ty
      - 80,349 placed, 39 spares wired
      - 50.2%
      - :doc:`22_release_1_3`
+   * - 23
+     - release 2.0's RTL at commit 88c285a, ``make period_study``: the release flow through placement and its repair with core_clk at 941, 889 and 800 ps
+     - placement repair at each period, no clock tree (ideal clocks)
+     - +2.6 at 941, -0.2 at 889, -7.0 at 800
+     - 0, -0.2 and -18.4
+     - not run
+     - not run
+     - not run
+     - 67,720, 67,733 and 67,905 standard cells
+     - 47.8%
+     - :doc:`23_period_study`
