@@ -1,5 +1,68 @@
 # Mutants of the folded lines
 
-.PHONY: fold_mutants
+# Show that the bench catches each mutation of the lines that release 2.0 took from releases 1.1 and 1.3, and of
+# its own queue and ID lines
+# The sign-off command's own draw of mutants may miss these lines, so each mutation in tests/cases is applied to a
+# copy of the RTL and bench, and the command's bench check runs the one run that must catch it. A mutant is caught
+# only when that run fails first with its expected message, and where a step is given, in that round of its case,
+# the last one whose stop of tun_out the run printed before the failure.
+FOLD_MUTANT_BUILD := build/mutants
+FOLD_MUTANTS := own_evict_stuck_low own_evict_index_at_tail own_evict_wake_replace_dropped own_evict_full_weakened \
+  metal_revision_wrong head_hold_removed pop_append_dropped pop_evict_kept base_revision_wrong
+FOLD_MUTANT_TARGETS := $(addprefix fold_mutant_,$(FOLD_MUTANTS))
 
-fold_mutants:
+FOLD_OUTSTANDING_RUN := +test=pm_counterexamples +part=outstanding
+FOLD_POP_RUN := +test=pm_counterexamples +part=pop_evict
+FOLD_RUN_own_evict_stuck_low := $(FOLD_OUTSTANDING_RUN)
+FOLD_RUN_own_evict_index_at_tail := $(FOLD_OUTSTANDING_RUN)
+FOLD_RUN_own_evict_wake_replace_dropped := $(FOLD_OUTSTANDING_RUN)
+FOLD_RUN_own_evict_full_weakened := $(FOLD_OUTSTANDING_RUN)
+FOLD_RUN_metal_revision_wrong := +test=apb
+FOLD_RUN_head_hold_removed := +test=pm_counterexamples +part=head
+FOLD_RUN_pop_append_dropped := $(FOLD_POP_RUN)
+FOLD_RUN_pop_evict_kept := $(FOLD_POP_RUN)
+FOLD_RUN_base_revision_wrong := +test=apb
+
+FOLD_EXPECTED_own_evict_stuck_low := Outstanding: no wake request after the release carries the latest number [0-9]+, the one that the engine waits for
+FOLD_EXPECTED_own_evict_index_at_tail := Outstanding: round 3 sent .* after the release, expected .* first, with .* lost
+FOLD_EXPECTED_own_evict_wake_replace_dropped := far end: wake request carries request number [0-9]+, expected [0-9]+
+FOLD_EXPECTED_own_evict_full_weakened := far end: wake request carries request number [0-9]+, expected [0-9]+
+FOLD_EXPECTED_metal_revision_wrong := apb: register 000 reads 504d1002, expected 504d0002
+FOLD_EXPECTED_head_hold_removed := Head: wake request [0-9]+, the target resend, never left tun_out, and [0-9]+, the number that it replaced at the queue head, did
+FOLD_EXPECTED_pop_append_dropped := Pop evict: round 2: the wake request carries number [0-9]+, not [0-9]+, so the one that the report of L0 queued was lost
+FOLD_EXPECTED_pop_evict_kept := far end: wake request carries request number [0-9]+, expected [0-9]+
+FOLD_EXPECTED_base_revision_wrong := apb: register 000 reads 504d0001, expected 504d0002
+
+FOLD_STEP_own_evict_stuck_low := Outstanding: round 3,
+FOLD_STEP_own_evict_index_at_tail := Outstanding: round 3,
+FOLD_STEP_own_evict_wake_replace_dropped := Outstanding: round 2,
+FOLD_STEP_own_evict_full_weakened := Outstanding: round 1,
+FOLD_STEP_pop_append_dropped := Pop evict: round 2,
+FOLD_STEP_pop_evict_kept := Pop evict: round 2,
+
+.PHONY: fold_mutants $(FOLD_MUTANT_TARGETS)
+
+fold_mutants: $(FOLD_MUTANT_TARGETS)
+	@echo "fold_mutants: all $(words $(FOLD_MUTANTS)) mutants caught"
+
+$(FOLD_MUTANT_TARGETS): fold_mutant_%: $(RTL_FILES) $(wildcard tb/*.sv) design.json tests/mutant_design.py \
+  tests/cases/fold_%.patch tests/cases/fold_mutant.toml
+	@rm -rf $(FOLD_MUTANT_BUILD)/$*
+	@mkdir -p $(FOLD_MUTANT_BUILD)/$*
+	@echo "mutant $*: $(FOLD_RUN_$*)"
+	cp -r rtl tb $(FOLD_MUTANT_BUILD)/$*/
+	patch -s -d $(FOLD_MUTANT_BUILD)/$* -p1 --no-backup-if-mismatch < tests/cases/fold_$*.patch
+	python3 tests/mutant_design.py design.json $(FOLD_MUTANT_BUILD)/$* $(FOLD_MUTANT_BUILD)/$*/design.json "$(FOLD_RUN_$*)"
+	signoff run tests/cases/fold_mutant.toml -D mutant=$* --only design,bench -j $(SIGNOFF_CORES) \
+	  --out $(FOLD_MUTANT_BUILD)/$*/signoff > $(FOLD_MUTANT_BUILD)/$*/signoff.log 2>&1 || true
+	@grep -E "^(PASS|FAIL) " $(FOLD_MUTANT_BUILD)/$*/signoff.log
+	@grep -q -E "^PASS +design" $(FOLD_MUTANT_BUILD)/$*/signoff.log || { echo "mutant $*: the design check did not pass"; exit 1; }
+	@grep -q -E "^FAIL +bench" $(FOLD_MUTANT_BUILD)/$*/signoff.log || { echo "mutant $*: the bench check did not fail, a survivor"; exit 1; }
+	@grep -h -m 1 "BENCH FAIL" $(FOLD_MUTANT_BUILD)/$*/signoff/bench/run.*.log > $(FOLD_MUTANT_BUILD)/$*/failure.line || true
+	@grep -q -E '$(FOLD_EXPECTED_$*)' $(FOLD_MUTANT_BUILD)/$*/failure.line || \
+	  { tail -n 5 $(FOLD_MUTANT_BUILD)/$*/signoff/bench/run.*.log; echo "mutant $* did not fail with '$(FOLD_EXPECTED_$*)'"; exit 1; }
+	@awk '/BENCH FAIL/ { exit } /, tun_out_ready low/ { step = $$0 } END { print step }' \
+	  $(FOLD_MUTANT_BUILD)/$*/signoff/bench/run.*.log > $(FOLD_MUTANT_BUILD)/$*/failure.step
+	@test -z "$(FOLD_STEP_$*)" || grep -q -F '$(FOLD_STEP_$*)' $(FOLD_MUTANT_BUILD)/$*/failure.step || \
+	  { cat $(FOLD_MUTANT_BUILD)/$*/failure.step; echo "mutant $* failed after that line, not in the step '$(FOLD_STEP_$*)'"; exit 1; }
+	@sed 's/^/  caught as it should: /' $(FOLD_MUTANT_BUILD)/$*/failure.line
