@@ -14,10 +14,10 @@ include flow/period.mk
   release_1_3
 
 # Continuous-integration test
-# The function checks run beside the flow through placement and its checks, four cores each beside the
-# placer's eight, and the mutants of the lines that release 2.0 took from releases 1.1 and 1.3 follow as
-# jobs come free.
-CI_JOBS ?= 3
+# The function checks run beside the flow through placement and its checks, and the nine mutants of the
+# folded lines beside both. Each mutant is a bench build of some three minutes in three compile jobs, so
+# four of them run at a time.
+CI_JOBS ?= 6
 test:
 	$(MAKE) -j $(CI_JOBS) SIGNOFF_CORES=4 function placement_checks fold_mutants
 

@@ -1,6 +1,29 @@
 Easterly-PME release notes
 ==========================
 
+Each release's make targets, scripts and configurations are those of its release commit. Releases 1.0 to 1.3 are
+rebuilt from release 1.3's release commit, 8e29a6f, by ``make release_1_3`` on main.
+
+Release 2.0, in work
+--------------------
+
+Main holds release 2.0, which is not yet released and not signed off. It is an all-layer base release with release
+1.3's function in its RTL, so that later fixes no longer stack ECO stages on release 1.0's layout.
+
+* The wake resend of release 1.1 and the own-message rule of release 1.3 are part of the RTL and the bench, not
+  patches.
+* A message that meets a full message queue in a cycle in which the head leaves takes the freed place, and the
+  engine's own message writes over the newest entry only when the queue stays full (design review, Y6). Release
+  1.3 lost the newest answer in such a cycle.
+* ``ID`` reads 0x504D0002, base revision 2 in bits 11:0 and metal revision 0 in bits 15:12. Software that tells
+  the releases apart reads both fields.
+* The documents now give the drain's last beat at 519 cycles, an access that starts as the APB domain leaves reset
+  up to five wait states, and the cut of a TLP that a core reset meets on an output port (design review, section
+  Review of release 2.0). The block behaved so in every release.
+
+Release 2.0 has no layout yet. Its speed grade is proposed at 889 ps (1.125 GHz) from the period study of run 23,
+and holds only once a layout at that period signs off.
+
 Release 1.3
 -----------
 

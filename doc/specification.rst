@@ -845,8 +845,10 @@ expires. The four expiry flags return to core_clk with their generations as one 
 The engine takes an expiry only when its generation is the current one, the run bit is set, and no restart is
 pending or waiting for its acknowledge (second review, C5). An idle timer is therefore never seen to expire earlier
 than its limit after the last beat. With the two crossings at any phase, the expiry is seen between limit x 10 ns +
-25 ns and limit x 10 ns + 140 ns after the last restart, and the LTR resend period is ``LTR_INTERVAL`` x 10 ns plus
-60 to 120 ns.
+25 ns and limit x 10 ns + 140 ns after the last restart. An LTR made pending restarts the LTR interval, so the LTR
+resend period lies in the same range, ``LTR_INTERVAL`` x 10 ns plus 25 to 140 ns, and a message that waits behind a
+TLP leaves up to one TLP later. With ``LTR_INTERVAL`` 40 the bench's run ``+test=messages`` measures gaps of 478 and
+479 core_clk cycles, 400 ns plus 49.8 to 50.7 ns.
 
 Crossings
 ~~~~~~~~~
