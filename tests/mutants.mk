@@ -40,12 +40,27 @@ FOLD_STEP_own_evict_full_weakened := Outstanding: round 1,
 FOLD_STEP_pop_append_dropped := Pop evict: round 2,
 FOLD_STEP_pop_evict_kept := Pop evict: round 2,
 
-.PHONY: fold_mutants $(FOLD_MUTANT_TARGETS)
+# Show the reset cases failing on bad inputs, outside CI
+FOLD_BAD_INPUTS := bad_fc_valid_kept bad_core_refusal_gone bad_cut_edge_two bad_apb_bound_four
+FOLD_BAD_TARGETS := $(addprefix fold_mutant_,$(FOLD_BAD_INPUTS))
+FOLD_RUN_bad_fc_valid_kept := +test=resets
+FOLD_RUN_bad_core_refusal_gone := +test=reset_release
+FOLD_RUN_bad_cut_edge_two := +test=resets
+FOLD_RUN_bad_apb_bound_four := +test=reset_release
+FOLD_EXPECTED_bad_fc_valid_kept := port checker: fc_valid high while core logic is in reset
+FOLD_EXPECTED_bad_core_refusal_gone := port checker: core register 004 served 1 APB edges after its domain left reset
+FOLD_EXPECTED_bad_cut_edge_two := resets: tun_out took a beat at edge [0-9]+, 3 edges after core_rst_n fell
+FOLD_EXPECTED_bad_apb_bound_four := reset_release: read whose setup phase was 0 edges after the cycle of the apb_rst_n rise took 5 wait states
+
+.PHONY: fold_mutants bench_bad_inputs $(FOLD_MUTANT_TARGETS) $(FOLD_BAD_TARGETS)
+
+bench_bad_inputs: $(FOLD_BAD_TARGETS)
+	@echo "bench_bad_inputs: all $(words $(FOLD_BAD_INPUTS)) bad inputs failed as they should"
 
 fold_mutants: $(FOLD_MUTANT_TARGETS)
 	@echo "fold_mutants: all $(words $(FOLD_MUTANTS)) mutants caught"
 
-$(FOLD_MUTANT_TARGETS): fold_mutant_%: $(RTL_FILES) $(wildcard tb/*.sv) design.json tests/mutant_design.py \
+$(FOLD_MUTANT_TARGETS) $(FOLD_BAD_TARGETS): fold_mutant_%: $(RTL_FILES) $(wildcard tb/*.sv) design.json tests/mutant_design.py \
   tests/cases/fold_%.patch tests/cases/fold_mutant.toml
 	@rm -rf $(FOLD_MUTANT_BUILD)/$*
 	@mkdir -p $(FOLD_MUTANT_BUILD)/$*
