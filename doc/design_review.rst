@@ -11,7 +11,8 @@ each finding with its severity, its fix or the reason for none, and the run that
 A bench run is named by its ``+test`` argument, for example ``+test=pm``. A flow run is named by its number in
 the runs record, the floorplan check by ``make check_floorplan`` and the early sign-off by ``signoff run --early``.
 A model is named by its title in the specification, section Protocol models. A row that no run covers yet says
-so.
+so. The rows of releases 1.1 to 1.3 name make targets and scripts of release 1.3's release commit, 8e29a6f,
+which keeps them, since main holds release 2.0.
 
 First review
 ------------
@@ -785,8 +786,14 @@ the spares found nothing wrong. The findings below were fixed before the release
      - The specification said the queue stays full after an eviction, but when the queue pops in the same cycle
        it holds three entries and the newest answer is lost all the same.
      - low
-     - The specification says so. A later all-layer release could append the own message in a cycle that pops.
-     - Document only.
+     - Release 1.3 documents it. Release 2.0 removes it at its cause: a message that meets a full queue in a
+       cycle in which the head pops takes the freed place, and an own message evicts the newest entry only when
+       the queue stays full (specification, section Messages to the far end).
+     - Part ``pop_evict`` of ``+test=pm_counterexamples`` aims the engine's wake request at a full queue in
+       the cycle before, in and after the head's pop. On release 1.3's rule it fails with "round 2: reject 34,
+       the newest answer, was lost although the wake request met the full queue in the cycle in which its head
+       left", and on release 2.0's it passes. ``make -C model rule_1_3`` stops on "an own message evicts an
+       entry only from a queue that stays full", which ``make model`` keeps on release 2.0's rule.
    * - Y7
      - The documents gave only a time-out in ENTRY as the cause of an evicted enter request, while an H2T beat
        in ENTRY sends the wake request too, with ``tun_out`` running. They did not say that the evicted enter
@@ -853,3 +860,138 @@ reason it stays open.
        register within 20 um, and none has a control cell within reach. A derivative's plan gives a datapath
        group only to a tile that holds a datapath register of a store, centred on those registers.
      - ``eco/spare_margins.py --strict`` fails on release 1.2's groups with the six and passes on the rule's 11.
+
+Review of release 2.0
+---------------------
+
+Release 2.0 folds the changes of releases 1.1 and 1.3 into the RTL and bench, appends a message that meets a full
+queue in a pop cycle (row Y6), and reads ``ID`` 0x504D0002. The folded RTL and the queue rule were reviewed by a
+reviewer who had no part in them, with the requirements, the specification and the plan. The reviewer ran a
+bench of the PM engine alone, with a reference queue compared in every cycle, 28 directed trials around the pop
+and eight random runs of 400,000 cycles, and a bench of the whole block for 328 core resets around queued and
+staged own messages and for APB reads after an APB reset. The queue kept its order, count and content in every
+trial. ID read 0x504D0002 with ``pslverr`` 0 in the first access after an APB reset, with and without
+``core_rst_n`` held, and no register read a value from before the reset. The findings below, and two found by the
+bench's own review and a drain trace, were fixed or stated before release 2.0's layout is made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 27 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - Q1
+     - Nothing tested the Y6 change. The project's bench passed 17 of 17 on release 1.3's pair of lines, on
+       ``queue_write`` without its pop term, which loses a wake request staged in a full queue's pop cycle, and
+       on ``own_evict`` without ``!queue_pop``, which sends the wake request twice. ``make fold_mutants`` ran
+       nothing.
+     - medium
+     - Part ``pop_evict`` finds the delay from a pop to ``tun_out`` at the ports and aims the wake request at the
+       pop. ``make fold_mutants`` applies nine mutants of the folded lines and fails on a survivor.
+     - Part ``pop_evict`` fails on release 1.3's rule and passes on release 2.0's (row Y6). ``make
+       fold_mutants`` catches all nine, ``pop_append_dropped`` and ``pop_evict_kept`` among them.
+   * - Q2
+     - A core reset cuts a TLP on ``tun_out`` or ``host_out``. A 5-beat write's first beat leaves at edge 398
+       and ``core_rst_n`` falls 0.1 ns later. Beats 2 to 4 leave, the egress is reset on edge 401, and beat 5
+       never leaves. The next beat is wake request 1 with sop. The interface said the output always obeys the
+       sop and eop rules, and the bench's scoreboard skipped beats while ``core_rst_n`` was low.
+     - medium
+     - No RTL change, since the rest of the TLP is in the store that the reset empties. The interface, sections
+       Stream protocol and Where requests meet, the specification, section Reset of one domain alone, and the
+       integration notes, section Resets, state the cut and the receiver's duty to drop a TLP that is open when
+       ``fc_valid`` falls.
+     - ``+test=resets`` asserts ``core_rst_n`` after the first beat of a 5-beat TLP on each output and judges
+       every beat after the fall. Three beats of it leave on both ports, none after the third edge, and the
+       first beat after the reset has sop. ``make bench_bad_inputs`` fails with a bound of two edges ("tun_out
+       took a beat at edge 10602, 3 edges after core_rst_n fell") and with ``fc_valid`` kept through the
+       reset.
+   * - Q3
+     - An APB access whose setup phase is the cycle in which ``apb_rst_n`` rises got five wait states, where
+       every document allowed four. The bench's earliest access started one edge later and saw four.
+     - low
+     - The documents give five, or six when the reset synchronizer's first stage settles late.
+     - ``+test=reset_release`` starts the setup phase of an ID read in the cycle of the rise and up to five
+       edges later and measures 5, 4, 3, 2, 1 and 1 wait states, then reads every register's reset value. The
+       first access after ``core_rst_n`` and ``ref_rst_n`` rise is refused and then served. ``make
+       bench_bad_inputs`` fails with a bound of four wait states.
+   * - Q4
+     - The README still described main as release 1.3 with ID 0x504D1001, and the release notes had no release
+       2.0 section.
+     - low
+     - Both describe release 2.0 on main as not signed off.
+     - Reading only.
+   * - Q5
+     - The specification derived the last beat of a full store at edge 518, two cycles inside the limit, while
+       the bench measures 519. A trace of the drain found the PM engine's register of the decoded wake
+       acknowledge, ``far_wake_ack``, between the T2H classifier and the hold, so the hold drops at edge 3.
+     - low
+     - The specification and the interface give 519 and a margin of one cycle. Any further register on the path
+       from ``tun_in`` to the hold, or in the read pipeline, reaches the limit of 520.
+     - ``+test=workload`` prints ``h2t_drain_cycles`` 519. With one extra read stage it prints 520 (run 25).
+   * - Q6
+     - The specification gave the LTR resend period as the interval plus 60 to 120 ns, and the bench's window,
+       fitted to the 478 cycles measured, passed. The RTL gives 400 ns plus 49.8 ns at ``LTR_INTERVAL`` 40.
+     - low
+     - The period follows the timer's expiry range, plus 25 to 140 ns, and the specification says so. The bench
+       checks that range, with one 8-beat TLP of waiting.
+     - ``+test=messages``: gaps of 478 and 479 cycles inside 443 to 582. The check failed on an interval of 50
+       held to the bounds of 40.
+   * - Q7
+     - The bench depended on today's pipeline. With one extra register stage in the read path, inside the
+       specification's limits, the workload run flushed its sources in the middle of a TLP and never drained,
+       and the queue part expected exactly 7 wake requests to have left.
+     - medium
+     - The workload lets the current TLP finish before it drops the queued ones, and the queue, head,
+       outstanding and pop_evict parts measure the number of egress places at ``tun_out``.
+     - Run 25: all twelve runs pass on the RTL with the extra stage (latency 8, drain 520, 1,000 beats per
+       1,000 cycles each way).
+
+Review of release 1.3
+---------------------
+
+A review of release 1.3 (run 22) raised four findings for the next release's spare plan. Release 2.0 holds no
+spares yet, so each row stays open until its spare plan is built and shown on a database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 27 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - P1
+     - 99 of release 1.2's 1,373 spares cannot be used by a metal-only fix that holds every other wire, since
+       their output pins lie under other nets' M2 wires. The spares went into a routed layout, and the router
+       of release 1.2 was free to run over their pins.
+     - medium
+     - Release 2.0's spare plan places the spares before routing and keeps each spare's pins reachable, for
+       example by a routing blockage over each output pin's bar that leaves its access points free.
+     - Open. Release 2.0 has no spare plan yet (specification, section Spare cells).
+   * - P2
+     - Release 1.3's fix used M7 and V6 for 8 and 5 shapes only, and so changed 13 masks where 11 would have
+       served. The metal-only stage routed on every signal layer.
+     - low
+     - A metal-only stage routes the fix's nets on the fewest layers that the fix needs, starting from M2 to M6,
+       and takes M7 only when the router cannot finish without it.
+     - Open. Release 2.0 has no metal-only stage yet. Run 22's mask report lists the shapes per layer.
+   * - P3
+     - Six of release 1.2's 17 datapath spare groups have no datapath register within reach (Z4), and the spare
+       flops' enable and reset forms are still not shown on a database (S3, Z3).
+     - medium
+     - Release 2.0's plan gives a datapath group only to a tile with a datapath register of a store, and a trial
+       fix on its database wires one spare flop with an enable and a synchronous reset.
+     - Open. ``make spare_margins`` failed on release 1.2's six groups (run 22), and no trial of a spare flop has
+       been made.
+   * - P4
+     - The untouched-path check names every net whose capacitance moved by more than 0.1 fF as coupled, so in run
+       22 its count of coupled paths included the paths on 32 of the fix's own layout and tie nets.
+     - low
+     - The check reads the fix's own nets from the stage's net list and counts their paths apart from those of
+       nets that moved only by coupling.
+     - Open. Neither kind is judged, so run 22's verdict stands, but the split of its path counts is not exact.
+
