@@ -273,6 +273,17 @@ ideal clocks, unless the row names other parasitics. Figures that rest on the ty
      - 67,720, 67,733 and 67,905 standard cells
      - 47.8%
      - :doc:`23_period_study`
+   * - 24
+     - commit 8e29a6f, rebuilt by ``make release_1_3`` at commit 98c088d from an empty build folder
+     - releases 1.0 to 1.3 rebuilt with run 22's MD5 sums, SIGNOFF PASS on ``signoff/easterly_pme_eco3.toml`` (29 passed, record 19 of 19)
+     - +5.2 (sign-off)
+     - 0
+     - +8.9 (FF, sign-off)
+     - 0
+     - 0
+     - 80,349 placed, 39 spares wired
+     - 50.2%
+     - :doc:`24_release_1_3_rebuild`
    * - 25
      - release 2.0's RTL and bench at commit 318f542, ``make test`` on a clean clone, and the bench on a scratch copy with one extra read stage
      - function check, nine mutants of the folded lines and the Y6 case on both rules; no layout
