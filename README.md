@@ -143,8 +143,9 @@ You need the installed `signoff` command, which is the project's sign-off, and O
 | `make prove` | Proves the read engine's written-before-resolved implication and its two surviving mutants equivalent, in SymbiYosys |
 | `make model`, `make -C model rule_1_3`, `make -C model old_rule` | Runs the Murphi models, the PM messages with a far end of one and of three requests in flight and the store pipeline, in about ten minutes, and shows the PM model failing with release 1.3's and release 1.2's queue rules |
 
-CI runs `.ci/run`, which installs its packages and calls `make test`. A clean clone of commit 318f542 passed it in 14 min 21 s
-(861 s) from an empty HOME, at low priority beside release 1.3's rebuild, which held eight cores (run 25).
+CI runs `.ci/run`, which installs its packages and calls `make test`. A clean clone of commit c97918c passed it in
+12 min 58 s (778 s) from an empty HOME on an otherwise idle machine, and one of commit 318f542 in 14 min 21 s (861 s)
+at low priority beside release 1.3's rebuild, which held eight cores (run 25).
 
 ## Layout of the repository
 
