@@ -26,8 +26,8 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 0.941,
-      "target_ns": 0.941
+      "period_ns": 0.889,
+      "target_ns": 0.889
     },
     {
       "port": "apb_clk",

@@ -1,6 +1,6 @@
 # Functional mode
 
-set core_period 941
+set core_period 889
 set apb_period 10000
 set ref_period 10000
 

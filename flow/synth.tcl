@@ -4,7 +4,7 @@ yosys -import
 source flow/setup.tcl
 
 set rtl_files $::env(RTL_FILES)
-set period_ps 941
+set period_ps 889
 if {[info exists ::env(CORE_PERIOD_PS)]} {
   set period_ps $::env(CORE_PERIOD_PS)
 }
