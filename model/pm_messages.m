@@ -32,6 +32,9 @@ const
   -- A message that meets a full queue in a cycle in which the head leaves takes the freed
   -- place, as from release 2.0. False gives release 1.3's rule, which make rule_1_3 replays.
   FIX_POP_PLACE : true;
+  -- Answers take the freed place as well. False turns back only this half of FIX_POP_PLACE,
+  -- which make answer_drop_rule replays.
+  FIX_ANSWER_POP_PLACE : true;
 
   -- Newer request numbers that a request may see while it or its answer is in flight.
   -- It bounds the response time-outs across a stopped tun_out or a slow far end, except
@@ -88,6 +91,8 @@ var
   queue_popping : boolean;
   -- entry written over by an own message in the current cycle, false between cycles
   queue_evicted : boolean;
+  -- answer dropped at the queue in the current cycle, false between cycles
+  answer_dropped : boolean;
 
   -- engine input registers
   request_q : boolean;
@@ -311,8 +316,11 @@ end;
 -- From release 2.0 the place that the head frees in the same cycle counts. Releases 1.0 to 1.3
 -- count a queue that pops in the cycle as full.
 
-function queue_has_room() : boolean;
+function queue_has_room(answer : boolean) : boolean;
 begin
+  if answer & !FIX_ANSWER_POP_PLACE then
+    return queue.count < QUEUE_DEPTH;
+  endif;
   return queue.count < QUEUE_DEPTH | (FIX_POP_PLACE & head_leaves());
 end;
 
@@ -349,8 +357,9 @@ begin
   endif;
 
   -- Drop an answer at a full queue
-  if !queue_has_room() then
+  if !queue_has_room(true) then
     note_lost(item);
+    answer_dropped := true;
     return;
   endif;
   queue_append(item);
@@ -388,7 +397,7 @@ begin
   if queue.count = QUEUE_DEPTH then
     assert FAR_REQUESTS > 1 "message queue full at a request of the engine";
   endif;
-  if !queue_has_room() then
+  if !queue_has_room(false) then
     if FIX_OWN_PLACE then
       note_lost(queue.entry[QUEUE_DEPTH - 1]);
       queue.entry[QUEUE_DEPTH - 1] := item;
@@ -771,6 +780,7 @@ begin
   head_replaced := false;
   queue_popping := false;
   queue_evicted := false;
+  answer_dropped := false;
 
   request_q := false;
   undefine request_kind_q;
@@ -883,9 +893,16 @@ begin
   -- An entry written over in a cycle in which the head leaves is lost although a place comes
   -- free, as with release 1.3's rule (design review, Y6).
   assert !queue_evicted | queue.count = QUEUE_DEPTH "an own message evicts an entry only from a queue that stays full";
+
+  -- Check that an answer is dropped only at a queue that stays full
+  -- An own message of the same step may have taken the place that the head freed. That counts as no
+  -- entry leaving, because the RTL offers the answer one cycle after the own message. Releases 1.0
+  -- to 1.3 drop an answer in a cycle in which the head leaves, so only release 2.0's rule is checked.
+  assert !FIX_POP_PLACE | !answer_dropped | queue.count = QUEUE_DEPTH "an answer is dropped only when it meets a full queue in a step in which no entry leaves";
   head_replaced := false;
   queue_popping := false;
   queue_evicted := false;
+  answer_dropped := false;
 
   -- End the wait for a grant lost in the reset
   if settled then
