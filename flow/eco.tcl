@@ -299,7 +299,7 @@ if {$step eq "edit"} {
   repair_design -max_utilization 75
   repair_timing -setup -setup_margin $setup_margin -max_utilization 75 {*}$setup_sequence
   unset_dont_use $hold_cells
-  pad_hold_pins $hold_repair_margin 35 130
+  pad_hold_pins $hold_repair_margin
   set_dont_use $hold_cells
   repair_timing -hold -hold_margin $hold_repair_margin -max_utilization 75 -max_buffer_percent 5
 

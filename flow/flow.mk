@@ -42,7 +42,7 @@ $(FLOW_BUILD)/synth.v: $(RTL_FILES) flow/synth.tcl $(FLOW_SETUP)
 $(FLOW_BUILD)/floorplan.odb: $(FLOW_BUILD)/synth.v flow/floorplan.tcl flow/scan.tcl flow/power.tcl flow/pins.tcl $(FLOW_SETUP) $(FLOW_CONSTRAINTS)
 	$(call run_stage,floorplan,$(OPENROAD) $(OPENROAD_ARGS) flow/floorplan.tcl)
 
-$(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/floorplan.odb flow/place.tcl flow/scan_chains.tcl $(FLOW_SETUP) $(FLOW_CONSTRAINTS)
+$(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/floorplan.odb flow/place.tcl flow/port_registers.tcl flow/scan_chains.tcl $(FLOW_SETUP) $(FLOW_CONSTRAINTS)
 	$(call run_stage,place,$(OPENROAD) $(OPENROAD_ARGS) flow/place.tcl)
 
 $(FLOW_BUILD)/repair.odb: $(FLOW_BUILD)/place.odb flow/repair.tcl $(FLOW_SETUP) $(FLOW_CONSTRAINTS)

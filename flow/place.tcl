@@ -11,9 +11,19 @@ set_wire_parasitics
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use $dont_use_cells
 
+# Hold the port registers beside their pins
+source flow/port_registers.tcl
+
 # Place for timing and routability
 # The macros take a third of the core, so the cells have room at a modest density.
 global_placement -timing_driven -routability_driven -density 0.55 -pad_left 1 -pad_right 1 -skip_io
+
+# Free the port registers for legalisation and repair
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM"} {
+    $inst setPlacementStatus PLACED
+  }
+}
 
 # Stitch the scan chains by placement
 source flow/scan_chains.tcl

@@ -27,7 +27,7 @@ set_case_analysis 0 [get_ports scan_mode]
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 70
 repair_timing -hold -hold_margin 10 -max_utilization 70 -max_buffer_percent 40
 unset_dont_use $hold_cells
-pad_hold_pins 10 35 130
+pad_hold_pins 10
 
 # Legalise
 detailed_placement

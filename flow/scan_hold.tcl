@@ -19,7 +19,7 @@ report_worst_slack -min -digits 1
 # Repair hold at both corners
 repair_timing -hold -hold_margin 10 -max_utilization 70 -max_buffer_percent 10
 unset_dont_use $hold_cells
-pad_hold_pins 10 35 130
+pad_hold_pins 10
 
 # Legalise
 detailed_placement

@@ -66,10 +66,19 @@ set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4x
 # Pad the register inputs that still miss hold after repair
 # Hold repair leaves pins short of its margin (RSZ-0064) even where the path has most of a period
 # of setup slack, such as scan hops between registers on leaves up to 100 ps apart at FF (run 6).
-# A chain of HB4xp67 delay cells goes in front of each such pin whose setup slack covers the
-# chain at SS. A cell counts as step ps at FF and cost ps at SS, about 38 and 113 ps with the
-# slews of these pins.
-proc pad_hold_pins {margin step cost} {
+# Each such pin gets the smallest delay cell that covers its shortfall at FF, or a chain of HB4xp67
+# for a larger one, where its setup slack covers the cells at SS with 50 ps to spare. Run 23 found a
+# tunnel input losing 246.6 ps at SS to one HB4xp67 that a pin a few ps short of hold had been given.
+# Each cell is listed with the ps that it counts for at FF and at SS, with the slews of these pins.
+set hold_pad_cells {
+  HB1xp67_ASAP7_75t_R 15 50
+  HB2xp67_ASAP7_75t_R 22 65
+  HB3xp67_ASAP7_75t_R 29 85
+  HB4xp67_ASAP7_75t_R 35 130
+}
+
+proc pad_hold_pins {margin} {
+  global hold_pad_cells
   set count 0
   set pins 0
   set skipped 0
@@ -78,15 +87,30 @@ proc pad_hold_pins {margin step cost} {
     if {![string is double -strict $hold_slack] || $hold_slack >= $margin} {
       continue
     }
+    set need [expr {$margin - $hold_slack}]
+    set chain {}
+    set cost 0
+    foreach {cell step cell_cost} $hold_pad_cells {
+      if {$need <= $step} {
+        set chain [list $cell]
+        set cost $cell_cost
+        break
+      }
+    }
+    if {$chain eq ""} {
+      lassign [lrange $hold_pad_cells end-2 end] cell step cell_cost
+      set cells [expr {int(ceil($need / $step))}]
+      set chain [lrepeat $cells $cell]
+      set cost [expr {$cells * $cell_cost}]
+    }
     set setup_slack [get_property $pin slack_max]
-    set cells [expr {int(ceil(($margin - $hold_slack) / $step))}]
-    if {![string is double -strict $setup_slack] || $setup_slack < $cells * $cost + 50} {
+    if {![string is double -strict $setup_slack] || $setup_slack < $cost + 50} {
       incr skipped
       continue
     }
     incr pins
-    for {set index 0} {$index < $cells} {incr index} {
-      insert_buffer -buffer_cell HB4xp67_ASAP7_75t_R -load_pins [list $pin] -buffer_name hold_pad -net_name hold_pad
+    foreach cell $chain {
+      insert_buffer -buffer_cell $cell -load_pins [list $pin] -buffer_name hold_pad -net_name hold_pad
       incr count
     }
   }

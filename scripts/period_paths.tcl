@@ -18,7 +18,20 @@ if {[info exists ::env(PATHS_SPEF)]} {
   set spef $::env(PATHS_SPEF)
 }
 set flow_reports [file dirname $database]/reports
-if {$spef eq ""} {
+# PATHS_STAGE=post_clock reads a database after the tree with placement parasitics and propagated
+# clocks, as the post-tree repair does.
+set stage repair
+if {[info exists ::env(PATHS_STAGE)]} {
+  set stage $::env(PATHS_STAGE)
+}
+if {$stage ni {repair post_clock scan_hold}} {
+  error "PATHS_STAGE must be repair, post_clock or scan_hold, not $stage"
+}
+if {$spef eq "" && $stage ne "repair"} {
+  set flow_report $flow_reports/$stage.rpt
+  set place_report ""
+  set inputs [list $database $flow_report]
+} elseif {$spef eq ""} {
   set flow_report $flow_reports/repair.rpt
   set place_report $flow_reports/place.rpt
   set inputs [list $database $flow_report $place_report]
@@ -41,7 +54,17 @@ file mkdir $report_dir
 # Load a placed database as the repair stage does
 # A routed database is read with its parasitics and its tree at SS alone, as the picture step
 # reads it, since clock latencies read wrongly when the slow and fast libraries are loaded together.
-if {$spef eq ""} {
+if {$spef eq "" && $stage ne "repair"} {
+  set scene slow
+  set parasitics "placement parasitics, propagated clocks"
+  read_libraries {slow fast}
+  read_db $database
+  set ::clock_tree_built 1
+  read_constraints func
+  set_wire_parasitics
+  set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+  estimate_parasitics -placement
+} elseif {$spef eq ""} {
   set scene slow
   set parasitics "placement parasitics, ideal clocks"
   read_libraries {slow fast}
