@@ -948,6 +948,36 @@ bench's own review and a drain trace, were fixed or stated before release 2.0's 
        outstanding and pop_evict parts measure the number of egress places at ``tun_out``.
      - Run 25: all twelve runs pass on the RTL with the extra stage (latency 8, drain 520, 1,000 beats per
        1,000 cycles each way).
+   * - Q8
+     - The PM message model had no property on dropped answers. With the answer half of release 2.0's rule
+       turned back, so that an answer that meets a full queue in the cycle in which the head leaves is dropped,
+       the model with several far-end requests passed every check over 1,104,481 states.
+     - low
+     - The model asserts at the end of the core cycle that an answer is dropped only when it meets a full queue
+       in a step in which no entry leaves. ``FIX_ANSWER_POP_PLACE`` false turns back the answer half alone.
+     - ``make -C model answer_drop_rule`` stops on that assertion after six rules (1,881 states) and fails on a
+       pass or on another error. ``make model`` passes with the assertion on release 2.0's rule.
+   * - Q9
+     - ``make model`` checks the far end with several requests with a window of two newer numbers. A request of
+       the engine that stays in flight across three response time-outs is checked by none of its runs.
+     - low
+     - The window stays two in ``make model``, since a window of three leaves a margin of 1.23 to its 300 s
+       limit. ``make -C model far_requests_window_3`` runs the window of three apart, with limits of 3,600 s and
+       12,000,000 kB.
+     - ``make -C model far_requests_window_3``: no error over 1,702,891 states and 38,080,215 rules fired, in
+       244 s and 238 s on 4 threads, with a peak of 138,348 kB. It runs outside CI.
+   * - Q10
+     - Part ``pop_evict`` aims the wake request with the delay from a pop to ``tun_out`` on an idle output and
+       assumes the same delay in the drain. With a 9-entry egress FIFO the first queued answer waits one cycle
+       behind the places ahead of it (12 cycles after the release, not 11). Round 1 then fails on release 2.0's
+       correct queue, and release 1.3's rule passes all three rounds.
+     - medium
+     - Open, since the bench is locked. The specification states the assumption and the changes that break it
+       (section Protocol models, The bench's pop case). The part could check its aim by reading the engine's
+       queue pop through a hierarchical reference in each aimed round.
+     - Copies of the RTL, not committed, under part ``pop_evict`` alone: release 2.0 passes (11 and 9 cycles),
+       an 8-entry FIFO passes (11 and 9), a 9-entry FIFO fails round 1 (12 and 9), and a 9-entry FIFO with
+       release 1.3's rule passes.
 
 Review of release 1.3
 ---------------------

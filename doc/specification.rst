@@ -1036,7 +1036,8 @@ constants changed, ``FAR_REQUESTS`` 3, ``STORE_DEPTH`` 0 and ``ANSWER_WINDOW`` 2
        numbers are in flight, with no TLPs, and with at most two newer numbers seen by a request of the engine in
        flight
      - As above where no TLP is involved, except that answers may now be dropped or written over at the full
-       queue. An own message writes over an entry only when the queue stays full through the cycle. The request
+       queue. An own message writes over an entry, and an answer is dropped, only when the queue stays full through
+       the cycle. The request
        that the engine waits for, in ENTRY and in WAKING, is always queued, in the tunnel or answered, and a far
        end that has lost an answer can always take one again.
    * - Store pipeline
@@ -1054,11 +1055,17 @@ that meets a full queue in a cycle in which the head leaves takes the freed plac
 over an entry only when the queue stays full (``FIX_POP_PLACE``). The model's core cycle writes the queue and pops
 its head in one step, as the RTL does on one edge, so each write sees the pop of its own cycle. An assertion at the
 end of the core cycle checks that the queue is still full after a cycle in which an entry was written over.
+A second assertion there checks that an answer is dropped only when it meets a full queue in a step in which no
+entry leaves. An own message that takes the place freed by the head in the same step counts as no entry leaving,
+because the model writes an own message and an answer of one cycle in one step, while the RTL offers the answer
+one cycle after the own message. Releases 1.0 to 1.3 drop an answer that meets a full queue in a cycle in which the
+head leaves, so the assertion is made only with ``FIX_POP_PLACE`` true, and ``old_rule`` and ``rule_1_3`` still stop
+on their own errors. ``FIX_ANSWER_POP_PLACE`` false turns back the answer half of release 2.0's rule alone.
 
 ``make model`` runs rumur 2025.02.02 with the verifier threads that ``THREADS`` sets, 4 unless you give another
 number, and a limit of 300 s per verifier, and it fails on any error, time-out or missing "No error found" line. All
-three pass with release 2.0's rule, with these figures from one run of ``make -C model THREADS=2`` after
-``make -C model clean``, ``make -C model rule_1_3`` and ``make -C model old_rule``.
+three pass with release 2.0's rule, with these figures from one run of ``make -C model model`` with the 4 default
+threads after ``make -C model clean``, with nothing else running on the machine.
 
 .. list-table::
    :header-rows: 1
@@ -1071,20 +1078,27 @@ three pass with release 2.0's rule, with these figures from one run of ``make -C
    * - PM messages
      - 1,147,894
      - 37,587,976
-     - 241 s, about 91 s of safety checks and the rest the liveness proof, which rumur runs on one thread
+     - 205 s, about 49 s of safety checks and the rest the liveness proof, which rumur runs on one thread
    * - PM messages with several far-end requests
      - 1,104,481
      - 23,110,829
-     - 173 s, about 63 s of safety checks and the rest the liveness proof
+     - 136 s, about 34 s of safety checks and the rest the liveness proof
    * - Store pipeline
      - 3,949,900
      - 31,210,824
-     - 148 s
+     - 76 s
 
-The whole run took 9 min 34 s, which leaves margins of 1.24, 1.73 and 2.03 to the limit. The second run had a
+The whole run took 7 min 11 s, which leaves margins of 1.46, 2.21 and 3.95 to the limit. The state and rule counts
+are those of an earlier run on 2 threads (241 s, 173 s and 148 s), so the assertion on dropped answers adds no
+state. The second run had a
 window of three newer numbers up to release 1.3 (1,702,891 states, 216 s with 4 threads). With release 2.0's rule
 and two threads it took 279 s and 295 s in two runs of ``make model``, and the same model ran past the limit in a
-third run, so its window is now two. Release 2.0's rule reaches as many states as release 1.3's, and the model
+third run, so its window is now two. ``make -C model far_requests_window_3`` runs the window of three apart from
+``make model``, with 4 threads, a limit of 3,600 s and 12,000,000 kB of virtual memory, and prints the verifier's
+peak resident memory. With release 2.0's rule it passed twice, over 1,702,891 states and 38,080,215 rules fired,
+in 244 s and 238 s, with a peak of 138,348 kB and 137,780 kB. The liveness proof on one thread takes about three
+quarters of the time, so more threads do not shorten it much, and a margin of 1.23 to the 300 s limit is too small
+for the window to go back into ``make model``. Release 2.0's rule reaches as many states as release 1.3's, and the model
 tells the two rules apart only in the cycle that the assertion checks. With ``FIX_POP_PLACE`` false and the
 assertion and the liveness checks left out, the second run explores the same 1,104,481 states and fires the same
 23,110,829 rules, and with a window of three the same 1,702,891 states and 38,080,215 rules as with release 2.0's
@@ -1173,6 +1187,74 @@ enter request and the reject of A + 1 in the queue.
 With ``FIX_POP_PLACE`` true the wake request takes the place that the reject of A frees, the queue stays full, and
 both rejects reach the far end.
 
+Release 1.3's rule for answers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make -C model answer_drop_rule`` writes the model with several far-end requests and ``FIX_ANSWER_POP_PLACE``
+false, which keeps release 2.0's rule for own messages and gives answers release 1.3's rule. It passes only when
+the verifier stops on the assertion "an answer is dropped only when it meets a full queue in a step in which no
+entry leaves", and fails on a pass, a time-out or any other error. Its verifier runs on one thread. In two runs it
+stopped after 1,881 states and 17,544 rules fired, in less than 1 s, on a trace of six rules. The first three rules
+are those of release 1.2's trace above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 64
+
+   * - Step
+     - Rule
+     - Effect
+   * - 4
+     - Core cycle, ``tun_out`` stopped
+     - The engine registers ``pm_req``.
+   * - 5
+     - Core cycle, ``tun_out`` stopped, idle timer expired
+     - The engine queues its enter request and enters ENTRY, then takes request A and queues its enter reject.
+       Two of three entries are used.
+   * - 6
+     - Core cycle, ``tun_out`` running, response time-out
+     - The engine answers ``pm_nak``, enters WAKING and appends its wake request, which fills the queue. It then
+       takes request A + 1, whose enter reject meets the full queue in the cycle in which the head, the enter
+       request, leaves. The reject is dropped, the queue holds two entries after the cycle, and the far end has lost
+       the reject of A + 1.
+
+With ``FIX_ANSWER_POP_PLACE`` true the reject takes the place that the enter request frees and the queue stays
+full. With ``FIX_ANSWER_POP_PLACE`` false and the assertion removed, the same model passes every other check over
+1,104,481 states in 138 s, since the far end recovers the lost reject by sending its request again.
+
+The bench's pop case
+~~~~~~~~~~~~~~~~~~~~
+
+Part ``pop_evict`` of ``+test=pm_counterexamples`` aims the engine's wake request at the cycle in which the full
+queue pops its head. The part cannot see the pop, so its calibration round measures two delays at the ports, from
+the release of ``tun_out`` to the first queued answer (11 cycles) and from the report of L0 to the wake request on
+an idle ``tun_out`` (9 cycles). The aimed rounds then assume that a message takes as long from its pop to
+``tun_out`` in the drain as on the idle output, which is 6 cycles in release 2.0. This holds because the queue
+hands on one message every four cycles (the pop, ``presenting``, the message register and its take by the read
+engine) while ``tun_out`` takes a beat in every cycle. The first queued answer therefore issues with four of the
+six egress places free, finds the egress FIFO empty and goes straight into the output port register, as a message
+on an idle output does. The aim also assumes that a message written into an empty queue pops on the next edge.
+
+Any change that makes the delay from a pop to ``tun_out`` depend on the load of the egress breaks the aim. Such
+changes are an egress FIFO of nine entries or more, whose places are still draining when the answer arrives, a
+register or FIFO stage that a message passes only while other beats wait, a hand-over from the queue that lets a
+queued message reach the read engine while the messages ahead of it still wait for a free place, and a message that
+waits for an empty egress. A queue that passes a message written into an empty queue straight to the message
+register shifts the aim as well, because it shortens the idle delay alone. A register stage that every beat and
+message passes does not, so the bench passed with one extra read stage (run 25). Today a message wins over a beat
+at a TLP boundary and waits only for a free place. The part's drain holds no TLP, so a change of that priority
+would not move this part's aim, but it would make the delay depend on the wake buffer's load in any drain with held
+TLPs.
+
+A change that makes the delay in the drain one cycle or more longer makes round 1 fail on a correct queue with "the
+wake request 1 cycles before the head left did not write over reject N, the newest answer of the full queue", and
+release 1.3's rule then passes all three rounds. A change that makes it shorter makes round 2 fail with the line
+that release 1.3's rule gives. Either way the failure names the queue rule and not the calibration. If you change
+the path from the queue to ``tun_out``, check that the first queued answer still takes as many cycles from its pop
+to ``tun_out`` as the wake request on an idle output. A 9-entry egress FIFO in a copy of the RTL gave the first case
+(12 and 9 cycles) and an 8-entry FIFO passed (11 and 9 cycles), each on part ``pop_evict`` alone. The shorter case
+follows from the part's code and was not run.
+
 What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1202,16 +1284,16 @@ What the models leave out
    * - PM messages with several far-end requests
      - Everything that the first run leaves out, and TLPs, so the checks on TLPs (C1, C2, C3, M5) and the cancel of
        an entry by an H2T beat are not made with this far end. A request of the engine, or its answer, stays in
-       flight across at most two newer numbers, not three, so fewer response time-outs come while it waits. With one
+       flight across at most two newer numbers, not three, so fewer response time-outs come while it waits, and
+       ``make -C model far_requests_window_3`` checks the window of three outside ``make model``. With one
        TLP per store the safety checks had not finished after 600 s and 13,970,000 states, with no error found up to
        then. The far end's numbers count modulo 3, and at most three are in flight, so the case in which a far end
        keeps more numbers in flight than the queue has entries is not covered. Merging of answers in the engine's
        collection register is left out, so the model queues an answer for each far-end request and fills the queue
        at least as fast as the RTL does. An own message and an answer of one cycle are written in the same step, the
-       own message first, while the RTL offers the answer a cycle later. No property checks that an answer is
-       dropped only at a queue that stays full. Releases 1.0 to 1.3 also drop an answer in a cycle in which the head
-       leaves, and an assertion of that kind, tried on copies of the model, stopped both of their rules on such a
-       drop after six rules, ahead of the errors that ``old_rule`` and ``rule_1_3`` replay. A far end in L1 that
+       own message first, while the RTL offers the answer a cycle later. The assertion on dropped answers is not
+       made in the copies that ``old_rule`` and ``rule_1_3`` write, because their rules drop an answer in a cycle in
+       which the head leaves and the assertion would stop them first. A far end in L1 that
        still waits for the acknowledge of an earlier wake does not send it again. No core reset comes while the far
        end has lost an answer.
    * - Store pipeline
