@@ -127,37 +127,57 @@ module pme_descriptor_queue (
     if (i == PREFETCH - 1) begin : last
       assign shifted[i] = prefetch[i];
     end else begin : inner
-      assign shifted[i] = pop ? prefetch[i + 1] : prefetch[i];
+      assign shifted[i] = prefetch[i + 1];
     end
 
-    // Compare the count before the pop is known
-    logic append_here;
+    // Prepare the entry for a pop and for none
+    logic             append_pop;
+    logic             append_hold;
+    logic [WIDTH-1:0] next_pop;
+    logic [WIDTH-1:0] next_hold;
 
-    assign append_here = append && (pop ? prefetch_count == 3'(i + 1) : prefetch_count == 3'(i));
+    assign append_pop = append && prefetch_count == 3'(i + 1);
+    assign append_hold = append && prefetch_count == 3'(i);
+    assign next_pop = append_pop ? arriving : shifted[i];
+    assign next_hold = append_hold ? arriving : prefetch[i];
 
     always_ff @(posedge clk) begin
-      if (append_here) prefetch[i] <= arriving;
-      else prefetch[i] <= shifted[i];
+      prefetch[i] <= pop ? next_pop : next_hold;
     end
   end
 
   assign head_end = prefetch[0][8:0];
   assign head_bytes = prefetch[0][14:9];
 
-  // Register the flags the read engines decide on
+  // Prepare the counts and flags for a pop and for none
   logic [2:0] filled;
-  logic       none_left;
+  logic [2:0] filled_pop;
+  logic [9:0] allocate_after;
+  logic       pointers_meet;
+  logic       settled;
+  logic       head_valid_pop;
+  logic       head_valid_hold;
+  logic       empty_pop;
+  logic       empty_hold;
 
   assign filled = prefetch_count + 3'(append);
-  assign none_left = pop ? filled == 3'd1 : filled == 3'd0;
+  assign filled_pop = filled - 3'd1;
+  assign allocate_after = allocate_pointer + 10'd1;
+  assign pointers_meet = stage_push ? allocate_after == read_pointer : allocate_pointer == read_pointer;
+  assign settled = !read_now && pointers_meet;
+  assign head_valid_pop = filled != 3'd1;
+  assign head_valid_hold = filled != 3'd0;
+  assign empty_pop = !head_valid_pop && settled;
+  assign empty_hold = !head_valid_hold && settled;
 
+  // Register the flags the read engines decide on, with the late pop selecting last
   always_ff @(posedge clk) begin
     if (reset) begin
       head_valid <= 1'b0;
       empty <= 1'b1;
     end else begin
-      head_valid <= !none_left;
-      empty <= none_left && !read_now && allocate_pointer + 10'(stage_push) == read_pointer;
+      head_valid <= pop ? head_valid_pop : head_valid_hold;
+      empty <= pop ? empty_pop : empty_hold;
     end
   end
 
@@ -177,7 +197,7 @@ module pme_descriptor_queue (
       in_flight <= read_now;
       stage_head <= stage_head ^ (writes == 2'd1);
       stage_count <= stage_count + 2'(stage_push) - writes;
-      prefetch_count <= prefetch_count + 3'(append) - 3'(pop);
+      prefetch_count <= pop ? filled_pop : filled;
     end
   end
 

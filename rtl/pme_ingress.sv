@@ -121,12 +121,17 @@ module pme_ingress #(
 
   assign skid_tail = skid_head ^ skid_count[0];
 
+  // Load the free tail entry with every port beat, also one taken at once, so that the gate enable comes from flops.
+  // At count 0 the tail is the head slot, and a beat taken at once leaves the count at 0, so nothing reads it. At
+  // count 1 the tail is the free slot behind the head. At count 2 the tail is the live head and the gate stays
+  // closed. No beat waits in the port register then, because in_ready is high only at count 0, or at count 1 with
+  // the port register empty, so the count is below 2 when the beat it admits arrives.
   for (genvar i = 0; i < 2; i++) begin : skid_entry
     logic entry_clk;
 
     pme_clock_gate gate (
       .clk      (clk),
-      .enable   (skid_push && skid_tail == 1'(i)),
+      .enable   (port_valid && skid_count != 2'd2 && skid_tail == 1'(i)),
       .scan_en  (scan_en),
       .gated_clk(entry_clk)
     );
@@ -404,6 +409,7 @@ module pme_ingress #(
   always_ff @(posedge clk) begin
     if (!reset && checks_armed) begin
       assert (skid_count_next <= 2'd2) else $error("ingress skid overflow");
+      assert (!(port_valid && skid_count == 2'd2)) else $error("ingress beat waits with the skid buffer full");
       assert (&slice_agrees) else $error("skid pointer copies disagree");
       assert (!(store_beat && buffer_count[9] && !beat_issued)) else $error("wake buffer overflow");
     end
