@@ -1,10 +1,12 @@
 # Port registers at their pins
 
 # Sourced by the placement stage ahead of global placement. Each register that an input pin
-# feeds, each credit limit register that drives a tun_fc or host_fc pin, and each egress control
-# register that its store's ready pin reaches is put on a legal site beside its pin and held FIRM,
-# so that the placer builds the rest of the logic around it. Run 23 read 69 to 77 ps of wire on
-# the input paths and 71 to 91 ps on the ready paths with these registers in the middle of the core.
+# feeds, each register that drives an output pin (the egress output registers and the credit
+# limits), and each egress control register that its store's ready pin reaches is put on a legal
+# site beside its pin and held FIRM, so that the placer builds the rest of the logic around it.
+# Run 23 read 69 to 77 ps of wire on the input paths and 71 to 91 ps on the ready paths with these
+# registers in the middle of the core. With only the control registers beside the ready pins, the
+# ready paths still crossed the core to the output registers' clock-gate clones (run 26).
 set port_block [ord::get_db_block]
 set port_dbu [$port_block getDbUnitsPerMicron]
 set port_core [$port_block getCoreArea]
@@ -157,10 +159,8 @@ foreach bterm [$port_block getBTerms] {
   }
   if {[$bterm getIoType] eq "INPUT"} {
     set registers [port_input_registers $bterm]
-  } elseif {[regexp {_fc_} $name]} {
-    set registers [port_output_register $bterm]
   } else {
-    continue
+    set registers [port_output_register $bterm]
   }
   foreach inst $registers {
     if {![dict exists $port_seen $inst]} {
@@ -185,6 +185,9 @@ foreach {store ready} {u_t2h_store host_out_ready u_h2t_store tun_out_ready} {
   set y [port_pin_y $bterm]
   set from_west [port_from_west $bterm]
   foreach inst [$port_block getInsts] {
+    if {[$inst getPlacementStatus] eq "FIRM"} {
+      continue
+    }
     if {[port_is_register $inst] && [regexp "^$store\\.egress\\.(count|read_slot|write_slot|out_valid|release_slot)" [$inst getName]]} {
       port_place $inst $y $from_west $port_depth
       incr egress_count
