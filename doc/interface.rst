@@ -33,7 +33,7 @@ Clocks, resets and scan
      - 1
      -
      - west, middle
-     - 1.0625 GHz (941 ps). Stores, credit trackers, PM engine.
+     - 1.125 GHz (889 ps). Stores, credit trackers, PM engine.
    * - ``core_rst_n``
      - in
      - 1

@@ -8,7 +8,7 @@ state, replays them in arrival order on wake, and answers the link controller's 
 behalf of the remote device. It negotiates each transition with the far end by control messages in the tunnel
 stream, sends LTR messages from a cached value and absorbs OBFF messages.
 
-The block is one flat level, ``easterly_pme``, built for ASAP7 at 1.0625 GHz with about 67,000 placed cells and
+The block is one flat level, ``easterly_pme``, built for ASAP7 at 1.125 GHz with about 67,000 placed cells and
 12 SRAM macros. Its ports and registers are listed in the interface document, which is the reference that you
 verify against. This document gives the function, the derivation of every size and margin, the floorplan and the
 clocking.
@@ -260,8 +260,8 @@ Output ready
 
 ``host_out_ready`` and ``tun_out_ready`` are the only ports that are not registered. Each goes straight to the
 clock-gate enables of its output register and to the egress FIFO pop, because a registered ready would either
-repeat a beat or send one only every other cycle (design review, R2). The path has 941 - 470 - 30 = 441 ps on the
-east edge and 941 - 380 - 30 = 531 ps on the west edge, after the input delay and the setup uncertainty.
+repeat a beat or send one only every other cycle (design review, R2). The path has 889 - 470 - 30 = 389 ps on the
+east edge and 889 - 380 - 30 = 479 ps on the west edge, after the input delay and the setup uncertainty.
 
 The FIFO entries' own clock gates do not see the ready. Every valid beat loads the entry at the write slot, and
 only the slot pointer advances on a push. A bypassed beat therefore lands in a free entry that nothing reads. With
@@ -992,10 +992,10 @@ the pin rises, that is at L + 4 T_A for a reset of length L, so the crossing is 
      - Bound
    * - ``apb_rst_n`` or ``ref_rst_n``
      - core_clk
-     - 10 + 5 x 0.941 = 14.7 ns
+     - 10 + 5 x 0.889 = 14.4 ns
    * - ``core_rst_n``
      - apb_clk or ref_clk
-     - 2 x 0.941 + 4 x 10 = 41.9 ns
+     - 2 x 0.889 + 4 x 10 = 41.8 ns
    * - ``apb_rst_n`` or ``ref_rst_n``
      - the other 10 ns clock
      - 10 + 4 x 10 = 50 ns
@@ -1390,7 +1390,7 @@ Clocks and modes
      - Period
      - Logic
    * - core_clk
-     - 0.941 ns
+     - 0.889 ns
      - Stores, credit trackers, PM engine
    * - apb_clk
      - 10 ns
@@ -1405,6 +1405,51 @@ tied low until insertion. Chains are stitched by placement within one clock doma
 apb_clk and ref_clk, on ``scan_in[17:0]`` and ``scan_out[17:0]``, and none ends on the first stage of a
 synchronizer. Clock gates are ICG cells behind ``pme_clock_gate``, whose test enable is ``scan_en``. They gate the
 staging, skid and egress FIFO entries.
+
+Speed grade
+-----------
+
+Release 2.0 runs core_clk at 889 ps (1.125 GHz). Releases 1.0 to 1.3 ran it at 941 ps (1.0625 GHz). The port
+budgets, the uncertainty, the limits and the goals are those of the 941 ps grade, so a layout that passes at 889 ps
+also holds the 1.0625 GHz grade. The period study of run 23 placed release 2.0's RTL at 941, 889 and 800 ps and
+read every path class at each, and it is the reason for each change below. None of them changes a cycle. The
+pass-through latency stays 7 cycles, the last beat of a full store's drain leaves at 519 of 520 cycles, and both
+one-cycle loops keep one beat per cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Path
+     - Change
+     - Cycle cost
+   * - Clock-gate enables of the ingress skid entries
+     - Each entry's gate is enabled by ``port_valid``, the skid count below two and the tail slot, all flops. A
+       free tail entry then also loads a beat that the classifier takes at once, as the egress entries already
+       do. Run 23 estimated the old enable, from ``port_data`` through the header decode and the credit check,
+       at -19.2 ps after the tree at 889 ps.
+     - None. The skid entries take clock power on every valid beat.
+   * - Descriptor select
+     - ``empty``, ``head_valid``, the prefetch entries and the prefetch count are prepared for a pop and for
+       none, with the pointer comparison ahead, and the pop selects at the last gate.
+     - None
+   * - Port registers
+     - The first register of each host, PM and tunnel input, the register that drives each output, and each
+       store's egress control stand beside their pins before global placement (section Pins). Run 23 read 69 to
+       77 ps of wire on the input paths and 71 to 91 ps on the ready paths with them in the middle of the core.
+     - None
+   * - Input hold
+     - Each register input that still misses hold after repair gets the smallest delay cell that covers its
+       shortfall at FF, and only where its setup slack covers the cell at SS with 50 ps to spare. At 941 ps one
+       HB4xp67 of 246.6 ps at SS stood in front of a tunnel input a few ps short of hold.
+     - None
+
+The other classes that run 23 found within 20 ps at 889 ps after placement repair are the read engines'
+next-beat loop, ``tun_out_ready``, the credit tracker and the classifier's ``resolved_end`` and
+``byte_rule_count``. Each is held by the repairs after the tree and on the routed parasitics, without a change to
+the RTL. Run 23's changes for 800 ps (registered terms of the issue decision, a credit check against
+``data_free`` alone) are left for a faster grade, since the second of them makes a returned credit usable one cycle
+later.
 
 Floorplan
 ---------

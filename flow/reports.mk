@@ -90,3 +90,17 @@ report_bad_inputs:
 	  $(OPENROAD) -no_init -no_splash -exit -threads $(REPORT_THREADS) scripts/eco_untouched.tcl > $(REPORT_CASE_DIR)/untouched_strict.out 2>&1
 	@grep '^FAIL untouched paths lost more than 0' $(REPORT_CASE_DIR)/untouched_strict.out
 	@echo "Every bad input failed as it should"
+
+# Report the worst input's setup at SS and hold at FF on the final database
+# One corner is read per session, as sign-off reads them.
+.PHONY: port_timing
+port_timing:
+	@mkdir -p $(REPORT_DIR)
+	@for corner in slow fast; do \
+	  echo "Running port_timing at $$corner on $(REPORT_DATABASE)"; \
+	  PORT_DATABASE=$(REPORT_DATABASE) PORT_SPEF=$(REPORT_SPEF) PORT_CORNER=$$corner \
+	    PORT_REPORT=$(REPORT_DIR)/port_timing_$$corner.rpt $(OPENROAD) -no_init -no_splash -exit -threads $(REPORT_THREADS) \
+	    scripts/port_timing.tcl > $(REPORT_DIR)/port_timing_$$corner.log 2>&1 || \
+	    { tail -n 5 $(REPORT_DIR)/port_timing_$$corner.log; exit 1; }; \
+	  grep '^Port timing: .* inputs' $(REPORT_DIR)/port_timing_$$corner.log; \
+	done
