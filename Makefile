@@ -48,14 +48,17 @@ picture: $(FLOW_BUILD)/repair.odb scripts/layout_boxes.tcl scripts/layout_pictur
 
 # Rebuild release 2.0 to GDS and sign it off
 # Every check runs even when an earlier one fails, and the target fails if any did. The checks run
-# beside the sign-off command, and the hand-off views follow it, since they take its parasitics.
+# beside the sign-off command, the spare checks after them, and the hand-off views last, since they
+# take the sign-off command's parasitics.
 # Give SIGNOFF_RECORD=--record to write the configuration's figures into runs/signoff.csv, as its first
 # run must, so that later runs are held to them.
 SIGNOFF_JOBS ?= 3
 SIGNOFF_RECORD ?=
 signoff: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.v
 	@status=0; \
-	  $(MAKE) -j $(SIGNOFF_JOBS) -k signoff_run scan_shift xcheck check_final skew_schedule cell_shares eco_untouched || status=1; \
+	  $(MAKE) -j $(SIGNOFF_JOBS) -k signoff_run scan_shift xcheck check_final skew_schedule cell_shares eco_untouched \
+	    port_timing stage_paths || status=1; \
+	  $(MAKE) spare_checks || status=1; \
 	  $(MAKE) handoff || status=1; \
 	  exit $$status
 

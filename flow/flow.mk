@@ -22,11 +22,12 @@ endef
 # Remove a stage's output when the stage fails, so that a stage stopped by a timing gate runs again
 .DELETE_ON_ERROR:
 
-.PHONY: synth floorplan place repair clock post_clock scan_hold global_route route eco eco_inputs gds images check_floorplan scan_shift
+.PHONY: synth floorplan place spares repair clock post_clock scan_hold global_route route eco eco_inputs gds images check_floorplan scan_shift
 
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/floorplan.odb
 place: $(FLOW_BUILD)/place.odb
+spares: $(FLOW_BUILD)/spares.odb
 repair: $(FLOW_BUILD)/repair.odb
 clock: $(FLOW_BUILD)/clock.odb
 post_clock: $(FLOW_BUILD)/post_clock.odb
@@ -45,7 +46,10 @@ $(FLOW_BUILD)/floorplan.odb: $(FLOW_BUILD)/synth.v flow/floorplan.tcl flow/scan.
 $(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/floorplan.odb flow/place.tcl flow/port_registers.tcl flow/scan_chains.tcl $(FLOW_SETUP) $(FLOW_CONSTRAINTS)
 	$(call run_stage,place,$(OPENROAD) $(OPENROAD_ARGS) flow/place.tcl)
 
-$(FLOW_BUILD)/repair.odb: $(FLOW_BUILD)/place.odb flow/repair.tcl $(FLOW_SETUP) $(FLOW_CONSTRAINTS)
+$(FLOW_BUILD)/spares.odb: $(FLOW_BUILD)/place.odb flow/spares.tcl scripts/spare_plan.py $(FLOW_SETUP)
+	$(call run_stage,spares,$(OPENROAD) $(OPENROAD_ARGS) flow/spares.tcl)
+
+$(FLOW_BUILD)/repair.odb: $(FLOW_BUILD)/spares.odb flow/repair.tcl $(FLOW_SETUP) $(FLOW_CONSTRAINTS)
 	$(call run_stage,repair,$(OPENROAD) $(OPENROAD_ARGS) flow/repair.tcl)
 
 $(FLOW_BUILD)/clock.odb: $(FLOW_BUILD)/repair.odb flow/clock.tcl $(FLOW_SETUP) $(FLOW_CONSTRAINTS)
@@ -139,3 +143,5 @@ SCAN_NETLIST ?= $(FLOW_BUILD)/final.v
 SCAN_CHAINS ?= $(FLOW_BUILD)/reports/scan_chains.txt
 scan_shift: $(SCAN_NETLIST) scripts/scan_shift.py tests/scan_shift_bench.sv tests/scan_shift_clock_gate.sv
 	python3 scripts/scan_shift.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --work $(FLOW_BUILD)/scan_shift
+
+include flow/spares.mk

@@ -3,7 +3,7 @@
 source flow/setup.tcl
 set_thread_count $thread_count
 read_libraries {slow fast}
-read_db $build_dir/place.odb
+read_db $build_dir/spares.odb
 
 read_constraints func
 set_wire_parasitics
