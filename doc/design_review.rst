@@ -1001,7 +1001,11 @@ spares yet, so each row stays open until its spare plan is built and shown on a 
      - medium
      - Release 2.0's spare plan places the spares before routing and keeps each spare's pins reachable, for
        example by a routing blockage over each output pin's bar that leaves its access points free.
-     - Open. Release 2.0 has no spare plan yet (specification, section Spare cells).
+     - Release 2.0's spares stage blocks V1 and M2 over every spare pin but one access track per cell
+       (specification, section Spare cells). ``make spare_pins`` counts the spares with a pin under another
+       net's wire on a routed database: 964 of 1,373 on release 1.2's, none of 116 and 38 in two routed windows
+       of the new stage, and its bad input (one wire drawn over a spare's output) fails. Open until it runs on
+       release 2.0's routed database.
    * - P2
      - Release 1.3's fix used M7 and V6 for 8 and 5 shapes only, and so changed 13 masks where 11 would have
        served. The metal-only stage routed on every signal layer.
@@ -1015,8 +1019,12 @@ spares yet, so each row stays open until its spare plan is built and shown on a 
      - medium
      - Release 2.0's plan gives a datapath group only to a tile with a datapath register of a store, and a trial
        fix on its database wires one spare flop with an enable and a synchronous reset.
-     - Open. ``make spare_margins`` failed on release 1.2's six groups (run 22), and no trial of a spare flop has
-       been made.
+     - Release 2.0's plan puts each of its 12 datapath groups at the centroid of a tile's datapath registers,
+       each with a spare flop 0.3 to 1.2 um from one, and the reach check fails on release 1.2's six groups
+       (0_4, 0_6, 0_10, 7_5, 8_4, 8_6). ``make spare_forms`` builds the enable and reset forms on 16 spare flops
+       of the spares stage's database from spares of their own groups, 0.3 to 1.9 um away, and all 32 pass in
+       simulation with the kit's models. Its bad input, QN fed back to the AO22, fails every enable form. The
+       forms are not routed or timed.
    * - P4
      - The untouched-path check names every net whose capacitance moved by more than 0.1 fF as coupled, so in run
        22 its count of coupled paths included the paths on 32 of the fix's own layout and tie nets.

@@ -21,8 +21,17 @@ Main holds release 2.0, which is not yet released and not signed off. It is an a
   up to five wait states, and the cut of a TLP that a core reset meets on an output port (design review, section
   Review of release 2.0). The block behaved so in every release.
 
-Release 2.0 has no layout yet. Its speed grade is proposed at 889 ps (1.125 GHz) from the period study of run 23,
-and holds only once a layout at that period signs off.
+* core_clk runs at 889 ps (1.125 GHz), not 941 ps. The port budgets, limits and goals are those of the 941 ps
+  grade, so the block also holds that grade. The specification, section Speed grade, lists the changes that the
+  grade took, none of which costs a cycle: each skid entry's clock gate is enabled from flops, the descriptor
+  queue's flags are prepared for a pop and for none, every port register stands beside its pin, and hold pads are
+  sized to the shortfall.
+* Spare cells are part of the layout from placement on, with their pins kept free of other nets' wires and a
+  spare flop in every datapath group (specification, section Spare cells). Release 1.3's review rows P1 and P3 are
+  answered by that plan, and P2 and P4 stay open for the next metal-only release.
+
+Release 2.0 is not signed off. Run 26 holds its layout trials at 889 ps without spares, and its release run, one
+``make signoff`` from an empty build folder with the spares, has not been made.
 
 Release 1.3
 -----------

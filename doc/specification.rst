@@ -1629,19 +1629,49 @@ measured from the block's supply pins. The achieved drop is to be measured on th
 Spare cells
 ~~~~~~~~~~~
 
-Release 2.0 holds no spare cells yet. Releases 1.2 and 1.3 added 1,373 spares to release 1.1's routed layout as an
-ECO and made release 1.3's fix on 39 of them. Their plan, kinds, tie-off and fix are specified in this document at
-release 1.3's release commit, 8e29a6f, which keeps the scripts that built them. Release 2.0's spare plan is to be
-designed into the floorplan before placement, and it must answer the four findings of the review of release 1.3
-(design review, section Review of release 1.3).
+Release 2.0 designs its spares into the layout. The spares stage (``flow/spares.tcl``) runs after placement and
+before the tree, repair and routing, so every later stage sees them. ``scripts/spare_plan.py`` divides the core
+into a grid of tiles of about 25 by 27 um and gives each tile that holds a cell of one of the eight control units
+(PM engine, register file, timers, credit trackers, descriptor queues, ingress control, egress control, read
+engine) a control group at the centre of its control cells. It adds a group wherever a control cell would still
+lie more than 20 um from a spare of each kind. A datapath group goes only to a checkerboard tile that holds
+datapath registers of a store (the beat, skid, staging, read data and egress entry registers), at their centroid,
+and each has a spare flop, so that every datapath group has a spare datapath register within reach.
 
-* Every spare's pins stay reachable by a metal-only fix that holds every other wire. In release 1.2, 99 of the
-  1,373 spares had their output pins under other nets' M2 wires, because the spares went into a routed layout.
-* A datapath group goes only to a tile that holds a datapath register of a store, and the spare flops' enable and
-  reset forms are shown on a database by a trial fix.
-* A metal-only stage routes on the fewest layers that the fix needs, so that it changes the fewest masks.
-* The check of the paths that a fix leaves alone counts the paths on the fix's own nets apart from those on nets
-  whose capacitance moved only by coupling.
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Group
+     - Cells
+   * - Control
+     - 3 NAND2x1, 2 NOR2x1, 4 INVx1, 1 BUFx2, 1 AOI21x1, 2 OAI21x1, 1 AO22x1, 1 XNOR2x2, 1 HB1xp67, 2 SDFHx1
+   * - Datapath
+     - 1 NAND2x1, 1 NOR2x1, 2 INVx1, 1 BUFx2, 1 AO22x1, 1 SDFHx1
+   * - Both
+     - one TIEHIx1 and one TIELOx1, which hold every input of the group
+
+On release 2.0's placement at 889 ps the plan makes 71 groups, 59 control groups (51 on the grid and 8 added) and
+12 datapath groups, with 1,288 cells, 1.90% of the 67,718 placed cells and 1.27% of the standard-cell area. Every
+control cell lies within 18.6 um of a spare of each kind after legalisation. A spare flop's clock is core_clk
+itself, so the tree stage hangs it on a leaf buffer with the free registers around it. Its D, SE and SI are tied,
+so it is on no scan chain and its scan enable is not ``scan_en``. Every spare but the flops, and every tie net,
+carries ``dont_touch``, and every spare is LOCKED once legalised, so that the pin blockages below stay over its pins.
+
+Each spare's pins stay reachable by a metal-only fix that holds every other wire. The stage blocks V1 and M2 over
+the M1 rectangles of every spare pin, so that no other net's wire runs over them, and keeps one free M2 access track
+in each spare for its pins on one net, a tie or the clock. A fix that takes a spare off its tie routes that tie
+again, so the tie's own wires over its pins are not held. ``make spare_pins`` counts, on the final routed database,
+the spares with a pin shape under a wire or via of another net on M1, V1 or M2, and fails unless there are none. On
+release 1.2's routed layout, whose spares went into a routed block, it counts 964 of 1,373. ``make spare_forms``
+builds a load-enable form (the group's AO22 as the mux on D and two inverters, since SDFHx1 has only QN) and a
+synchronous-reset form (a NAND2 on D) on 16 spare flops, one in every datapath group and four in control groups,
+from spares of their own group, and simulates both with the kit's cell models.
+
+Two findings of release 1.3's review stay open for the next metal-only release (design review, rows P2 and P4).
+The metal-only stage is to route on the fewest layers that the fix needs, with every layer above the highest one
+that it needs held, and the check of the paths that a fix leaves alone is to count the fix's own nets, its layout
+and tie nets apart from the nets whose capacitance moved only by coupling to new wires.
 
 Clocking and skew schedule
 --------------------------

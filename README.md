@@ -4,7 +4,8 @@ Easterly-PME is the link power-management emulator and wake buffer for one x16 h
 extension chip. It sits between the port's link controller (west edge) and the tunnel engine (east edge), carries
 TLPs both ways at one 512-bit beat per cycle, holds them in a 32 KB wake buffer per direction while the emulated
 link is in L0s or L1, replays them in arrival order on wake, and answers ASPM and PCI-PM handshakes on behalf of
-the remote device. It is built for ASAP7 at 1.0625 GHz as one flat level, `easterly_pme`, with twelve SRAM macros.
+the remote device. It is built for ASAP7 as one flat level, `easterly_pme`, with twelve SRAM macros. Release 2.0 runs
+core_clk at 1.125 GHz (889 ps), and releases 1.0 to 1.3 at 1.0625 GHz (941 ps).
 
 ![Routed layout](runs/images/final.png)
 
@@ -12,15 +13,17 @@ The picture shows the routed block of release 1.3, the signed-off release, drawn
 the H2T store's macros along the north edge, the T2H store's along the south edge, the cells coloured by unit,
 the clock tree, the M7 bands kept free for the chip's routes, the 39 spares that release 1.3's fix wired as white
 dots and the 1,334 spares still free as green dots. Its worst paths are excerpted in `runs/images/final_paths.txt`.
-Release 2.0, which main now holds, has no layout yet.
+Release 2.0, which main now holds, has layout trials at 889 ps (run 26) but no release layout yet.
 
 ## State of the design
 
 Main holds release 2.0, which is **not signed off**. It is an all-layer base release with release 1.3's function
 in the RTL: the wake resend of release 1.1 and the own-message rule of release 1.3 are ordinary source, the queue
-rule of design review row Y6 is changed at its cause, and `ID` reads 0x504D0002. Its RTL, bench, models and
-function checks are complete, and `make signoff` builds it from its RTL, but no layout of it has been made and no
-sign-off run has judged it. Its speed grade is proposed in run 23.
+rule of design review row Y6 is changed at its cause, and `ID` reads 0x504D0002. Its speed grade is 889 ps
+(1.125 GHz), which the locked limits now give, with two no-cycle RTL changes for it and the port registers placed
+beside their pins (specification, section Speed grade), and its spare cells are designed into the flow before the
+tree (specification, section Spare cells). `make signoff` builds it from its RTL with the spares, but that release
+run has not been made. Run 26 holds the layout trials at 889 ps, without spares, that chose the placement.
 
 The signed-off release is release 1.3, commit 8e29a6f, with the verdict **SIGNOFF PASS** on
 `signoff/easterly_pme_eco3.toml` of that commit in run 22. `make release_1_3` checks that commit out into
