@@ -402,9 +402,13 @@ foreach {port prefix enable} $scan_tree_ports {
   }
 
   # Count the design's enable pins off the tree
+  # The spare flops keep their scan enable on a tie of their group, off every chain.
   if {$enable ne ""} {
     set loose 0
     foreach inst [$block getInsts] {
+      if {[string match spare_* [$inst getName]]} {
+        continue
+      }
       set pin [$inst findITerm $enable]
       if {$pin ne "NULL" && ![info exists on_tree($pin)]} {
         incr loose

@@ -27,12 +27,12 @@ modes = ["shift"]
 input_ns = [0.0, 2.5]
 output_ns = [0.0, 2.5]
 
-# scan ports, whose budget the SDC sets at 40% of the chain's clock period in each mode
+# scan ports, whose budget the SDC sets at 40% of the chain's clock period in each mode (core_clk at 889 ps in func)
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.3764]
-output_ns = [0.0, 0.3764]
+input_ns = [0.0, 0.3556]
+output_ns = [0.0, 0.3556]
 
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
