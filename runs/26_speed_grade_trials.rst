@@ -270,5 +270,119 @@ Detailed routing
 ----------------
 
 Trial B's global-route database was routed by ``flow/route.tcl`` on 8 threads in 2,626 s and 19.8 GB, with no
-violation left after the last iteration and no antenna violation. Its ECO stage and sign-off follow in the
-section below.
+violation left after the last iteration and no antenna violation.
+
+ECO stage
+---------
+
+``flow/eco.tcl`` ran on trial B's routed database with its margins of 5 ps for setup and 8 ps for hold and its
+limit of two rounds, with the 12 threads that its log gives, in 4,986 s and 18.4 GB, with two routing sessions with no
+router violation and no DRT-1231. From ``build/try4/reports/eco.rpt``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Extracted timing
+     - Setup at SS
+     - Hold at SS
+     - Setup at FF
+     - Hold at FF
+   * - Routed, before the ECO
+     - -18.0 ps, TNS -102.4, 16 failing
+     - -15.9 ps, TNS -31.5, 4 failing
+     - 0
+     - -16.6 ps, TNS -345.8, 58 failing
+   * - After round 1 (287 cells added, 242 of them hold pads)
+     - -7.1 ps, TNS -36.9, 11 failing
+     - 0
+     - 0
+     - 0
+   * - After round 2 (1 cell added, 1 resized)
+     - -7.7 ps, TNS -19.4, 5 failing
+     - 0
+     - 0
+     - 0
+
+The stage ended at its limit of two rounds with setup not met. The five failing endpoints are the T2H credit
+tracker's ``header_free`` and ``data_free`` registers, each reached from a header bit of ``port_data`` through the
+decode and the credit check. The header bits stand beside the ``tun_in`` pins on the east edge, and the credit
+tracker in the middle of the core. No sign-off run was made on this database, since the stage's own timing misses
+setup, and no layout picture was drawn.
+
+The same classes on the final database with its extracted parasitics at SS (``PATHS_SPEF``), in ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Class
+     - Slack
+     - Wire
+     - Skew
+   * - Next-beat address loop
+     - +20.2
+     - 24.0
+     - -69.8
+   * - Descriptor select
+     - +13.3
+     - 45.8
+     - -68.5
+   * - Clock-gate enables
+     - +97.1
+     - 87.8
+     - -58.2
+   * - Credit tracker
+     - -7.7
+     - 42.3
+     - -72.7
+   * - host_out_ready
+     - +35.0
+     - 46.5
+     - -68.4
+   * - tun_out_ready
+     - +25.5
+     - 8.5
+     - -52.0
+   * - Host inputs
+     - +202.1
+     - 16.5
+     - -28.0
+   * - Tunnel inputs
+     - +136.6
+     - 7.8
+     - -19.6
+   * - Tunnel outputs
+     - +20.4
+     - 57.8
+     - +8.1
+   * - store.ingress.resolved_end[]
+     - +18.5
+     - 65.9
+     - -29.5
+   * - store.ingress.byte_rule_count[]
+     - +11.1
+     - 55.6
+     - -74.4
+
+Every class that run 23 found within 20 ps at placement, but the credit tracker, ends with 11 ps or more after
+routing and the ECO, held by the repairs after the tree and on the routed parasitics without an RTL change. The
+credit tracker is the one class that the flow does not hold.
+
+Spares
+------
+
+The spares stage ran on trial B's placement (``build/try5``, 4 threads): 68 groups, 1,283 cells, no spare moved more
+than 1.89 um from its group's centre, 24,898 pin blockages on M2 and V1. The tree stage then stopped, because its
+count of SE pins off the scan-enable tree counted the spare flops, whose scan enable is tied by design. That count
+now leaves out the spares (commit 3c95d78), and the tree stage of trial C was running again when this record was
+written.
+
+Next
+----
+
+* The credit tracker's paths from the T2H header bits. The credit tracker and the classifier's decode are to be
+  placed by the east edge beside the header registers and the ``tun_fc`` pins, or the ECO stage given more rounds
+  on the routed database.
+* The release run of release 2.0 with the spares, one ``make signoff`` from an empty build folder, with
+  ``make spare_pins`` on its routed database.

@@ -33,8 +33,8 @@ again SIGNOFF PASS, with every recorded figure equal to run 22's.
 
 | Target | Limit | Release 1.3, signed off (run 22) | Release 2.0 on main |
 |---|---|---|---|
-| Setup slack at SS, func | 0 | +5.2 ps (TT +94.5, FF +137.4), TNS 0; shift +2,109.2 ps | not built; +2.6 ps after placement repair with ideal clocks (run 23) |
-| Hold slack at SS / TT / FF, func and shift | 0 | func +16.1 / +13.8 / +8.9 ps, shift +15.8 / +13.8 / +8.9 ps, TNS 0 | not built |
+| Setup slack at SS, func | 0 | +5.2 ps (TT +94.5, FF +137.4), TNS 0; shift +2,109.2 ps | -7.7 ps, TNS -19.4 ps, at 889 ps after two ECO rounds on the routed trial without spares, on the ECO stage's extracted timing (run 26) |
+| Hold slack at SS / TT / FF, func and shift | 0 | func +16.1 / +13.8 / +8.9 ps, shift +15.8 / +13.8 / +8.9 ps, TNS 0 | func 0 failing at SS and FF on the ECO stage's timing (run 26); no sign-off run |
 | Uncertainty, setup and hold | 30 ps and 8 ps | applied in every mode | applied in the constraints |
 | H2T and T2H throughput while draining | 1000 beats per 1000 cycles | 1000 and 1000 | 1000 and 1000 (RTL, run 25) |
 | Last beat of a full store after the wake acknowledge | at most 520 cycles | 519 | 519 (RTL, run 25) |
@@ -43,14 +43,14 @@ again SIGNOFF PASS, with every recorded figure equal to run 22's.
 | Skew outside scheduled offsets | at most 80 ps | 47.2 ps at SS, 36.5 ps at FF; sign-off's clock skew 42.4 ps | not built |
 | Macro offset against plan (-35 ps SS, -20 ps FF) | within 20 ps | -31.9 ps at SS and -18.6 ps at FF | not built |
 | Port registers about their mean | 30 ps | 18.4 ps host, 20.0 ps tunnel at SS; sign-off's port skew 19.6 ps | not built |
-| Hold-buffer share | at most 10% of cell area | 3.85% (497.6 of 12,918.5 um2) | not built |
-| SLVT share | at most 35% of cells | 12.52% (10,058 of 80,349) | 9.33% after placement repair (run 23) |
-| Utilization with macros | 48% to 52% at the end | 50.2% | 47.8% after placement repair, no spares and no hold buffers yet (run 23) |
+| Hold-buffer share | at most 10% of cell area | 3.85% (497.6 of 12,918.5 um2) | 5.51% after the tree (run 26) |
+| SLVT share | at most 35% of cells | 12.52% (10,058 of 80,349) | 12.68% on the routed trial (run 26) |
+| Utilization with macros | 48% to 52% at the end | 50.2% | 49.7% on the routed trial without spares (run 26); the spares add about 0.2 points |
 | Die | 77,500 um2 goal | 233.28 x 326.16 um (76,087 um2) | the same outline |
 | Static IR drop per rail | at most 3% | 2.10% (14.7 mV), an estimate | not built |
 | DRC markers | 0 | 0 | not built |
-| Standard cells | about 67,000 in the corrected specification | 80,349 placed, 39 of the 1,373 spares wired | 67,720 after placement repair (run 23) |
-| Coverage, lines and branches | 90% | 99.4% and 99.8% | 100% and 100% (run 25) |
+| Standard cells | about 67,000 in the corrected specification | 80,349 placed, 39 of the 1,373 spares wired | 81,787 on the routed trial without spares (run 26); the spares stage adds 1,283 |
+| Coverage, lines and branches | 90% | 99.4% and 99.8% | 100% and 100% (809 of 809 lines, 409 of 409 branches, with the grade's RTL) |
 | Mutants caught | 85% of all, 70% in control | 29 of 30 and 20 of 20 | 29 of 30 and 20 of 20, and 9 of 9 of the folded lines |
 | rtl and equiv checks | every register equal | rtl 6 of 6 and equiv 6 of 6 against release 1.3's changed RTL | not run |
 | Power in the bench's workload | none | 117.8 mW, an estimate | not built |
@@ -134,6 +134,8 @@ You need the installed `signoff` command, which is the project's sign-off, and O
 | `make signoff` | Rebuilds release 2.0 to GDS and runs the full sign-off command on `signoff/easterly_pme.toml` with the project's own checks beside it: scan shift through every chain, the four-state check, the floorplan and scan targets, the skew schedule, the cell shares and the paths that the ECO stage left alone. The hand-off views and their checks follow. Not yet run on release 2.0 |
 | `make release_1_3` | Rebuilds releases 1.0 to 1.3 from release 1.3's commit and signs off release 1.3, as above |
 | `make period_study` | Builds the RTL through placement and its repair at 941, 889 and 800 ps in `build/period/` and reads each period's path classes with `scripts/period_paths.tcl` |
+| `make spare_checks` | The spares' reach, their pins under other nets' wires on the final database (`make spare_pins`), the enable and reset forms of the spare flops in simulation (`make spare_forms`), each with its bad input |
+| `make port_timing`, `make stage_paths` | The worst input's setup at SS and hold at FF on the final database, and the path classes of run 23 after placement repair and after the tree |
 | `make eco_inputs` | The ECO stage's marker and guide readers on good and bad inputs |
 | `make scan_shift` | Writes the final netlist and shifts a pattern through each of the 18 chains in Verilator |
 | `make xcheck` | Four-state Icarus simulation of the final netlist: no control output is unknown after reset |
@@ -144,7 +146,8 @@ You need the installed `signoff` command, which is the project's sign-off, and O
 | `make handoff` | Writes the hand-off views from the final database (GDS, netlist, LEF with the M7 bands open, Liberty at SS and FF, SPEF, the SDC of each mode, the pin order) and checks each against the database or flat timing, with a bad input for each check |
 | `make images`, `make picture` | Draws the routed block with an excerpt of its worst paths, or the repaired placement |
 | `make prove` | Proves the read engine's written-before-resolved implication and its two surviving mutants equivalent, in SymbiYosys |
-| `make model`, `make -C model rule_1_3`, `make -C model old_rule` | Runs the Murphi models, the PM messages with a far end of one and of three requests in flight and the store pipeline, in about ten minutes, and shows the PM model failing with release 1.3's and release 1.2's queue rules |
+| `make model`, `make -C model rule_1_3`, `make -C model old_rule`, `make -C model answer_drop_rule` | Runs the Murphi models, the PM messages with a far end of one and of three requests in flight and the store pipeline, in about seven minutes, and shows the PM model failing with release 1.3's and release 1.2's queue rules and with release 1.3's rule for answers |
+| `make -C model far_requests_window_3` | The several-requests model with a window of three newer numbers, outside CI |
 
 CI runs `.ci/run`, which installs its packages and calls `make test`. A clean clone of commit c97918c passed it in
 12 min 58 s (778 s) from an empty HOME on an otherwise idle machine, and one of commit 318f542 in 14 min 21 s (861 s)
@@ -168,14 +171,21 @@ at low priority beside release 1.3's rebuild, which held eight cores (run 25).
 
 ## Known weaknesses
 
-- Release 2.0 has no layout. Its timing after placement is read with ideal clocks, and the period study's figures
-  after the tree are estimates that add release 1.3's change from placement to sign-off at 941 ps to release 2.0's
-  placement (run 23).
+- Release 2.0 has no release layout and no sign-off run. Its routed trial at 889 ps (run 26), without spares,
+  misses setup at SS by 7.7 ps on five T2H credit tracker registers after two ECO rounds, on paths from the
+  header bits of ``port_data``, which now stand beside the ``tun_in`` pins, through the decode and the credit
+  check. The spares stage has run through placement only on that trial, and ``make spare_pins`` has not run on a
+  routed database of release 2.0.
+- The spares' pin access track for SDFHx1 CLK and XNOR2x2 A and B follows what the router did in two routed
+  windows, not a derivation, and the pin check judges M1, V1 and M2 only. The flop forms are simulated, not routed
+  or timed.
+- Part ``pop_evict`` fails falsely with a 9-entry egress FIFO and then lets release 1.3's rule pass (design
+  review, Q10). The bench is locked, so the specification states which designs break its calibration.
 - The drain's last beat leaves at edge 519 of 520, so any further register on the path from `tun_in` to the hold or
   in the read pipeline reaches the limit. The extra read stage of run 25 lands exactly on 520.
 - The PM message model with several far-end requests outstanding lets a request of the engine see two newer
-  numbers, not three, so that it runs within five minutes. No property of the model checks that an answer is
-  dropped only while the queue stays full, and the model offers an answer in the same step as an own message,
+  numbers, not three, in ``make model``, so that it runs within five minutes. ``make -C model far_requests_window_3``
+  runs the window of three outside CI (244 s). The model offers an answer in the same step as an own message,
   where the RTL offers it a cycle later.
 - Part `pop_evict` calibrates the delay from a pop to `tun_out` on an idle output and assumes the same delay in a
   drain. A design that bypassed an empty queue would move the aim by a cycle, and the case could fail falsely or,
