@@ -375,8 +375,10 @@ Spares
 The spares stage ran on trial B's placement (``build/try5``, 4 threads): 68 groups, 1,283 cells, no spare moved more
 than 1.89 um from its group's centre, 24,898 pin blockages on M2 and V1. The tree stage then stopped, because its
 count of SE pins off the scan-enable tree counted the spare flops, whose scan enable is tied by design. That count
-now leaves out the spares (commit 3c95d78), and the tree stage of trial C was running again when this record was
-written.
+now leaves out the spares (commit 3c95d78). With it the tree stage of trial C ended at -0.1 ps of setup (TNS -0.1
+ps) and +8.0 ps of hold on its own two-corner reading, against 0.0 ps for trial B, with 9,938 hold buffers, 724.5 of
+12,555.9 um2 of standard cells (5.77%), and SLVT 9,932 of 81,818 cells (12.14%). Its global route was not waited
+for.
 
 Next
 ----
