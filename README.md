@@ -149,9 +149,9 @@ You need the installed `signoff` command, which is the project's sign-off, and O
 | `make model`, `make -C model rule_1_3`, `make -C model old_rule`, `make -C model answer_drop_rule` | Runs the Murphi models, the PM messages with a far end of one and of three requests in flight and the store pipeline, in about seven minutes, and shows the PM model failing with release 1.3's and release 1.2's queue rules and with release 1.3's rule for answers |
 | `make -C model far_requests_window_3` | The several-requests model with a window of three newer numbers, outside CI |
 
-CI runs `.ci/run`, which installs its packages and calls `make test`. A clean clone of commit c97918c passed it in
-12 min 58 s (778 s) from an empty HOME on an otherwise idle machine, and one of commit 318f542 in 14 min 21 s (861 s)
-at low priority beside release 1.3's rebuild, which held eight cores (run 25).
+CI runs `.ci/run`, which installs its packages and calls `make test`. A clean clone of commit 3c95d78, at 889 ps
+with the port registers beside their pins, passed it in 15 min 58 s (958 s) from an empty HOME beside a layout trial
+on eight cores. Commit c97918c passed it in 12 min 58 s (778 s) on an otherwise idle machine.
 
 ## Layout of the repository
 
