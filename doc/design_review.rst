@@ -979,6 +979,76 @@ bench's own review and a drain trace, were fixed or stated before release 2.0's 
        an 8-entry FIFO passes (11 and 9), a 9-entry FIFO fails round 1 (12 and 9), and a 9-entry FIFO with
        release 1.3's rule passes.
 
+Review of the 889 ps timing changes
+-----------------------------------
+
+Release 2.0 moved core_clk from 941 ps to 889 ps with two RTL changes that must change no cycle: each ingress skid
+entry's clock gate is enabled from flops alone, and the descriptor queue prepares its flags, prefetch entries and
+count for a pop and for none. A reviewer who had no part in them found both correct. The queue was proven
+equivalent to its predecessor with every register matched by name (17,035 of 17,035). The ingress was proven against
+its predecessor by k-induction, every output and every skid entry that holds a beat agreeing from the first reset
+on, and its new assertion holds. A lockstep bench of the store before and after the change passed 821,225 cycles,
+with a direct take followed by a stall, a pop and a push at skid count 1, count 2, a hold or a credit stall in the
+cycle after a pop, and resets with beats in the skid buffer and with a TLP half accepted. The bench's twelve runs
+print the same lines on both, with latency 7, drain 519 and 1,000 beats per 1,000 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 27 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - R2-1
+     - A mutation that costs a cycle passes every run. With ``empty_pop`` built from ``head_valid_hold``, empty
+       stays low for one cycle after the last descriptor leaves, and the store sends a beat one cycle later than
+       before. With the RTL's assertions off all twelve runs pass, because the workload holds latency and drain to
+       their limits of 8 and 520, not to the derived 7 and 519. Only the queue's empty-flag assertion catches it, and
+       the sign-off mutant check reads the RTL without assertions.
+     - medium
+     - The bench stays locked and the queue keeps its flag assertions. A timing-only RTL change is checked for cycle
+       equivalence by proof, the queue against its predecessor by register matching and the ingress by a miter with
+       induction.
+     - ``make fold_mutant_grade_queue_empty_pop_hold_flag`` is caught by the assertion at 646 ns. The lockstep store
+       bench with assertions off differs at cycle 21. Both proofs pass on the change and fail on a planted fault. The
+       proofs are not yet part of ``make prove``.
+   * - R2-2
+     - ``make fold_mutants`` took a mutant's first failure from BENCH FAIL lines only. Six of the twelve caught queue
+       mutants stop on an RTL assertion, which ends the run with the simulator's error line and no BENCH FAIL, so a
+       caught mutant would have been reported as failing wrongly.
+     - low
+     - The rule takes the first BENCH FAIL or %Error line.
+     - ``make grade_mutants`` catches all twelve with their expected lines, and ``make fold_mutants`` still catches
+       its nine.
+   * - R2-3
+     - The bench uses the skid buffer only in ``+test=malformed``, 6 cycles at count 1 in each store, 3 of them a pop
+       and a push, and never count 2. No run raises the hold in the cycle after a pop, since the PM engine holds only
+       an empty path. The three skid mutants that overwrite a waiting beat are each caught by one beat of that run.
+     - low
+     - None in the locked bench. A later bench should fill a store to 512 beats with ``fc_valid`` low, so that the
+       input stalls with both entries held.
+     - Case counts of the twelve runs from a probe bound into the stores, not committed. The lockstep store bench
+       reached count 2 in 57,771 cycles and a hold after a pop 6,500 times.
+   * - R2-4
+     - Four mutants of the changed lines are equivalent and survive every run: the skid gate without its count term
+       or without ``port_valid``, and the empty flag without the ``stage_push`` select or without ``!read_now``.
+     - low
+     - None. No beat waits while two entries are held, and a free tail entry loaded without a beat is loaded again
+       by its push. With at most 512 descriptors held the pointers cannot meet while a descriptor is staged without
+       a head, or while a macro read is pending. ``make grade_mutants`` keeps the four as survivors and fails on
+       them.
+     - The ingress miter passes on both skid mutants, and the empty flag equals its value without either term by
+       k-induction. Each survivor's make target reports it.
+   * - R2-5
+     - The tail skid entry now loads every accepted beat, including one taken at once. At full rate a skid gate
+       opened in 11,993 of 12,000 cycles, against none before, so 542 more flops per store clock on every beat of a
+       stream. The power and IR figures of release 1.3 predate this.
+     - low
+     - The specification's section Speed grade states the cost. Power and IR are to be read at the release run.
+     - Gate counts of the lockstep store bench. The power and ir checks were not run on release 2.0.
+
 Review of release 1.3
 ---------------------
 

@@ -5,7 +5,8 @@
 # The sign-off command's own draw of mutants may miss these lines, so each mutation in tests/cases is applied to a
 # copy of the RTL and bench, and the command's bench check runs the one run that must catch it. A mutant is caught
 # only when that run fails first with its expected message, and where a step is given, in that round of its case,
-# the last one whose stop of tun_out the run printed before the failure.
+# the last one whose stop of tun_out the run printed before the failure. The first failure is the first BENCH FAIL
+# line or the simulator's error line, which an assertion of the RTL prints when it stops the run.
 FOLD_MUTANT_BUILD := build/mutants
 FOLD_MUTANTS := own_evict_stuck_low own_evict_index_at_tail own_evict_wake_replace_dropped own_evict_full_weakened \
   metal_revision_wrong head_hold_removed pop_append_dropped pop_evict_kept base_revision_wrong
@@ -52,7 +53,62 @@ FOLD_EXPECTED_bad_core_refusal_gone := port checker: core register 004 served 1 
 FOLD_EXPECTED_bad_cut_edge_two := resets: tun_out took a beat at edge [0-9]+, 3 edges after core_rst_n fell
 FOLD_EXPECTED_bad_apb_bound_four := reset_release: read whose setup phase was 0 edges after the cycle of the apb_rst_n rise took 5 wait states
 
-.PHONY: fold_mutants bench_bad_inputs $(FOLD_MUTANT_TARGETS) $(FOLD_BAD_TARGETS)
+# Show that the bench catches each mutation of the skid gate and descriptor queue lines that release 2.0 rewrote
+# for the 889 ps clock, outside CI
+# The descriptor queue's own assertions catch most of its mutants first, so their first failure is the assertion's
+# line. Each run named is the shortest that catches its mutant also with the RTL's assertions off, except for
+# queue_empty_pop_hold_flag, which only the empty-flag assertion catches. That mutant sends a beat one cycle late,
+# inside the latency limit that the workload checks. Four mutants change no output and survive every run. They stay
+# in the list, so the target fails.
+GRADE_MUTANTS := skid_gate_head skid_gate_tail_count_high skid_gate_count_one queue_head_valid_swapped \
+  queue_empty_swapped queue_meet_select_inverted queue_prefetch_swapped queue_append_pop_unshifted queue_shift_dropped \
+  queue_count_swapped queue_head_valid_pop_threshold queue_empty_pop_hold_flag \
+  skid_gate_count_dropped skid_gate_valid_dropped queue_meet_push_dropped queue_settled_read_dropped
+GRADE_MUTANT_TARGETS := $(addprefix fold_mutant_grade_,$(GRADE_MUTANTS))
+
+GRADE_SKID_LOST := scoreboard: tun_out beat mismatch \(accepted at edge [0-9]+\)
+GRADE_HEAD_FLAG := Assertion failed in .*descriptor_queue: descriptor head flag wrong
+GRADE_EMPTY_FLAG := Assertion failed in .*descriptor_queue: descriptor empty flag wrong
+FOLD_RUN_grade_skid_gate_head := +test=malformed
+FOLD_RUN_grade_skid_gate_tail_count_high := +test=malformed
+FOLD_RUN_grade_skid_gate_count_one := +test=malformed
+FOLD_RUN_grade_queue_head_valid_swapped := +test=malformed
+FOLD_RUN_grade_queue_empty_swapped := +test=workload
+FOLD_RUN_grade_queue_meet_select_inverted := +test=workload
+FOLD_RUN_grade_queue_prefetch_swapped := +test=malformed
+FOLD_RUN_grade_queue_append_pop_unshifted := +test=malformed
+FOLD_RUN_grade_queue_shift_dropped := +test=malformed
+FOLD_RUN_grade_queue_count_swapped := +test=malformed
+FOLD_RUN_grade_queue_head_valid_pop_threshold := +test=resets
+FOLD_RUN_grade_queue_empty_pop_hold_flag := +test=malformed
+FOLD_RUN_grade_skid_gate_count_dropped := +test=malformed
+FOLD_RUN_grade_skid_gate_valid_dropped := +test=malformed
+FOLD_RUN_grade_queue_meet_push_dropped := +test=workload
+FOLD_RUN_grade_queue_settled_read_dropped := +test=workload
+
+FOLD_EXPECTED_grade_skid_gate_head := $(GRADE_SKID_LOST)
+FOLD_EXPECTED_grade_skid_gate_tail_count_high := $(GRADE_SKID_LOST)
+FOLD_EXPECTED_grade_skid_gate_count_one := $(GRADE_SKID_LOST)
+FOLD_EXPECTED_grade_queue_head_valid_swapped := $(GRADE_HEAD_FLAG)
+FOLD_EXPECTED_grade_queue_empty_swapped := $(GRADE_EMPTY_FLAG)
+FOLD_EXPECTED_grade_queue_meet_select_inverted := $(GRADE_EMPTY_FLAG)
+FOLD_EXPECTED_grade_queue_prefetch_swapped := model: T2H class 0 returned [0-9]+ data credits, not a sum of the charges in order
+FOLD_EXPECTED_grade_queue_append_pop_unshifted := $(GRADE_SKID_LOST)
+FOLD_EXPECTED_grade_queue_shift_dropped := $(GRADE_SKID_LOST)
+FOLD_EXPECTED_grade_queue_count_swapped := $(GRADE_HEAD_FLAG)
+FOLD_EXPECTED_grade_queue_head_valid_pop_threshold := $(GRADE_HEAD_FLAG)
+FOLD_EXPECTED_grade_queue_empty_pop_hold_flag := $(GRADE_EMPTY_FLAG)
+
+# The four survivors are equivalent. No port beat waits while two skid entries are held, and a free tail entry that
+# loads without a beat is loaded again by the push that makes it live. A descriptor enters the staging with the
+# pointers equal only while a read is in flight or the prefetch entries are full, and a macro read is pending only
+# while the read pointer is behind the commit pointer, so neither term changes the empty flag.
+FOLD_EXPECTED_grade_skid_gate_count_dropped := $(GRADE_SKID_LOST)
+FOLD_EXPECTED_grade_skid_gate_valid_dropped := $(GRADE_SKID_LOST)
+FOLD_EXPECTED_grade_queue_meet_push_dropped := $(GRADE_EMPTY_FLAG)
+FOLD_EXPECTED_grade_queue_settled_read_dropped := $(GRADE_EMPTY_FLAG)
+
+.PHONY: fold_mutants bench_bad_inputs grade_mutants $(FOLD_MUTANT_TARGETS) $(FOLD_BAD_TARGETS) $(GRADE_MUTANT_TARGETS)
 
 bench_bad_inputs: $(FOLD_BAD_TARGETS)
 	@echo "bench_bad_inputs: all $(words $(FOLD_BAD_INPUTS)) bad inputs failed as they should"
@@ -60,7 +116,10 @@ bench_bad_inputs: $(FOLD_BAD_TARGETS)
 fold_mutants: $(FOLD_MUTANT_TARGETS)
 	@echo "fold_mutants: all $(words $(FOLD_MUTANTS)) mutants caught"
 
-$(FOLD_MUTANT_TARGETS) $(FOLD_BAD_TARGETS): fold_mutant_%: $(RTL_FILES) $(wildcard tb/*.sv) design.json tests/mutant_design.py \
+grade_mutants: $(GRADE_MUTANT_TARGETS)
+	@echo "grade_mutants: all $(words $(GRADE_MUTANTS)) mutants caught"
+
+$(FOLD_MUTANT_TARGETS) $(FOLD_BAD_TARGETS) $(GRADE_MUTANT_TARGETS): fold_mutant_%: $(RTL_FILES) $(wildcard tb/*.sv) design.json tests/mutant_design.py \
   tests/cases/fold_%.patch tests/cases/fold_mutant.toml
 	@rm -rf $(FOLD_MUTANT_BUILD)/$*
 	@mkdir -p $(FOLD_MUTANT_BUILD)/$*
@@ -73,7 +132,7 @@ $(FOLD_MUTANT_TARGETS) $(FOLD_BAD_TARGETS): fold_mutant_%: $(RTL_FILES) $(wildca
 	@grep -E "^(PASS|FAIL) " $(FOLD_MUTANT_BUILD)/$*/signoff.log
 	@grep -q -E "^PASS +design" $(FOLD_MUTANT_BUILD)/$*/signoff.log || { echo "mutant $*: the design check did not pass"; exit 1; }
 	@grep -q -E "^FAIL +bench" $(FOLD_MUTANT_BUILD)/$*/signoff.log || { echo "mutant $*: the bench check did not fail, a survivor"; exit 1; }
-	@grep -h -m 1 "BENCH FAIL" $(FOLD_MUTANT_BUILD)/$*/signoff/bench/run.*.log > $(FOLD_MUTANT_BUILD)/$*/failure.line || true
+	@grep -h -m 1 -E "BENCH FAIL|%Error" $(FOLD_MUTANT_BUILD)/$*/signoff/bench/run.*.log > $(FOLD_MUTANT_BUILD)/$*/failure.line || true
 	@grep -q -E '$(FOLD_EXPECTED_$*)' $(FOLD_MUTANT_BUILD)/$*/failure.line || \
 	  { tail -n 5 $(FOLD_MUTANT_BUILD)/$*/signoff/bench/run.*.log; echo "mutant $* did not fail with '$(FOLD_EXPECTED_$*)'"; exit 1; }
 	@awk '/BENCH FAIL/ { exit } /, tun_out_ready low/ { step = $$0 } END { print step }' \
