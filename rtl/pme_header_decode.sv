@@ -89,7 +89,8 @@ module pme_header_decode #(
       if (kind[4:1] == 4'b0000) class_option[k] = format[1] ? POSTED : NON_POSTED;
       else if (kind == 5'b00010) class_option[k] = NON_POSTED;
       else if (kind[4:1] == 4'b0010) class_option[k] = NON_POSTED;
-      else if (kind[4:2] == 3'b011) class_option[k] = NON_POSTED;
+      else if (kind == 5'b01100 || kind == 5'b01101 || kind == 5'b01110) class_option[k] = NON_POSTED;
+      else if (kind == 5'b11011) class_option[k] = NON_POSTED;
       else if (kind[4:1] == 4'b0101) class_option[k] = COMPLETION;
       else class_option[k] = POSTED;
     end

@@ -88,6 +88,8 @@ module pme_pm_engine (
   logic        t2h_quiet;
   logic        h2t_clear;
   logic        t2h_clear;
+  logic        h2t_message_busy;
+  logic        t2h_message_busy;
   logic        h2t_arrival;
   logic        far_enter_request;
   logic        far_enter_accept;
@@ -255,8 +257,13 @@ module pme_pm_engine (
   // Combine the quiet flags with the port registers of this cycle
   // The quiet flags describe the cycle before, so beat_accepted (the store's port
   // register valid) is read directly. Only a beat taken on the decision edge is missed.
-  assign h2t_clear   = h2t_quiet && !h2t_beat_accepted;
-  assign t2h_clear   = t2h_quiet && !t2h_beat_accepted;
+  // The engine's own messages are read directly too, since the store sees the message
+  // register two edges late and never sees an LTR message that is pending or loading.
+  // A message still in the H2T queue does not count, since an enter request leaves behind it.
+  assign h2t_message_busy = presenting || h2t_message_valid;
+  assign t2h_message_busy = ltr_pending || ltr_loading || t2h_message_valid;
+  assign h2t_clear        = h2t_quiet && !h2t_beat_accepted && !h2t_message_busy;
+  assign t2h_clear        = t2h_quiet && !t2h_beat_accepted && !t2h_message_busy;
   assign h2t_arrival = h2t_beat_accepted || h2t_beat;
 
   assign l0s_ready = config_valid && l0s_enable && (link_state == LINK_L0) && !t2h_hold && t2h_clear && expired[TIMER_L0S_IDLE];
