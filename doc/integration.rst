@@ -6,14 +6,21 @@ link controller on its west edge and the tunnel engine on its east edge. These n
 it in the chip, connect it and time it. The ports and registers are defined in the interface document and the
 function in the specification.
 
+The notes describe release 2.0, which runs core_clk at 889 ps (1.125 GHz). Release 2.0 has no release layout yet,
+so each figure here that comes from a layout belongs to an earlier release at 941 ps. The clock arrivals are
+release 1.0's (run 15), the power, IR-drop and abstract accuracy figures are release 1.2's (run 20), and the
+hand-off views in ``handoff/``, with the sign-off margins and the spare count of section Known limitations, are
+release 1.3's (run 22).
+
 Outline and placement
 ---------------------
 
 The block is a rectangle 233.28 um wide and 326.16 um tall, with the west and east edges as the long ones (the
-specification, section Outline, derives it). Release 1.0 (run 15) is built on it. The outline is carried in the
-LEF view. The block is timed and checked in R0, with its host ports facing the link controller.
+specification, section Outline, derives it). Releases 1.0 to 1.3 are built on it, and release 2.0 keeps it. The
+outline is carried in the LEF view. The block is timed and checked in R0, with its host ports facing the link
+controller.
 
-The link controller should abut the west edge, because the host and PM ports have 380 ps of the 941 ps cycle
+The link controller should abut the west edge, because the host and PM ports have 380 ps of the 889 ps cycle
 outside the block. The tunnel engine may sit across a channel on the east edge, where 470 ps is outside the block.
 
 Pins
@@ -73,7 +80,7 @@ Clocks
      - Period
      - Notes
    * - ``core_clk``
-     - 0.941 ns
+     - 0.889 ns
      - From the chip PLL, enters at the middle of the west edge. Insertion delay at most 350 ps inside the block.
        Run 15: registers from 281.0 to 326.9 ps at SS (mean 305.0) and 189.3 to 225.2 ps at FF (mean 207.5), the
        SRAM clock pins 31.7 ps and 18.5 ps ahead of that mean.
@@ -103,9 +110,7 @@ A reset of one domain alone is allowed. Its effects at the ports are given in th
 one domain alone. A core reset loses every TLP stored in the block, so the chip's recovery must treat it like a
 link reset of the tunnelled device. A TLP that the block is sending on ``host_out`` or ``tun_out`` when
 ``core_rst_n`` asserts ends without its eop, so the link controller and the tunnel engine must drop a TLP that is
-still open when the port's ``fc_valid`` falls. Do not assert ``core_rst_n`` alone while a PM grant may be in force, because
-the block then loses the grant and forwards tunnel traffic to a host link in L0s or L1 (specification, section
-Known limitations of the PM engine).
+still open when the port's ``fc_valid`` falls.
 
 Credits after a reset
 ---------------------
@@ -135,7 +140,8 @@ comes too late and starts another round.
 When the block's ``tun_fc_valid`` falls, the tunnel engine must apply but not answer the PM requests it took
 before, drop the answers it has not yet acted on (a wake acknowledge still ends its own wake), and withdraw its
 own unanswered request, counting an enter request as rejected. It keeps at most one request of its own
-outstanding at any time. The interface document, section PM protocol, lists the same duties.
+outstanding at any time. The interface document, section PM protocol, lists the same duties and the one that a
+core reset while ``tun_fc_valid`` is already low adds.
 
 A tunnel engine that does send several requests of its own behind a stopped ``tun_out`` can fill the block's
 message queue with the answers it is owed. The block's own enter request or wake request then takes the place of
@@ -266,15 +272,17 @@ at SS or FF, in the abstract or in a report, is therefore an estimate.
 Known limitations
 -----------------
 
-Release 1.2 (run 20), the database whose views ``handoff/`` holds, signs off with SIGNOFF PASS in func and shift
-at SS, TT and FF. Its smallest margins are setup at SS, +5.2 ps, and hold at FF, +8.8 ps on the input ports of the
-stores. The chip's flat timing can read hold inside the block a few ps worse than the block alone, so time
-``tun_in_data`` and ``host_in_data`` hold at FF flat before you close the top.
+Release 1.3 (run 22), the database whose views ``handoff/`` holds, signs off with SIGNOFF PASS in func and shift
+at SS, TT and FF, with core_clk at 941 ps. Its smallest margins are setup at SS, +5.2 ps, and hold at FF, +8.9 ps
+on an input port of the H2T store. The chip's flat timing can read hold inside the block a few ps worse than the
+block alone, so time ``tun_in_data`` and ``host_in_data`` hold at FF flat before you close the top.
 
-The block holds 1,373 spare cells whose names begin with ``spare_``, with every input tied and every output open.
-They are in the netlist, the GDS and the power figures, and a later metal-only fix of the block changes only its
-metal and via layers (the release notes, section Metal-only fixes on the spares).
+Release 2.0 designs its spare cells into the flow (specification, section Spare cells). Their names begin with
+``spare_``. The tie cells of each group hold every input of its gates and flops except the flops' clock, which is
+core_clk, and every output of the gates and flops is open. The views in ``handoff/`` hold release 1.3's 1,373
+spares, 39 of them wired by its metal-only fix. The spares are in the netlist, the GDS and the power figures, and a
+later metal-only fix of the block changes only its metal and via layers (the release notes, section Metal-only
+fixes on the spares).
 
-* The PM engine's limits are in the specification, section Known limitations of the PM engine. Do not assert
-  ``core_rst_n`` alone while a PM grant may be in force.
+* The PM engine's limits are in the specification, section Known limitations of the PM engine.
 * Every timing figure that involves the SRAMs rests on their typical-only views and is an estimate.

@@ -356,7 +356,9 @@ ceil(Length / 4) data credits, as defined in the specification, section Header d
 * When ``fc_valid`` rises, each limit equals the split in force, and the sender must restart its consumption at 0.
 * While ``fc_valid`` is 1 a limit only rises. It rises by a TLP's charge in the cycle after the TLP's last beat is
   issued from the wake buffer, that is up to 4 cycles before that beat is sent, and the posted header limit rises
-  by one two edges after an absorbed message is taken. The limits never exceed what the buffer holds.
+  by one two edges after an absorbed message is taken, three when the message is itself a sop that ends a TLP early
+  or is taken up to two edges after one, and four when it is such a sop taken up to two edges after another. The
+  limits never exceed what the buffer holds.
 * A TLP sent without enough credit is dropped whole and counted in ``CREDIT_ERRORS``. A message that the block
   would absorb needs one posted header credit like any TLP. While ``fc_valid`` is 0 no credit check is made and
   the input ready drops while the wake buffer is full.
@@ -418,6 +420,13 @@ block that it took before, drop the answers it has not yet acted on (a wake ackn
 withdraw its own unanswered request (an enter request counts as rejected), and keep at most one request of its
 own outstanding. An answer that it holds from before the fall carries a number that the block may use again after
 the reset, and the block has forgotten the requests that it took from the tunnel engine before the reset.
+
+A core reset while ``tun_fc_valid`` is already low, as with ``CONTROL.credit_enable`` clear, shows no fall. The
+block's request numbers do not make the answers from before it harmless, since the wake request that the reset
+queues carries 1 again and each later request takes the next number. When ``tun_fc_valid`` rises, the tunnel
+engine must therefore apply, but never answer, every PM request of the block that it took while ``tun_fc_valid``
+was low, and drop the answers to them that it holds. The block ends each wait that this leaves open with its
+response time-out.
 
 APB protocol
 ------------
@@ -604,9 +613,10 @@ is free.
      - The message goes at the next TLP boundary, ahead of the next TLP, never inside a TLP. If the egress is idle
        it goes at the next free issue slot.
    * - Two messages to the far end
-     - Sent in the order the engine raised them, one per TLP boundary and at most one every two cycles. Answers of
-       one kind pending together are merged into one, which carries the latest far-end number, and a message equal
-       to the last one queued, byte 13 included, is merged into it. A wake request sent again takes the place of
+     - Sent in the order the engine raised them, one per TLP boundary and at most one every two cycles. Answers
+       wait, one per kind, until the queue's port is free, and a later answer of the same kind merges into the
+       waiting one, which then carries the latest far-end number. A message equal to the last one queued, byte 13
+       included, is merged into it. A wake request sent again takes the place of
        the queued one, so it can leave ahead of answers raised after that one.
    * - ``tun_out_ready`` low across several response time-outs in WAKING
      - Each time-out sends the wake request again with a new number. While an earlier wake request is still
@@ -658,8 +668,10 @@ is free.
    * - Credit consumption and return in one cycle and class
      - Both apply.
    * - ``pm_req`` against a far-end wake request, engine in L0
-     - The wake acknowledge is sent and the request is evaluated as usual. An L1 request sends its enter request
-       after the acknowledge and is answered from the far end's reply.
+     - The wake acknowledge is sent and the request is evaluated as usual. An L1 request decided while the
+       acknowledge is still in the engine's queue sends its enter request after it and is answered from the far
+       end's reply. One decided after the acknowledge has left the queue, until it has left the H2T egress, gets
+       ``pm_nak``.
    * - Far-end wake request in grant wait
      - ``pm_nak``, wake acknowledge, H2T released, engine in L0.
    * - Far-end wake request in ENTRY or WAKING

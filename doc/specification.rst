@@ -161,9 +161,9 @@ its prefixes is 36 bytes.
    * - 0b0000x with Fmt[1] = 0
      - non-posted
      - Memory read, locked read
-   * - 0b00010, 0b0010x, 0b01100, 0b01101, 0b01110
+   * - 0b00010, 0b0010x, 0b01100, 0b01101, 0b01110, 0b11011
      - non-posted
-     - I/O, configuration, atomics
+     - I/O, configuration, atomics, deferrable memory write and the deprecated TCfgRd and TCfgWr
    * - 0b01010, 0b01011
      - completion
      - Completion, locked completion
@@ -177,7 +177,9 @@ Length enforcement
 No TLP may write more beats than it was charged. Ingress counts beats from sop and applies these rules.
 
 * The beat whose index is the implied count minus one is the last. When the sender's eop comes later, that beat
-  gets a forced eop, the beats up to the next sop are dropped, and the overrun counter increments once.
+  gets a forced eop, the beats up to the next sop are dropped, and the overrun counter increments once. Every
+  dropped beat, also one after the sender's own eop, adds no further count, and the next sop starts a TLP with no
+  cycle of low input ready and no overrun count.
 * A sop before eop ends the TLP in progress at the last beat received. Its descriptor is closed with the beats
   received, the last stored beat counts 64 bytes, and the overrun counter increments, also when the TLP in
   progress was being dropped. The new sop starts a TLP after one cycle in which the input ready is low.
@@ -328,15 +330,19 @@ takes the header size from Fmt and the class from Type.
 Consumption, check and return
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The store checks each TLP's charge against the credits it has advertised and that are not yet consumed, per class,
-counting a return that arrives in the same cycle. Consumption happens at the edge that classifies the sop, so the
-next sop is checked against the updated count. A TLP without enough credit is dropped whole and counted in
-``CREDIT_ERRORS``, which keeps the store safe from a sender that ignores credits. A message that the store would
-absorb is checked too, for one posted header credit, and is dropped and counted when it has none.
+The store checks each TLP's charge against the credits it has advertised and that are not yet consumed, per class.
+A return counts for every sop that is classified on or after the edge on which the return raises the limit on the
+port, so a sop taken one edge before that rise is the earliest that the return serves. Consumption happens at the
+edge that classifies the sop, so the next sop is checked against the updated count. A TLP without enough credit is
+dropped whole and counted in ``CREDIT_ERRORS``, which keeps the store safe from a sender that ignores credits. A
+message that the store would absorb is checked too, for one posted header credit, and is dropped and counted when
+it has none.
 
 Credits return when a TLP's last beat is issued from the wake buffer, exactly the charge stored in its descriptor,
 and the limit on the port rises one cycle after that issue. An absorbed message returns its header credit at once,
-and the posted header limit rises two edges after the message was accepted.
+and the posted header limit rises two edges after the message was accepted. It rises three edges after it when the
+message is itself a sop that ends a TLP early or is accepted up to two edges after one, and four when it is such a
+sop accepted up to two edges after another, because each early sop costs a cycle of low input ready.
 
 Initialisation and fc_valid
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -347,7 +353,7 @@ its own counts from the limits shown whenever ``fc_valid`` rises.
 * ``fc_valid`` is 1 only when core_clk logic is out of reset, the core has received its configuration since reset,
   ``CONTROL.credit_enable`` is 1 and the tracker has initialised.
 * After a core reset the tracker initialises, with each limit equal to the split in force, once the configuration
-  has arrived. ``fc_valid`` stays low until then (second review, C6).
+  has arrived and the store is empty. ``fc_valid`` stays low until then (second review, C6).
 * When ``credit_enable`` goes to 0, ``fc_valid`` drops. When it returns to 1, the tracker initialises only once the
   path is empty and every credit has returned, and ``fc_valid`` rises then. While ``fc_valid`` is low the limits
   and free counts hold the split.
@@ -361,9 +367,10 @@ or below 512, so the input ready never drops for space.
 Messages
 --------
 
-A single-beat TLP (sop and eop on one beat) with Fmt 3'b001 and Type[4:3] = 2'b10 is a message whose code is in
-byte 7. Every other TLP passes through. An absorbed message is not written to the wake buffer, consumes no beat and
-returns its header credit at once.
+A TLP with Fmt 3'b001 and Type[4:3] = 2'b10 is a message whose code is in byte 7. A message is absorbed only when
+the sender put sop and eop on one beat and no prefix precedes its header. A message behind a prefix, or one that a
+forced eop cuts to one beat, passes through like every other TLP. An absorbed message is not written to the wake
+buffer, consumes no beat and returns its header credit at once.
 
 .. list-table::
    :header-rows: 1
@@ -416,7 +423,8 @@ zero on output. On input the requester ID is ignored.
    * - 14
      - Kind: 1 enter request, 2 enter accept, 3 enter reject, 4 wake request, 5 wake acknowledge
    * - 15
-     - State: 0 L0, 1 L0s, 2 ASPM L1, 3 PCI-PM L1
+     - State: 0 L0, 1 L0s, 2 ASPM L1, 3 PCI-PM L1, 4 to 255 reserved. An enter reject carries bits 1:0 of the
+       request's byte 15.
 
 LTR message
 ~~~~~~~~~~~
@@ -437,13 +445,19 @@ decision on an edge therefore reads ``pm_link_state`` as registered on the edge 
 request held across a core reset counts as new and is answered after the reset. Every request gets ``pm_nak``
 until the core has received its configuration.
 
-A path is empty when nothing is between its ingress port register and its output port register, no TLP is partly
-received, and no message is pending for its egress. The engine registers every store signal once before it
-decides, so the registered empty flag describes the cycle before the decision cycle. A beat accepted in that
-cycle sits in the port register during the decision cycle, which the flag does not yet show. A path is therefore
-quiet for a decision on edge D when the store reported it empty in the cycle before the decision cycle and no beat
-was accepted on edges D-3 to D-1. A beat accepted in the cycle before a decision counts as not empty. Absorbed
-messages count as beats here.
+A path is empty when nothing is between its ingress port register and its output port register, both included, no
+TLP is partly received, and no message is pending for its egress. A beat that waits in the output port register
+because the output ready is low keeps the path from being empty. A TLP that is being dropped, for lack of credit or
+after a forced eop, is not partly received, and each of its beats still counts as a beat accepted. For H2T a
+message in the engine's queue does not count, because an enter request leaves behind it in order, while a message
+popped from the queue counts from the cycle in which it is presented, through the message register, to the egress.
+For T2H the LTR message counts from the moment it is pending. The engine reads its own messages directly in the
+decision cycle, so a pending LTR message gives an L0s request ``pm_nak`` and keeps grant wait waiting. The engine
+registers every store signal once before it decides, so the registered empty flag describes the cycle before the
+decision cycle. A beat accepted in that cycle sits in the port register during the decision cycle, which the flag
+does not yet show. A path is therefore quiet for a decision on edge D when the store reported it empty in the cycle
+before the decision cycle and no beat was accepted on edges D-3 to D-1. A beat accepted in the cycle before a
+decision counts as not empty. Absorbed messages count as beats here.
 
 Only a beat accepted on the decision edge D itself escapes the decision, and the state the decision leads to
 handles it. In L0s a T2H beat raises ``pm_exit_req`` two edges later. In L1 an H2T beat is held in the H2T store
@@ -648,12 +662,13 @@ Messages to the far end
 
 The engine's own messages (enter request, wake request) and its answers (wake acknowledge, enter reject) go
 through a queue of four entries in order, and are inserted in ``tun_out`` at a TLP boundary whether or not H2T is
-held. An own message has the queue's port first, and answers of one kind that are pending together are merged, so
-several far-end wake requests get one acknowledge, which carries the latest of their numbers. A message equal to
-the last one still queued, number included, is merged into it. A message that meets a full queue in a cycle in
-which the head leaves takes the place that the head frees, so the queue counts as full only when it stays full
-through the cycle. An answer that finds the queue full in that sense is dropped, which never happens with a far
-end that waits for each answer.
+held. An own message has the queue's port first. Answers wait, one per kind, until the queue's port is free, and a
+later answer of the same kind merges into the waiting one, which then carries the latest far-end number, so several
+far-end wake requests can get one acknowledge. A later answer never changes one already in the queue, except that a
+message equal to the last one still queued, number included, is merged into it. A message that meets a full queue
+in a cycle in which the head leaves takes the place that the head frees, so the queue counts as full only when it
+stays full through the cycle. An answer that finds the queue full in that sense is dropped, which never happens
+with a far end that waits for each answer.
 
 The queue holds at most one wake request of the engine. A wake request sent again while an earlier one still
 waits in the queue is written into that entry, with its new number, and takes no entry of its own. The entry
@@ -747,10 +762,10 @@ number of the latest.
 The number restarts at every core reset, so an answer to a request from before the reset can carry a number that
 the engine uses again after it. The engine also forgets at the reset the far-end requests that it has taken and not
 yet answered. The number alone therefore does not keep answers from before a core reset apart from those after it
-(design review, M6). The tunnel engine covers this with its duties when ``tun_fc_valid`` falls, which the interface
-document lists in section PM protocol. ``tun_fc_valid`` falls by the third edge after ``core_rst_n`` asserts and
-rises only after the configuration has arrived, so every message of the block that the tunnel engine takes before
-the fall is from before the reset.
+(design review, M6). The tunnel engine covers this with its duties when ``tun_fc_valid`` falls, and when it rises
+after a core reset that came while it was low, which the interface document lists in section PM protocol.
+``tun_fc_valid`` falls by the third edge after ``core_rst_n`` asserts and rises only after the configuration has
+arrived, so every message of the block that the tunnel engine takes before the fall is from before the reset.
 
 Core reset and the link state
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -772,7 +787,8 @@ Known limitations of the PM engine
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The rules above rest on the duties of the neighbours, the controller's report of a granted state within 64
-cycles and the tunnel engine's duties when ``tun_fc_valid`` falls.
+cycles and the tunnel engine's duties when ``tun_fc_valid`` falls and when it rises after a core reset that came
+while it was low.
 The engine keeps two weaknesses.
 
 .. list-table::
@@ -847,8 +863,8 @@ pending or waiting for its acknowledge (second review, C5). An idle timer is the
 than its limit after the last beat. With the two crossings at any phase, the expiry is seen between limit x 10 ns +
 25 ns and limit x 10 ns + 140 ns after the last restart. An LTR made pending restarts the LTR interval, so the LTR
 resend period lies in the same range, ``LTR_INTERVAL`` x 10 ns plus 25 to 140 ns, and a message that waits behind a
-TLP leaves up to one TLP later. With ``LTR_INTERVAL`` 40 the bench's run ``+test=messages`` measures gaps of 478 and
-479 core_clk cycles, 400 ns plus 49.8 to 50.7 ns.
+TLP leaves up to one TLP later. With ``LTR_INTERVAL`` 40 the bench's run ``+test=messages`` measures gaps of 506 and
+507 core_clk cycles, 400 ns plus 49.8 to 50.7 ns.
 
 Crossings
 ~~~~~~~~~
