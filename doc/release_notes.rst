@@ -26,6 +26,13 @@ Main holds release 2.0, which is not yet released and not signed off. It is an a
   grade took, none of which costs a cycle: each skid entry's clock gate is enabled from flops, the descriptor
   queue's flags are prepared for a pop and for none, every port register stands beside its pin, and hold pads are
   sized to the shortfall.
+* Type 0b01111 is posted, as the class table gives, and Type 0b11011 is non-posted, as PCIe defines it
+  (specification, section Header decode). Release 1.3 took 0b01111 for non-posted and 0b11011 for posted, so a
+  sender that follows the table lost a credit of one class and gained one of the other on every such TLP.
+* The PM engine counts its own messages in the decision cycle. An LTR message that is pending, loading or in the
+  T2H message register makes T2H not quiet, so L0s is refused and grant wait waits for it. Release 1.3 could send
+  such a message on ``host_out`` after ``pm_ack``. On H2T, a message popped from the engine's queue counts, while
+  one still in the queue does not (specification, section PM engine).
 * Spare cells are part of the layout from placement on, with their pins kept free of other nets' wires and a
   spare flop in every datapath group (specification, section Spare cells). Release 1.3's review rows P1 and P3 are
   answered by that plan, and P2 and P4 stay open for the next metal-only release.
