@@ -1459,6 +1459,12 @@ one-cycle loops keep one beat per cycle.
        shortfall at FF, and only where its setup slack covers the cell at SS with 50 ps to spare. At 941 ps one
        HB4xp67 of 246.6 ps at SS stood in front of a tunnel input a few ps short of hold.
      - None
+   * - Repair margins
+     - Placement repair aims at 15 ps of setup slack and the repair after the tree at 10 ps, not at zero. The
+       classifier's paths from the header bits of ``port_data`` start at the die's edge, where the port registers
+       stand, and reach the credit tracker and the error counters in the middle of the core. Routing takes 30 to
+       40 ps from them at global route.
+     - None
 
 The other classes that run 23 found within 20 ps at 889 ps after placement repair are the read engines'
 next-beat loop, ``tun_out_ready``, the credit tracker and the classifier's ``resolved_end`` and

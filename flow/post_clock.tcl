@@ -24,7 +24,8 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_mode]
 
 # Repair setup, then hold at both corners
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 70
+# The setup margin keeps part of the placement repair's margin for routing.
+repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 70
 repair_timing -hold -hold_margin 10 -max_utilization 70 -max_buffer_percent 40
 unset_dont_use $hold_cells
 pad_hold_pins 10

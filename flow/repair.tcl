@@ -14,7 +14,9 @@ report_worst_slack -max -digits 1
 report_tns -digits 1
 
 # Repair setup with ideal clocks
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 70
+# The margin is routing's cost on the header decode and credit paths, which lost 8 to 10 ps from
+# placement to the routed database in run 26 and were the only class that the ECO did not hold.
+repair_timing -setup -setup_margin 15 -repair_tns 100 -max_utilization 70
 
 # Legalise
 detailed_placement
