@@ -41,8 +41,10 @@ FOLD_STEP_own_evict_full_weakened := Outstanding: round 1,
 FOLD_STEP_pop_append_dropped := Pop evict: round 2,
 FOLD_STEP_pop_evict_kept := Pop evict: round 2,
 
-# Show the reset cases failing on bad inputs, outside CI
-FOLD_BAD_INPUTS := bad_fc_valid_kept bad_core_refusal_gone bad_cut_edge_two bad_apb_bound_four
+# Show the reset, class and LTR grant cases failing on bad inputs, outside CI
+# The class and LTR grant inputs put back the class decode and the quiet flags that release 2.0 mended.
+FOLD_BAD_INPUTS := bad_fc_valid_kept bad_core_refusal_gone bad_cut_edge_two bad_apb_bound_four \
+  bad_type_01111_non_posted bad_type_11011_posted bad_quiet_message_dropped
 FOLD_BAD_TARGETS := $(addprefix fold_mutant_,$(FOLD_BAD_INPUTS))
 FOLD_RUN_bad_fc_valid_kept := +test=resets
 FOLD_RUN_bad_core_refusal_gone := +test=reset_release
@@ -52,6 +54,12 @@ FOLD_EXPECTED_bad_fc_valid_kept := port checker: fc_valid high while core logic 
 FOLD_EXPECTED_bad_core_refusal_gone := port checker: core register 004 served 1 APB edges after its domain left reset
 FOLD_EXPECTED_bad_cut_edge_two := resets: tun_out took a beat at edge [0-9]+, 3 edges after core_rst_n fell
 FOLD_EXPECTED_bad_apb_bound_four := reset_release: read whose setup phase was 0 edges after the cycle of the apb_rst_n rise took 5 wait states
+FOLD_RUN_bad_type_01111_non_posted := +test=credits
+FOLD_RUN_bad_type_11011_posted := +test=credits
+FOLD_RUN_bad_quiet_message_dropped := +test=pm_counterexamples +part=ltr_grant
+FOLD_EXPECTED_bad_type_01111_non_posted := Class 01111: host_in TLP of 13 beats and 50 data credits: not delivered on tun_out within 1 us, CREDIT_ERRORS reads 00000001
+FOLD_EXPECTED_bad_type_11011_posted := Class 11011: host_in TLP of 2 beats and 4 data credits: host_fc_p_hdr rose by 1 and host_fc_p_data by 4, expected at most 0 and 0 for a non-posted TLP
+FOLD_EXPECTED_bad_quiet_message_dropped := LTR grant: L0s at offset -[0-9]+: an LTR message valid on host_out on edge [0-9]+, [0-9] edges after pm_ack on edge [0-9]+ and before the link reported L0
 
 # Show that the bench catches each mutation of the skid gate and descriptor queue lines that release 2.0 rewrote
 # for the 889 ps clock, outside CI
@@ -108,7 +116,71 @@ FOLD_EXPECTED_grade_skid_gate_valid_dropped := $(GRADE_SKID_LOST)
 FOLD_EXPECTED_grade_queue_meet_push_dropped := $(GRADE_EMPTY_FLAG)
 FOLD_EXPECTED_grade_queue_settled_read_dropped := $(GRADE_EMPTY_FLAG)
 
-.PHONY: fold_mutants bench_bad_inputs grade_mutants $(FOLD_MUTANT_TARGETS) $(FOLD_BAD_TARGETS) $(GRADE_MUTANT_TARGETS)
+# Show that the bench catches each mutation of the class decode and quiet flag lines that release 2.0 mended,
+# outside CI
+# The decode mutants fail the class case of +test=credits. The quiet flag mutants fail the LTR grant or own message
+# part of +test=pm_counterexamples, and those of the port register terms fail its part M1, whose beats judge them.
+QUIET_MUTANTS := decode_01100_dropped decode_01101_dropped decode_01110_dropped decode_01110_bit0 decode_11011_bit0 \
+  decode_11011_completion decode_group_and h2t_busy_presenting_dropped h2t_busy_valid_dropped h2t_busy_and \
+  t2h_busy_pending_dropped t2h_busy_loading_dropped t2h_busy_valid_dropped t2h_busy_and h2t_clear_busy_dropped \
+  t2h_clear_busy_dropped h2t_clear_busy_inverted t2h_clear_busy_inverted clear_busy_swapped \
+  h2t_clear_accepted_dropped t2h_clear_accepted_dropped
+QUIET_MUTANT_TARGETS := $(addprefix fold_mutant_quiet_,$(QUIET_MUTANTS))
+
+QUIET_CLASS_RUN := +test=credits
+QUIET_LTR_RUN := +test=pm_counterexamples +part=ltr_grant
+QUIET_OWN_RUN := +test=pm_counterexamples +part=own_message
+QUIET_M1_RUN := +test=pm_counterexamples +part=m1
+FOLD_RUN_quiet_decode_01100_dropped := $(QUIET_CLASS_RUN)
+FOLD_RUN_quiet_decode_01101_dropped := $(QUIET_CLASS_RUN)
+FOLD_RUN_quiet_decode_01110_dropped := $(QUIET_CLASS_RUN)
+FOLD_RUN_quiet_decode_01110_bit0 := $(QUIET_CLASS_RUN)
+FOLD_RUN_quiet_decode_11011_bit0 := $(QUIET_CLASS_RUN)
+FOLD_RUN_quiet_decode_11011_completion := $(QUIET_CLASS_RUN)
+FOLD_RUN_quiet_decode_group_and := $(QUIET_CLASS_RUN)
+FOLD_RUN_quiet_h2t_busy_presenting_dropped := $(QUIET_OWN_RUN)
+FOLD_RUN_quiet_h2t_busy_valid_dropped := $(QUIET_OWN_RUN)
+FOLD_RUN_quiet_h2t_busy_and := $(QUIET_OWN_RUN)
+FOLD_RUN_quiet_t2h_busy_pending_dropped := $(QUIET_LTR_RUN)
+FOLD_RUN_quiet_t2h_busy_loading_dropped := $(QUIET_LTR_RUN)
+FOLD_RUN_quiet_t2h_busy_valid_dropped := $(QUIET_LTR_RUN)
+FOLD_RUN_quiet_t2h_busy_and := $(QUIET_LTR_RUN)
+FOLD_RUN_quiet_h2t_clear_busy_dropped := $(QUIET_OWN_RUN)
+FOLD_RUN_quiet_t2h_clear_busy_dropped := $(QUIET_LTR_RUN)
+FOLD_RUN_quiet_h2t_clear_busy_inverted := $(QUIET_LTR_RUN)
+FOLD_RUN_quiet_t2h_clear_busy_inverted := $(QUIET_LTR_RUN)
+FOLD_RUN_quiet_clear_busy_swapped := $(QUIET_LTR_RUN)
+FOLD_RUN_quiet_h2t_clear_accepted_dropped := $(QUIET_M1_RUN)
+FOLD_RUN_quiet_t2h_clear_accepted_dropped := $(QUIET_M1_RUN)
+
+QUIET_CLASS_LIMITS = Class $(1): host_in TLP of 2 beats and 4 data credits: host_fc_$(2)_hdr rose by 1 and host_fc_$(2)_data by 4, expected at most 0 and 0 for a non-posted TLP
+QUIET_LTR_LEAK = LTR grant: L0s at offset $(1): an LTR message valid on host_out on edge [0-9]+, [0-9] edges after pm_ack on edge [0-9]+ and before the link reported L0
+QUIET_OWN_GRANT = Own message: PCI-PM L1 granted on a decision $(1) edges after the far-end wake request and $(2) edges from the send of the wake acknowledge on edge [0-9]+
+QUIET_IDLE_REFUSED := LTR grant: PCI-PM L1 refused on an idle block
+FOLD_EXPECTED_quiet_decode_01100_dropped := $(call QUIET_CLASS_LIMITS,01100,p)
+FOLD_EXPECTED_quiet_decode_01101_dropped := $(call QUIET_CLASS_LIMITS,01101,p)
+FOLD_EXPECTED_quiet_decode_01110_dropped := $(call QUIET_CLASS_LIMITS,01110,p)
+FOLD_EXPECTED_quiet_decode_01110_bit0 := $(FOLD_EXPECTED_bad_type_01111_non_posted)
+FOLD_EXPECTED_quiet_decode_11011_bit0 := $(call QUIET_CLASS_LIMITS,11011,p)
+FOLD_EXPECTED_quiet_decode_11011_completion := $(call QUIET_CLASS_LIMITS,11011,cpl)
+FOLD_EXPECTED_quiet_decode_group_and := $(call QUIET_CLASS_LIMITS,01100,p)
+FOLD_EXPECTED_quiet_h2t_busy_presenting_dropped := $(call QUIET_OWN_GRANT,6,-5)
+FOLD_EXPECTED_quiet_h2t_busy_valid_dropped := $(call QUIET_OWN_GRANT,7,-4)
+FOLD_EXPECTED_quiet_h2t_busy_and := $(call QUIET_OWN_GRANT,6,-5)
+FOLD_EXPECTED_quiet_t2h_busy_pending_dropped := $(call QUIET_LTR_LEAK,-6)
+FOLD_EXPECTED_quiet_t2h_busy_loading_dropped := $(call QUIET_LTR_LEAK,-5)
+FOLD_EXPECTED_quiet_t2h_busy_valid_dropped := $(call QUIET_LTR_LEAK,-4)
+FOLD_EXPECTED_quiet_t2h_busy_and := $(call QUIET_LTR_LEAK,-6)
+FOLD_EXPECTED_quiet_h2t_clear_busy_dropped := $(call QUIET_OWN_GRANT,6,-5)
+FOLD_EXPECTED_quiet_t2h_clear_busy_dropped := $(call QUIET_LTR_LEAK,-6)
+FOLD_EXPECTED_quiet_h2t_clear_busy_inverted := $(QUIET_IDLE_REFUSED)
+FOLD_EXPECTED_quiet_t2h_clear_busy_inverted := $(QUIET_IDLE_REFUSED)
+FOLD_EXPECTED_quiet_clear_busy_swapped := $(call QUIET_LTR_LEAK,-6)
+FOLD_EXPECTED_quiet_h2t_clear_accepted_dropped := enter request on tun_out while [0-9]+ H2T beats from edge [0-9]+ were still on their way
+FOLD_EXPECTED_quiet_t2h_clear_accepted_dropped := M1: L0s granted with a T2H beat accepted 1 edges before the decision
+
+.PHONY: fold_mutants bench_bad_inputs grade_mutants quiet_mutants $(FOLD_MUTANT_TARGETS) $(FOLD_BAD_TARGETS) \
+  $(GRADE_MUTANT_TARGETS) $(QUIET_MUTANT_TARGETS)
 
 bench_bad_inputs: $(FOLD_BAD_TARGETS)
 	@echo "bench_bad_inputs: all $(words $(FOLD_BAD_INPUTS)) bad inputs failed as they should"
@@ -119,7 +191,10 @@ fold_mutants: $(FOLD_MUTANT_TARGETS)
 grade_mutants: $(GRADE_MUTANT_TARGETS)
 	@echo "grade_mutants: all $(words $(GRADE_MUTANTS)) mutants caught"
 
-$(FOLD_MUTANT_TARGETS) $(FOLD_BAD_TARGETS) $(GRADE_MUTANT_TARGETS): fold_mutant_%: $(RTL_FILES) $(wildcard tb/*.sv) design.json tests/mutant_design.py \
+quiet_mutants: $(QUIET_MUTANT_TARGETS)
+	@echo "quiet_mutants: all $(words $(QUIET_MUTANTS)) mutants caught"
+
+$(FOLD_MUTANT_TARGETS) $(FOLD_BAD_TARGETS) $(GRADE_MUTANT_TARGETS) $(QUIET_MUTANT_TARGETS): fold_mutant_%: $(RTL_FILES) $(wildcard tb/*.sv) design.json tests/mutant_design.py \
   tests/cases/fold_%.patch tests/cases/fold_mutant.toml
 	@rm -rf $(FOLD_MUTANT_BUILD)/$*
 	@mkdir -p $(FOLD_MUTANT_BUILD)/$*
