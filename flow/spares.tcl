@@ -266,11 +266,17 @@ proc widen {box} {
 }
 
 # Collect each pin's rectangles
+# The tie cells' pins stay open. A fix takes a spare's input off its tie and never moves a tie's
+# output, and run 27's route left 67 markers inside tie cells, where the tie net reached its own
+# driver through the blockage over the driver's pin.
 set cell_size 2000
 set pin_index {}
 set cell_nets {}
 set nearby {}
 foreach cell $spares {
+  if {[regexp {_tie_(high|low)$} [$cell getName]]} {
+    continue
+  }
   set own_m2 [placed_boxes $cell [[$cell getMaster] getObstructions] M2]
   foreach iterm [$cell getITerms] {
     if {[$iterm getSigType] in {POWER GROUND}} {

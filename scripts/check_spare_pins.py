@@ -14,6 +14,7 @@ PIN_LAYERS = ("M1", "M2")
 BUCKET = 1000
 SPARE_GROUP = re.compile(r"^spare_(\d+_\d+|extra_\d+)_")
 TIE_NET = re.compile(r"^spare_\w+_tie_(high|low)_net$")
+TIE_CELL = re.compile(r"_tie_(high|low)$")
 MIRRORS = {"R0": (False, False), "MX": (False, True), "MY": (True, False), "R180": (True, True)}
 
 
@@ -92,7 +93,10 @@ def main():
     block = database.getChip().getBlock()
 
     # Collect the spares' pin shapes by bucket
-    spares = [inst for inst in block.getInsts() if inst.getName().startswith(arguments.prefix)]
+    # A fix takes a spare's input off its tie and never moves a tie's output, so the tie cells'
+    # pins are not judged.
+    spares = [inst for inst in block.getInsts()
+              if inst.getName().startswith(arguments.prefix) and not TIE_CELL.search(inst.getName())]
     if not spares:
         fail(f"no cell named {arguments.prefix}* in {arguments.database}")
     grid = collections.defaultdict(list)
