@@ -1472,7 +1472,8 @@ next-beat loop, ``tun_out_ready``, the credit tracker and the classifier's ``res
 ``resolved_end`` +18.5 ps and ``byte_rule_count`` +11.1 ps at SS, held by the repairs after the tree and on the
 routed parasitics without a change to the RTL. The credit tracker is not held. Its paths from the T2H header bits,
 which stand beside the ``tun_in`` pins, through the decode and the credit check end at -7.7 ps after two ECO
-rounds, and they are open. Run 23's changes for 800 ps (registered terms of the issue decision, a credit check against
+rounds in run 26, and read -22.3 ps on run 27's routed trial with the repair margins and the spares before any
+ECO. They are open. Run 23's changes for 800 ps (registered terms of the issue decision, a credit check against
 ``data_free`` alone) are left for a faster grade, since the second of them makes a returned credit usable one cycle
 later.
 
@@ -1684,11 +1685,14 @@ so it is on no scan chain and its scan enable is not ``scan_en``. Every spare bu
 carries ``dont_touch``, and every spare is LOCKED once legalised, so that the pin blockages below stay over its pins.
 
 Each spare's pins stay reachable by a metal-only fix that holds every other wire. The stage blocks V1 and M2 over
-the M1 rectangles of every spare pin, so that no other net's wire runs over them, and keeps one free M2 access track
-in each spare for its pins on one net, a tie or the clock. A fix that takes a spare off its tie routes that tie
-again, so the tie's own wires over its pins are not held. ``make spare_pins`` counts, on the final routed database,
-the spares with a pin shape under a wire or via of another net on M1, V1 or M2, and fails unless there are none. On
-release 1.2's routed layout, whose spares went into a routed block, it counts 964 of 1,373. ``make spare_forms``
+the M1 rectangles of every logic spare's pins, so that no other net's wire runs over them, and keeps one free M2
+access track in each spare for its pins on one net, a tie or the clock. A fix that takes a spare off its tie routes
+that tie again, so the tie's own wires over its pins are not held. The tie cells' pins are not blocked, since a fix
+never moves a tie's output and a blockage there kept the router from reaching the tie's own driver. ``make
+spare_pins`` counts, on the final routed database, the logic spares with a pin shape under a wire or via of another
+net on M1, V1 or M2, and fails unless there are none. On release 1.2's routed layout, whose spares went into a
+routed block, it counts 964 of 1,373, and on run 27's routed trial of release 2.0, 4 of 1,269, whose outputs
+another net reached on the free access track. ``make spare_forms``
 builds a load-enable form (the group's AO22 as the mux on D and two inverters, since SDFHx1 has only QN) and a
 synchronous-reset form (a NAND2 on D) on 16 spare flops, one in every datapath group and four in control groups,
 from spares of their own group, and simulates both with the kit's cell models.

@@ -19,11 +19,13 @@ Release 2.0, which main now holds, has layout trials at 889 ps (run 26) but no r
 
 Main holds release 2.0, which is **not signed off**. It is an all-layer base release with release 1.3's function
 in the RTL: the wake resend of release 1.1 and the own-message rule of release 1.3 are ordinary source, the queue
-rule of design review row Y6 is changed at its cause, and `ID` reads 0x504D0002. Its speed grade is 889 ps
-(1.125 GHz), which the locked limits now give, with two no-cycle RTL changes for it and the port registers placed
-beside their pins (specification, section Speed grade), and its spare cells are designed into the flow before the
-tree (specification, section Spare cells). `make signoff` builds it from its RTL with the spares, but that release
-run has not been made. Run 26 holds the layout trials at 889 ps, without spares, that chose the placement.
+rule of design review row Y6 is changed at its cause, and `ID` reads 0x504D0002. Its header decode classifies Type
+0b01111 as posted and Type 0b11011 as non-posted, and its PM engine counts its own messages in the quiet flags of
+the L0s and L1 decisions (specification, sections Header decode and PM engine). Its speed grade is 889 ps (1.125
+GHz), which the locked limits give, with two no-cycle RTL changes for it, the port registers placed beside their
+pins and repairs that aim at a setup margin (specification, section Speed grade), and its spare cells are designed
+into the flow before the tree (specification, section Spare cells). `make signoff` builds it from its RTL with the
+spares, but that release run has not been made. Runs 26 and 27 hold the layout trials at 889 ps.
 
 The signed-off release is release 1.3, commit 8e29a6f, with the verdict **SIGNOFF PASS** on
 `signoff/easterly_pme_eco3.toml` of that commit in run 22. `make release_1_3` checks that commit out into
@@ -33,25 +35,25 @@ again SIGNOFF PASS, with every recorded figure equal to run 22's.
 
 | Target | Limit | Release 1.3, signed off (run 22) | Release 2.0 on main |
 |---|---|---|---|
-| Setup slack at SS, func | 0 | +5.2 ps (TT +94.5, FF +137.4), TNS 0; shift +2,109.2 ps | -7.7 ps, TNS -19.4 ps, at 889 ps after two ECO rounds on the routed trial without spares, on the ECO stage's extracted timing (run 26) |
-| Hold slack at SS / TT / FF, func and shift | 0 | func +16.1 / +13.8 / +8.9 ps, shift +15.8 / +13.8 / +8.9 ps, TNS 0 | func 0 failing at SS and FF on the ECO stage's timing (run 26); no sign-off run |
+| Setup slack at SS, func | 0 | +5.2 ps (TT +94.5, FF +137.4), TNS 0; shift +2,109.2 ps | -22.3 ps, TNS -110.9 ps, routed and extracted with the spares before any ECO (run 27, trial F); +10.0 ps after the tree and -28.4 ps at global route (trial D) |
+| Hold slack at SS / TT / FF, func and shift | 0 | func +16.1 / +13.8 / +8.9 ps, shift +15.8 / +13.8 / +8.9 ps, TNS 0 | func +7.6 ps after the tree (run 27, trial D), before the ECO's hold repair on routed parasitics; no sign-off run |
 | Uncertainty, setup and hold | 30 ps and 8 ps | applied in every mode | applied in the constraints |
-| H2T and T2H throughput while draining | 1000 beats per 1000 cycles | 1000 and 1000 | 1000 and 1000 (RTL, run 25) |
-| Last beat of a full store after the wake acknowledge | at most 520 cycles | 519 | 519 (RTL, run 25) |
-| Pass-through latency | at most 8 cycles | 7 | 7 (RTL, run 25) |
+| H2T and T2H throughput while draining | 1000 beats per 1000 cycles | 1000 and 1000 | 1000 and 1000 (RTL, run 27) |
+| Last beat of a full store after the wake acknowledge | at most 520 cycles | 519 | 519 (RTL, run 27) |
+| Pass-through latency | at most 8 cycles | 7 | 7 (RTL, run 27) |
 | core_clk insertion delay | at most 350 ps | 332.1 ps at SS, 229.1 ps at FF | not built |
 | Skew outside scheduled offsets | at most 80 ps | 47.2 ps at SS, 36.5 ps at FF; sign-off's clock skew 42.4 ps | not built |
 | Macro offset against plan (-35 ps SS, -20 ps FF) | within 20 ps | -31.9 ps at SS and -18.6 ps at FF | not built |
 | Port registers about their mean | 30 ps | 18.4 ps host, 20.0 ps tunnel at SS; sign-off's port skew 19.6 ps | not built |
-| Hold-buffer share | at most 10% of cell area | 3.85% (497.6 of 12,918.5 um2) | 5.51% after the tree (run 26) |
-| SLVT share | at most 35% of cells | 12.52% (10,058 of 80,349) | 12.68% on the routed trial (run 26) |
-| Utilization with macros | 48% to 52% at the end | 50.2% | 49.7% on the routed trial without spares (run 26); the spares add about 0.2 points |
+| Hold-buffer share | at most 10% of cell area | 3.85% (497.6 of 12,918.5 um2) | 5.77% (739.1 of 12,810.5 um2) at global route with the spares (run 27, trial D) |
+| SLVT share | at most 35% of cells | 12.52% (10,058 of 80,349) | 11.59% (9,738 of 83,999) at global route (run 27, trial D) |
+| Utilization with macros | 48% to 52% at the end | 50.2% | 50% at global route with the spares (run 27, trial D) |
 | Die | 77,500 um2 goal | 233.28 x 326.16 um (76,087 um2) | the same outline |
 | Static IR drop per rail | at most 3% | 2.10% (14.7 mV), an estimate | not built |
 | DRC markers | 0 | 0 | not built |
-| Standard cells | about 67,000 in the corrected specification | 80,349 placed, 39 of the 1,373 spares wired | 81,787 on the routed trial without spares (run 26); the spares stage adds 1,283 |
-| Coverage, lines and branches | 90% | 99.4% and 99.8% | 100% and 100% (809 of 809 lines, 409 of 409 branches, with the grade's RTL) |
-| Mutants caught | 85% of all, 70% in control | 29 of 30 and 20 of 20 | 29 of 30 and 20 of 20, and 9 of 9 of the folded lines |
+| Standard cells | about 67,000 in the corrected specification | 80,349 placed, 39 of the 1,373 spares wired | 83,999 at global route, with 1,421 spares (2.10% of the placed cells) in 76 groups (run 27, trial D) |
+| Coverage, lines and branches | 90% | 99.4% and 99.8% | 100% and 100% (810 of 810 lines, 410 of 410 branches, run 27) |
+| Mutants caught | 85% of all, 70% in control | 29 of 30 and 20 of 20 | 29 of 30 and 20 of 20 (run 27), 9 of 9 of the folded lines and 21 of 21 of the class decode and quiet flag lines |
 | rtl and equiv checks | every register equal | rtl 6 of 6 and equiv 6 of 6 against release 1.3's changed RTL | not run |
 | Power in the bench's workload | none | 117.8 mW, an estimate | not built |
 
@@ -72,6 +74,8 @@ This part of the work lands its RTL, its bench, its models and the figures from 
 | An own message that finds the queue full takes the newest entry's place (release 1.3) | the same section | part `outstanding` |
 | A message that meets a full queue in a pop cycle takes the freed place, and an own message evicts only when the queue stays full (review row Y6) | the same section, and the interface, section Where requests meet | part `pop_evict`, `make -C model rule_1_3` |
 | `ID` reads 0x504D0002, base revision 2 and metal revision 0 | interface, section Registers | `+test=apb` |
+| Type 0b01111 is posted and Type 0b11011 non-posted | specification, section Header decode | `+test=credits`, `make bench_bad_inputs`, `make quiet_mutants` |
+| The PM engine counts its own messages in the quiet flags of the L0s and L1 decisions | specification, section PM engine | parts `ltr_grant` and `own_message` of `+test=pm_counterexamples`, `make bench_bad_inputs`, `make quiet_mutants` |
 
 The bench is the one that the speed grade's work will be held to. Where the specification gives a range it checks
 the range and prints the figure, and each directed case that steps a handshake finds its cycles from the ports. One
@@ -130,6 +134,7 @@ You need the installed `signoff` command, which is the project's sign-off, and O
 | `make test` | The CI test: `signoff run --only lock,design,bench,coverage,mutants` on release 2.0, beside the flow through placement, `signoff run --early` on the placed database and the floorplan and scan target check, and the nine mutants of the folded lines |
 | `make function` | The sign-off command's lock, design, bench, coverage and mutant checks on the RTL |
 | `make fold_mutants` | Applies each mutant of the folded lines in `tests/cases/fold_*.patch` to a copy of the RTL and bench, and passes only when the one bench run that must catch it fails first with its expected message |
+| `make quiet_mutants`, `make grade_mutants`, `make bench_bad_inputs` | The same for the 21 mutants of the class decode and quiet flag lines and the 16 of the grade's changed lines, and the bench's bad inputs, among them the RTL before each of the class decode and quiet flag mends, outside CI |
 | `make synth` ... `make eco`, `make gds` | One flow stage each, saving a database in `build/flow/` (synth, floorplan, place, repair, clock, post_clock, scan_hold, global_route, route, eco) |
 | `make signoff` | Rebuilds release 2.0 to GDS and runs the full sign-off command on `signoff/easterly_pme.toml` with the project's own checks beside it: scan shift through every chain, the four-state check, the floorplan and scan targets, the skew schedule, the cell shares and the paths that the ECO stage left alone. The hand-off views and their checks follow. Not yet run on release 2.0 |
 | `make release_1_3` | Rebuilds releases 1.0 to 1.3 from release 1.3's commit and signs off release 1.3, as above |
@@ -171,11 +176,16 @@ on eight cores. Commit c97918c passed it in 12 min 58 s (778 s) on an otherwise 
 
 ## Known weaknesses
 
-- Release 2.0 has no release layout and no sign-off run. Its routed trial at 889 ps (run 26), without spares,
-  misses setup at SS by 7.7 ps on five T2H credit tracker registers after two ECO rounds, on paths from the
-  header bits of ``port_data``, which now stand beside the ``tun_in`` pins, through the decode and the credit
-  check. The spares stage has run through placement only on that trial, and ``make spare_pins`` has not run on a
-  routed database of release 2.0.
+- Release 2.0 has no release layout and no sign-off run. Its trial at 889 ps with the spares and the repair
+  margins (run 27, trial D) ends the tree stage at +10.0 ps and global route at -28.4 ps, on the classifier's
+  paths from the T2H header bits of `port_data`, which stand beside the `tun_in` pins, into the credit tracker
+  and the ingress counters in the middle of the core. Its route left 67 markers inside the spares' tie cells,
+  where the tie nets met the blockages over the ties' own pins. The spares stage now leaves the tie cells' pins
+  open, and trial F, trial D's global route with those blockages removed, routed with 0 violations but reads
+  -22.3 ps of setup at SS (TNS -110.9 ps) on its extracted parasitics before any ECO, on the same T2H credit
+  tracker paths. The repair margins do not close that class, and no trial has reached the ECO stage.
+- `make spare_pins` fails on trial F's routed database: 4 of 1,269 logic spares have their output under another
+  net's M2 wire, which took the free access track beside the pin (run 27).
 - The spares' pin access track for SDFHx1 CLK and XNOR2x2 A and B follows what the router did in two routed
   windows, not a derivation, and the pin check judges M1, V1 and M2 only. The flop forms are simulated, not routed
   or timed.
