@@ -154,9 +154,11 @@ You need the installed `signoff` command, which is the project's sign-off, and O
 | `make model`, `make -C model rule_1_3`, `make -C model old_rule`, `make -C model answer_drop_rule` | Runs the Murphi models, the PM messages with a far end of one and of three requests in flight and the store pipeline, in about seven minutes, and shows the PM model failing with release 1.3's and release 1.2's queue rules and with release 1.3's rule for answers |
 | `make -C model far_requests_window_3` | The several-requests model with a window of three newer numbers, outside CI |
 
-CI runs `.ci/run`, which installs its packages and calls `make test`. A clean clone of commit 3c95d78, at 889 ps
-with the port registers beside their pins, passed it in 15 min 58 s (958 s) from an empty HOME beside a layout trial
-on eight cores. Commit c97918c passed it in 12 min 58 s (778 s) on an otherwise idle machine.
+CI runs `.ci/run`, which installs its packages and calls `make test`. A clean clone of commit 70495ff, with the
+class decode and quiet flag cases in the bench, passed it in 32 min 18 s (1,938 s) from an empty HOME beside a
+12-thread detailed route and other layout work, so that figure is not the CI time on an idle machine. Commit
+3c95d78 passed it in 15 min 58 s (958 s) beside a layout trial on eight cores, and commit c97918c in 12 min 58 s
+(778 s) on an otherwise idle machine.
 
 ## Layout of the repository
 
