@@ -162,6 +162,15 @@ took them back, so the repair margins alone do not close the class. The paths st
 the east edge, which the tree clocks about 60 ps after the credit tracker in the middle of the core, and carry the
 header bit across some 100 um before the decode.
 
+Function check
+--------------
+
+The RTL of the trials, with the class decode and quiet flag mends and the bench's new cases, passes ``signoff run
+--only lock,design,bench,coverage,mutants``: all 12 bench runs pass with 1000 and 1000 beats per kcycle, a drain of
+519 cycles and a pass latency of 7, lines 810 of 810 and branches 410 of 410 are covered, and 29 of 30 mutants (the
+listed survivor 23) and 20 of 20 control mutants are caught. ``make bench_bad_inputs`` sees all 7 bad inputs fail
+as they should, the three new ones being the RTL before each mend, and ``make quiet_mutants`` catches 21 of 21.
+
 Open
 ----
 

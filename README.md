@@ -13,7 +13,7 @@ The picture shows the routed block of release 1.3, the signed-off release, drawn
 the H2T store's macros along the north edge, the T2H store's along the south edge, the cells coloured by unit,
 the clock tree, the M7 bands kept free for the chip's routes, the 39 spares that release 1.3's fix wired as white
 dots and the 1,334 spares still free as green dots. Its worst paths are excerpted in `runs/images/final_paths.txt`.
-Release 2.0, which main now holds, has layout trials at 889 ps (run 26) but no release layout yet.
+Release 2.0, which main now holds, has layout trials at 889 ps (runs 26 and 27) but no release layout yet.
 
 ## State of the design
 
