@@ -186,6 +186,10 @@ class decode and quiet flag cases in the bench, passed it in 32 min 18 s (1,938 
   open, and trial F, trial D's global route with those blockages removed, routed with 0 violations but reads
   -22.3 ps of setup at SS (TNS -110.9 ps) on its extracted parasitics before any ECO, on the same T2H credit
   tracker paths. The repair margins do not close that class, and no trial has reached the ECO stage.
+- Parts `ltr_grant` and `own_message` take the lead from a message's pending edge to its send edge as a fixed 7
+  and 6 edges, which the ports do not show, and count as planned a trial whose grant holds the message. They
+  sweep only the periodic LTR message, not one made pending by an absorbed far-end LTR, and the first failure
+  lines of the class bad inputs name `host_in`, so the `tun_in` half is seen failing only with `+keep_going`.
 - `make spare_pins` fails on trial F's routed database: 4 of 1,269 logic spares have their output under another
   net's M2 wire, which took the free access track beside the pin (run 27).
 - The spares' pin access track for SDFHx1 CLK and XNOR2x2 A and B follows what the router did in two routed
