@@ -162,6 +162,14 @@ if {$step eq "edit"} {
     puts "ECO: $line"
   }
 
+  # Close the spares' outputs to other nets
+  # The first round blocks the open stretches of the spares' outputs and routes again the nets that
+  # the router ran over them, so a round is due while any is found.
+  set spare_output_nets {}
+  if {$round == 0 && !$keep_session} {
+    source flow/spare_outputs.tcl
+  }
+
   # Decide whether another round runs
   set markers {}
   if {$round == 0} {
@@ -180,7 +188,7 @@ if {$step eq "edit"} {
   if {$round == 0 && $edit_script ne ""} {
     set met 0
   }
-  set clean [expr {$markers eq "" && $slew_violations == 0 && $capacitance_violations == 0}]
+  set clean [expr {$markers eq "" && $spare_output_nets eq "" && $slew_violations == 0 && $capacitance_violations == 0}]
   write_values $data_dir/score_$round.txt [list shortfall $shortfall clean $clean met $met]
   if {$keep_session} {
     set stop "round $round is written as the final database"
@@ -393,6 +401,17 @@ if {$step eq "edit"} {
         dict set changed_pins [string map {\\ ""} $term] 1
       }
     }
+  }
+
+  # Route again the nets over the spares' outputs
+  foreach name $spare_output_nets {
+    dict set reroute_nets $name 1
+    foreach term [dict get $terminals_after $name] {
+      dict set changed_pins [string map {\\ ""} $term] 1
+    }
+  }
+  if {$spare_output_nets ne ""} {
+    puts "ECO: [llength $spare_output_nets] nets over the spares' outputs are routed again"
   }
 
   # Put the wires back on the nets left alone
