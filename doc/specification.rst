@@ -1465,6 +1465,11 @@ one-cycle loops keep one beat per cycle.
        stand, and reach the credit tracker and the error counters in the middle of the core. Routing takes 30 to
        40 ps from them at global route.
      - None
+   * - Long wires
+     - Placement repair first puts repeaters on every net longer than 50 um. The header bits of ``port_data``
+       leave their registers at the east edge and fan out to the header decode about 100 um inside, and each
+       such net, driven by its register alone, takes about 140 ps to its first gate once routed.
+     - None
 
 The other classes that run 23 found within 20 ps at 889 ps after placement repair are the read engines'
 next-beat loop, ``tun_out_ready``, the credit tracker and the classifier's ``resolved_end`` and
@@ -1688,8 +1693,11 @@ Each spare's pins stay reachable by a metal-only fix that holds every other wire
 the M1 rectangles of every logic spare's pins, so that no other net's wire runs over them, and keeps one free M2
 access track in each spare for its pins on one net, a tie or the clock. A fix that takes a spare off its tie routes
 that tie again, so the tie's own wires over its pins are not held. The tie cells' pins are not blocked, since a fix
-never moves a tie's output and a blockage there kept the router from reaching the tie's own driver. ``make
-spare_pins`` counts, on the final routed database, the logic spares with a pin shape under a wire or via of another
+never moves a tie's output and a blockage there kept the router from reaching the tie's own driver. A tie's free
+track can cross the output of its spare, and on run 27's routed trial another net took it over 4 outputs. The ECO
+stage's first round therefore blocks, on M2 and V1, each stretch of a spare's output that no blockage covers and no
+wire of the group's own tie nets holds, and routes again every net already over an output or within one spacing of
+a new blockage (``flow/spare_outputs.tcl``). ``make spare_pins`` counts, on the final routed database, the logic spares with a pin shape under a wire or via of another
 net on M1, V1 or M2, and fails unless there are none. On release 1.2's routed layout, whose spares went into a
 routed block, it counts 964 of 1,373, and on run 27's routed trial of release 2.0, 4 of 1,269, whose outputs
 another net reached on the free access track. ``make spare_forms``

@@ -1,7 +1,7 @@
 Runs
 ====
 
-The RTL is frozen at commit c309aba, after the PM request numbers and the rtl-check fixes. Release 1.0 is run 15, one ``make signoff`` from an empty build folder, whose database equals run 14's, the first to sign off. Release 1.1 is run 18, one ``make signoff`` from an empty build folder whose databases equal run 17's: the wake resend change made as an ECO on release 1.0's rebuilt database, with its RTL change as a patch. Release 1.2 is run 20, one ``make signoff`` from an empty build folder that rebuilt both and added the spare cells as an ECO on release 1.1's database. Run 21 is the trial of release 1.3's metal-only fix on run 20's database, and release 1.3 is run 22, one ``make signoff`` from an empty build folder that rebuilt the three releases and made the fix. Main then moved to release 2.0, whose RTL holds release 1.3's function. Run 23 is its period study, run 24 the rebuild of release 1.3 from its release commit by ``make release_1_3``, and run 25 the runs of release 2.0's bench. Run 26 holds the layout trials of release 2.0 at its 889 ps grade, without spares, and run 27 the trials with the spares, the header decode and quiet flag mends and the repair margins. Each row is one run of the flow or of the sign-off command that decided something. The record named in the last
+The RTL is frozen at commit c309aba, after the PM request numbers and the rtl-check fixes. Release 1.0 is run 15, one ``make signoff`` from an empty build folder, whose database equals run 14's, the first to sign off. Release 1.1 is run 18, one ``make signoff`` from an empty build folder whose databases equal run 17's: the wake resend change made as an ECO on release 1.0's rebuilt database, with its RTL change as a patch. Release 1.2 is run 20, one ``make signoff`` from an empty build folder that rebuilt both and added the spare cells as an ECO on release 1.1's database. Run 21 is the trial of release 1.3's metal-only fix on run 20's database, and release 1.3 is run 22, one ``make signoff`` from an empty build folder that rebuilt the three releases and made the fix. Main then moved to release 2.0, whose RTL holds release 1.3's function. Run 23 is its period study, run 24 the rebuild of release 1.3 from its release commit by ``make release_1_3``, and run 25 the runs of release 2.0's bench. Run 26 holds the layout trials of release 2.0 at its 889 ps grade, without spares, run 27 the trials with the spares, the header decode and quiet flag mends and the repair margins, and run 28 the trials of the long-wire limit. Each row is one run of the flow or of the sign-off command that decided something. The record named in the last
 column has the tool's lines, the diagnosis and the fix that followed. Slack is at the SS corner in func, with
 scan flops, clock gates, 5% OCV, the 10% SRAM derate and 30 ps of uncertainty, on placement parasitics with
 ideal clocks, unless the row names other parasitics. Figures that rest on the typical-only fakeram view are estimates.
@@ -317,3 +317,14 @@ ideal clocks, unless the row names other parasitics. Figures that rest on the ty
      - 83,999 standard cells at global route
      - 50%
      - :doc:`27_repair_margins`
+   * - 28
+     - release 2.0's RTL at commit 47e008a, core_clk at 889 ps, spares; placement repair after a 50 um wire limit (trial H)
+     - global route, from run 27's trial D after its spares stage
+     - -16.4
+     - -92.0
+     - -18.6 at global route, before the ECO's hold repair
+     - 0 at global route
+     - not routed
+     - 87,859 standard cells at global route
+     - 51%
+     - :doc:`28_long_wires`
