@@ -99,6 +99,19 @@ Trial I's rule moved only 3 of the 58 leaf cells of tunnel input registers, sinc
 Trial I's repairs took another course from the tree stage on, so the step is judged by neither gain nor loss, and it
 was not kept: a rule on placement estimates does not find the leaves that routing makes late.
 
+ECO stage on trial F
+--------------------
+
+The ECO stage of commit 350c4af ran one round on a copy of run 27's trial F with 5 threads, to see the spares'
+output blockages in a round. Its first round blocked 261 stretches of the spares' outputs on M2 and V1, left 150
+under their own tie wires, and found 6 nets over an output or beside a new blockage, the 4 that failed the pin check
+and 2 within one spacing. On the extracted parasitics the round's setup repair took the worst slack at SS from
+-22.3 ps to +6.1 ps with 27 resized cells (17 of them a threshold swap in their footprint) and one buffer, and hold
+at FF from -16.3 ps to +8.0 ps with 189 delay cells and 8 buffers. Its detailed route stopped once on DRT-1231 at a
+scan-enable net that the round had not touched, which the stage routes again in a session of its own. That second
+route was stopped at its first iteration with 717 violations so that the release run had the machine, so the
+round's routed figures and the pin check after it were not seen.
+
 Result
 ------
 
