@@ -37,8 +37,13 @@ Main holds release 2.0, which is not yet released and not signed off. It is an a
   spare flop in every datapath group (specification, section Spare cells). Release 1.3's review rows P1 and P3 are
   answered by that plan, and P2 and P4 stay open for the next metal-only release.
 
-Release 2.0 is not signed off. Run 26 holds its layout trials at 889 ps without spares, and its release run, one
-``make signoff`` from an empty build folder with the spares, has not been made.
+* Placement repair puts repeaters on every net longer than 50 um first, and the ECO stage's first round blocks the
+  open stretches of the spares' outputs and routes again the nets over them (specification, sections Speed grade
+  and Spare cells).
+
+Release 2.0 has no verdict yet. Its release run, run 29, built it at commit 350c4af from an empty build folder to
+GDS and met timing in the ECO stage after two rounds, and its sign-off command had passed every check that had
+reported when these notes were written, with DRC and the mutants still running.
 
 Release 1.3
 -----------

@@ -1475,10 +1475,9 @@ The other classes that run 23 found within 20 ps at 889 ps after placement repai
 next-beat loop, ``tun_out_ready``, the credit tracker and the classifier's ``resolved_end`` and
 ``byte_rule_count``. On run 26's routed trial, without spares, the loop keeps +20.2 ps, ``tun_out_ready`` +25.5 ps,
 ``resolved_end`` +18.5 ps and ``byte_rule_count`` +11.1 ps at SS, held by the repairs after the tree and on the
-routed parasitics without a change to the RTL. The credit tracker is not held. Its paths from the T2H header bits,
-which stand beside the ``tun_in`` pins, through the decode and the credit check end at -7.7 ps after two ECO
-rounds in run 26, and read -22.3 ps on run 27's routed trial with the repair margins and the spares before any
-ECO. They are open. Run 23's changes for 800 ps (registered terms of the issue decision, a credit check against
+routed parasitics without a change to the RTL. The credit tracker's paths from the T2H header bits, which stand beside
+the ``tun_in`` pins, through the decode and the credit check are the block's worst. With the long-wire limit they
+read -13.3 ps on run 29's routed block at SS and +4.9 ps after its two ECO rounds, and sign-off reads +4.9 ps. Run 23's changes for 800 ps (registered terms of the issue decision, a credit check against
 ``data_free`` alone) are left for a faster grade, since the second of them makes a returned credit usable one cycle
 later.
 

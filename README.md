@@ -9,11 +9,10 @@ core_clk at 1.125 GHz (889 ps), and releases 1.0 to 1.3 at 1.0625 GHz (941 ps).
 
 ![Routed layout](runs/images/final.png)
 
-The picture shows the routed block of release 1.3, the signed-off release, drawn from run 22's final database:
-the H2T store's macros along the north edge, the T2H store's along the south edge, the cells coloured by unit,
-the clock tree, the M7 bands kept free for the chip's routes, the 39 spares that release 1.3's fix wired as white
-dots and the 1,334 spares still free as green dots. Its worst paths are excerpted in `runs/images/final_paths.txt`.
-Release 2.0, which main now holds, has layout trials at 889 ps (runs 26 and 27) but no release layout yet.
+The picture shows the routed block of release 2.0, drawn from run 29's final database: the H2T store's macros along
+the north edge, the T2H store's along the south edge, the cells coloured by unit, the clock tree, the M7 bands kept
+free for the chip's routes, and the 1,421 spare cells in their 76 groups as green dots. Its worst paths are
+excerpted in `runs/images/final_paths.txt`.
 
 ## State of the design
 
@@ -23,9 +22,15 @@ rule of design review row Y6 is changed at its cause, and `ID` reads 0x504D0002.
 0b01111 as posted and Type 0b11011 as non-posted, and its PM engine counts its own messages in the quiet flags of
 the L0s and L1 decisions (specification, sections Header decode and PM engine). Its speed grade is 889 ps (1.125
 GHz), which the locked limits give, with two no-cycle RTL changes for it, the port registers placed beside their
-pins and repairs that aim at a setup margin (specification, section Speed grade), and its spare cells are designed
-into the flow before the tree (specification, section Spare cells). `make signoff` builds it from its RTL with the
-spares, but that release run has not been made. Runs 26 and 27 hold the layout trials at 889 ps.
+pins, repeaters on every net over 50 um and repairs that aim at a setup margin (specification, section Speed grade),
+and its spare cells are designed into the flow before the tree (specification, section Spare cells).
+Its release run, run 29, is one `make signoff SIGNOFF_RECORD=--record` at commit 350c4af from an empty build folder.
+It built the block to GDS, and the ECO stage met timing at both corners after two rounds (final database MD5
+f03ba3fd9decf308ee94a06ac52a2f33). When this README was written, the sign-off command had passed 21 of its checks,
+among them slack in both modes at SS, TT and FF, rtl, equiv, LVS, crossings, electrical, bench, coverage, gatesim,
+power and IR, while DRC, the mutants and the remaining checks were still running, so release 2.0 has no verdict yet
+and is not signed off. The tunnel port registers spread 37.4 ps at SS about their mean, above the specification's
+30 ps.
 
 The signed-off release is release 1.3, commit 8e29a6f, with the verdict **SIGNOFF PASS** on
 `signoff/easterly_pme_eco3.toml` of that commit in run 22. `make release_1_3` checks that commit out into
@@ -33,29 +38,29 @@ The signed-off release is release 1.3, commit 8e29a6f, with the verdict **SIGNOF
 folder. Run 24 did so at commit 98c088d: the four final databases have run 22's MD5 sums, and the verdict is
 again SIGNOFF PASS, with every recorded figure equal to run 22's.
 
-| Target | Limit | Release 1.3, signed off (run 22) | Release 2.0 on main |
+| Target | Limit | Release 1.3, signed off (run 22) | Release 2.0, run 29 |
 |---|---|---|---|
-| Setup slack at SS, func | 0 | +5.2 ps (TT +94.5, FF +137.4), TNS 0; shift +2,109.2 ps | -22.3 ps, TNS -110.9 ps, routed and extracted with the spares before any ECO (run 27, trial F); +10.0 ps after the tree and -28.4 ps at global route (trial D) |
-| Hold slack at SS / TT / FF, func and shift | 0 | func +16.1 / +13.8 / +8.9 ps, shift +15.8 / +13.8 / +8.9 ps, TNS 0 | func +7.6 ps after the tree (run 27, trial D), before the ECO's hold repair on routed parasitics; no sign-off run |
-| Uncertainty, setup and hold | 30 ps and 8 ps | applied in every mode | applied in the constraints |
-| H2T and T2H throughput while draining | 1000 beats per 1000 cycles | 1000 and 1000 | 1000 and 1000 (RTL, run 27) |
-| Last beat of a full store after the wake acknowledge | at most 520 cycles | 519 | 519 (RTL, run 27) |
-| Pass-through latency | at most 8 cycles | 7 | 7 (RTL, run 27) |
-| core_clk insertion delay | at most 350 ps | 332.1 ps at SS, 229.1 ps at FF | not built |
-| Skew outside scheduled offsets | at most 80 ps | 47.2 ps at SS, 36.5 ps at FF; sign-off's clock skew 42.4 ps | not built |
-| Macro offset against plan (-35 ps SS, -20 ps FF) | within 20 ps | -31.9 ps at SS and -18.6 ps at FF | not built |
-| Port registers about their mean | 30 ps | 18.4 ps host, 20.0 ps tunnel at SS; sign-off's port skew 19.6 ps | not built |
-| Hold-buffer share | at most 10% of cell area | 3.85% (497.6 of 12,918.5 um2) | 5.77% (739.1 of 12,810.5 um2) at global route with the spares (run 27, trial D) |
-| SLVT share | at most 35% of cells | 12.52% (10,058 of 80,349) | 11.59% (9,738 of 83,999) at global route (run 27, trial D) |
-| Utilization with macros | 48% to 52% at the end | 50.2% | 50% at global route with the spares (run 27, trial D) |
+| Setup slack at SS, func | 0 | +5.2 ps (TT +94.5, FF +137.4), TNS 0; shift +2,109.2 ps | +4.9 ps (TT +104.8, FF +159.1), TNS 0; shift +2,118.3 ps, sign-off's slack check passed |
+| Hold slack at SS / TT / FF, func and shift | 0 | func +16.1 / +13.8 / +8.9 ps, shift +15.8 / +13.8 / +8.9 ps, TNS 0 | func +26.3 / +14.5 / +7.2 ps, shift +26.3 / +14.5 / +7.2 ps, TNS 0 |
+| Uncertainty, setup and hold | 30 ps and 8 ps | applied in every mode | applied in every mode |
+| H2T and T2H throughput while draining | 1000 beats per 1000 cycles | 1000 and 1000 | 1000 and 1000 |
+| Last beat of a full store after the wake acknowledge | at most 520 cycles | 519 | 519 |
+| Pass-through latency | at most 8 cycles | 7 | 7 |
+| core_clk insertion delay | at most 350 ps | 332.1 ps at SS, 229.1 ps at FF | 324.9 ps at SS, 226.8 ps at FF |
+| Skew outside scheduled offsets | at most 80 ps | 47.2 ps at SS, 36.5 ps at FF; sign-off's clock skew 42.4 ps | 59.1 ps at SS, 49.7 ps at FF |
+| Macro offset against plan (-35 ps SS, -20 ps FF) | within 20 ps | -31.9 ps at SS and -18.6 ps at FF | -25.7 ps at SS and -12.7 ps at FF |
+| Port registers about their mean | 30 ps | 18.4 ps host, 20.0 ps tunnel at SS; sign-off's port skew 19.6 ps | 9.5 ps host and **37.4 ps tunnel** at SS (8.2 and 31.0 ps at FF), a miss |
+| Hold-buffer share | at most 10% of cell area | 3.85% (497.6 of 12,918.5 um2) | 5.74% (756.8 of 13,179.5 um2) |
+| SLVT share | at most 35% of cells | 12.52% (10,058 of 80,349) | 14.84% (13,104 of 88,309) |
+| Utilization with macros | 48% to 52% at the end | 50.2% | 50.5% |
 | Die | 77,500 um2 goal | 233.28 x 326.16 um (76,087 um2) | the same outline |
-| Static IR drop per rail | at most 3% | 2.10% (14.7 mV), an estimate | not built |
-| DRC markers | 0 | 0 | not built |
-| Standard cells | about 67,000 in the corrected specification | 80,349 placed, 39 of the 1,373 spares wired | 83,999 at global route, with 1,421 spares (2.10% of the placed cells) in 76 groups (run 27, trial D) |
-| Coverage, lines and branches | 90% | 99.4% and 99.8% | 100% and 100% (810 of 810 lines, 410 of 410 branches, run 27) |
-| Mutants caught | 85% of all, 70% in control | 29 of 30 and 20 of 20 | 29 of 30 and 20 of 20 (run 27), 9 of 9 of the folded lines and 21 of 21 of the class decode and quiet flag lines |
-| rtl and equiv checks | every register equal | rtl 6 of 6 and equiv 6 of 6 against release 1.3's changed RTL | not run |
-| Power in the bench's workload | none | 117.8 mW, an estimate | not built |
+| Static IR drop per rail | at most 3% | 2.10% (14.7 mV), an estimate | sign-off's IR check passed, an estimate |
+| DRC markers | 0 | 0 | 0 router violations; sign-off's DRC had not ended |
+| Standard cells | about 67,000 in the corrected specification | 80,349 placed, 39 of the 1,373 spares wired | 88,309 placed, with 1,421 spares in 76 groups, none wired |
+| Coverage, lines and branches | 90% | 99.4% and 99.8% | sign-off's coverage check passed, 5 of 5 items (run 29) |
+| Mutants caught | 85% of all, 70% in control | 29 of 30 and 20 of 20 | 29 of 30 and 20 of 20 on the same RTL (run 27); run 29's mutant check had not ended |
+| rtl and equiv checks | every register equal | rtl 6 of 6 and equiv 6 of 6 against release 1.3's changed RTL | rtl 6 of 6 and equiv 6 of 6 against its own RTL |
+| Power in the bench's workload | none | 117.8 mW, an estimate | sign-off's power check passed, an estimate |
 
 Power and IR drop rest on the macros' stated figures and typical-only SRAM views, so they are estimates. Every
 figure that depends on macro timing at SS or FF rests on the typical-only SRAM views. A release 2.0 figure marked
@@ -136,7 +141,7 @@ You need the installed `signoff` command, which is the project's sign-off, and O
 | `make fold_mutants` | Applies each mutant of the folded lines in `tests/cases/fold_*.patch` to a copy of the RTL and bench, and passes only when the one bench run that must catch it fails first with its expected message |
 | `make quiet_mutants`, `make grade_mutants`, `make bench_bad_inputs` | The same for the 21 mutants of the class decode and quiet flag lines and the 16 of the grade's changed lines, and the bench's bad inputs, among them the RTL before each of the class decode and quiet flag mends, outside CI |
 | `make synth` ... `make eco`, `make gds` | One flow stage each, saving a database in `build/flow/` (synth, floorplan, place, repair, clock, post_clock, scan_hold, global_route, route, eco) |
-| `make signoff` | Rebuilds release 2.0 to GDS and runs the full sign-off command on `signoff/easterly_pme.toml` with the project's own checks beside it: scan shift through every chain, the four-state check, the floorplan and scan targets, the skew schedule, the cell shares and the paths that the ECO stage left alone. The hand-off views and their checks follow. Not yet run on release 2.0 |
+| `make signoff` | Rebuilds release 2.0 to GDS and runs the full sign-off command on `signoff/easterly_pme.toml` with the project's own checks beside it: scan shift through every chain, the four-state check, the floorplan and scan targets, the skew schedule, the cell shares and the paths that the ECO stage left alone. The hand-off views and their checks follow. Run 29 ran it on release 2.0 at commit 350c4af |
 | `make release_1_3` | Rebuilds releases 1.0 to 1.3 from release 1.3's commit and signs off release 1.3, as above |
 | `make period_study` | Builds the RTL through placement and its repair at 941, 889 and 800 ps in `build/period/` and reads each period's path classes with `scripts/period_paths.tcl` |
 | `make spare_checks` | The spares' reach, their pins under other nets' wires on the final database (`make spare_pins`), the enable and reset forms of the spare flops in simulation (`make spare_forms`), each with its bad input |
@@ -154,7 +159,7 @@ You need the installed `signoff` command, which is the project's sign-off, and O
 | `make model`, `make -C model rule_1_3`, `make -C model old_rule`, `make -C model answer_drop_rule` | Runs the Murphi models, the PM messages with a far end of one and of three requests in flight and the store pipeline, in about seven minutes, and shows the PM model failing with release 1.3's and release 1.2's queue rules and with release 1.3's rule for answers |
 | `make -C model far_requests_window_3` | The several-requests model with a window of three newer numbers, outside CI |
 
-CI runs `.ci/run`, which installs its packages and calls `make test`. A clean clone of commit 70495ff, with the
+CI runs `.ci/run`, which installs its packages and calls `make test`. A clean clone of commit 426d56e, with the long-wire limit and the spares' output blockages, passed it in 42 min 46 s (2,566 s) from an empty HOME with `CI_JOBS=3` at a lower priority beside run 29's 12-thread detailed route. A clean clone of commit 70495ff, with the
 class decode and quiet flag cases in the bench, passed it in 32 min 18 s (1,938 s) from an empty HOME beside a
 12-thread detailed route and other layout work, so that figure is not the CI time on an idle machine. Commit
 3c95d78 passed it in 15 min 58 s (958 s) beside a layout trial on eight cores, and commit c97918c in 12 min 58 s
@@ -178,20 +183,20 @@ class decode and quiet flag cases in the bench, passed it in 32 min 18 s (1,938 
 
 ## Known weaknesses
 
-- Release 2.0 has no release layout and no sign-off run. Its trial at 889 ps with the spares and the repair
-  margins (run 27, trial D) ends the tree stage at +10.0 ps and global route at -28.4 ps, on the classifier's
-  paths from the T2H header bits of `port_data`, which stand beside the `tun_in` pins, into the credit tracker
-  and the ingress counters in the middle of the core. Its route left 67 markers inside the spares' tie cells,
-  where the tie nets met the blockages over the ties' own pins. The spares stage now leaves the tie cells' pins
-  open, and trial F, trial D's global route with those blockages removed, routed with 0 violations but reads
-  -22.3 ps of setup at SS (TNS -110.9 ps) on its extracted parasitics before any ECO, on the same T2H credit
-  tracker paths. The repair margins do not close that class, and no trial has reached the ECO stage.
+- Release 2.0's release run had not ended its sign-off when this README was written (run 29), so it has no verdict.
+  Its ECO stage met timing after two rounds, each of whose detailed routes stopped on DRT-1231 at a scan net that the
+  round had not touched and ran again, at about 20 to 35 minutes a session, which made the stage take 9,494 s.
+- Routed, the tree clocks the tunnel input registers at the east edge between y = 86 and 121 um 14 to 24 ps after
+  the mean of the core_clk registers, and the credit tracker 10 to 15 ps before it (run 28, on run 27's trial F).
+  Placement estimates and global routes do not tell these leaves from others, so the tree stage has no rule that
+  levels them, and the header decode's paths from them carry the skew.
+- The spares' output blockages of the ECO stage leave open the 150 stretches or so that a tie's own wires hold, so
+  a later fix that routes a tie again opens those tracks to other nets. A narrow stretch is widened to the M2
+  end-of-line width, up to 8 nm past the pin's bar.
 - Parts `ltr_grant` and `own_message` take the lead from a message's pending edge to its send edge as a fixed 7
   and 6 edges, which the ports do not show, and count as planned a trial whose grant holds the message. They
   sweep only the periodic LTR message, not one made pending by an absorbed far-end LTR, and the first failure
   lines of the class bad inputs name `host_in`, so the `tun_in` half is seen failing only with `+keep_going`.
-- `make spare_pins` fails on trial F's routed database: 4 of 1,269 logic spares have their output under another
-  net's M2 wire, which took the free access track beside the pin (run 27).
 - The spares' pin access track for SDFHx1 CLK and XNOR2x2 A and B follows what the router did in two routed
   windows, not a derivation, and the pin check judges M1, V1 and M2 only. The flop forms are simulated, not routed
   or timed.
