@@ -43,7 +43,7 @@ Main holds release 2.0, which is not yet released and not signed off. It is an a
 
 Release 2.0 has no verdict yet. Its release run, run 29, built it at commit 350c4af from an empty build folder to
 GDS and met timing in the ECO stage after two rounds, and its sign-off command had passed every check that had
-reported when these notes were written, with DRC and the mutants still running.
+reported when these notes were written, with one timing audit still running.
 
 Release 1.3
 -----------

@@ -143,8 +143,8 @@ Sign-off
 --------
 
 The sign-off command ran on ``signoff/easterly_pme.toml`` with 8 jobs beside the project's checks. When this
-record was written, 21 of its checks had passed and none had failed, and DRC (in windows), the mutants and the
-remaining checks had not reported, so the run has no verdict here. The slack check passed 42 of 42 items, with these
+record was written, 23 of its checks had passed and none had failed, and its timing audit of func at SS had not
+ended, so the run has no verdict here. The slack check passed 42 of 42 items, with these
 worst slacks from its reports:
 
 .. list-table::
@@ -161,7 +161,8 @@ worst slacks from its reports:
      - +26.3 / +14.5 / +7.2
 
 The checks that passed are lock, size, placement, structure, design, grid, equiv, LVS, crossings, macros, rtl,
-parasitics, electrical, slack, corners, coverage, bench, routing, power, gatesim and IR. The project's checks beside it
+parasitics, electrical, slack, corners, coverage, bench, routing, power, gatesim, IR, mutants (2 of 2 items) and
+DRC (3 of 3 items, in windows). The project's checks beside it
 passed: the scan shift (18 of 18 chains), the four-state check, the floorplan and scan targets on the final database
 (utilization 50.5%), the skew schedule (0 of 10 checks failed), the cell shares, the untouched paths (every one
 within 10 ps of its recorded slack), port timing and the path classes. The spare checks and the hand-off views come after the
@@ -174,6 +175,6 @@ clock-gate enables.
 What was not run
 ----------------
 
-The verdict, DRC, the mutants, the spare checks (reach, pins under other nets' wires, flop forms) and the hand-off
+The verdict, the spare checks (reach, pins under other nets' wires, flop forms) and the hand-off
 views of release 2.0 had not reported when this record was written. ``make images`` drew ``runs/images/final.png``
 and ``runs/images/final_paths.txt`` from the final database while sign-off ran.

@@ -26,10 +26,10 @@ pins, repeaters on every net over 50 um and repairs that aim at a setup margin (
 and its spare cells are designed into the flow before the tree (specification, section Spare cells).
 Its release run, run 29, is one `make signoff SIGNOFF_RECORD=--record` at commit 350c4af from an empty build folder.
 It built the block to GDS, and the ECO stage met timing at both corners after two rounds (final database MD5
-f03ba3fd9decf308ee94a06ac52a2f33). When this README was written, the sign-off command had passed 21 of its checks,
-among them slack in both modes at SS, TT and FF, rtl, equiv, LVS, crossings, electrical, bench, coverage, gatesim,
-power and IR, while DRC, the mutants and the remaining checks were still running, so release 2.0 has no verdict yet
-and is not signed off. The tunnel port registers spread 37.4 ps at SS about their mean, above the specification's
+f03ba3fd9decf308ee94a06ac52a2f33). When this README was written, the sign-off command had passed 23 of its checks,
+among them slack in both modes at SS, TT and FF, rtl, equiv, LVS, DRC, crossings, electrical, bench, coverage,
+mutants, gatesim, power and IR, with none failed, while its timing audit of func at SS was still running, so release
+2.0 has no verdict yet and is not signed off. The tunnel port registers spread 37.4 ps at SS about their mean, above the specification's
 30 ps.
 
 The signed-off release is release 1.3, commit 8e29a6f, with the verdict **SIGNOFF PASS** on
@@ -55,10 +55,10 @@ again SIGNOFF PASS, with every recorded figure equal to run 22's.
 | Utilization with macros | 48% to 52% at the end | 50.2% | 50.5% |
 | Die | 77,500 um2 goal | 233.28 x 326.16 um (76,087 um2) | the same outline |
 | Static IR drop per rail | at most 3% | 2.10% (14.7 mV), an estimate | sign-off's IR check passed, an estimate |
-| DRC markers | 0 | 0 | 0 router violations; sign-off's DRC had not ended |
+| DRC markers | 0 | 0 | 0; sign-off's DRC check passed (run 29) |
 | Standard cells | about 67,000 in the corrected specification | 80,349 placed, 39 of the 1,373 spares wired | 88,309 placed, with 1,421 spares in 76 groups, none wired |
 | Coverage, lines and branches | 90% | 99.4% and 99.8% | sign-off's coverage check passed, 5 of 5 items (run 29) |
-| Mutants caught | 85% of all, 70% in control | 29 of 30 and 20 of 20 | 29 of 30 and 20 of 20 on the same RTL (run 27); run 29's mutant check had not ended |
+| Mutants caught | 85% of all, 70% in control | 29 of 30 and 20 of 20 | sign-off's mutant check passed, 2 of 2 items (run 29); 29 of 30 and 20 of 20 on the same RTL in run 27 |
 | rtl and equiv checks | every register equal | rtl 6 of 6 and equiv 6 of 6 against release 1.3's changed RTL | rtl 6 of 6 and equiv 6 of 6 against its own RTL |
 | Power in the bench's workload | none | 117.8 mW, an estimate | sign-off's power check passed, an estimate |
 
@@ -183,7 +183,8 @@ class decode and quiet flag cases in the bench, passed it in 32 min 18 s (1,938 
 
 ## Known weaknesses
 
-- Release 2.0's release run had not ended its sign-off when this README was written (run 29), so it has no verdict.
+- Release 2.0's release run had not ended its sign-off when this README was written (run 29): every check that had
+  reported passed, but the verdict, the spare checks and the hand-off views had not come.
   Its ECO stage met timing after two rounds, each of whose detailed routes stopped on DRT-1231 at a scan net that the
   round had not touched and ran again, at about 20 to 35 minutes a session, which made the stage take 9,494 s.
 - Routed, the tree clocks the tunnel input registers at the east edge between y = 86 and 121 um 14 to 24 ps after
