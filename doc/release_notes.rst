@@ -41,9 +41,9 @@ Main holds release 2.0, which is not yet released and not signed off. It is an a
   open stretches of the spares' outputs and routes again the nets over them (specification, sections Speed grade
   and Spare cells).
 
-Release 2.0 has no verdict yet. Its release run, run 29, built it at commit 350c4af from an empty build folder to
-GDS and met timing in the ECO stage after two rounds, and its sign-off command had passed every check that had
-reported when these notes were written, with one timing audit still running.
+Release 2.0's release run, run 29, built it at commit 350c4af from an empty build folder to GDS, met timing in the
+ECO stage after two rounds, and gives ``SIGNOFF PASS easterly_pme: 28 passed``. Its spare checks and hand-off views
+had not ended when these notes were written.
 
 Release 1.3
 -----------

@@ -142,9 +142,13 @@ levels them.
 Sign-off
 --------
 
-The sign-off command ran on ``signoff/easterly_pme.toml`` with 8 jobs beside the project's checks. When this
-record was written, 23 of its checks had passed and none had failed, and its timing audit of func at SS had not
-ended, so the run has no verdict here. The slack check passed 42 of 42 items, with these
+The sign-off command ran on ``signoff/easterly_pme.toml`` with 8 jobs beside the project's checks. Its verdict::
+
+    SIGNOFF PASS easterly_pme: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The configuration's figures were written to ``runs/signoff.csv`` with ``--record``: setup slack 4.903 ps, hold slack
+7.162 ps, power 123.4 mW (an estimate), IR drop 2.34% (an estimate), clock skew 53.7 ps, port skew 33.4 ps, coverage
+100% of lines and branches, mutants 96.7% and 100% in control, 0 DRC violations, 88,309 placed cells. The slack check passed 42 of 42 items, with these
 worst slacks from its reports:
 
 .. list-table::
@@ -175,6 +179,6 @@ clock-gate enables.
 What was not run
 ----------------
 
-The verdict, the spare checks (reach, pins under other nets' wires, flop forms) and the hand-off
+The spare checks (reach, pins under other nets' wires, flop forms) and the hand-off
 views of release 2.0 had not reported when this record was written. ``make images`` drew ``runs/images/final.png``
 and ``runs/images/final_paths.txt`` from the final database while sign-off ran.

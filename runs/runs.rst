@@ -330,12 +330,12 @@ ideal clocks, unless the row names other parasitics. Figures that rest on the ty
      - :doc:`28_long_wires`
    * - 29
      - release 2.0 at commit 350c4af (RTL of commit 47e008a), core_clk at 889 ps, spares, long-wire limit
-     - one ``make signoff`` from an empty build folder: GDS, ECO of two rounds, sign-off ROW29_VERDICT
-     - +4.9 on the ECO stage's timing; ROW29_SETUP
+     - one ``make signoff`` from an empty build folder: GDS, ECO of two rounds, SIGNOFF PASS (28 passed); spare checks and hand-off views not ended
+     - +4.9
      - 0
      - +7.2 at FF on the ECO stage's timing
      - 0 at global route
-     - 0 router violations; ROW29_DRC
+     - 0
      - 88,309 standard cells
      - 50.5%
      - :doc:`29_release_2_0`

@@ -16,7 +16,7 @@ excerpted in `runs/images/final_paths.txt`.
 
 ## State of the design
 
-Main holds release 2.0, which is **not signed off**. It is an all-layer base release with release 1.3's function
+Main holds release 2.0, whose sign-off command passes in its release run (run 29). It is an all-layer base release with release 1.3's function
 in the RTL: the wake resend of release 1.1 and the own-message rule of release 1.3 are ordinary source, the queue
 rule of design review row Y6 is changed at its cause, and `ID` reads 0x504D0002. Its header decode classifies Type
 0b01111 as posted and Type 0b11011 as non-posted, and its PM engine counts its own messages in the quiet flags of
@@ -26,10 +26,10 @@ pins, repeaters on every net over 50 um and repairs that aim at a setup margin (
 and its spare cells are designed into the flow before the tree (specification, section Spare cells).
 Its release run, run 29, is one `make signoff SIGNOFF_RECORD=--record` at commit 350c4af from an empty build folder.
 It built the block to GDS, and the ECO stage met timing at both corners after two rounds (final database MD5
-f03ba3fd9decf308ee94a06ac52a2f33). When this README was written, the sign-off command had passed 23 of its checks,
-among them slack in both modes at SS, TT and FF, rtl, equiv, LVS, DRC, crossings, electrical, bench, coverage,
-mutants, gatesim, power and IR, with none failed, while its timing audit of func at SS was still running, so release
-2.0 has no verdict yet and is not signed off. The tunnel port registers spread 37.4 ps at SS about their mean, above the specification's
+f03ba3fd9decf308ee94a06ac52a2f33). The sign-off command gives **SIGNOFF PASS** on `signoff/easterly_pme.toml` (28 passed; not applicable: frozen,
+antenna, rebuilt, levels, faults, record), and the project's checks beside it passed. The spare checks and the
+hand-off views, which `make signoff` runs after the command, had not ended when this README was written, so the
+release run as a whole has no status yet and release 2.0 is not called signed off here. The tunnel port registers spread 37.4 ps at SS about their mean, above the specification's
 30 ps.
 
 The signed-off release is release 1.3, commit 8e29a6f, with the verdict **SIGNOFF PASS** on
@@ -40,27 +40,27 @@ again SIGNOFF PASS, with every recorded figure equal to run 22's.
 
 | Target | Limit | Release 1.3, signed off (run 22) | Release 2.0, run 29 |
 |---|---|---|---|
-| Setup slack at SS, func | 0 | +5.2 ps (TT +94.5, FF +137.4), TNS 0; shift +2,109.2 ps | +4.9 ps (TT +104.8, FF +159.1), TNS 0; shift +2,118.3 ps, sign-off's slack check passed |
+| Setup slack at SS, func | 0 | +5.2 ps (TT +94.5, FF +137.4), TNS 0; shift +2,109.2 ps | +4.9 ps (TT +104.8, FF +159.1), TNS 0; shift +2,118.3 ps, SIGNOFF PASS |
 | Hold slack at SS / TT / FF, func and shift | 0 | func +16.1 / +13.8 / +8.9 ps, shift +15.8 / +13.8 / +8.9 ps, TNS 0 | func +26.3 / +14.5 / +7.2 ps, shift +26.3 / +14.5 / +7.2 ps, TNS 0 |
 | Uncertainty, setup and hold | 30 ps and 8 ps | applied in every mode | applied in every mode |
 | H2T and T2H throughput while draining | 1000 beats per 1000 cycles | 1000 and 1000 | 1000 and 1000 |
 | Last beat of a full store after the wake acknowledge | at most 520 cycles | 519 | 519 |
 | Pass-through latency | at most 8 cycles | 7 | 7 |
 | core_clk insertion delay | at most 350 ps | 332.1 ps at SS, 229.1 ps at FF | 324.9 ps at SS, 226.8 ps at FF |
-| Skew outside scheduled offsets | at most 80 ps | 47.2 ps at SS, 36.5 ps at FF; sign-off's clock skew 42.4 ps | 59.1 ps at SS, 49.7 ps at FF |
+| Skew outside scheduled offsets | at most 80 ps | 47.2 ps at SS, 36.5 ps at FF; sign-off's clock skew 42.4 ps | 59.1 ps at SS, 49.7 ps at FF; sign-off's clock skew 53.7 ps |
 | Macro offset against plan (-35 ps SS, -20 ps FF) | within 20 ps | -31.9 ps at SS and -18.6 ps at FF | -25.7 ps at SS and -12.7 ps at FF |
-| Port registers about their mean | 30 ps | 18.4 ps host, 20.0 ps tunnel at SS; sign-off's port skew 19.6 ps | 9.5 ps host and **37.4 ps tunnel** at SS (8.2 and 31.0 ps at FF), a miss |
+| Port registers about their mean | 30 ps | 18.4 ps host, 20.0 ps tunnel at SS; sign-off's port skew 19.6 ps | 9.5 ps host and **37.4 ps tunnel** at SS (8.2 and 31.0 ps at FF), a miss; sign-off's port skew 33.4 ps, within its 44.5 ps |
 | Hold-buffer share | at most 10% of cell area | 3.85% (497.6 of 12,918.5 um2) | 5.74% (756.8 of 13,179.5 um2) |
 | SLVT share | at most 35% of cells | 12.52% (10,058 of 80,349) | 14.84% (13,104 of 88,309) |
 | Utilization with macros | 48% to 52% at the end | 50.2% | 50.5% |
 | Die | 77,500 um2 goal | 233.28 x 326.16 um (76,087 um2) | the same outline |
-| Static IR drop per rail | at most 3% | 2.10% (14.7 mV), an estimate | sign-off's IR check passed, an estimate |
+| Static IR drop per rail | at most 3% | 2.10% (14.7 mV), an estimate | 2.34% (16.4 mV), an estimate |
 | DRC markers | 0 | 0 | 0; sign-off's DRC check passed (run 29) |
 | Standard cells | about 67,000 in the corrected specification | 80,349 placed, 39 of the 1,373 spares wired | 88,309 placed, with 1,421 spares in 76 groups, none wired |
-| Coverage, lines and branches | 90% | 99.4% and 99.8% | sign-off's coverage check passed, 5 of 5 items (run 29) |
-| Mutants caught | 85% of all, 70% in control | 29 of 30 and 20 of 20 | sign-off's mutant check passed, 2 of 2 items (run 29); 29 of 30 and 20 of 20 on the same RTL in run 27 |
+| Coverage, lines and branches | 90% | 99.4% and 99.8% | 100% and 100% |
+| Mutants caught | 85% of all, 70% in control | 29 of 30 and 20 of 20 | 96.7% and 100% (29 of 30 and 20 of 20), 9 of 9 of the folded lines and 21 of 21 of the class decode and quiet flag lines |
 | rtl and equiv checks | every register equal | rtl 6 of 6 and equiv 6 of 6 against release 1.3's changed RTL | rtl 6 of 6 and equiv 6 of 6 against its own RTL |
-| Power in the bench's workload | none | 117.8 mW, an estimate | sign-off's power check passed, an estimate |
+| Power in the bench's workload | none | 117.8 mW, an estimate | 123.4 mW, an estimate |
 
 Power and IR drop rest on the macros' stated figures and typical-only SRAM views, so they are estimates. Every
 figure that depends on macro timing at SS or FF rests on the typical-only SRAM views. A release 2.0 figure marked
@@ -183,8 +183,9 @@ class decode and quiet flag cases in the bench, passed it in 32 min 18 s (1,938 
 
 ## Known weaknesses
 
-- Release 2.0's release run had not ended its sign-off when this README was written (run 29): every check that had
-  reported passed, but the verdict, the spare checks and the hand-off views had not come.
+- Release 2.0's release run (run 29) gives SIGNOFF PASS, but its spare checks and hand-off views had not ended
+  when this README was written, so P1 on the release database and release 2.0's views are not shown. `handoff/`
+  still holds release 1.3's small views.
   Its ECO stage met timing after two rounds, each of whose detailed routes stopped on DRT-1231 at a scan net that the
   round had not touched and ran again, at about 20 to 35 minutes a session, which made the stage take 9,494 s.
 - Routed, the tree clocks the tunnel input registers at the east edge between y = 86 and 121 um 14 to 24 ps after
