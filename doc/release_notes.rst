@@ -42,8 +42,8 @@ Main holds release 2.0, which is not yet released and not signed off. It is an a
   and Spare cells).
 
 Release 2.0's release run, run 29, built it at commit 350c4af from an empty build folder to GDS, met timing in the
-ECO stage after two rounds, and gives ``SIGNOFF PASS easterly_pme: 28 passed``. Its spare checks and hand-off views
-had not ended when these notes were written.
+ECO stage after two rounds, and gives ``SIGNOFF PASS easterly_pme: 28 passed``. Its spare pin check fails on one spare
+input under another net's wire, so release 2.0 is not signed off.
 
 Release 1.3
 -----------

@@ -176,9 +176,24 @@ Port timing on the final database: the worst input setup at SS is +124.2 ps on `
 input hold at FF +7.4 ps on ``tun_in_data[181]``, and ``tun_out_ready`` keeps +17.1 ps of setup to the output
 clock-gate enables.
 
+Spare checks
+------------
+
+``make spare_checks`` ran after the sign-off command. The reach check passes (every unit cell within 20 um of a
+spare of each kind) and the spare flops' 26 enable and reset forms pass in simulation, each with its bad input
+failing. The pin check fails on the final database::
+
+    check_spare_pins: pins under their own group's tie wires only 145, not counted
+    check_spare_pins: spare_2_5_xnor2_1/A input: net9478 on M2
+    FAIL check_spare_pins: 1 of 1269 spares have a pin under another net's wire or via, the first spare_2_5_xnor2_1
+
+No spare output is covered, against 4 on run 27's trial F, since the ECO stage blocked their open stretches. The one
+covered pin is an XNOR2x2 input, whose free track the spares stage keeps at the lowest M2 track that crosses it. So
+``make signoff`` fails, and release 2.0 is not signed off.
+
 What was not run
 ----------------
 
-The spare checks (reach, pins under other nets' wires, flop forms) and the hand-off
-views of release 2.0 had not reported when this record was written. ``make images`` drew ``runs/images/final.png``
+The hand-off views of release 2.0 had not ended when this record was written, and make's final status was not
+seen. ``make images`` drew ``runs/images/final.png``
 and ``runs/images/final_paths.txt`` from the final database while sign-off ran.

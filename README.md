@@ -27,9 +27,10 @@ and its spare cells are designed into the flow before the tree (specification, s
 Its release run, run 29, is one `make signoff SIGNOFF_RECORD=--record` at commit 350c4af from an empty build folder.
 It built the block to GDS, and the ECO stage met timing at both corners after two rounds (final database MD5
 f03ba3fd9decf308ee94a06ac52a2f33). The sign-off command gives **SIGNOFF PASS** on `signoff/easterly_pme.toml` (28 passed; not applicable: frozen,
-antenna, rebuilt, levels, faults, record), and the project's checks beside it passed. The spare checks and the
-hand-off views, which `make signoff` runs after the command, had not ended when this README was written, so the
-release run as a whole has no status yet and release 2.0 is not called signed off here. The tunnel port registers spread 37.4 ps at SS about their mean, above the specification's
+antenna, rebuilt, levels, faults, record), and the project's checks beside it passed. Of the spare checks that `make signoff` runs after the
+command, the reach and the flop forms pass, and the pin check fails on one spare, `spare_2_5_xnor2_1`, whose input
+A lies under another net's M2 wire, so `make signoff` fails and release 2.0 is **not signed off**. Its hand-off views
+had not ended when this README was written. The tunnel port registers spread 37.4 ps at SS about their mean, above the specification's
 30 ps.
 
 The signed-off release is release 1.3, commit 8e29a6f, with the verdict **SIGNOFF PASS** on
@@ -183,9 +184,10 @@ class decode and quiet flag cases in the bench, passed it in 32 min 18 s (1,938 
 
 ## Known weaknesses
 
-- Release 2.0's release run (run 29) gives SIGNOFF PASS, but its spare checks and hand-off views had not ended
-  when this README was written, so P1 on the release database and release 2.0's views are not shown. `handoff/`
-  still holds release 1.3's small views.
+- `make spare_pins` fails on run 29's final database: 1 of 1,269 logic spares, `spare_2_5_xnor2_1`, has its input A
+  under another net's M2 wire (net9478), against 4 outputs on run 27's trial F. The ECO stage's blockages cover
+  outputs only. Release 2.0's hand-off views had not ended when this README was written, and `handoff/` still holds
+  release 1.3's small views.
   Its ECO stage met timing after two rounds, each of whose detailed routes stopped on DRT-1231 at a scan net that the
   round had not touched and ran again, at about 20 to 35 minutes a session, which made the stage take 9,494 s.
 - Routed, the tree clocks the tunnel input registers at the east edge between y = 86 and 121 um 14 to 24 ps after
