@@ -1698,8 +1698,8 @@ stage's first round therefore blocks, on M2 and V1, each stretch of a spare's ou
 wire of the group's own tie nets holds, and routes again every net already over an output or within one spacing of
 a new blockage (``flow/spare_outputs.tcl``). ``make spare_pins`` counts, on the final routed database, the logic spares with a pin shape under a wire or via of another
 net on M1, V1 or M2, and fails unless there are none. On release 1.2's routed layout, whose spares went into a
-routed block, it counts 964 of 1,373, and on run 27's routed trial of release 2.0, 4 of 1,269, whose outputs
-another net reached on the free access track. ``make spare_forms``
+routed block, it counts 964 of 1,373, on run 27's routed trial of release 2.0, 4 of 1,269, whose outputs
+another net reached on the free access track, and on run 29's final database 1, an XNOR2x2 input. ``make spare_forms``
 builds a load-enable form (the group's AO22 as the mux on D and two inverters, since SDFHx1 has only QN) and a
 synchronous-reset form (a NAND2 on D) on 16 spare flops, one in every datapath group and four in control groups,
 from spares of their own group, and simulates both with the kit's cell models.
