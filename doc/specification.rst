@@ -762,8 +762,8 @@ number of the latest.
 The number restarts at every core reset, so an answer to a request from before the reset can carry a number that
 the engine uses again after it. The engine also forgets at the reset the far-end requests that it has taken and not
 yet answered. The number alone therefore does not keep answers from before a core reset apart from those after it
-(design review, M6). The tunnel engine covers this with its duties when ``tun_fc_valid`` falls, and when it rises
-after a core reset that came while it was low, which the interface document lists in section PM protocol.
+(design review, M6). The tunnel engine covers this with its duties when ``tun_fc_valid`` falls and when it rises,
+which the interface document lists in section PM protocol.
 ``tun_fc_valid`` falls by the third edge after ``core_rst_n`` asserts and rises only after the configuration has
 arrived, so every message of the block that the tunnel engine takes before the fall is from before the reset.
 
@@ -787,8 +787,7 @@ Known limitations of the PM engine
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The rules above rest on the duties of the neighbours, the controller's report of a granted state within 64
-cycles and the tunnel engine's duties when ``tun_fc_valid`` falls and when it rises after a core reset that came
-while it was low.
+cycles and the tunnel engine's duties when ``tun_fc_valid`` falls and when it rises.
 The engine keeps two weaknesses.
 
 .. list-table::

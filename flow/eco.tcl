@@ -162,12 +162,13 @@ if {$step eq "edit"} {
     puts "ECO: $line"
   }
 
-  # Close the spares' outputs to other nets
-  # The first round blocks the open stretches of the spares' outputs and routes again the nets that
-  # the router ran over them, so a round is due while any is found.
-  set spare_output_nets {}
-  if {$round == 0 && !$keep_session} {
-    source flow/spare_outputs.tcl
+  # Close the spares' pins to other nets
+  # Each round blocks the open stretches of the spares' open outputs and tied inputs that are still
+  # unblocked and routes again the nets that the router ran over them, so a round is due while any
+  # is found.
+  set spare_pin_nets {}
+  if {!$keep_session} {
+    source flow/spare_pins.tcl
   }
 
   # Decide whether another round runs
@@ -188,7 +189,7 @@ if {$step eq "edit"} {
   if {$round == 0 && $edit_script ne ""} {
     set met 0
   }
-  set clean [expr {$markers eq "" && $spare_output_nets eq "" && $slew_violations == 0 && $capacitance_violations == 0}]
+  set clean [expr {$markers eq "" && $spare_pin_nets eq "" && $slew_violations == 0 && $capacitance_violations == 0}]
   write_values $data_dir/score_$round.txt [list shortfall $shortfall clean $clean met $met]
   if {$keep_session} {
     set stop "round $round is written as the final database"
@@ -403,15 +404,15 @@ if {$step eq "edit"} {
     }
   }
 
-  # Route again the nets over the spares' outputs
-  foreach name $spare_output_nets {
+  # Route again the nets over the spares' pins
+  foreach name $spare_pin_nets {
     dict set reroute_nets $name 1
     foreach term [dict get $terminals_after $name] {
       dict set changed_pins [string map {\\ ""} $term] 1
     }
   }
-  if {$spare_output_nets ne ""} {
-    puts "ECO: [llength $spare_output_nets] nets over the spares' outputs are routed again"
+  if {$spare_pin_nets ne ""} {
+    puts "ECO: [llength $spare_pin_nets] nets over the spares' pins are routed again"
   }
 
   # Put the wires back on the nets left alone

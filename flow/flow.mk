@@ -67,7 +67,7 @@ $(FLOW_BUILD)/global_route.odb: $(FLOW_BUILD)/scan_hold.odb flow/global_route.tc
 $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/global_route.odb flow/route.tcl $(FLOW_SETUP) $(FLOW_CONSTRAINTS)
 	$(call run_stage,route,$(OPENROAD) $(OPENROAD_ARGS) flow/route.tcl)
 
-$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/route.odb flow/eco.tcl flow/eco_procs.tcl flow/spare_outputs.tcl $(FLOW_SETUP) $(FLOW_CONSTRAINTS)
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/route.odb flow/eco.tcl flow/eco_procs.tcl flow/spare_pins.tcl $(FLOW_SETUP) $(FLOW_CONSTRAINTS)
 	$(call run_stage,eco,$(OPENROAD) $(OPENROAD_ARGS) flow/eco.tcl)
 
 # Show the ECO stage's marker and guide readers failing on bad inputs

@@ -1,10 +1,11 @@
-# Spare output blockages
+# Spare pin blockages
 
-# Keep other nets off the spares' open outputs
-# The access track kept free for a tie net crosses the output of some spares, so the detailed
-# router may run another net along it over the output pin. Sourced by the ECO stage on the routed
-# block, this blocks each stretch of an output that no blockage covers and no wire of the group's
-# own tie nets holds, and lists in spare_output_nets the nets already over an output or beside a
+# Keep other nets off the spares' pins
+# The access track kept free for a tie net crosses the pins of some spares, so the detailed router
+# may run another net along it over an open output or over a tied input beyond the tie's via
+# (run 29 left spare_2_5_xnor2_1/A under net9478 on M2 that way). Sourced by the ECO stage on the
+# routed block, this blocks each stretch of a spare's pin that no blockage covers and no wire of
+# the pin's own nets holds, and lists in spare_pin_nets the nets already over a pin or beside a
 # new blockage, which the stage then routes again.
 set block [ord::get_db_block]
 set tech [$block getTech]
@@ -148,10 +149,10 @@ proc wire_boxes {wire} {
   return $boxes
 }
 
-# Collect the open output pins of the logic spares
+# Collect the open outputs and the inputs of the logic spares
 # The pin rectangles are placed by hand from the cell's box and orientation, as spares.tcl draws
-# its blockages.
-set outputs {}
+# its blockages. A pin's own nets are its group's tie nets and the net on the pin.
+set pins {}
 set spare_count 0
 set pin_count 0
 foreach inst [$block getInsts] {
@@ -168,10 +169,17 @@ foreach inst [$block getInsts] {
   if {$orient ni {R0 MX MY R180}} {
     error "$name has orientation $orient"
   }
-  set ties [list spare_${group}_tie_high_net spare_${group}_tie_low_net]
   foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL" || ![$iterm isOutputSignal]} {
+    if {[$iterm getSigType] in {POWER GROUND}} {
       continue
+    }
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL"} {
+      continue
+    }
+    set own [list spare_${group}_tie_high_net spare_${group}_tie_low_net]
+    if {$net ne "NULL" && [$net getName] ni $own} {
+      lappend own [$net getName]
     }
     incr pin_count
     foreach mpin [[$iterm getMTerm] getMPins] {
@@ -189,23 +197,23 @@ foreach inst [$block getInsts] {
         if {$orient in {MX R180}} {
           lassign [list [expr {$height - $top}] [expr {$height - $bottom}]] bottom top
         }
-        lappend outputs [list $name/[[$iterm getMTerm] getName] $group $ties \
+        lappend pins [list $name/[[$iterm getMTerm] getName] $own \
           [list [expr {[$bbox xMin] + $left}] [expr {[$bbox yMin] + $bottom}] \
             [expr {[$bbox xMin] + $right}] [expr {[$bbox yMin] + $top}]]]
       }
     }
   }
 }
-puts "Spare outputs: $pin_count open output pins on $spare_count logic spares, [llength $outputs] M1 rectangles"
-if {$outputs eq ""} {
-  error "no open output pin of a spare found"
+puts "Spare pins: $pin_count open outputs and inputs on $spare_count logic spares, [llength $pins] M1 rectangles"
+if {$pins eq ""} {
+  error "no pin of a logic spare found"
 }
 
-# Grid the output rectangles for the wire search
+# Grid the pin rectangles for the wire search
 array unset search_grid
-foreach output $outputs {
-  foreach key [bucket_keys [lindex $output 3]] {
-    lappend search_grid($key) [concat {M2 V1} [lrange $output 2 3]]
+foreach pin $pins {
+  foreach key [bucket_keys [lindex $pin 2]] {
+    lappend search_grid($key) [concat {M2 V1} [lrange $pin 1 2]]
   }
 }
 
@@ -222,10 +230,10 @@ foreach obstruction [$block getObstructions] {
   }
 }
 
-# Find the stretches of each output that no blockage covers
+# Find the stretches of each pin that no blockage covers
 set open_stretches {}
-foreach output $outputs {
-  lassign $output pin group ties box
+foreach entry $pins {
+  lassign $entry pin own box
   set pieces [list $box]
   foreach key [bucket_keys $box] {
     if {[info exists blockage_grid($key)]} {
@@ -235,43 +243,46 @@ foreach output $outputs {
     }
   }
   foreach piece $pieces {
-    lappend open_stretches [list $pin $group $piece]
+    lappend open_stretches [list $pin $own $piece]
   }
 }
-puts "Spare outputs: [llength $open_stretches] stretches of output M1 not under an M2 blockage"
+puts "Spare pins: [llength $open_stretches] stretches of pin M1 not under an M2 blockage"
 
-# Keep one M2 spacing around the own tie wires
-array unset tie_keepouts
+# Keep clear of the wires of the pins' own nets
+# A tied input's free stretch begins at the line end of its tie wire, so along the M2 tracks the
+# keep-out is the rule's end-to-end spacing of 0.031 um, and one M2 spacing across them.
+set end_spacing 32
+array unset own_keepouts
 foreach stretch $open_stretches {
-  set group [lindex $stretch 1]
-  if {[info exists tie_keepouts($group)]} {
+  set own [lindex $stretch 1]
+  if {[info exists own_keepouts($own)]} {
     continue
   }
-  set tie_keepouts($group) {}
-  foreach role {high low} {
-    set net [$block findNet spare_${group}_tie_${role}_net]
+  set own_keepouts($own) {}
+  foreach name $own {
+    set net [$block findNet $name]
     if {$net eq "NULL" || [$net getWire] eq "NULL"} {
       continue
     }
     foreach shape [wire_boxes [$net getWire]] {
       lassign $shape layer x0 y0 x1 y1
       if {$layer eq "M2"} {
-        lappend tie_keepouts($group) [list [expr {$x0 - $spacing}] [expr {$y0 - $spacing}] \
-          [expr {$x1 + $spacing}] [expr {$y1 + $spacing}]]
+        lappend own_keepouts($own) [list [expr {$x0 - $end_spacing}] [expr {$y0 - $spacing}] \
+          [expr {$x1 + $end_spacing}] [expr {$y1 + $spacing}]]
       }
     }
   }
 }
 
-# Block the stretches that the tie wires leave free
+# Block the stretches that the own wires leave free
 set closed 0
 set held 0
 set narrow 0
 set new_blockages {}
 foreach stretch $open_stretches {
-  lassign $stretch pin group box
+  lassign $stretch pin own box
   set pieces [list $box]
-  foreach keepout $tie_keepouts($group) {
+  foreach keepout $own_keepouts($own) {
     set pieces [cut_box $pieces $keepout]
   }
   if {$pieces eq ""} {
@@ -279,30 +290,30 @@ foreach stretch $open_stretches {
     continue
   }
   foreach piece $pieces {
-    set blockage [fit_blockage $piece $tie_keepouts($group)]
+    set blockage [fit_blockage $piece $own_keepouts($own)]
     if {$blockage eq ""} {
       incr narrow
       continue
     }
     odb::dbObstruction_create $block $m2 {*}$blockage
     odb::dbObstruction_create $block $v1 {*}$piece
-    lappend new_blockages [list $pin $group $blockage]
+    lappend new_blockages [list $pin $own $blockage]
     incr closed
   }
 }
-puts "Spare outputs: $closed stretches blocked on M2 and V1, $held held by their own tie wires, $narrow left open beside them"
+puts "Spare pins: $closed stretches blocked on M2 and V1, $held held by their own wires, $narrow left open beside them"
 
 # Search one spacing around each new blockage too
 foreach blockage $new_blockages {
-  lassign $blockage pin group box
+  lassign $blockage pin own box
   lassign $box x0 y0 x1 y1
   set grown [list [expr {$x0 - $spacing}] [expr {$y0 - $spacing}] [expr {$x1 + $spacing}] [expr {$y1 + $spacing}]]
   foreach key [bucket_keys $grown] {
-    lappend search_grid($key) [list M2 {} [list spare_${group}_tie_high_net spare_${group}_tie_low_net] $grown]
+    lappend search_grid($key) [list M2 {} $own $grown]
   }
 }
 
-# Find the other nets over the spare outputs
+# Find the other nets over the spares' pins
 set found {}
 set wired_before 0
 foreach net [$block getNets] {
@@ -322,11 +333,11 @@ foreach net [$block getNets] {
         continue
       }
       foreach entry $search_grid($key) {
-        lassign $entry first_layer second_layer ties box
+        lassign $entry first_layer second_layer own box
         if {$layer ne $first_layer && $layer ne $second_layer} {
           continue
         }
-        if {$name in $ties} {
+        if {$name in $own} {
           continue
         }
         lassign $box bx0 by0 bx1 by1
@@ -347,11 +358,11 @@ foreach net [$block getNets] {
     lappend found $net
   }
 }
-puts "Spare outputs: [llength $found] other nets on M2 or V1 over a spare output or beside its new blockage"
-set spare_output_nets {}
+puts "Spare pins: [llength $found] other nets on M2 or V1 over a spare's pin or beside its new blockage"
+set spare_pin_nets {}
 foreach net $found {
   if {[llength [$net getGuides]] == 0} {
-    error "[$net getName] lies over a spare output but has no route guides to route it again"
+    error "[$net getName] lies over a spare's pin but has no route guides to route it again"
   }
-  lappend spare_output_nets [$net getName]
+  lappend spare_pin_nets [$net getName]
 }
