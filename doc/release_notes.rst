@@ -37,8 +37,8 @@ Main holds release 2.0, which is not yet released and not signed off. It is an a
   spare flop in every datapath group (specification, section Spare cells). Release 1.3's review rows P1 and P3 are
   answered by that plan, and P2 and P4 stay open for the next metal-only release.
 
-* Placement repair puts repeaters on every net longer than 50 um first, and the ECO stage's first round blocks the
-  open stretches of the spares' outputs and routes again the nets over them (specification, sections Speed grade
+* Placement repair puts repeaters on every net longer than 50 um first, and each ECO round blocks the open
+  stretches of the spares' open outputs and tied inputs and routes again the nets over them (specification, sections Speed grade
   and Spare cells).
 
 Release 2.0's release run, run 29, built it at commit 350c4af from an empty build folder to GDS, met timing in the

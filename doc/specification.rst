@@ -1692,10 +1692,11 @@ the M1 rectangles of every logic spare's pins, so that no other net's wire runs 
 access track in each spare for its pins on one net, a tie or the clock. A fix that takes a spare off its tie routes
 that tie again, so the tie's own wires over its pins are not held. The tie cells' pins are not blocked, since a fix
 never moves a tie's output and a blockage there kept the router from reaching the tie's own driver. A tie's free
-track can cross the output of its spare, and on run 27's routed trial another net took it over 4 outputs. The ECO
-stage's first round therefore blocks, on M2 and V1, each stretch of a spare's output that no blockage covers and no
-wire of the group's own tie nets holds, and routes again every net already over an output or within one spacing of
-a new blockage (``flow/spare_outputs.tcl``). ``make spare_pins`` counts, on the final routed database, the logic spares with a pin shape under a wire or via of another
+track can cross the output of its spare, and it runs on past the tie's via over the rest of a tied input. Each
+round of the ECO stage therefore blocks, on M2 and V1, each stretch of a spare's open output or input that no
+blockage covers and no wire of the pin's own nets holds, keeping the M2 end-to-end spacing from those wires along
+the track, and routes again every net already over such a pin or within one spacing of a new blockage
+(``flow/spare_pins.tcl``). ``make spare_pins`` counts, on the final routed database, the logic spares with a pin shape under a wire or via of another
 net on M1, V1 or M2, and fails unless there are none. On release 1.2's routed layout, whose spares went into a
 routed block, it counts 964 of 1,373, on run 27's routed trial of release 2.0, 4 of 1,269, whose outputs
 another net reached on the free access track, and on run 29's final database 1, an XNOR2x2 input. ``make spare_forms``

@@ -29,8 +29,8 @@ It built the block to GDS, and the ECO stage met timing at both corners after tw
 f03ba3fd9decf308ee94a06ac52a2f33). The sign-off command gives **SIGNOFF PASS** on `signoff/easterly_pme.toml` (28 passed; not applicable: frozen,
 antenna, rebuilt, levels, faults, record), and the project's checks beside it passed. Of the spare checks that `make signoff` runs after the
 command, the reach and the flop forms pass, and the pin check fails on one spare, `spare_2_5_xnor2_1`, whose input
-A lies under another net's M2 wire, so `make signoff` fails and release 2.0 is **not signed off**. Its hand-off views
-had not ended when this README was written. The tunnel port registers spread 37.4 ps at SS about their mean, above the specification's
+A lies under another net's M2 wire, so `make signoff` fails and release 2.0 is **not signed off**. It has no hand-off
+views. The tunnel port registers spread 37.4 ps at SS about their mean, above the specification's
 30 ps.
 
 The signed-off release is release 1.3, commit 8e29a6f, with the verdict **SIGNOFF PASS** on
@@ -185,17 +185,16 @@ class decode and quiet flag cases in the bench, passed it in 32 min 18 s (1,938 
 ## Known weaknesses
 
 - `make spare_pins` fails on run 29's final database: 1 of 1,269 logic spares, `spare_2_5_xnor2_1`, has its input A
-  under another net's M2 wire (net9478), against 4 outputs on run 27's trial F. The ECO stage's blockages cover
-  outputs only. Release 2.0's hand-off views had not ended when this README was written, and `handoff/` still holds
-  release 1.3's small views.
+  under another net's M2 wire (net9478), against 4 outputs on run 27's trial F. Run 29's ECO stage blocked the
+  spares' outputs only, and the flow now blocks their tied inputs too. Release 2.0 has no hand-off views, and `handoff/` still holds release 1.3's small views.
   Its ECO stage met timing after two rounds, each of whose detailed routes stopped on DRT-1231 at a scan net that the
   round had not touched and ran again, at about 20 to 35 minutes a session, which made the stage take 9,494 s.
 - Routed, the tree clocks the tunnel input registers at the east edge between y = 86 and 121 um 14 to 24 ps after
   the mean of the core_clk registers, and the credit tracker 10 to 15 ps before it (run 28, on run 27's trial F).
   Placement estimates and global routes do not tell these leaves from others, so the tree stage has no rule that
   levels them, and the header decode's paths from them carry the skew.
-- The spares' output blockages of the ECO stage leave open the 150 stretches or so that a tie's own wires hold, so
-  a later fix that routes a tie again opens those tracks to other nets. A narrow stretch is widened to the M2
+- The spares' pin blockages of the ECO stage leave open the stretches that a pin's own wires hold (3,784 when read
+  on run 29's final database) and 6 stretches too narrow for a blockage beside them, so a later fix that routes a tie again opens those tracks to other nets. A narrow stretch is widened to the M2
   end-of-line width, up to 8 nm past the pin's bar.
 - Parts `ltr_grant` and `own_message` take the lead from a message's pending edge to its send edge as a fixed 7
   and 6 edges, which the ports do not show, and count as planned a trial whose grant holds the message. They
