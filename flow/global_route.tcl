@@ -34,6 +34,17 @@ repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 70
 detailed_placement
 global_route -congestion_report_file $report_dir/congestion_repair.rpt -congestion_iterations 50
 estimate_parasitics -global_routing
+
+# Repair setup once more on the new routes
+# The routes after legalizing can undo the repair: in run 30 the repair ended at -13.6 ps and the
+# new routes left -50.1 ps on the H2T header bits into the credit tracker.
+report_stage global_route_first_repair
+if {[sta::worst_slack_cmd max] < 0} {
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 70
+  detailed_placement
+  global_route -congestion_report_file $report_dir/congestion_repair.rpt -congestion_iterations 50
+  estimate_parasitics -global_routing
+}
 report_stage global_route
 write_db $build_dir/global_route.odb
 
