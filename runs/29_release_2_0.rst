@@ -194,6 +194,6 @@ covered pin is an XNOR2x2 input, whose free track the spares stage keeps at the 
 What was not run
 ----------------
 
-The hand-off views of release 2.0 had not ended when this record was written, and make's final status was not
-seen. ``make images`` drew ``runs/images/final.png``
+The hand-off views stopped at the end of the working session, in their SDC step after the netlist, LEF and pin
+table, so run 29 has no hand-off views, and make's final status was not seen. ``make images`` drew ``runs/images/final.png``
 and ``runs/images/final_paths.txt`` from the final database while sign-off ran.

@@ -330,7 +330,7 @@ ideal clocks, unless the row names other parasitics. Figures that rest on the ty
      - :doc:`28_long_wires`
    * - 29
      - release 2.0 at commit 350c4af (RTL of commit 47e008a), core_clk at 889 ps, spares, long-wire limit
-     - one ``make signoff`` from an empty build folder: GDS, ECO of two rounds, SIGNOFF PASS (28 passed); spare pin check fails on 1 spare input; hand-off views not ended
+     - one ``make signoff`` from an empty build folder: GDS, ECO of two rounds, SIGNOFF PASS (28 passed); spare pin check fails on 1 spare input; hand-off views stopped at the session end
      - +4.9
      - 0
      - +7.2 at FF on the ECO stage's timing
