@@ -6,8 +6,8 @@ link controller on its west edge and the tunnel engine on its east edge. These n
 it in the chip, connect it and time it. The ports and registers are defined in the interface document and the
 function in the specification.
 
-The notes describe release 2.0, which runs core_clk at 889 ps (1.125 GHz). Release 2.0's release layout (run 29) has no
-hand-off views yet, so each figure here that comes from a layout belongs to an earlier release at 941 ps. The clock arrivals are
+The notes describe release 2.0, which runs core_clk at 889 ps (1.125 GHz). Release 2.0's release layout (run 30) has no
+hand-off views that pass their checks yet, so each figure here that comes from a layout belongs to an earlier release at 941 ps. The clock arrivals are
 release 1.0's (run 15), the power, IR-drop and abstract accuracy figures are release 1.2's (run 20), and the
 hand-off views in ``handoff/``, with the sign-off margins and the spare count of section Known limitations, are
 release 1.3's (run 22).

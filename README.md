@@ -33,6 +33,15 @@ A lies under another net's M2 wire, so `make signoff` fails and release 2.0 is *
 views. The tunnel port registers spread 37.4 ps at SS about their mean, above the specification's
 30 ps.
 
+Release 2.0's second release run, run 30, blocks the spares' tied inputs in the ECO stage (commit 8ec1fd4) and
+repairs setup twice at global route (commit a98358c). Its first `make signoff` at commit 8ec1fd4 stopped at the
+global route gate at -50.1 ps, and the same command given again in the same build folder at commit a98358c rebuilt
+from the global route on. The ECO stage met timing in one round, the sign-off command gives **SIGNOFF PASS** (28
+passed), and the spare reach, pin (0 of 1,269 spares covered) and flop form checks pass. The hand-off views' LEF
+check fails with 29,412 free regions of the abstract that cross drawn shapes, mostly on V1 and M2 at the spares,
+so `make signoff` fails and release 2.0 is still **not signed off**. The table below gives run 29's figures, since
+run 30's were not read out before its record was written.
+
 The signed-off release is release 1.3, commit 8e29a6f, with the verdict **SIGNOFF PASS** on
 `signoff/easterly_pme_eco3.toml` of that commit in run 22. `make release_1_3` checks that commit out into
 `build/release_1_3/` and runs its own `make signoff` there, which rebuilds releases 1.0 to 1.3 from an empty build
