@@ -193,7 +193,10 @@ class decode and quiet flag cases in the bench, passed it in 32 min 18 s (1,938 
 
 ## Known weaknesses
 
-- `make spare_pins` fails on run 29's final database: 1 of 1,269 logic spares, `spare_2_5_xnor2_1`, has its input A
+- Run 30's hand-off LEF check fails with 29,412 free regions of the abstract across drawn shapes, mostly on V1 and
+  M2 beside the spares; the cause is not traced. Run 30's first invocation showed that the detailed placement after
+  the tree does not repeat exactly: from the same clock database it mirrored one cell fewer than run 29 (38,767).
+- `make spare_pins` passes on run 30's final database and fails on run 29's: 1 of 1,269 logic spares, `spare_2_5_xnor2_1`, has its input A
   under another net's M2 wire (net9478), against 4 outputs on run 27's trial F. Run 29's ECO stage blocked the
   spares' outputs only, and the flow now blocks their tied inputs too. Release 2.0 has no hand-off views, and `handoff/` still holds release 1.3's small views.
   Its ECO stage met timing after two rounds, each of whose detailed routes stopped on DRT-1231 at a scan net that the
