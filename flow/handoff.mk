@@ -141,6 +141,10 @@ handoff_bad_inputs:
 	  patch -s -o - -r - $(HANDOFF_LEF) tests/cases/handoff_lef_pin_moved.patch > $(HANDOFF_BAD)/lef_pin_moved.lef && \
 	  env CHECK_DATABASE=$(HANDOFF_DATABASE) CHECK_LEF=$(HANDOFF_BAD)/lef_pin_moved.lef $(HANDOFF_OPENROAD) scripts/check_handoff_lef.tcl,\
 	  ^FAIL pin shapes and layers: 1 of)
+	$(call handoff_bad_input,lef_hole,LEF abstract with a 1 um hole in its M2 obstruction,\
+	  python3 tests/cases/handoff_lef_hole.py --lef $(HANDOFF_LEF) --out $(HANDOFF_BAD)/lef_hole.lef && \
+	  env CHECK_DATABASE=$(HANDOFF_DATABASE) CHECK_LEF=$(HANDOFF_BAD)/lef_hole.lef $(HANDOFF_OPENROAD) scripts/check_handoff_lef.tcl,\
+	  ^FAIL M2: .* 1.00 um2 open)
 	$(call handoff_bad_input,gds_pin_moved,GDS with host_in_valid moved one M4 track north,\
 	  $(PYTHON_EXE) tests/cases/handoff_gds_pin_moved.py --gds $(HANDOFF_BUILD)/easterly_pme.gds --out $(HANDOFF_BAD)/gds_pin_moved.gds && \
 	  $(PYTHON_EXE) scripts/check_handoff_gds.py --gds $(HANDOFF_BAD)/gds_pin_moved.gds \

@@ -62,11 +62,16 @@ foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b get
 }
 
 # Regions that the block leaves free on each layer
-# The database's routing obstructions are the chip's reserved M7 bands.
+# The chip's reserved bands are the database's obstructions on the reserved layer. The spares'
+# pin blockages on M2 and V1 only keep the block's own router off the spare pins, so the abstract
+# covers them like the rest of the block.
 set kept_free {}
 foreach obstruction [$block getObstructions] {
   set box [$obstruction getBBox]
-  dict lappend kept_free [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  if {[[$box getTechLayer] getName] ne $reserved_layer} {
+    continue
+  }
+  dict lappend kept_free $reserved_layer [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
 # Open each signal pin to its edge, with the layer's spacing on the sides and behind it

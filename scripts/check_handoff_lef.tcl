@@ -71,10 +71,24 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
+# Only the reserved layer's obstructions are the chip's bands. The others are the spares' pin
+# blockages, which the abstract must cover.
+set pin_blockages {}
 foreach obstruction [$block getObstructions] {
   set box [$obstruction getBBox]
-  dict lappend free_regions [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  set layer [[$box getTechLayer] getName]
+  if {$layer eq $reserved_layer} {
+    dict lappend free_regions $layer [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  } else {
+    dict incr pin_blockages $layer
+  }
 }
+set blockage_text {}
+dict for {layer count} $pin_blockages {
+  lappend blockage_text "$count on $layer"
+}
+set band_count [expr {[dict exists $free_regions $reserved_layer] ? [llength [dict get $free_regions $reserved_layer]] : 0}]
+puts "Checking $band_count reserved $reserved_layer bands as free regions, and not the pin blockages ([join $blockage_text {, }])"
 if {[info exists ::env(CHECK_DUMP)]} {
   set stream [open $::env(CHECK_DUMP) w]
   puts $stream "database\t$database"
