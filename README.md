@@ -114,8 +114,10 @@ Releases 1.0 to 1.3 are one line. Release 1.0 is the freeze of commit c309aba bu
 the PM engine's wake resend as an all-layer ECO on release 1.0's database, release 1.2 adds 1,373 spare cells as
 an ECO on that, and release 1.3 is a metal-only fix on 39 of the spares. Each is rebuilt from release 1.3's
 release commit, 8e29a6f, whose `make signoff` rebuilds all four from an empty build folder in one run, and whose
-README, release notes and records describe them in full. The ECO scripts, spare plan and metal-only tools of
-those releases stay in that commit and have left main.
+README, release notes and records describe them in full. The ECO scripts, patches, spare plan, metal-only tools
+and sign-off configurations of those releases are kept in `release_1_3_eco/` as they are at that commit. Release
+2.0's layout needs none of them, the build and CI do not read them, and they run only from a checkout of commit
+8e29a6f, as `make release_1_3` runs them.
 
 | Release | Signed off in | Final database | MD5 |
 |---|---|---|---|
@@ -187,6 +189,7 @@ class decode and quiet flag cases in the bench, passed it in 32 min 18 s (1,938 
 | `flow/` | The Tcl flow library, the skew-schedule plan, the period study and the make fragments |
 | `scripts/` | The floorplan, scan, skew-schedule, cell-share, untouched-path, hand-off, four-state and period-study checks |
 | `signoff/` | The sign-off configuration, the locked limits, the coverage exclusions and the pending list |
+| `release_1_3_eco/` | The ECO and metal-only scripts of releases 1.1 to 1.3, which run at commit 8e29a6f |
 | `handoff/` | The small hand-off views of release 1.3 (run 22), with their checks' summary |
 | `doc/` | Specification, interface, design review, integration notes and release notes |
 | `runs/` | The table of runs, a record of each run that decided something, the release reports and `signoff.csv` |
