@@ -6,11 +6,8 @@ link controller on its west edge and the tunnel engine on its east edge. These n
 it in the chip, connect it and time it. The ports and registers are defined in the interface document and the
 function in the specification.
 
-The notes describe release 2.0, which runs core_clk at 889 ps (1.125 GHz). Release 2.0's release layout (run 30) has no
-hand-off views that pass their checks yet, so each figure here that comes from a layout belongs to an earlier release at 941 ps. The clock arrivals are
-release 1.0's (run 15), the power, IR-drop and abstract accuracy figures are release 1.2's (run 20), and the
-hand-off views in ``handoff/``, with the sign-off margins and the spare count of section Known limitations, are
-release 1.3's (run 22).
+The notes describe release 2.0, which runs core_clk at 889 ps (1.125 GHz). Each figure here that comes from a
+layout is that of release 2.0's release run, run 31, whose hand-off views ``handoff/`` holds.
 
 Outline and placement
 ---------------------
@@ -82,15 +79,15 @@ Clocks
    * - ``core_clk``
      - 0.889 ns
      - From the chip PLL, enters at the middle of the west edge. Insertion delay at most 350 ps inside the block.
-       Run 15: registers from 281.0 to 326.9 ps at SS (mean 305.0) and 189.3 to 225.2 ps at FF (mean 207.5), the
-       SRAM clock pins 31.7 ps and 18.5 ps ahead of that mean.
+       Run 31: registers from 280.1 to 334.7 ps at SS (mean 304.6) and 189.8 to 235.1 ps at FF (mean 208.8), the
+       SRAM clock pins 25.9 ps and 13.1 ps ahead of that mean.
    * - ``apb_clk``
      - 10 ns
-     - Asynchronous to the others. Run 15: 192.3 to 203.8 ps at SS and 131.9 to 142.9 ps at FF.
+     - Asynchronous to the others. Run 31: 189.3 to 200.3 ps at SS and 129.2 to 138.7 ps at FF.
    * - ``ref_clk``
      - 10 ns
-     - The 100 MHz PCIe reference, asynchronous to the others. The PM timers count it. Run 15: 116.3 to 121.4 ps
-       at SS and 73.8 to 79.3 ps at FF.
+     - The 100 MHz PCIe reference, asynchronous to the others. The PM timers count it. Run 31: 140.0 to 144.3 ps
+       at SS and 93.2 to 97.5 ps at FF.
 
 The three clocks are asynchronous to each other, and every crossing inside the block is synchronized and bounded
 by a maximum delay. The block needs no clock groups from the chip. Port budgets count from the mean clock arrival
@@ -227,10 +224,10 @@ The chip's grid connects to these straps. The block's static IR-drop limit of 3%
 per rail is measured from those pins, with 5 mW for each of the eight ``fakeram7_256x256`` macros and 1 mW for each
 of the four ``fakeram7_256x32`` macros (44 mW of macro power) plus the cell power from the bench's workload run.
 The drops of the chip grid and of the block add, so the chip's grid must keep its own drop to the block's pins
-within the chip's share of the supply budget. In run 20 (release 1.2) the block drew 117.8 mW in the bench's
-workload, 80.2 mW of it the macros' stated figures, and its worst static drop from those pins was 14.7 mV (2.10%).
-Both are estimates, since the SRAM views are typical only. Leave the chip's grid at most 0.90% of the supply, or
-budget less for the block.
+within the chip's share of the supply budget. In run 31 the block drew 123.5 mW in the bench's workload, 82.2 mW
+of it the macros' stated figures, and its worst static drop from those pins was 16.4 mV (2.34%). Both are
+estimates, since the SRAM views are typical only. Leave the chip's grid at most 0.66% of the supply, or budget
+less for the block.
 
 Hand-off views
 --------------
@@ -260,10 +257,11 @@ The Makefile builds every view from the repository's own checkout and the instal
        every exception.
 
 ``make handoff`` writes every view from the final database and checks each one. The LEF and the GDS are read back
-and their pins and outline compared with the database, and the GDS is checked to leave the M7 bands empty. The pin
+and their pins and outline compared with the database, the LEF's obstructions are checked to cover each routing
+layer except at the pins and in the M7 bands, and the GDS is checked to leave the M7 bands empty. The pin
 order is compared with the LEF and with the pin placement script. Each Liberty abstract is read by OpenSTA in a
-small wrapper, and the worst port of each interface is compared with flat timing of the routed block. In run 20
-the abstracts were within -2.1 to +5.8 ps of flat timing at SS and -0.9 to +2.6 ps at FF, against a tolerance of 10 ps. Each Liberty view is written in a session that loads its own corner only. The summary of the checks is in
+small wrapper, and the worst port of each interface is compared with flat timing of the routed block. In run 31
+the abstracts were within -2.5 to +6.4 ps of flat timing at SS and -1.4 to +3.1 ps at FF, against a tolerance of 10 ps. Each Liberty view is written in a session that loads its own corner only. The summary of the checks is in
 ``handoff/summary.rpt``.
 
 The SRAM macros have one typical timing model only, at 0.7 V and 25 C. Every figure that depends on macro timing
@@ -272,15 +270,15 @@ at SS or FF, in the abstract or in a report, is therefore an estimate.
 Known limitations
 -----------------
 
-Release 1.3 (run 22), the database whose views ``handoff/`` holds, signs off with SIGNOFF PASS in func and shift
-at SS, TT and FF, with core_clk at 941 ps. Its smallest margins are setup at SS, +5.2 ps, and hold at FF, +8.9 ps
-on an input port of the H2T store. The chip's flat timing can read hold inside the block a few ps worse than the
+Release 2.0 (run 31), the database whose views ``handoff/`` holds, signs off with SIGNOFF PASS in func and shift
+at SS, TT and FF, with core_clk at 889 ps. Its smallest margins are setup at SS, +3.7 ps, and hold at FF, +7.3 ps.
+``make port_timing`` on its final database reads the worst input hold at FF as +6.5 ps, on ``tun_in_data[22]``. The chip's flat timing can read hold inside the block a few ps worse than the
 block alone, so time ``tun_in_data`` and ``host_in_data`` hold at FF flat before you close the top.
 
 Release 2.0 designs its spare cells into the flow (specification, section Spare cells). Their names begin with
 ``spare_``. The tie cells of each group hold every input of its gates and flops except the flops' clock, which is
-core_clk, and every output of the gates and flops is open. The views in ``handoff/`` hold release 1.3's 1,373
-spares, 39 of them wired by its metal-only fix. The spares are in the netlist, the GDS and the power figures, and a
+core_clk, and every output of the gates and flops is open. The views in ``handoff/`` hold release 2.0's 1,421
+spares in 76 groups, none of them wired. The spares are in the netlist, the GDS and the power figures, and a
 later metal-only fix of the block changes only its metal and via layers (the release notes, section Metal-only
 fixes on the spares).
 

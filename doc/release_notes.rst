@@ -4,10 +4,10 @@ Easterly-PME release notes
 Each release's make targets, scripts and configurations are those of its release commit. Releases 1.0 to 1.3 are
 rebuilt from release 1.3's release commit, 8e29a6f, by ``make release_1_3`` on main.
 
-Release 2.0, in work
---------------------
+Release 2.0
+-----------
 
-Main holds release 2.0, which is not yet released and not signed off. It is an all-layer base release with release
+Main holds release 2.0, which is signed off in run 31. It is an all-layer base release with release
 1.3's function in its RTL, so that later fixes no longer stack ECO stages on release 1.0's layout.
 
 * The wake resend of release 1.1 and the own-message rule of release 1.3 are part of the RTL and the bench, not
@@ -41,9 +41,12 @@ Main holds release 2.0, which is not yet released and not signed off. It is an a
   stretches of the spares' open outputs and tied inputs and routes again the nets over them (specification, sections Speed grade
   and Spare cells).
 
-Release 2.0's release run, run 29, built it at commit 350c4af from an empty build folder to GDS, met timing in the
-ECO stage after two rounds, and gives ``SIGNOFF PASS easterly_pme: 28 passed``. Its spare pin check fails on one spare
-input under another net's wire, so release 2.0 is not signed off.
+* The LEF abstract leaves open only the chip's M7 bands and covers the spares' pin blockages on M2 and V1.
+
+Release 2.0's release run, run 31, built it at commit 05b5c4c from an empty build folder to GDS, met timing in the
+ECO stage in one round, and gives ``SIGNOFF PASS easterly_pme: 28 passed``. The spare checks and the hand-off
+views' checks pass, so release 2.0 is signed off. The tunnel port registers spread 33.3 ps at SS about their mean,
+above the specification's 30 ps (``signoff/pending``).
 
 Release 1.3
 -----------

@@ -1476,7 +1476,8 @@ next-beat loop, ``tun_out_ready``, the credit tracker and the classifier's ``res
 ``resolved_end`` +18.5 ps and ``byte_rule_count`` +11.1 ps at SS, held by the repairs after the tree and on the
 routed parasitics without a change to the RTL. The credit tracker's paths from the T2H header bits, which stand beside
 the ``tun_in`` pins, through the decode and the credit check are the block's worst. With the long-wire limit they
-read -13.3 ps on run 29's routed block at SS and +4.9 ps after its two ECO rounds, and sign-off reads +4.9 ps. Run 23's changes for 800 ps (registered terms of the issue decision, a credit check against
+read -13.3 ps on run 31's routed block at SS, and after its ECO round sign-off reads +3.7 ps on the credit
+limit from the descriptor queue's returned class. Run 23's changes for 800 ps (registered terms of the issue decision, a credit check against
 ``data_free`` alone) are left for a faster grade, since the second of them makes a returned credit usable one cycle
 later.
 
@@ -1699,7 +1700,7 @@ the track, and routes again every net already over such a pin or within one spac
 (``flow/spare_pins.tcl``). ``make spare_pins`` counts, on the final routed database, the logic spares with a pin shape under a wire or via of another
 net on M1, V1 or M2, and fails unless there are none. On release 1.2's routed layout, whose spares went into a
 routed block, it counts 964 of 1,373, on run 27's routed trial of release 2.0, 4 of 1,269, whose outputs
-another net reached on the free access track, and on run 29's final database 1, an XNOR2x2 input. ``make spare_forms``
+another net reached on the free access track, and on run 31's final database none. ``make spare_forms``
 builds a load-enable form (the group's AO22 as the mux on D and two inverters, since SDFHx1 has only QN) and a
 synchronous-reset form (a NAND2 on D) on 16 spare flops, one in every datapath group and four in control groups,
 from spares of their own group, and simulates both with the kit's cell models.

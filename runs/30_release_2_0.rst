@@ -70,6 +70,6 @@ The hand-off views' LEF check fails, so ``make signoff`` fails::
     LEF check: 29412 failures
 
 The free regions are the openings that the abstract leaves in its obstructions, and the failing ones lie on V1 and
-M2 beside the spares, where the ECO stage's new blockages meet drawn shapes. Their cause was not traced before the
-working session ended. The figures of the sign-off report and the project's reports beside it were not read out,
+M2 beside the spares, where the ECO stage's new blockages meet drawn shapes. Their cause, traced afterwards, is
+in run 31's record. The figures of the sign-off report and the project's reports beside it were not read out,
 so the README keeps run 29's table. The remaining hand-off steps were still running when this record was written.

@@ -350,3 +350,14 @@ ideal clocks, unless the row names other parasitics. Figures that rest on the ty
      - not read out
      - 50.5%
      - :doc:`30_release_2_0`
+   * - 31
+     - release 2.0 at commit 05b5c4c (RTL of commit 47e008a), the LEF abstract covering the spares' pin blockages
+     - one ``make signoff`` from an empty build folder, status 0: GDS, ECO of one round, SIGNOFF PASS (28 passed), spare checks and hand-off views with their checks pass
+     - +3.7
+     - 0
+     - +7.3 at FF
+     - 0 at global route
+     - 0
+     - 88,273 standard cells
+     - 50.5%
+     - :doc:`31_release_2_0`

@@ -3,19 +3,19 @@ easterly_pme,bench_h2t_beats_per_kcycle,1000
 easterly_pme,bench_h2t_drain_cycles,519
 easterly_pme,bench_pass_latency_cycles,7
 easterly_pme,bench_t2h_beats_per_kcycle,1000
-easterly_pme,cell_area_um2,13179.5
+easterly_pme,cell_area_um2,13178.3
 easterly_pme,core_area_um2,73688.5
 easterly_pme,die_area_um2,76086.6
 easterly_pme,excepted_endpoints,1664
 easterly_pme,exceptions,22
-easterly_pme,hold_slack_ns,0.007162
+easterly_pme,hold_slack_ns,0.007259
 easterly_pme,max_delays_ns,15.889
 easterly_pme,period_ns,0.889
-easterly_pme,power_mw,123.434
-easterly_pme,setup_slack_ns,0.004903
+easterly_pme,power_mw,123.458
+easterly_pme,setup_slack_ns,0.003686
 easterly_pme,synth_cells,63494
 easterly_pme,timed_endpoints,78193
-easterly_pme,wire_length_um,855368
+easterly_pme,wire_length_um,857139
 easterly_pme_eco1,bench_h2t_beats_per_kcycle,1000
 easterly_pme_eco1,bench_h2t_drain_cycles,519
 easterly_pme_eco1,bench_pass_latency_cycles,7

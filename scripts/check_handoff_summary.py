@@ -11,7 +11,7 @@ CHECKS = [("lef", "LEF abstract against the database"), ("gds", "GDS against the
           ("pins", "pin order against the LEF and flow/pins.tcl"), ("liberty_SS", "SS abstract against flat timing"),
           ("liberty_FF", "FF abstract against flat timing"), ("sdf_SS", "SS SDF entries without an arc"),
           ("sdf_FF", "FF SDF entries without an arc")]
-BAD_INPUTS = ["lef_pin_moved", "gds_pin_moved", "pins_swapped", "liberty_slowed", "liberty_removed", "sdf_cond_apart"]
+BAD_INPUTS = ["lef_pin_moved", "lef_hole", "gds_pin_moved", "pins_swapped", "liberty_slowed", "liberty_removed", "sdf_cond_apart"]
 VIEWS = [
     ("GDS", "BUILD/easterly_pme.gds", "copy of the flow's final.gds"),
     ("Netlist", "BUILD/easterly_pme.v", "write_verilog, no supply pins"),

@@ -9,72 +9,72 @@ core_clk at 1.125 GHz (889 ps), and releases 1.0 to 1.3 at 1.0625 GHz (941 ps).
 
 ![Routed layout](runs/images/final.png)
 
-The picture shows the routed block of release 2.0, drawn from run 29's final database: the H2T store's macros along
+The picture shows the routed block of release 2.0, drawn from run 31's final database: the H2T store's macros along
 the north edge, the T2H store's along the south edge, the cells coloured by unit, the clock tree, the M7 bands kept
 free for the chip's routes, and the 1,421 spare cells in their 76 groups as green dots. Its worst paths are
 excerpted in `runs/images/final_paths.txt`.
 
 ## State of the design
 
-Main holds release 2.0, whose sign-off command passes in its release run (run 29). It is an all-layer base release with release 1.3's function
-in the RTL: the wake resend of release 1.1 and the own-message rule of release 1.3 are ordinary source, the queue
-rule of design review row Y6 is changed at its cause, and `ID` reads 0x504D0002. Its header decode classifies Type
-0b01111 as posted and Type 0b11011 as non-posted, and its PM engine counts its own messages in the quiet flags of
-the L0s and L1 decisions (specification, sections Header decode and PM engine). Its speed grade is 889 ps (1.125
-GHz), which the locked limits give, with two no-cycle RTL changes for it, the port registers placed beside their
-pins, repeaters on every net over 50 um and repairs that aim at a setup margin (specification, section Speed grade),
-and its spare cells are designed into the flow before the tree (specification, section Spare cells).
-Its release run, run 29, is one `make signoff SIGNOFF_RECORD=--record` at commit 350c4af from an empty build folder.
-It built the block to GDS, and the ECO stage met timing at both corners after two rounds (final database MD5
-f03ba3fd9decf308ee94a06ac52a2f33). The sign-off command gives **SIGNOFF PASS** on `signoff/easterly_pme.toml` (28 passed; not applicable: frozen,
-antenna, rebuilt, levels, faults, record), and the project's checks beside it passed. Of the spare checks that `make signoff` runs after the
-command, the reach and the flop forms pass, and the pin check fails on one spare, `spare_2_5_xnor2_1`, whose input
-A lies under another net's M2 wire, so `make signoff` fails and release 2.0 is **not signed off**. It has no hand-off
-views. The tunnel port registers spread 37.4 ps at SS about their mean, above the specification's
-30 ps.
+Main holds release 2.0, an all-layer base release with release 1.3's function in the RTL. The wake resend of
+release 1.1 and the own-message rule of release 1.3 are ordinary source, the queue rule of design review row Y6 is
+changed at its cause, and `ID` reads 0x504D0002. Its header decode classifies Type 0b01111 as posted and Type
+0b11011 as non-posted, and its PM engine counts its own messages in the quiet flags of the L0s and L1 decisions
+(specification, sections Header decode and PM engine). Its speed grade is 889 ps (1.125 GHz), which the locked
+limits give, with two no-cycle RTL changes for it, the port registers placed beside their pins, repeaters on every
+net over 50 um and repairs that aim at a setup margin (specification, section Speed grade), and its spare cells
+are designed into the flow before the tree (specification, section Spare cells).
 
-Release 2.0's second release run, run 30, blocks the spares' tied inputs in the ECO stage (commit 8ec1fd4) and
-repairs setup twice at global route (commit a98358c). Its first `make signoff` at commit 8ec1fd4 stopped at the
-global route gate at -50.1 ps, and the same command given again in the same build folder at commit a98358c rebuilt
-from the global route on. The ECO stage met timing in one round, the sign-off command gives **SIGNOFF PASS** (28
-passed), and the spare reach, pin (0 of 1,269 spares covered) and flop form checks pass. The hand-off views' LEF
-check fails with 29,412 free regions of the abstract that cross drawn shapes, mostly on V1 and M2 at the spares,
-so `make signoff` fails and release 2.0 is still **not signed off**. The table below gives run 29's figures, since
-run 30's were not read out before its record was written.
+Release 2.0's release run, run 31, is one `make signoff SIGNOFF_RECORD=--record` at commit 05b5c4c from an empty
+build folder, and `make` ended with status 0. It built the block to GDS, and the ECO stage met timing at both
+corners in one round (final database MD5 caa8ed3b526da7706bc2f19a2fded63a). The sign-off command gives
+**SIGNOFF PASS** on `signoff/easterly_pme.toml` (28 passed; not applicable: frozen, antenna, rebuilt, levels,
+faults, record). The project's checks beside it, the spare checks (reach, pins and flop forms) and the hand-off
+views with their checks and bad inputs pass, so release 2.0 is signed off. `handoff/` holds its small views. The
+tunnel port registers spread 33.3 ps at SS about their mean, above the specification's 30 ps, which
+`signoff/pending` lists. Commits after 05b5c4c change documents, records, the list of bad inputs in the hand-off
+summary and `release_1_3_eco/`, which the build does not read.
 
-The signed-off release is release 1.3, commit 8e29a6f, with the verdict **SIGNOFF PASS** on
+The worst path of the final database at SS, from `runs/images/final_paths.txt`:
+
+```
+setup at SS, 5 worst endpoints, slack in ps
+    slack  startpoint                                                    endpoint
+      3.7  u_t2h_store.descriptor_queue.return_class[1]$_DFF_P_/QN       u_t2h_store.credit_tracker.data_limit[22]$_SDFF_PP0_/D
+```
+
+The previous signed-off release is release 1.3, commit 8e29a6f, with the verdict **SIGNOFF PASS** on
 `signoff/easterly_pme_eco3.toml` of that commit in run 22. `make release_1_3` checks that commit out into
 `build/release_1_3/` and runs its own `make signoff` there, which rebuilds releases 1.0 to 1.3 from an empty build
 folder. Run 24 did so at commit 98c088d: the four final databases have run 22's MD5 sums, and the verdict is
 again SIGNOFF PASS, with every recorded figure equal to run 22's.
 
-| Target | Limit | Release 1.3, signed off (run 22) | Release 2.0, run 29 |
+| Target | Limit | Release 1.3, signed off (run 22) | Release 2.0, signed off (run 31) |
 |---|---|---|---|
-| Setup slack at SS, func | 0 | +5.2 ps (TT +94.5, FF +137.4), TNS 0; shift +2,109.2 ps | +4.9 ps (TT +104.8, FF +159.1), TNS 0; shift +2,118.3 ps, SIGNOFF PASS |
-| Hold slack at SS / TT / FF, func and shift | 0 | func +16.1 / +13.8 / +8.9 ps, shift +15.8 / +13.8 / +8.9 ps, TNS 0 | func +26.3 / +14.5 / +7.2 ps, shift +26.3 / +14.5 / +7.2 ps, TNS 0 |
+| Setup slack at SS, func | 0 | +5.2 ps (TT +94.5, FF +137.4), TNS 0; shift +2,109.2 ps | +3.7 ps (TT +108.4, FF +160.9), TNS 0; shift +2,120.3 ps |
+| Hold slack at SS / TT / FF, func and shift | 0 | func +16.1 / +13.8 / +8.9 ps, shift +15.8 / +13.8 / +8.9 ps, TNS 0 | func +25.5 / +14.6 / +7.3 ps, shift +25.5 / +14.6 / +7.3 ps, TNS 0 |
 | Uncertainty, setup and hold | 30 ps and 8 ps | applied in every mode | applied in every mode |
 | H2T and T2H throughput while draining | 1000 beats per 1000 cycles | 1000 and 1000 | 1000 and 1000 |
 | Last beat of a full store after the wake acknowledge | at most 520 cycles | 519 | 519 |
 | Pass-through latency | at most 8 cycles | 7 | 7 |
-| core_clk insertion delay | at most 350 ps | 332.1 ps at SS, 229.1 ps at FF | 324.9 ps at SS, 226.8 ps at FF |
-| Skew outside scheduled offsets | at most 80 ps | 47.2 ps at SS, 36.5 ps at FF; sign-off's clock skew 42.4 ps | 59.1 ps at SS, 49.7 ps at FF; sign-off's clock skew 53.7 ps |
-| Macro offset against plan (-35 ps SS, -20 ps FF) | within 20 ps | -31.9 ps at SS and -18.6 ps at FF | -25.7 ps at SS and -12.7 ps at FF |
-| Port registers about their mean | 30 ps | 18.4 ps host, 20.0 ps tunnel at SS; sign-off's port skew 19.6 ps | 9.5 ps host and **37.4 ps tunnel** at SS (8.2 and 31.0 ps at FF), a miss; sign-off's port skew 33.4 ps, within its 44.5 ps |
-| Hold-buffer share | at most 10% of cell area | 3.85% (497.6 of 12,918.5 um2) | 5.74% (756.8 of 13,179.5 um2) |
-| SLVT share | at most 35% of cells | 12.52% (10,058 of 80,349) | 14.84% (13,104 of 88,309) |
+| core_clk insertion delay | at most 350 ps | 332.1 ps at SS, 229.1 ps at FF | 334.7 ps at SS, 235.1 ps at FF |
+| Skew outside scheduled offsets | at most 80 ps | 47.2 ps at SS, 36.5 ps at FF; sign-off's clock skew 42.4 ps | 54.6 ps at SS, 45.2 ps at FF; sign-off's clock skew 49.4 ps |
+| Macro offset against plan (-35 ps SS, -20 ps FF) | within 20 ps | -31.9 ps at SS and -18.6 ps at FF | -25.9 ps at SS and -13.1 ps at FF |
+| Port registers about their mean | 30 ps | 18.4 ps host, 20.0 ps tunnel at SS; sign-off's port skew 19.6 ps | 10.7 ps host and **33.3 ps tunnel** at SS (9.7 and 28.1 ps at FF), a miss at SS; sign-off's port skew 28.1 ps, within its 44.5 ps |
+| Hold-buffer share | at most 10% of cell area | 3.85% (497.6 of 12,918.5 um2) | 5.73% (754.8 of 13,178.3 um2) |
+| SLVT share | at most 35% of cells | 12.52% (10,058 of 80,349) | 14.80% (13,068 of 88,273) |
 | Utilization with macros | 48% to 52% at the end | 50.2% | 50.5% |
 | Die | 77,500 um2 goal | 233.28 x 326.16 um (76,087 um2) | the same outline |
 | Static IR drop per rail | at most 3% | 2.10% (14.7 mV), an estimate | 2.34% (16.4 mV), an estimate |
-| DRC markers | 0 | 0 | 0; sign-off's DRC check passed (run 29) |
-| Standard cells | about 67,000 in the corrected specification | 80,349 placed, 39 of the 1,373 spares wired | 88,309 placed, with 1,421 spares in 76 groups, none wired |
+| DRC markers | 0 | 0 | 0; sign-off's DRC check passed |
+| Standard cells | about 67,000 in the corrected specification | 80,349 placed, 39 of the 1,373 spares wired | 88,273 placed, with 1,421 spares in 76 groups, none wired |
 | Coverage, lines and branches | 90% | 99.4% and 99.8% | 100% and 100% |
-| Mutants caught | 85% of all, 70% in control | 29 of 30 and 20 of 20 | 96.7% and 100% (29 of 30 and 20 of 20), 9 of 9 of the folded lines and 21 of 21 of the class decode and quiet flag lines |
+| Mutants caught | 85% of all, 70% in control | 29 of 30 and 20 of 20 | 96.7% and 100% (29 of 30 and 20 of 20); outside the release run, 9 of 9 of the folded lines (`make fold_mutants`) and 21 of 21 of the class decode and quiet flag lines (`make quiet_mutants`) |
 | rtl and equiv checks | every register equal | rtl 6 of 6 and equiv 6 of 6 against release 1.3's changed RTL | rtl 6 of 6 and equiv 6 of 6 against its own RTL |
-| Power in the bench's workload | none | 117.8 mW, an estimate | 123.4 mW, an estimate |
+| Power in the bench's workload | none | 117.8 mW, an estimate | 123.5 mW, an estimate |
 
 Power and IR drop rest on the macros' stated figures and typical-only SRAM views, so they are estimates. Every
-figure that depends on macro timing at SS or FF rests on the typical-only SRAM views. A release 2.0 figure marked
-RTL comes from the bench on the RTL, and one marked run 23 from the placed database, not from a layout.
+figure that depends on macro timing at SS or FF rests on the typical-only SRAM views.
 
 ## Release 2.0
 
@@ -153,7 +153,7 @@ You need the installed `signoff` command, which is the project's sign-off, and O
 | `make fold_mutants` | Applies each mutant of the folded lines in `tests/cases/fold_*.patch` to a copy of the RTL and bench, and passes only when the one bench run that must catch it fails first with its expected message |
 | `make quiet_mutants`, `make grade_mutants`, `make bench_bad_inputs` | The same for the 21 mutants of the class decode and quiet flag lines and the 16 of the grade's changed lines, and the bench's bad inputs, among them the RTL before each of the class decode and quiet flag mends, outside CI |
 | `make synth` ... `make eco`, `make gds` | One flow stage each, saving a database in `build/flow/` (synth, floorplan, place, repair, clock, post_clock, scan_hold, global_route, route, eco) |
-| `make signoff` | Rebuilds release 2.0 to GDS and runs the full sign-off command on `signoff/easterly_pme.toml` with the project's own checks beside it: scan shift through every chain, the four-state check, the floorplan and scan targets, the skew schedule, the cell shares and the paths that the ECO stage left alone. The hand-off views and their checks follow. Run 29 ran it on release 2.0 at commit 350c4af |
+| `make signoff` | Rebuilds release 2.0 to GDS and runs the full sign-off command on `signoff/easterly_pme.toml` with the project's own checks beside it: scan shift through every chain, the four-state check, the floorplan and scan targets, the skew schedule, the cell shares and the paths that the ECO stage left alone. The hand-off views and their checks follow. Run 31 ran it on release 2.0 at commit 05b5c4c |
 | `make release_1_3` | Rebuilds releases 1.0 to 1.3 from release 1.3's commit and signs off release 1.3, as above |
 | `make period_study` | Builds the RTL through placement and its repair at 941, 889 and 800 ps in `build/period/` and reads each period's path classes with `scripts/period_paths.tcl` |
 | `make spare_checks` | The spares' reach, their pins under other nets' wires on the final database (`make spare_pins`), the enable and reset forms of the spare flops in simulation (`make spare_forms`), each with its bad input |
@@ -171,7 +171,7 @@ You need the installed `signoff` command, which is the project's sign-off, and O
 | `make model`, `make -C model rule_1_3`, `make -C model old_rule`, `make -C model answer_drop_rule` | Runs the Murphi models, the PM messages with a far end of one and of three requests in flight and the store pipeline, in about seven minutes, and shows the PM model failing with release 1.3's and release 1.2's queue rules and with release 1.3's rule for answers |
 | `make -C model far_requests_window_3` | The several-requests model with a window of three newer numbers, outside CI |
 
-CI runs `.ci/run`, which installs its packages and calls `make test`. A clean clone of commit 426d56e, with the long-wire limit and the spares' output blockages, passed it in 42 min 46 s (2,566 s) from an empty HOME with `CI_JOBS=3` at a lower priority beside run 29's 12-thread detailed route. A clean clone of commit 70495ff, with the
+CI runs `.ci/run`, which installs its packages and calls `make test`. A clean clone of commit b9fb59c passed it in about 40 minutes from an empty HOME with `CI_JOBS=3` at a lower priority beside run 31's detailed route. A clean clone of commit 426d56e, with the long-wire limit and the spares' output blockages, passed it in 42 min 46 s (2,566 s) from an empty HOME with `CI_JOBS=3` at a lower priority beside run 29's 12-thread detailed route. A clean clone of commit 70495ff, with the
 class decode and quiet flag cases in the bench, passed it in 32 min 18 s (1,938 s) from an empty HOME beside a
 12-thread detailed route and other layout work, so that figure is not the CI time on an idle machine. Commit
 3c95d78 passed it in 15 min 58 s (958 s) beside a layout trial on eight cores, and commit c97918c in 12 min 58 s
@@ -190,20 +190,17 @@ class decode and quiet flag cases in the bench, passed it in 32 min 18 s (1,938 
 | `scripts/` | The floorplan, scan, skew-schedule, cell-share, untouched-path, hand-off, four-state and period-study checks |
 | `signoff/` | The sign-off configuration, the locked limits, the coverage exclusions and the pending list |
 | `release_1_3_eco/` | The ECO and metal-only scripts of releases 1.1 to 1.3, which run at commit 8e29a6f |
-| `handoff/` | The small hand-off views of release 1.3 (run 22), with their checks' summary |
+| `handoff/` | The small hand-off views of release 2.0 (run 31), with their checks' summary |
 | `doc/` | Specification, interface, design review, integration notes and release notes |
 | `runs/` | The table of runs, a record of each run that decided something, the release reports and `signoff.csv` |
 
 ## Known weaknesses
 
-- Run 30's hand-off LEF check fails with 29,412 free regions of the abstract across drawn shapes, mostly on V1 and
-  M2 beside the spares; the cause is not traced. Run 30's first invocation showed that the detailed placement after
-  the tree does not repeat exactly: from the same clock database it mirrored one cell fewer than run 29 (38,767).
-- `make spare_pins` passes on run 30's final database and fails on run 29's: 1 of 1,269 logic spares, `spare_2_5_xnor2_1`, has its input A
-  under another net's M2 wire (net9478), against 4 outputs on run 27's trial F. Run 29's ECO stage blocked the
-  spares' outputs only, and the flow now blocks their tied inputs too. Release 2.0 has no hand-off views, and `handoff/` still holds release 1.3's small views.
-  Its ECO stage met timing after two rounds, each of whose detailed routes stopped on DRT-1231 at a scan net that the
-  round had not touched and ran again, at about 20 to 35 minutes a session, which made the stage take 9,494 s.
+- The detailed placement after the tree does not repeat exactly, so the global routes and every later stage
+  differ from run to run. From the same clock database, `optimize_mirroring` mirrored 38,768, 38,767 and 38,769
+  cells in runs 29, 30 and 31, and the mirror count is the first line in which the stage's logs differ. OpenROAD's
+  pull request "dpl: make optimize_mirroring deterministic" addresses this step, and whether the installed build
+  (26Q2) carries it was not checked.
 - Routed, the tree clocks the tunnel input registers at the east edge between y = 86 and 121 um 14 to 24 ps after
   the mean of the core_clk registers, and the credit tracker 10 to 15 ps before it (run 28, on run 27's trial F).
   Placement estimates and global routes do not tell these leaves from others, so the tree stage has no rule that
