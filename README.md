@@ -205,9 +205,12 @@ class decode and quiet flag cases in the bench, passed it in 32 min 18 s (1,938 
   the mean of the core_clk registers, and the credit tracker 10 to 15 ps before it (run 28, on run 27's trial F).
   Placement estimates and global routes do not tell these leaves from others, so the tree stage has no rule that
   levels them, and the header decode's paths from them carry the skew.
-- The spares' pin blockages of the ECO stage leave open the stretches that a pin's own wires hold (3,784 when read
-  on run 29's final database) and 6 stretches too narrow for a blockage beside them, so a later fix that routes a tie again opens those tracks to other nets. A narrow stretch is widened to the M2
-  end-of-line width, up to 8 nm past the pin's bar.
+- The spares' pin blockages of the ECO stage leave open the stretches that a pin's own wires hold (4,345 in run
+  31's last search) and 9 stretches too narrow for a blockage beside them, so a later fix that routes a tie again
+  opens those tracks to other nets. A narrow stretch is widened to the M2 end-of-line width, up to 8 nm past the
+  pin's bar.
+- The ECO stage's detailed route stopped on DRT-1231 at a scan-enable pin that the round had not touched in runs
+  29, 30 and 31, and ran again in a session of its own with that net's wires removed.
 - Parts `ltr_grant` and `own_message` take the lead from a message's pending edge to its send edge as a fixed 7
   and 6 edges, which the ports do not show, and count as planned a trial whose grant holds the message. They
   sweep only the periodic LTR message, not one made pending by an absorbed far-end LTR, and the first failure
