@@ -14,12 +14,12 @@ include flow/period.mk
   release_1_3
 
 # Continuous-integration test
-# The function checks run beside the flow through placement and its checks, and the nine mutants of the
-# folded lines beside both. Each mutant is a bench build of some three minutes in three compile jobs, so
-# four of them run at a time.
+# The function checks run beside the flow through placement and its checks, and the ten mutants of the
+# folded lines and the read engine beside both. Each mutant is a bench build of some three minutes in three
+# compile jobs, so four of them run at a time.
 CI_JOBS ?= 6
 test:
-	$(MAKE) -j $(CI_JOBS) SIGNOFF_CORES=4 function placement_checks fold_mutants
+	$(MAKE) -j $(CI_JOBS) SIGNOFF_CORES=4 function placement_checks fold_mutants read_mutants
 
 placement_checks: early check_floorplan
 

@@ -232,7 +232,9 @@ Every latency figure follows from it.
   of ``h2t_drain_cycles`` is 520, a margin of one cycle.
 
 Both figures hold for TLPs sent without gaps inside them (section Length enforcement). The bench's run
-``+test=workload`` measures both and fails above the limits.
+``+test=workload`` measures both and fails above the limits. It also fails a drain in which a ready output takes
+no beat on an edge while the store holds a beat taken 8 or more edges before, and ``+test=resets`` applies the
+same check to drains of both full stores at six phases of the time from a core reset.
 
 A read must issue in every cycle of a drain, across TLP boundaries and through runs of single-beat TLPs, or the
 margin is lost. That is why the next-beat address (read pointer, bank conflict and stall) and the descriptor select

@@ -1,4 +1,4 @@
-# Mutants of the folded lines
+# Mutants of the folded lines and the read engine
 
 # Show that the bench catches each mutation of the lines that release 2.0 took from releases 1.1 and 1.3, and of
 # its own queue and ID lines
@@ -40,6 +40,14 @@ FOLD_STEP_own_evict_wake_replace_dropped := Outstanding: round 2,
 FOLD_STEP_own_evict_full_weakened := Outstanding: round 1,
 FOLD_STEP_pop_append_dropped := Pop evict: round 2,
 FOLD_STEP_pop_evict_kept := Pop evict: round 2,
+
+# Show that the bench catches the mutation of the read engine's count of written beats, in CI
+# A count that drifts holds a read back only where it passes zero, so the run's drains of full stores at six phases
+# from a core reset meet it, and tun_out takes no beat on one edge of a drain.
+READ_MUTANTS := second_write_inverted
+READ_MUTANT_TARGETS := $(addprefix fold_mutant_read_,$(READ_MUTANTS))
+FOLD_RUN_read_second_write_inverted := +test=resets
+FOLD_EXPECTED_read_second_write_inverted := Drain phase [0-9] (H2T: tun_out|T2H: host_out) took no beat on edge [0-9]+, [0-9]+ edges into the drain
 
 # Show the reset, class and LTR grant cases failing on bad inputs, outside CI
 # The class and LTR grant inputs put back the class decode and the quiet flags that release 2.0 mended.
@@ -179,8 +187,8 @@ FOLD_EXPECTED_quiet_clear_busy_swapped := $(call QUIET_LTR_LEAK,-6)
 FOLD_EXPECTED_quiet_h2t_clear_accepted_dropped := enter request on tun_out while [0-9]+ H2T beats from edge [0-9]+ were still on their way
 FOLD_EXPECTED_quiet_t2h_clear_accepted_dropped := M1: L0s granted with a T2H beat accepted 1 edges before the decision
 
-.PHONY: fold_mutants bench_bad_inputs grade_mutants quiet_mutants $(FOLD_MUTANT_TARGETS) $(FOLD_BAD_TARGETS) \
-  $(GRADE_MUTANT_TARGETS) $(QUIET_MUTANT_TARGETS)
+.PHONY: fold_mutants read_mutants bench_bad_inputs grade_mutants quiet_mutants $(FOLD_MUTANT_TARGETS) \
+  $(READ_MUTANT_TARGETS) $(FOLD_BAD_TARGETS) $(GRADE_MUTANT_TARGETS) $(QUIET_MUTANT_TARGETS)
 
 bench_bad_inputs: $(FOLD_BAD_TARGETS)
 	@echo "bench_bad_inputs: all $(words $(FOLD_BAD_INPUTS)) bad inputs failed as they should"
@@ -188,13 +196,16 @@ bench_bad_inputs: $(FOLD_BAD_TARGETS)
 fold_mutants: $(FOLD_MUTANT_TARGETS)
 	@echo "fold_mutants: all $(words $(FOLD_MUTANTS)) mutants caught"
 
+read_mutants: $(READ_MUTANT_TARGETS)
+	@echo "read_mutants: all $(words $(READ_MUTANTS)) mutants caught"
+
 grade_mutants: $(GRADE_MUTANT_TARGETS)
 	@echo "grade_mutants: all $(words $(GRADE_MUTANTS)) mutants caught"
 
 quiet_mutants: $(QUIET_MUTANT_TARGETS)
 	@echo "quiet_mutants: all $(words $(QUIET_MUTANTS)) mutants caught"
 
-$(FOLD_MUTANT_TARGETS) $(FOLD_BAD_TARGETS) $(GRADE_MUTANT_TARGETS) $(QUIET_MUTANT_TARGETS): fold_mutant_%: $(RTL_FILES) $(wildcard tb/*.sv) design.json tests/mutant_design.py \
+$(FOLD_MUTANT_TARGETS) $(READ_MUTANT_TARGETS) $(FOLD_BAD_TARGETS) $(GRADE_MUTANT_TARGETS) $(QUIET_MUTANT_TARGETS): fold_mutant_%: $(RTL_FILES) $(wildcard tb/*.sv) design.json tests/mutant_design.py \
   tests/cases/fold_%.patch tests/cases/fold_mutant.toml
 	@rm -rf $(FOLD_MUTANT_BUILD)/$*
 	@mkdir -p $(FOLD_MUTANT_BUILD)/$*

@@ -69,7 +69,7 @@ again SIGNOFF PASS, with every recorded figure equal to run 22's.
 | DRC markers | 0 | 0 | 0; sign-off's DRC check passed |
 | Standard cells | about 67,000 in the corrected specification | 80,349 placed, 39 of the 1,373 spares wired | 88,273 placed, with 1,421 spares in 76 groups, none wired |
 | Coverage, lines and branches | 90% | 99.4% and 99.8% | 100% and 100% |
-| Mutants caught | 85% of all, 70% in control | 29 of 30 and 20 of 20 | 96.7% and 100% (29 of 30 and 20 of 20); outside the release run, 9 of 9 of the folded lines (`make fold_mutants`) and 21 of 21 of the class decode and quiet flag lines (`make quiet_mutants`) |
+| Mutants caught | 85% of all, 70% in control | 29 of 30 and 20 of 20 | 96.7% and 100% (29 of 30 and 20 of 20); outside the release run, 9 of 9 of the folded lines (`make fold_mutants`), 1 of 1 of the read engine's count of written beats (`make read_mutants`) and 21 of 21 of the class decode and quiet flag lines (`make quiet_mutants`) |
 | rtl and equiv checks | every register equal | rtl 6 of 6 and equiv 6 of 6 against release 1.3's changed RTL | rtl 6 of 6 and equiv 6 of 6 against its own RTL |
 | Power in the bench's workload | none | 117.8 mW, an estimate | 123.5 mW, an estimate |
 
@@ -148,9 +148,10 @@ You need the installed `signoff` command, which is the project's sign-off, and O
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI test: `signoff run --only lock,design,bench,coverage,mutants` on release 2.0, beside the flow through placement, `signoff run --early` on the placed database and the floorplan and scan target check, and the nine mutants of the folded lines |
+| `make test` | The CI test: `signoff run --only lock,design,bench,coverage,mutants` on release 2.0, beside the flow through placement, `signoff run --early` on the placed database and the floorplan and scan target check, the nine mutants of the folded lines and the read engine's mutant |
 | `make function` | The sign-off command's lock, design, bench, coverage and mutant checks on the RTL |
 | `make fold_mutants` | Applies each mutant of the folded lines in `tests/cases/fold_*.patch` to a copy of the RTL and bench, and passes only when the one bench run that must catch it fails first with its expected message |
+| `make read_mutants` | The same for the mutant of the read engine's count of written beats in `tests/cases/fold_read_second_write_inverted.patch`, which the drains of `+test=resets` must catch |
 | `make quiet_mutants`, `make grade_mutants`, `make bench_bad_inputs` | The same for the 21 mutants of the class decode and quiet flag lines and the 16 of the grade's changed lines, and the bench's bad inputs, among them the RTL before each of the class decode and quiet flag mends, outside CI |
 | `make synth` ... `make eco`, `make gds` | One flow stage each, saving a database in `build/flow/` (synth, floorplan, place, repair, clock, post_clock, scan_hold, global_route, route, eco) |
 | `make signoff` | Rebuilds release 2.0 to GDS and runs the full sign-off command on `signoff/easterly_pme.toml` with the project's own checks beside it: scan shift through every chain, the four-state check, the floorplan and scan targets, the skew schedule, the cell shares and the paths that the ECO stage left alone. The hand-off views and their checks follow. Run 31 ran it on release 2.0 at commit 05b5c4c |
@@ -183,7 +184,7 @@ class decode and quiet flag cases in the bench, passed it in 32 min 18 s (1,938 
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; the top is `rtl/easterly_pme.sv` |
 | `tb/` | The self-checking testbench, its reference model and the models of the link controller and far end |
-| `tests/` | The scan shift and four-state benches, the ECO input test, the mutants of the folded lines, and the bad inputs of the project's own checks (`tests/cases/`) |
+| `tests/` | The scan shift and four-state benches, the ECO input test, the mutants of the folded lines and the read engine, and the bad inputs of the project's own checks (`tests/cases/`) |
 | `model/` | Murphi models of the PM message protocol and the store pipeline |
 | `constraints/` | SDC for the modes func and shift |
 | `flow/` | The Tcl flow library, the skew-schedule plan, the period study and the make fragments |
@@ -273,6 +274,13 @@ class decode and quiet flag cases in the bench, passed it in 32 min 18 s (1,938 
   and exit latencies (4 and 8 edges) are its own choice where the specification gives none.
 - The two read-engine mutants are proved equivalent under assumptions on the store's inputs that are read from the
   ingress and egress RTL and not proved there.
+- The drain check judges an edge only while the oldest held beat was taken 8 or more edges before, and it assumes
+  that the drain's TLPs came without gaps inside them, as in the drains of `+test=workload` and `+test=resets`. A
+  beat that waits for a successor taken late would fail it falsely, so it is not applied to random traffic.
+- The six drains of `+test=resets` start 171 edges apart after their core resets, so they meet the zero of a 10-bit
+  count that drifts by one or two steps in each idle edge. A count that drifts at another rate may pass its zero
+  outside every drain. The workload's H2T drain also shows the read engine's mutant, where it passes its zero 1,478
+  edges into the drain, but only by where its phase falls in that run.
 - The LEF and pin-order checks' bad inputs are patches against the views of one database, which the two releases
   share. `tests/cases/handoff_bad_patches.py` writes them again, and it must be run whenever the pins change. The
   Liberty check's bad inputs are written from each run's views by `tests/cases/handoff_liberty_bad.py`, since the
