@@ -33,7 +33,9 @@ faults, record). The project's checks beside it, the spare checks (reach, pins a
 views with their checks and bad inputs pass, so release 2.0 is signed off. `handoff/` holds its small views. The
 tunnel port registers spread 33.3 ps at SS about their mean, above the specification's 30 ps, which
 `signoff/pending` lists. Commits after 05b5c4c change documents, records, the list of bad inputs in the hand-off
-summary and `release_1_3_eco/`, which the build does not read.
+summary and `release_1_3_eco/`, which the build does not read, and the bench. The bench's drain checks and the
+read engine's mutant came after run 31, so run 31's bench, gatesim and mutant checks ran without them. The RTL,
+constraints and flow are those of run 31.
 
 The worst path of the final database at SS, from `runs/images/final_paths.txt`:
 
@@ -172,7 +174,7 @@ You need the installed `signoff` command, which is the project's sign-off, and O
 | `make model`, `make -C model rule_1_3`, `make -C model old_rule`, `make -C model answer_drop_rule` | Runs the Murphi models, the PM messages with a far end of one and of three requests in flight and the store pipeline, in about seven minutes, and shows the PM model failing with release 1.3's and release 1.2's queue rules and with release 1.3's rule for answers |
 | `make -C model far_requests_window_3` | The several-requests model with a window of three newer numbers, outside CI |
 
-CI runs `.ci/run`, which installs its packages and calls `make test`. A clean clone of commit b9fb59c passed it in about 40 minutes from an empty HOME with `CI_JOBS=3` at a lower priority beside run 31's detailed route. A clean clone of commit 426d56e, with the long-wire limit and the spares' output blockages, passed it in 42 min 46 s (2,566 s) from an empty HOME with `CI_JOBS=3` at a lower priority beside run 29's 12-thread detailed route. A clean clone of commit 70495ff, with the
+CI runs `.ci/run`, which installs its packages and calls `make test`. A clean clone of commit a8c25c9, with the drain checks and the read engine's mutant, passed it in 24 min 46 s (1,486 s) from an empty HOME on an otherwise idle machine. A clean clone of commit b9fb59c passed it in about 40 minutes from an empty HOME with `CI_JOBS=3` at a lower priority beside run 31's detailed route. A clean clone of commit 426d56e, with the long-wire limit and the spares' output blockages, passed it in 42 min 46 s (2,566 s) from an empty HOME with `CI_JOBS=3` at a lower priority beside run 29's 12-thread detailed route. A clean clone of commit 70495ff, with the
 class decode and quiet flag cases in the bench, passed it in 32 min 18 s (1,938 s) from an empty HOME beside a
 12-thread detailed route and other layout work, so that figure is not the CI time on an idle machine. Commit
 3c95d78 passed it in 15 min 58 s (958 s) beside a layout trial on eight cores, and commit c97918c in 12 min 58 s
