@@ -1,7 +1,7 @@
 Runs
 ====
 
-The RTL is frozen at commit c309aba, after the PM request numbers and the rtl-check fixes. Release 1.0 is run 15, one ``make signoff`` from an empty build folder, whose database equals run 14's, the first to sign off. Release 1.1 is run 18, one ``make signoff`` from an empty build folder whose databases equal run 17's: the wake resend change made as an ECO on release 1.0's rebuilt database, with its RTL change as a patch. Release 1.2 is run 20, one ``make signoff`` from an empty build folder that rebuilt both and added the spare cells as an ECO on release 1.1's database. Run 21 is the trial of release 1.3's metal-only fix on run 20's database, and release 1.3 is run 22, one ``make signoff`` from an empty build folder that rebuilt the three releases and made the fix. Main then moved to release 2.0, whose RTL holds release 1.3's function. Run 23 is its period study, run 24 the rebuild of release 1.3 from its release commit by ``make release_1_3``, and run 25 the runs of release 2.0's bench. Run 26 holds the layout trials of release 2.0 at its 889 ps grade, without spares, run 27 the trials with the spares, the header decode and quiet flag mends and the repair margins, run 28 the trials of the long-wire limit, run 29 release 2.0's release run, and run 30 its second release run. Each row is one run of the flow or of the sign-off command that decided something. The record named in the last
+The RTL is frozen at commit c309aba, after the PM request numbers and the rtl-check fixes. Release 1.0 is run 15, one ``make signoff`` from an empty build folder, whose database equals run 14's, the first to sign off. Release 1.1 is run 18, one ``make signoff`` from an empty build folder whose databases equal run 17's: the wake resend change made as an ECO on release 1.0's rebuilt database, with its RTL change as a patch. Release 1.2 is run 20, one ``make signoff`` from an empty build folder that rebuilt both and added the spare cells as an ECO on release 1.1's database. Run 21 is the trial of release 1.3's metal-only fix on run 20's database, and release 1.3 is run 22, one ``make signoff`` from an empty build folder that rebuilt the three releases and made the fix. Main then moved to release 2.0, whose RTL holds release 1.3's function. Run 23 is its period study, run 24 the rebuild of release 1.3 from its release commit by ``make release_1_3``, and run 25 the runs of release 2.0's bench. Run 26 holds the layout trials of release 2.0 at its 889 ps grade, without spares, run 27 the trials with the spares, the header decode and quiet flag mends and the repair margins, run 28 the trials of the long-wire limit, run 29 release 2.0's release run, run 30 its second release run, run 31 its third, which signed it off, and run 32 the bench's drain checks with the read engine's mutant that they catch. Each row is one run of the flow or of the sign-off command that decided something. The record named in the last
 column has the tool's lines, the diagnosis and the fix that followed. Slack is at the SS corner in func, with
 scan flops, clock gates, 5% OCV, the 10% SRAM derate and 30 ps of uncertainty, on placement parasitics with
 ideal clocks, unless the row names other parasitics. Figures that rest on the typical-only fakeram view are estimates.
@@ -361,3 +361,14 @@ ideal clocks, unless the row names other parasitics. Figures that rest on the ty
      - 88,273 standard cells
      - 50.5%
      - :doc:`31_release_2_0`
+   * - 32
+     - release 2.0's RTL of run 31 and the bench at commit a8c25c9, ``make test`` on a clean clone and ``make read_mutants``
+     - function check, ten mutants of the folded lines and the read engine; no layout
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not built
+     - not built
+     - :doc:`32_drain_checks`
