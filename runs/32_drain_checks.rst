@@ -1,8 +1,8 @@
 Run 32: the bench's drain checks and the read engine's mutant
 =============================================================
 
-Run 32 gathers the runs that add two checks to the bench and show that they catch a mutant of the read engine
-which every run of ``make test`` had passed. No RTL, constraint or flow file changed, and no layout was built.
+Run 32 gathers the runs that show two checks of the bench and the mutant of the read engine that they catch. No
+RTL, constraint or flow file changed, and no layout was built.
 
 The mutant
 ----------
@@ -11,11 +11,11 @@ The mutant
 count of written beats (``rtl/pme_read_engine.sv``, the ``written_next`` selection). The mutated count gains one or
 two in every cycle and never falls, so its ready term, count not zero or a staging write under way, is false only
 in a cycle where the count passes zero with no staging write. A read that is due in that cycle issues one cycle
-later, and the output misses one beat. A scratch copy of the RTL with a print in that condition found such cycles, with
-the bench of commit 9202149, in five of the twelve runs: credits (6), random_ready (5), resets (4), reset_lengths (1) and workload (1), counted on
-the copy of the loop beside the descriptor queue. None of the bench's checks judged one missing beat. In
-``+test=workload`` it fell 1,478 edges into the H2T drain, after the 1,000-cycle throughput window had closed and
-after the 512th beat, whose edge the drain limit of 520 judges.
+later, and the output misses one beat. The drain limit of 520 cycles allows one missed beat before the 512th, and the
+throughput window judges only a drain's first 1,000 edges, so a beat missed after them shows in neither. A scratch copy of the
+RTL with a print in that condition, run with the bench of commit 9202149, found such cycles in five of the twelve
+runs: credits (6), random_ready (5), resets (4), reset_lengths (1) and workload (1), counted on the copy of the loop
+beside the descriptor queue.
 
 The checks
 ----------
